@@ -1,0 +1,433 @@
+=========================================
+Kilmar-CSS chirp sounder scanner
+=========================================
+
+1 Design
+========
+
+Kilmar-CSS is the chirp sounder scanner of the oblique-sounding network receiver. It takes 16-bit complex baseband samples at 32 MS/s from the HF front end, dechirps them against ``4 x LANES`` hypotheses (24 at the planned ``LANES = 6``), transforms each 256-point frame, averages the power of eight frames and reports the four strongest bins of every hypothesis. A detection turns its hypothesis into a track loop, and each tracked link adds its power spectrum to an ionogram row that the host reads over AHB-Lite.
+
+The block is implemented flat in IHP SG13G2 as one level named ``kilmar_css``. The parameter ``LANES`` (3 to 7) sets the size. A context is one hypothesis slot, numbered ``k = 4 * lane + c`` with ``c`` the slot in its lane (0 to 3). ``C = 4 * LANES`` is the number of contexts.
+
+1.1 Normal operation
+--------------------
+
+The host writes the configuration registers and sets ``CTRL.RUN``. Every context then starts a search. A search context holds one hypothesis (a sweep rate and a start offset) for a dwell of nine frames. The first eight frames are averaged, the ninth is the decision frame that runs while the result of the eighth is formed and is discarded. Without a detection, the context steps to its next hypothesis. A detection gives the context a free ionogram link and turns it into a track context, which runs at the track ratio, corrects its NCO frequency once per frame and adds each frame's power spectrum to its link's row. After ``ROW_FRAMES`` frames the row is drained to the row FIFO, from which the host reads it. A track context whose peak stays below the threshold for ``LOCK_LOSS_FRAMES`` frames has lost lock. Its partial row is drained at once, its link is freed after the drain and the context returns to search.
+
+2 Clocks, resets and modes
+==========================
+
+Table 1 gives the clocks. They are asynchronous to each other.
+
+.. table:: Table 1. Clocks
+
+   ==============  ===============  ==============  =========================  ======================================================
+   Clock           Period (func)    Period (shift)  Uncertainty setup / hold   Logic
+   ==============  ===============  ==============  =========================  ======================================================
+   ``clk_sample``  7.8125 ns        40 ns           250 / 50 ps                sample input, lanes, transform, detector, lock, ionogram
+   ``clk_fabric``  10.0 ns          40 ns           300 / 50 ps                AHB-Lite slave, registers, row FIFO, interrupt
+   ==============  ===============  ==============  =========================  ======================================================
+
+2.1 Resets
+----------
+
+Each domain has an active-low reset port, ``rst_sample_n`` and ``rst_fabric_n``. Each is asserted asynchronously in its own domain and released through a two-flop reset synchronizer of that domain. A reset of one domain leaves the other domain's clock and logic running.
+
+Every crossing has a half in each domain. A half is reset asynchronously by its own domain's reset, and synchronously by the other domain's reset, which reaches it through a two-flop synchronizer. The running domain is therefore never disturbed by an asynchronous edge from the other port. Data registers of a crossing have no reset. The crossing is in reset while either half is in reset.
+
+The minimum length of each reset is 32 cycles of the slower clock that runs (320 ns in ``func``, 1.28 us in ``shift``). This covers the reset synchronizer of each side (two cycles), the synchronizer that carries the reset to the other half (three cycles with margin) and the longest handshake in flight (eight cycles of the slower clock).
+
+Table 2 gives what each reset alone does.
+
+.. table:: Table 2. Reset of one domain
+
+   ===========================  ==============================================================================================================
+   Reset                        Effect
+   ===========================  ==============================================================================================================
+   ``rst_sample_n`` alone       Clears the whole sample domain: lanes, transform, detector, lock table, ionogram, time base and counters.
+                                AHB accesses that need the sample domain end with ERROR until the reload below has finished.
+                                A row that was crossing is dropped whole by the row FIFO. Complete rows in the row FIFO stay readable.
+                                After release the fabric side reloads the sample copy of every configuration register, then serves
+                                sample accesses again. ``STATUS.SAMPLE_RESET`` is set.
+   ``rst_fabric_n`` alone       Clears the fabric domain: AHB slave, fabric copy of the configuration (to its reset values), row FIFO and
+                                interrupt. The sample copy of ``CTRL.RUN`` is forced to 0 while the crossing is in reset, so the scanner
+                                stops. An ionogram drain in flight is abandoned and restarts from the row's first word. After release the
+                                reset values are reloaded into the sample copy, so the scanner stays stopped until the host sets ``RUN``.
+   ===========================  ==============================================================================================================
+
+A scanner stop (``RUN`` cleared) returns every context to idle, frees every link and discards partial rows and averages. Counters and the time base keep running.
+
+2.2 Modes
+---------
+
+In ``func`` both ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1 and both clocks run at 25 MHz. ``scan_mode`` makes every clock gate transparent and holds the synchronized resets released, so a shift reaches every flip-flop. ``scan_en`` selects the scan input of every flip-flop. The RTL ties ``scan_out`` to 0; scan flip-flops and chains are inserted by the flow.
+
+3 Data flow and arithmetic
+==========================
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift, ``sat_n`` clamps to the signed ``n``-bit range, and ``rnd(x)`` is ``floor(x + 0.5)`` in real arithmetic. Widths are given as the number of bits kept, with wrap-around beyond them.
+
+3.1 Sample input and time base
+------------------------------
+
+The sample port is registered at the boundary. A valid sample is accepted when at least four clocks have passed since the previously accepted sample (that is, the accepted samples are at least four clocks apart). A valid sooner than that is an overrun: the sample is dropped, ``OVERRUN_COUNT`` is incremented (saturating at 65,535) and the ``OVERRUN`` event is raised.
+
+The time base counts accepted samples. On an accepted sample with ``smp_pps`` set, ``TIME_SEC`` is incremented (16 bits, wrapping) and ``TIME_SMP`` is set to 0; otherwise ``TIME_SMP`` is incremented (25 bits, wrapping).
+
+An accepted sample is broadcast north and south through one register stage, then enters each lane's input register, so every lane sees it in the same clock.
+
+3.2 NCO
+-------
+
+Each context holds a signed 48-bit sweep rate ``R``, a 48-bit frequency ``F`` and a 32-bit phase ``P``. For sample ``n`` of the context:
+
+.. code-block:: text
+
+   LO_n      = (cos_lut(P_n), sin_lut(P_n))
+   P_{n+1}   = P_n + F_n[47:16]          (mod 2^32)
+   F_{n+1}   = F_n + R                   (mod 2^48)
+
+A rate of ``a`` Hz/s is ``R = a * 2^48 / (32e6)^2``, and ``F`` of ``f`` Hz is ``f * 2^48 / 32e6``. The step of ``R`` is 3.6 Hz/s.
+
+The sine table has 256 entries, ``T[i] = rnd(32767 * sin(2 * pi * (i + 0.5) / 1024))`` for ``i`` = 0 to 255. With ``m = P[31:22]``, quadrant ``q = m[9:8]`` and index ``i = m[7:0]``:
+
+.. code-block:: text
+
+   sin_lut(P): q = 0: T[i]   q = 1: T[255 - i]   q = 2: -T[i]   q = 3: -T[255 - i]
+   cos_lut(P) = sin_lut(P + 2^30)
+
+The table is computed before the sample arrives, so it adds no latency.
+
+3.3 Mixer
+---------
+
+With the sample ``x = (xi, xq)`` and ``LO = (lc, ls)``:
+
+.. code-block:: text
+
+   yi = (xi * lc + xq * ls + 2^14) >>> 15        (18 bits)
+   yq = (xq * lc - xi * ls + 2^14) >>> 15        (18 bits)
+
+This is ``x`` times the conjugate of the LO, so a tone at the LO frequency moves to 0 Hz. Each 16 x 16 multiply takes two pipeline stages, because one multiply takes 6.8 ns of the 7.8 ns period.
+
+3.4 CIC decimator
+-----------------
+
+The decimator is a third-order CIC with differential delay 1 and ratio ``D`` (64 to 16,000). The integrators are pruned by truncation:
+
+.. code-block:: text
+
+   I1 = I1 + y                    (60 bits)
+   I2 = I2 + (I1 >>> 8)           (52 bits, with the new I1)
+   I3 = I3 + (I2 >>> 7)           (45 bits, with the new I2)
+
+Every ``D``-th sample (when the decimation count reaches ``D - 1``) the new ``I3`` enters the combs, each 45 bits wide:
+
+.. code-block:: text
+
+   C1 = I3 - I3_prev    C2 = C1 - C1_prev    C3 = C2 - C2_prev
+   L  = ceil(log2(D))   s = 3 * L - 13
+   out = sat_16((C3 + 2^(s-1)) >>> s)             (I and Q alike)
+
+The point counter of the context then advances. Each output point is 16-bit I and 16-bit Q.
+
+When a context starts a frame at a new ratio, or with a reloaded NCO, its decimator is cleared: the first sample of the frame finds every integrator, comb and decimation count at zero.
+
+3.5 Frames, stagger and tags
+----------------------------
+
+A frame is 256 consecutive output points of one context. When a context is started, its point counter is preset to ``floor(32 * k / 3)``, so its first frame is short and the frames of the contexts end at least ten output periods apart. That first frame is marked invalid. Frames of a running context then follow each other without gaps, and its ratio and NCO parameters change only at its own frame boundary, so the context keeps its stagger slot.
+
+Every frame carries a tag from its first sample: ``valid`` (0 for a short first frame), ``track`` (the mode the frame was captured in) and ``num``, the number of valid frames since the last command taken by the context (0 for the first valid frame after it, saturating at 15). The detector, lock unit and ionogram use only valid frames, and act on a frame according to its tag, never according to the context's present mode.
+
+3.6 Capture memory
+------------------
+
+Each lane has one 512 x 64 capture memory. Point ``p`` of context ``c`` is written to address ``{c, p[7:1]}``, into bits 31:0 for even ``p`` and bits 63:32 for odd ``p`` (I in the low half of each 32-bit point, Q in the high half), with the bit mask. When the last point of a frame is written, the frame is ready and the lane requests the transform engine. Lane writes always win over the reads of the engine, which wait.
+
+If a context writes point 0 of its next frame while its previous frame is still ready but not granted, that frame is dropped, ``FRAME_DROP_COUNT`` is incremented and the ``FRAME_DROP`` event is raised. A granted frame is read in order, one word a free clock, so it is always read before it is overwritten.
+
+The path from the sample port to the capture write has a fixed latency of ``13 + c`` clocks for slot ``c`` (bounded at 20), measured from the port register's clock edge to the capture write's clock edge.
+
+3.7 Transform engine
+--------------------
+
+A round-robin merge serves the ready frames: the lanes in turn, and within a lane its contexts in turn. The engine holds two frames, in bank pairs (T0, T1) and (T2, T3). One pair computes while the other unloads its finished frame and then loads the next. A grant is made when a pair is free.
+
+Point ``a`` (0 to 255) of a frame is stored at address ``a`` of the bank given by the exclusive OR of all eight bits of ``a`` within the pair. The two points of every butterfly differ in one address bit and so lie in different banks.
+
+The transform is a radix-2 decimation-in-frequency FFT in place, with eight stages. In stage ``s`` (0 to 7), with ``h = 128 >> s``, each pair ``(a, a + h)`` with bit ``7 - s`` of ``a`` clear is a butterfly with twiddle index ``t = (a mod h) << s``:
+
+.. code-block:: text
+
+   W_t  = (rnd(32767 * cos(2 * pi * t / 256)), rnd(-32767 * sin(2 * pi * t / 256)))
+   x[a]     = ((u + v) + 1) >>> 1                              (per component, 16 bits)
+   d        = u - v                                            (17 bits)
+   t_re     = d_re * W_re - d_im * W_im
+   t_im     = d_re * W_im + d_im * W_re
+   x[a + h] = sat_16((t + 2^15) >>> 16)                        (per component)
+
+where ``u = x[a]`` and ``v = x[a + h]`` before the butterfly. The engine computes one butterfly every two clocks, a read cycle and a write cycle of both banks. After the last stage, bin ``n`` lies at address ``bitrev8(n)``. The output is the DFT divided by 256.
+
+The unloader sends the bins in order ``n = 0`` to 255, one bin every two clocks, each with its context, tag and bin number, to the detector. ``FRAMES_DONE`` counts frames unloaded.
+
+3.8 Detector
+------------
+
+The detector forms the power of each bin and passes it to the ionogram:
+
+.. code-block:: text
+
+   pw  = I^2 + Q^2                              (32 bits, unsigned)
+   p13 = min(8191, pw >> DET_SHIFT)
+   pi  = min(2^24 - 1, pw >> 7)                 (to the ionogram)
+
+Search frames are averaged in the lane-pair memory (one 512 x 64 for lanes ``2j`` and ``2j + 1``) at address ``{lane[0], c, n[7:2]}``, four 16-bit sums a word, bin ``n[1:0]`` in bits ``16 * n[1:0] + 15 : 16 * n[1:0]``. A frame with ``num = 0`` writes ``p13``; frames with ``num`` 1 to 7 add it. Frames with ``num`` 8 or more are not used.
+
+After the frame with ``num = 7`` the detector forms the noise floor and the peak list:
+
+.. code-block:: text
+
+   floor     = (sum of the 256 sums) >> 8        (16 bits)
+   threshold = floor * THRESH_FACTOR             (24 bits)
+
+It then reads the 256 sums in bin order and keeps the four largest sums above ``threshold`` by compare and exchange. A candidate enters the list only if its sum is larger than the fourth entry's, so equal sums keep the lower bin first. The search result (context, count 0 to 4, the four bins and sums in descending order, floor) goes to the lock unit. A count of at least 1 is a detection.
+
+For a track frame the detector forms the floor of the frame itself, ``floor_t = (sum of the 256 p13) >> 8`` and ``threshold_t = floor_t * THRESH_FACTOR``. It finds the bin with the largest ``p13`` among the window bins ``-W`` to ``+W`` (``W = TRACK_WINDOW``, bin ``-b`` is ``256 - b``). Of equal values the first in bin order ``0 .. 255`` wins. The track result is the context, the signed bin offset, ``p13`` of that bin and of its two neighbours (bins ``offset - 1`` and ``offset + 1``, modulo 256), and ``above = (p13 > threshold_t)``.
+
+3.9 Lock and schedule
+---------------------
+
+The lock unit keeps the table of the contexts: mode (idle, search, track), rate index ``r`` (0 to 7), offset index ``o``, link, miss count and last correction. It commands the lanes. A command to a context is taken at the context's next frame boundary, or at once for an idle context, and is one of these:
+
+- reload: ``F = OFFSET_BASE + o * OFFSET_STEP``, ``R = RATE[r]``, ``P = 0``, decimator cleared, mode search.
+- adjust: ``F = F + R + dF`` in the update at the boundary, with mode search or track. A change of mode changes the ratio and clears the decimator.
+
+At ``RUN`` rising, context ``k`` gets hypothesis ``o = k``, ``r = 0`` and a reload. The reloads of all contexts are issued within 64 clocks of ``RUN`` rising in the sample domain. Samples accepted in that time start the contexts in an order that is not specified, so a host that needs every context to start on one sample sets ``RUN`` while no samples flow. Hypotheses are stepped so: ``o = o + C``; if ``o >= OFFSET_COUNT``, then ``o = o - OFFSET_COUNT`` and ``r = (r + 1) mod 8``. ``OFFSET_COUNT`` is at least 32, which is more than ``C``.
+
+A search result without a detection steps the context and reloads it. A detection looks for a free link, lowest number first. With a free link the context becomes a track context: it takes the link, its miss count and last correction become 0, and it gets an adjust command with mode track and
+
+.. code-block:: text
+
+   b   = bin of the strongest peak, as a signed offset (n - 256 for n >= 128)
+   dF  = b * floor(2^40 / RATIO_SEARCH)
+
+With no free link the detection is counted in ``NO_LINK_COUNT``, the ``NO_LINK`` event is raised and the context steps as if nothing had been found. Each detection with a link raises the ``DETECT`` event.
+
+The result of a frame reaches the lock unit well within the next frame, so a command made from the result of frame ``m`` is taken at the end of frame ``m + 1``. Each track result gives one adjust command. The peak is interpolated from its neighbours, in 1/256 of a bin:
+
+.. code-block:: text
+
+   den  = 2 * p0 - pm - pp
+   frac = 0 if den <= 0, else clamp(trunc(128 * (pp - pm) / den), -128, 128)
+   e    = offset * 256 + frac
+   c    = e - last_correction          (the last correction was not yet in effect in that frame)
+   dF   = (c * floor(2^40 / RATIO_TRACK)) >>> 8
+   last_correction = c
+
+``trunc`` rounds toward zero. With ``above = 0`` the miss count is incremented, otherwise it is cleared. When the miss count reaches ``LOCK_LOSS_FRAMES`` the context has lost lock: the ``LOST`` event is raised, the ionogram is told to close the link's row, and the context steps to its next hypothesis and is reloaded. The link stays busy until the ionogram reports the row drained.
+
+3.10 Ionogram
+-------------
+
+The ionogram keeps eight link rows of 256 bins of 32 bits in two 512 x 64 memories: links 0 to 3 in I0 and 4 to 7 in I1, at address ``{link[1:0], n[7:1]}``, bin ``n[0]`` in bits ``32 * n[0] + 31 : 32 * n[0]``. For each valid track frame of a context with a link, it updates one bin for each access, with the bit mask:
+
+.. code-block:: text
+
+   frames = 0:  row[n] = pi
+   else:        row[n] = row[n] + pi                 (32 bits)
+
+The read-modify-write path is read data flip-flop, old-value flip-flop, adder, write-data flip-flop, so the adder stage is a bare flip-flop to flip-flop path. Control bit ``CTRL.LEAKY`` is reserved for a later accumulation mode and reads 0.
+
+After ``ROW_FRAMES`` frames (1 to 255), or when the lock unit closes the row, the row is complete. A complete row is drained when the row FIFO has a free bank: a header word, then the 256 bins in order, each word with a start-of-row bit that is set only on the header. The header holds the link, the context and the number of frames. The row's frame count then returns to 0, and a closed row frees its link. While a complete row waits for a free bank, frames of its link are skipped and counted in ``ROW_SKIP_COUNT`` (the ``ROW_SKIP`` event). The ionogram knows the free banks from credits: two after the crossing leaves reset, one taken for each drain, one returned when the host releases a bank.
+
+Because ``pi < 2^24`` and a row has at most 255 frames, no bin overflows 32 bits.
+
+3.11 Row FIFO and interrupt
+---------------------------
+
+The row FIFO holds two rows in two single-port 256 x 32 banks, F0 and F1, with a header register each. It writes one bank while the host reads the other. A header word starts a row in a free bank. A row is complete after 256 bins. A row cut short by a new header or by a reset of the crossing is dropped whole. The host reads the oldest complete row through ``ROW_HEADER`` and ``ROW_DATA`` and releases it through ``ROW_POP``.
+
+``irq`` is registered in the fabric domain and is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``IRQ_STATUS.ROW`` is high while a complete row is available. The event bits are set by the events of the sample domain, which cross as toggles, and are cleared by writing 1.
+
+3.12 Sustained workload
+-----------------------
+
+With every context active at a ratio of ``D`` the input samples of one frame are ``256 * D``. Over a window of whole frame periods starting one frame period after reset,
+
+.. code-block:: text
+
+   sample_rate_msps = (frames transformed in the window / C) * 256 * D / window_us
+
+A design that loses no frame gives exactly 32.0. Every drop counter must then read zero.
+
+4 Units
+=======
+
+Table 3 gives the units. Each stands in its own file, one module a file, with the memories, clock gates and synchronizers behind wrappers.
+
+.. table:: Table 3. Units
+
+   ======================  ===========  =================================================================================
+   Module                  Clock        Function
+   ======================  ===========  =================================================================================
+   ``kilmar_css``          both         top level: ports, reset synchronizers, broadcast stages, capture read bus
+   ``css_sample_in``       sample       port registers, overrun filter, time base
+   ``css_lane``            sample       four contexts: NCO, sine and cosine, mixer, CIC, capture writer and reader
+   ``css_xform``           sample       round-robin merge, loader, radix-2 transform in four 256 x 32 banks, unloader
+   ``css_detector``        sample       power, eight-frame average, floor, threshold, top four, track window
+   ``css_lock``            sample       context table, search stepping, track loops, interpolation, lane commands
+   ``css_ionogram``        sample       link rows, read-modify-write accumulation, row drain
+   ``css_row_fifo``        fabric       two row banks with headers
+   ``css_host``            fabric       AHB-Lite slave, register file, configuration reload, interrupt
+   ``css_cdc_*``           both         handshakes, word FIFO, event toggles
+   ``css_sync_ff``         any          two-flop synchronizer (``stage1_q``, ``stage2_q``)
+   ``css_reset_sync``      any          reset synchronizer with scan bypass
+   ``css_clock_gate``      any          clock gate with test enable (kit cell ``sg13g2_slgcp_1``)
+   ``css_sram_512x64``     sample       wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist
+   ``css_sram_256x32``     any          wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+   ======================  ===========  =================================================================================
+
+The interfaces between the units are given in section 9.
+
+5 Memories
+==========
+
+Table 4 gives the macros. Every macro has its read data registered in flip-flops at its pin edge, and its address, data, mask and enables come from flip-flops. The BIST inputs are tied inactive and ``A_DLY`` is tied to 1.
+
+.. table:: Table 4. Memories
+
+   =============  ===============================  ==================  =================================================  ===========
+   Group          Macro                            Count (LANES = 6)   Instance (inside wrapper ``u_macro``)              Clock
+   =============  ===============================  ==================  =================================================  ===========
+   Capture        RM_IHPSG13_1P_512x64_c2_bm_bist  LANES (6)           ``g_lane[L].u_lane.u_cap_ram``                     sample
+   Detector       RM_IHPSG13_1P_512x64_c2_bm_bist  ceil(LANES/2) (3)   ``u_detector.g_pair[P].u_avg_ram``                 sample
+   Ionogram       RM_IHPSG13_1P_512x64_c2_bm_bist  2                   ``u_ionogram.g_bank[B].u_row_ram``                 sample
+   Transform      RM_IHPSG13_1P_256x32_c2_bm_bist  4                   ``u_xform.g_bank[B].u_bank_ram``                   sample
+   Row FIFO       RM_IHPSG13_1P_256x32_c2_bm_bist  2                   ``u_row_fifo.g_bank[B].u_fifo_ram``                fabric
+   =============  ===============================  ==================  =================================================  ===========
+
+The wrapper ports are ``clk``, ``enable``, ``write``, ``addr``, ``wdata``, ``wmask`` and ``rdata``. ``rdata`` is the macro's output, valid in the clock after a read and held until the next read.
+
+6 Clock gating, scan and test
+=============================
+
+Clock gates use the kit's gate with a test enable, behind ``css_clock_gate``. They gate each lane's combs and capture writer, the transform datapath (idle about 97% of the time at the search ratio), the detector, the lock unit's interpolator, the ionogram, the row FIFO and the register file. Full scan replaces every flip-flop with a scan flip-flop after the floorplan and stitches 32 chains by placement. No chain crosses a clock domain, none has more than 1,000 flip-flops and none ends on the first stage of a synchronizer.
+
+7 Floorplan
+===========
+
+The floorplan is derived in the integration notes and the flow's scripts. The block is a 4:1 strip running north-south, with the macros in one column at the east edge and the lane datapaths and north-south buses in the west column. From north to south the bands are: lanes 0 to ``ceil(LANES/2) - 1`` with their capture memories, the center band with the detector, transform, ionogram and row FIFO memories, then the other lanes. The sample port is on the west edge of the center band, the AHB-Lite slave and interrupt on its east edge, and clocks, resets and scan on the south edge.
+
+8 Budgets
+=========
+
+8.1 Latency
+-----------
+
+Table 5 gives the latency from the sample port to the capture write.
+
+.. table:: Table 5. Latency from the sample port to the capture write
+
+   ============================================  ========
+   Stage                                         Clocks
+   ============================================  ========
+   Port register                                 1
+   Broadcast register and lane input register    2
+   Context slot                                  0 to 3
+   Mixer (two multiply stages and the sum)       3
+   CIC integrators (one a stage)                 3
+   Combs, rounding and packing                   3
+   Capture write                                 1
+   Total                                         13 to 16
+   ============================================  ========
+
+8.2 Transform throughput
+------------------------
+
+A frame takes 8 stages of 128 butterflies at two clocks each, plus the pipeline drain between stages, about 2,100 clocks (16.4 us). At the lowest ratio of 64 a frame period is ``256 * 64 / 32 MS/s = 512 us``, in which 24 frames need 394 us of the engine. Below a ratio of 49 the engine cannot keep up, so the ratio registers clamp at 64.
+
+9 Unit interfaces
+=================
+
+All unit ports are synchronous to the unit's clock. ``rst_n`` is the unit's synchronized reset, ``test_en`` is ``scan_mode`` for the clock gates, and ``run`` is the sample copy of ``CTRL.RUN``. When ``run`` is 0 a unit returns its frame-level state to idle within one clock and holds it there. ``CTX = 4 * LANES``. Context numbers are global (0 to ``CTX - 1``). A ``tag`` is 6 bits: ``{valid, track, num[3:0]}``. Pulses are one clock long.
+
+.. table:: Table 6. Lane (``css_lane #(LANES, LANE)``)
+
+   ===============================  =====  ===========================================================================
+   Port                             Dir    Meaning
+   ===============================  =====  ===========================================================================
+   ``in_valid, in_i[15:0], in_q``   in     accepted sample from the broadcast register (one clock after the port register)
+   ``ratio_search[13:0]``           in     search ratio (64 to 16,000)
+   ``ratio_track[13:0]``            in     track ratio (64 to 16,000)
+   ``cmd_valid, cmd_ctx[4:0]``      in     command to context ``cmd_ctx`` (taken by the lane whose contexts include it)
+   ``cmd_reload, cmd_track``        in     reload (else adjust), and the mode of the frames that follow
+   ``cmd_f[47:0], cmd_r[47:0]``     in     reload: ``F`` and ``R``; adjust: ``dF`` in ``cmd_f``
+   ``req[3:0], tags[23:0]``         out    per slot: a frame is ready, and its tag (slot ``c`` in ``tags[6c+5:6c]``)
+   ``grant_valid, grant_ctx[4:0]``  in     the engine takes the ready frame of ``grant_ctx``
+   ``rd_valid, rd_data[63:0]``      out    capture words of the granted frame in address order, zero when idle
+   ``drop``                         out    pulse: a ready frame was overwritten
+   ===============================  =====  ===========================================================================
+
+A command to an idle context starts it at the next sample, with its point counter preset for the stagger and its first frame marked invalid. A command to a running context is held and taken at its next frame boundary; a later command before that replaces it. The capture write of slot ``c`` is exactly ``11 + c`` clocks after ``in_valid`` is seen at the lane's input.
+
+.. table:: Table 7. Transform engine (``css_xform #(LANES)``)
+
+   =====================================================  =====  ===================================================================
+   Port                                                   Dir    Meaning
+   =====================================================  =====  ===================================================================
+   ``req[CTX-1:0], tags[6*CTX-1:0]``                      in     ready frames of every lane, with tags
+   ``grant_valid, grant_ctx[4:0]``                        out    grant (pulse)
+   ``rd_valid, rd_data[63:0]``                            in     capture words from the read bus, 128 for each grant
+   ``out_valid, out_ctx[4:0], out_tag[5:0], out_bin[7:0]`` out    one bin every two clocks, bins 0 to 255 in order
+   ``out_i[15:0], out_q[15:0]``                           out    the bin's value
+   ``frame_done``                                         out    pulse with the last bin of a frame
+   =====================================================  =====  ===================================================================
+
+.. table:: Table 8. Detector (``css_detector #(LANES)``)
+
+   ==========================================================  =====  ==========================================================
+   Port                                                        Dir    Meaning
+   ==========================================================  =====  ==========================================================
+   ``det_shift[4:0], thresh_factor[7:0], track_window[4:0]``   in     configuration
+   ``in_*``                                                    in     the transform engine's ``out_*``
+   ``pw_valid, pw_ctx, pw_tag, pw_bin[7:0], pw_power[23:0]``   out    ``pi`` of each bin, to the ionogram
+   ``sr_valid, sr_ctx[4:0], sr_count[2:0]``                    out    search result (pulse)
+   ``sr_bin[31:0], sr_sum[63:0], sr_floor[15:0]``              out    entry ``e`` in ``sr_bin[8e+7:8e]``, ``sr_sum[16e+15:16e]``
+   ``tr_valid, tr_ctx[4:0], tr_offset[7:0]``                   out    track result (pulse), signed bin offset
+   ``tr_pm[12:0], tr_p0[12:0], tr_pp[12:0], tr_above``         out    ``p13`` of the bin and its neighbours, above threshold
+   ==========================================================  =====  ==========================================================
+
+.. table:: Table 9. Lock and schedule (``css_lock #(LANES)``)
+
+   =========================================================================  =====  =================================================
+   Port                                                                       Dir    Meaning
+   =========================================================================  =====  =================================================
+   ``offset_count[15:0], offset_base[47:0], offset_step[47:0]``               in     configuration
+   ``rates[383:0]``                                                           in     ``RATE[r]`` in ``rates[48r+47:48r]``
+   ``ratio_search[13:0], ratio_track[13:0], lock_loss_frames[7:0]``           in     configuration
+   ``sr_*, tr_*``                                                             in     detector results
+   ``cmd_*``                                                                  out    lane commands (one a clock at most)
+   ``link_valid[CTX-1:0], link_id[3*CTX-1:0]``                                out    the link of each context
+   ``close_valid, close_link[2:0]``                                           out    close a row at once (lost lock)
+   ``freed_valid, freed_link[2:0]``                                           in     a closed row has drained
+   ``ev_detect, ev_lost, ev_no_link``                                         out    event pulses
+   ``st_ctx[4:0], st_word[2:0], st_data[31:0]``                               in/out context table word for the host (registered)
+   =========================================================================  =====  =================================================
+
+.. table:: Table 10. Ionogram (``css_ionogram #(LANES)``)
+
+   ===================================================  =====  =============================================================
+   Port                                                 Dir    Meaning
+   ===================================================  =====  =============================================================
+   ``row_frames[7:0]``                                  in     frames in a row (0 is taken as 1)
+   ``pw_*``                                             in     the detector's power stream
+   ``link_valid, link_id``                              in     from the lock unit
+   ``close_valid, close_link``, ``freed_*``             in/out row close and link release
+   ``xrst``                                             in     the crossing's sample half is in reset: abandon a drain, credits to 2
+   ``credit``                                           in     pulse: the host released a row FIFO bank
+   ``wf_valid, wf_data[32:0], wf_ready``                out    row words to the word FIFO, ``wf_data[32]`` is start of row
+   ``ev_skip``                                          out    pulse: a frame was skipped
+   ===================================================  =====  =============================================================
+
+The header word holds the link in bits 2:0, the context in bits 7:3 and the frame count in bits 15:8.

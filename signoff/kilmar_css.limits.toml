@@ -1,0 +1,62 @@
+# Kilmar-CSS sign-off limits, from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 204000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Clocks by mode
+[[timing.clock]]
+name = ["clk_sample"]
+modes = ["func"]
+period_ns = 7.8125
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["clk_fabric"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+[[timing.clock]]
+name = ["clk_sample"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["clk_fabric"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.30]
+
+# Port budgets in the functional mode
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["irq"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+# Outline ceiling and sustained sample rate
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
+
+[[goal]]
+figure = "bench_sample_rate_msps"
+min = 32.0
