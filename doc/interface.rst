@@ -49,7 +49,7 @@ Every data port is registered at the boundary. Table 1 gives the ports.
 
 The slave serves single word transfers (``ahb_hsize = 2``) at word-aligned addresses. Bursts are served as a sequence of single transfers. An IDLE or BUSY transfer gets a zero-wait OKAY response. Every other access ends with the two-cycle ERROR response: a size other than a word, an unaligned address, an address not in Table 2, and any access that needs the sample domain while that domain or its crossing is in reset or while the configuration reload runs.
 
-Fabric registers answer with no wait state. A read of a sample-domain register crosses to the sample domain and back and takes 6 to 12 wait states. A write of a configuration register updates the fabric copy and ends when the sample copy has taken it, after 6 to 12 wait states. A configuration write that ends with ERROR changes neither copy.
+Fabric registers answer with no wait state, except ``ROW_DATA``, whose reads take up to two wait states while the next word is fetched from the bank. A read of a sample-domain register crosses to the sample domain and back and takes 6 to 12 wait states. A write of a configuration register updates the fabric copy and ends when the sample copy has taken it, after 6 to 12 wait states. A configuration write that ends with ERROR changes neither copy.
 
 3.1 Register map
 ----------------
@@ -92,7 +92,7 @@ Table 2 gives the registers. Bits not named read 0, and writes to them are ignor
    0x414 + 32k      CTX_FLOOR[k]        RO      S     0                          [15:0] floor; [18:16] count of the last search result
    0x418 + 32k      CTX_TRACK[k]        RO      S     0                          [7:0] offset; [16:8] frac; [31:24] miss count (last track result)
    0x41C + 32k      CTX_CORR[k]         RO      S     0                          [15:0] last correction, signed, in 1/256 bin
-   0x800            ROW_HEADER          RO      F     0                          [31] valid; [15:8] frames; [7:3] context; [2:0] link
+   0x800            ROW_HEADER          RO      F     0                          [31] valid; [15:8] frames; [7:3] context; [2:0] link; all 0 with no row
    0x804            ROW_DATA            RO      F     0                          next bin of the current row; 0 after 256 reads or with no row
    0x808            ROW_POP             WO      F                                any write releases the current row
    ===============  ==================  ======  ====  =========================  ======================================================================
@@ -117,6 +117,8 @@ Table 3 gives the outcome where two requests meet on one register or resource in
    Ionogram accumulation and row drain             the accumulation wins; the drain read waits
    Row FIFO write and host read                    never on one bank: the write bank and the read bank differ
    ROW_POP with no row                             ignored
+   Row cut short by a header                       dropped, and no credit is returned for it
+   Rows kept through a sample reset                the row FIFO returns no credit for them until they are released
    Command to a context in the clock of its        the command is held and taken at the following boundary
    frame boundary
    Link freed and a detection in one clock         the freed link is free from the next clock
@@ -126,7 +128,7 @@ Table 3 gives the outcome where two requests meet on one register or resource in
 4 Resets
 ========
 
-Both resets are asynchronous, active low, and must be held for at least 32 cycles of the slower running clock (320 ns in ``func``). Table 2 of the specification gives what each reset alone does. After ``rst_sample_n`` rises, ``STATUS.RELOAD_BUSY`` is set while the configuration is reloaded, and ``STATUS.SAMPLE_READY`` rises when sample accesses are served again; the reload takes at most 200 ``clk_fabric`` cycles. The first access after either reset may be issued in the first ``clk_fabric`` cycle after the reset ends: a fabric access is served, and a sample access ends with ERROR until ``SAMPLE_READY`` is set.
+Both resets are asynchronous, active low, and must be held for at least 32 cycles of the slower running clock (320 ns in ``func``). Table 2 of the specification gives what each reset alone does. After ``rst_sample_n`` rises, ``STATUS.RELOAD_BUSY`` is set while the configuration is reloaded, and ``STATUS.SAMPLE_READY`` rises when sample accesses are served again; the reload takes at most 200 ``clk_fabric`` cycles. The fabric domain serves accesses from the third ``clk_fabric`` cycle after ``rst_fabric_n`` rises, because the reset is released through a two-flop synchronizer; ``ahb_hreadyout`` is high during its reset. After ``rst_sample_n`` rises, a fabric access is served in the first cycle, and a sample access ends with ERROR until ``SAMPLE_READY`` is set.
 
 5 Interrupt
 ===========

@@ -55,7 +55,7 @@ Table 2 gives what each reset alone does.
                                 reset values are reloaded into the sample copy, so the scanner stays stopped until the host sets ``RUN``.
    ===========================  ==============================================================================================================
 
-A scanner stop (``RUN`` cleared) returns every context to idle, frees every link and discards partial rows and averages. Counters and the time base keep running.
+A scanner stop (``RUN`` cleared) returns every context to idle, frees every link and discards partial rows and averages, and every row that is not being drained. A drain in flight completes, so the credits stay correct. The hypotheses, miss counts, corrections and last results of the contexts are kept. Counters and the time base keep running.
 
 2.2 Modes
 ---------
@@ -127,16 +127,16 @@ Every ``D``-th sample (when the decimation count reaches ``D - 1``) the new ``I3
 
    C1 = I3 - I3_prev    C2 = C1 - C1_prev    C3 = C2 - C2_prev
    L  = ceil(log2(D))   s = 3 * L - 13
-   out = sat_16((C3 + 2^(s-1)) >>> s)             (I and Q alike)
+   out = sat_16((C3 + 2^(s-1)) >>> s)             (I and Q alike; the rounding add does not wrap)
 
 The point counter of the context then advances. Each output point is 16-bit I and 16-bit Q.
 
-When a context starts a frame at a new ratio, or with a reloaded NCO, its decimator is cleared: the first sample of the frame finds every integrator, comb and decimation count at zero.
+When a context starts a frame whose ratio or mode differs from its previous frame's, or that follows a reload, its decimator is cleared: the first sample of the frame finds every integrator, comb and decimation count at zero.
 
 3.5 Frames, stagger and tags
 ----------------------------
 
-A frame is 256 consecutive output points of one context. When a context is started, its point counter is preset to ``floor(32 * k / 3)``, so its first frame is short and the frames of the contexts end at least ten output periods apart. That first frame is marked invalid. Frames of a running context then follow each other without gaps, and its ratio and NCO parameters change only at its own frame boundary, so the context keeps its stagger slot.
+A frame is 256 consecutive output points of one context. When a context is started, its point counter is preset to ``floor(32 * k / 3) mod 256``, so its first frame is short and the frames of the contexts end at least ten output periods apart. The first frame after a start is marked invalid in every context, context 0 included. Invalid frames are still transformed and counted in ``FRAMES_DONE``. Frames of a running context then follow each other without gaps, and its ratio and NCO parameters change only at its own frame boundary, so the context keeps its stagger slot.
 
 Every frame carries a tag from its first sample: ``valid`` (0 for a short first frame), ``track`` (the mode the frame was captured in) and ``num``, the number of valid frames since the last command taken by the context (0 for the first valid frame after it, saturating at 15). The detector, lock unit and ionogram use only valid frames, and act on a frame according to its tag, never according to the context's present mode.
 
@@ -145,7 +145,7 @@ Every frame carries a tag from its first sample: ``valid`` (0 for a short first 
 
 Each lane has one 512 x 64 capture memory. Point ``p`` of context ``c`` is written to address ``{c, p[7:1]}``, into bits 31:0 for even ``p`` and bits 63:32 for odd ``p`` (I in the low half of each 32-bit point, Q in the high half), with the bit mask. When the last point of a frame is written, the frame is ready and the lane requests the transform engine. Lane writes always win over the reads of the engine, which wait.
 
-If a context writes point 0 of its next frame while its previous frame is still ready but not granted, that frame is dropped, ``FRAME_DROP_COUNT`` is incremented and the ``FRAME_DROP`` event is raised. A granted frame is read in order, one word a free clock, so it is always read before it is overwritten.
+A ready frame stops requesting when point 0 of the next frame leaves the context slot, ten clocks before that point is written. If a context writes point 0 of its next frame while its previous frame is still ready but not granted, that frame is dropped, ``FRAME_DROP_COUNT`` is incremented and the ``FRAME_DROP`` event is raised. A granted frame is read in order, one word a free clock, so it is always read before it is overwritten.
 
 The path from the sample port to the capture write has a fixed latency of ``13 + c`` clocks for slot ``c`` (bounded at 20), measured from the port register's clock edge to the capture write's clock edge.
 
@@ -201,7 +201,7 @@ For a track frame the detector forms the floor of the frame itself, ``floor_t = 
 The lock unit keeps the table of the contexts: mode (idle, search, track), rate index ``r`` (0 to 7), offset index ``o``, link, miss count and last correction. It commands the lanes. A command to a context is taken at the context's next frame boundary, or at once for an idle context, and is one of these:
 
 - reload: ``F = OFFSET_BASE + o * OFFSET_STEP``, ``R = RATE[r]``, ``P = 0``, decimator cleared, mode search.
-- adjust: ``F = F + R + dF`` in the update at the boundary, with mode search or track. A change of mode changes the ratio and clears the decimator.
+- adjust: ``F = F + R + dF`` in the update that follows the last sample of the frame, with mode search or track. The first sample of the new frame still has the old phase step. A change of mode changes the ratio and clears the decimator.
 
 At ``RUN`` rising, context ``k`` gets hypothesis ``o = k``, ``r = 0`` and a reload. The reloads of all contexts are issued within 64 clocks of ``RUN`` rising in the sample domain. Samples accepted in that time start the contexts in an order that is not specified, so a host that needs every context to start on one sample sets ``RUN`` while no samples flow. Hypotheses are stepped so: ``o = o + C``; if ``o >= OFFSET_COUNT``, then ``o = o - OFFSET_COUNT`` and ``r = (r + 1) mod 8``. ``OFFSET_COUNT`` is at least 32, which is more than ``C``.
 
@@ -223,9 +223,9 @@ The result of a frame reaches the lock unit well within the next frame, so a com
    e    = offset * 256 + frac
    c    = e - last_correction          (the last correction was not yet in effect in that frame)
    dF   = (c * floor(2^40 / RATIO_TRACK)) >>> 8
-   last_correction = c
+   last_correction = c                (c and last_correction are 16 bits, wrapping)
 
-``trunc`` rounds toward zero. With ``above = 0`` the miss count is incremented, otherwise it is cleared. When the miss count reaches ``LOCK_LOSS_FRAMES`` the context has lost lock: the ``LOST`` event is raised, the ionogram is told to close the link's row, and the context steps to its next hypothesis and is reloaded. The link stays busy until the ionogram reports the row drained.
+``trunc`` rounds toward zero. A context that leaves track reads link valid 0 and link 0, and keeps its miss count until its next link assignment. With ``above = 0`` the miss count is incremented, otherwise it is cleared. When the miss count reaches ``LOCK_LOSS_FRAMES`` the context has lost lock: the ``LOST`` event is raised, the ionogram is told to close the link's row, and the context steps to its next hypothesis and is reloaded. The context's link is taken from it with that decision, so the row holds the frames up to and including the deciding frame, and a later frame of the context that is still tagged track is neither added nor counted as skipped. The link stays busy until the ionogram reports the row drained. A track result of a context that is no longer in track is ignored. The result that loses lock updates ``CTX_TRACK`` and ``CTX_CORR`` like any other.
 
 3.10 Ionogram
 -------------
@@ -239,7 +239,7 @@ The ionogram keeps eight link rows of 256 bins of 32 bits in two 512 x 64 memori
 
 The read-modify-write path is read data flip-flop, old-value flip-flop, adder, write-data flip-flop, so the adder stage is a bare flip-flop to flip-flop path. Control bit ``CTRL.LEAKY`` is reserved for a later accumulation mode and reads 0.
 
-After ``ROW_FRAMES`` frames (1 to 255), or when the lock unit closes the row, the row is complete. A complete row is drained when the row FIFO has a free bank: a header word, then the 256 bins in order, each word with a start-of-row bit that is set only on the header. The header holds the link, the context and the number of frames. The row's frame count then returns to 0, and a closed row frees its link. While a complete row waits for a free bank, frames of its link are skipped and counted in ``ROW_SKIP_COUNT`` (the ``ROW_SKIP`` event). The ionogram knows the free banks from credits: two after the crossing leaves reset, one taken for each drain, one returned when the host releases a bank.
+After ``ROW_FRAMES`` frames (1 to 255), or when the lock unit closes the row, the row is complete. A complete row is drained when the row FIFO has a free bank: a header word, then the 256 bins in order, each word with a start-of-row bit that is set only on the header. The header holds the link, the context and the number of frames. The row's frame count then returns to 0, and a closed row frees its link. While a complete row waits for a free bank, frames of its link are skipped and counted in ``ROW_SKIP_COUNT`` (the ``ROW_SKIP`` event). When a bank is freed and several complete rows wait, the row of the lowest link drains first. A row closed with no frames frees its link without a drain. The ionogram knows the free banks from credits: two after the crossing leaves reset, one taken for each drain, one returned when the host releases a bank.
 
 Because ``pi < 2^24`` and a row has at most 255 frames, no bin overflows 32 bits.
 
@@ -362,14 +362,14 @@ All unit ports are synchronous to the unit's clock. ``rst_n`` is the unit's sync
    ``ratio_track[13:0]``            in     track ratio (64 to 16,000)
    ``cmd_valid, cmd_ctx[4:0]``      in     command to context ``cmd_ctx`` (taken by the lane whose contexts include it)
    ``cmd_reload, cmd_track``        in     reload (else adjust), and the mode of the frames that follow
-   ``cmd_f[47:0], cmd_r[47:0]``     in     reload: ``F`` and ``R``; adjust: ``dF`` in ``cmd_f``
+   ``cmd_f[47:0], cmd_r[47:0]``     in     reload: ``F`` and ``R``; adjust: ``dF`` in ``cmd_f``, ``cmd_r`` ignored
    ``req[3:0], tags[23:0]``         out    per slot: a frame is ready, and its tag (slot ``c`` in ``tags[6c+5:6c]``)
    ``grant_valid, grant_ctx[4:0]``  in     the engine takes the ready frame of ``grant_ctx``
    ``rd_valid, rd_data[63:0]``      out    capture words of the granted frame in address order, zero when idle
    ``drop``                         out    pulse: a ready frame was overwritten
    ===============================  =====  ===========================================================================
 
-A command to an idle context starts it at the next sample, with its point counter preset for the stagger and its first frame marked invalid. A command to a running context is held and taken at its next frame boundary; a later command before that replaces it. The capture write of slot ``c`` is exactly ``11 + c`` clocks after ``in_valid`` is seen at the lane's input.
+A command to an idle context starts it as a reload at the next sample, with its point counter preset for the stagger and its first frame marked invalid. A command to a running context is held and taken at its next frame boundary; a later command before that replaces it. The capture write of slot ``c`` is exactly ``11 + c`` clocks after ``in_valid`` is seen at the lane's input.
 
 .. table:: Table 7. Transform engine (``css_xform #(LANES)``)
 

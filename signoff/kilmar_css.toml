@@ -1,0 +1,36 @@
+# =============================================================================
+# kilmar_css.toml
+# Sign-off configuration of the flat block
+# =============================================================================
+
+include = "signoff/kilmar_css.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/kilmar_css.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/kilmar_css_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kilmar_css_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Scan is inserted by the flow
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted after the floorplan"
