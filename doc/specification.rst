@@ -5,7 +5,7 @@ Kilmar-CSS chirp sounder scanner
 1 Design
 ========
 
-Kilmar-CSS is the chirp sounder scanner of the oblique-sounding network receiver. It takes 16-bit complex baseband samples at 32 MS/s from the HF front end, dechirps them against ``4 x LANES`` hypotheses (24 at the planned ``LANES = 6``), transforms each 256-point frame, averages the power of eight frames and reports the four strongest bins of every hypothesis. A detection turns its hypothesis into a track loop, and each tracked link adds its power spectrum to an ionogram row that the host reads over AHB-Lite.
+Kilmar-CSS is the chirp sounder scanner of the oblique-sounding network receiver. It takes 16-bit complex baseband samples at 32 MS/s from the HF front end, dechirps them against ``4 x LANES`` hypotheses (12 at the chosen ``LANES = 3``, section 8.3), transforms each 256-point frame, averages the power of eight frames and reports the four strongest bins of every hypothesis. A detection turns its hypothesis into a track loop, and each tracked link adds its power spectrum to an ionogram row that the host reads over AHB-Lite.
 
 The block is implemented flat in IHP SG13G2 as one level named ``kilmar_css``. The parameter ``LANES`` (3 to 7) sets the size. A context is one hypothesis slot, numbered ``k = 4 * lane + c`` with ``c`` the slot in its lane (0 to 3). ``C = 4 * LANES`` is the number of contexts.
 
@@ -298,10 +298,10 @@ Table 4 gives the macros. Every macro has its read data registered in flip-flops
 .. table:: Table 4. Memories
 
    =============  ===============================  ==================  =================================================  ===========
-   Group          Macro                            Count (LANES = 6)   Instance (inside wrapper ``u_macro``)              Clock
+   Group          Macro                            Count (LANES = 3)   Instance (inside wrapper ``u_macro``)              Clock
    =============  ===============================  ==================  =================================================  ===========
-   Capture        RM_IHPSG13_1P_512x64_c2_bm_bist  LANES (6)           ``g_lane[L].u_lane.u_cap_ram``                     sample
-   Detector       RM_IHPSG13_1P_512x64_c2_bm_bist  ceil(LANES/2) (3)   ``u_detector.g_pair[P].u_avg_ram``                 sample
+   Capture        RM_IHPSG13_1P_512x64_c2_bm_bist  LANES (3)           ``g_lane[L].u_lane.u_cap_ram``                     sample
+   Detector       RM_IHPSG13_1P_512x64_c2_bm_bist  ceil(LANES/2) (2)   ``u_detector.g_pair[P].u_avg_ram``                 sample
    Ionogram       RM_IHPSG13_1P_512x64_c2_bm_bist  2                   ``u_ionogram.g_bank[B].u_row_ram``                 sample
    Transform      RM_IHPSG13_1P_256x32_c2_bm_bist  4                   ``u_xform.g_bank[B].u_bank_ram``                   sample
    Row FIFO       RM_IHPSG13_1P_256x32_c2_bm_bist  2                   ``u_row_fifo.g_bank[B].u_fifo_ram``                fabric
@@ -345,14 +345,31 @@ Table 5 gives the latency from the sample port to the capture write.
 8.2 Transform throughput
 ------------------------
 
-A frame takes 8 stages of 128 butterflies at two clocks each, plus the pipeline drain between stages, about 2,100 clocks (16.4 us). At the lowest ratio of 64 a frame period is ``256 * 64 / 32 MS/s = 512 us``, in which 24 frames need 394 us of the engine. Below a ratio of 49 the engine cannot keep up, so the ratio registers clamp at 64.
+A frame takes 8 stages of 128 butterflies at two clocks each, plus the pipeline drain between stages, about 2,100 clocks (16.4 us). At the lowest ratio of 64 a frame period is ``256 * 64 / 32 MS/s = 512 us``, in which 12 frames need 197 us of the engine, and 24 (at six lanes) would need 394 us. Below a ratio of 49 the engine cannot keep up, so the ratio registers clamp at 64.
+
+8.3 Size and the number of lanes
+--------------------------------
+
+The first synthesis of the whole design (slow corner, registers kept, no scan) gave the cell counts of Table 6. A lane came out at about 23,700 cells and 4,400 flip-flops, twice the first estimate, because the pruned CIC alone takes 10,000 cells and 2,400 flip-flops, and the lock unit at about 23,600 cells, four times the estimate, because its context table of 181 bits a context is held in reset flip-flops for the host.
+
+.. table:: Table 6. First synthesis by the number of lanes
+
+   =======  ===============  ==========  =====================================================
+   LANES    Cells            Registers   Outcome
+   =======  ===============  ==========  =====================================================
+   3        110,928          20,500      chosen: nearest to the planned 102,000 cells
+   4        138,682          25,636      placed at 56.5% in a 1,297 x 5,190 um outline
+   6        197,725          36,047      83% utilization at the 7 mm2 ceiling, chains of 1,130
+   =======  ===============  ==========  =====================================================
+
+``LANES`` is therefore 3 (12 contexts, 13 macros). Six lanes exceed both the outline ceiling at 58% and the sign-off capacity of about 150,000 synthesized cells.
 
 9 Unit interfaces
 =================
 
 All unit ports are synchronous to the unit's clock. ``rst_n`` is the unit's synchronized reset, ``test_en`` is ``scan_mode`` for the clock gates, and ``run`` is the sample copy of ``CTRL.RUN``. When ``run`` is 0 a unit returns its frame-level state to idle within one clock and holds it there. ``CTX = 4 * LANES``. Context numbers are global (0 to ``CTX - 1``). A ``tag`` is 6 bits: ``{valid, track, num[3:0]}``. Pulses are one clock long.
 
-.. table:: Table 6. Lane (``css_lane #(LANES, LANE)``)
+.. table:: Table 7. Lane (``css_lane #(LANES, LANE)``)
 
    ===============================  =====  ===========================================================================
    Port                             Dir    Meaning
@@ -371,20 +388,20 @@ All unit ports are synchronous to the unit's clock. ``rst_n`` is the unit's sync
 
 A command to an idle context starts it as a reload at the next sample, with its point counter preset for the stagger and its first frame marked invalid. A command to a running context is held and taken at its next frame boundary; a later command before that replaces it. The capture write of slot ``c`` is exactly ``11 + c`` clocks after ``in_valid`` is seen at the lane's input.
 
-.. table:: Table 7. Transform engine (``css_xform #(LANES)``)
+.. table:: Table 8. Transform engine (``css_xform #(LANES)``)
 
-   =====================================================  =====  ===================================================================
-   Port                                                   Dir    Meaning
-   =====================================================  =====  ===================================================================
-   ``req[CTX-1:0], tags[6*CTX-1:0]``                      in     ready frames of every lane, with tags
-   ``grant_valid, grant_ctx[4:0]``                        out    grant (pulse)
-   ``rd_valid, rd_data[63:0]``                            in     capture words from the read bus, 128 for each grant
-   ``out_valid, out_ctx[4:0], out_tag[5:0], out_bin[7:0]`` out    one bin every two clocks, bins 0 to 255 in order
-   ``out_i[15:0], out_q[15:0]``                           out    the bin's value
-   ``frame_done``                                         out    pulse with the last bin of a frame
-   =====================================================  =====  ===================================================================
+   ========================================================  =====  ===================================================================
+   Port                                                      Dir    Meaning
+   ========================================================  =====  ===================================================================
+   ``req[CTX-1:0], tags[6*CTX-1:0]``                         in     ready frames of every lane, with tags
+   ``grant_valid, grant_ctx[4:0]``                           out    grant (pulse)
+   ``rd_valid, rd_data[63:0]``                               in     capture words from the read bus, 128 for each grant
+   ``out_valid, out_ctx[4:0], out_tag[5:0], out_bin[7:0]``   out    one bin every two clocks, bins 0 to 255 in order
+   ``out_i[15:0], out_q[15:0]``                              out    the bin's value
+   ``frame_done``                                            out    pulse with the last bin of a frame
+   ========================================================  =====  ===================================================================
 
-.. table:: Table 8. Detector (``css_detector #(LANES)``)
+.. table:: Table 9. Detector (``css_detector #(LANES)``)
 
    ==========================================================  =====  ==========================================================
    Port                                                        Dir    Meaning
@@ -398,7 +415,7 @@ A command to an idle context starts it as a reload at the next sample, with its 
    ``tr_pm[12:0], tr_p0[12:0], tr_pp[12:0], tr_above``         out    ``p13`` of the bin and its neighbours, above threshold
    ==========================================================  =====  ==========================================================
 
-.. table:: Table 9. Lock and schedule (``css_lock #(LANES)``)
+.. table:: Table 10. Lock and schedule (``css_lock #(LANES)``)
 
    =========================================================================  =====  =================================================
    Port                                                                       Dir    Meaning
@@ -412,10 +429,10 @@ A command to an idle context starts it as a reload at the next sample, with its 
    ``close_valid, close_link[2:0]``                                           out    close a row at once (lost lock)
    ``freed_valid, freed_link[2:0]``                                           in     a closed row has drained
    ``ev_detect, ev_lost, ev_no_link``                                         out    event pulses
-   ``st_ctx[4:0], st_word[2:0], st_data[31:0]``                               in/out context table word for the host (registered)
+   ``st_ctx[4:0], st_word[2:0], st_data[31:0]``                               both   context table word for the host (registered)
    =========================================================================  =====  =================================================
 
-.. table:: Table 10. Ionogram (``css_ionogram #(LANES)``)
+.. table:: Table 11. Ionogram (``css_ionogram #(LANES)``)
 
    ===================================================  =====  =============================================================
    Port                                                 Dir    Meaning
@@ -423,7 +440,7 @@ A command to an idle context starts it as a reload at the next sample, with its 
    ``row_frames[7:0]``                                  in     frames in a row (0 is taken as 1)
    ``pw_*``                                             in     the detector's power stream
    ``link_valid, link_id``                              in     from the lock unit
-   ``close_valid, close_link``, ``freed_*``             in/out row close and link release
+   ``close_valid, close_link``, ``freed_*``             both   row close and link release
    ``xrst``                                             in     the crossing's sample half is in reset: abandon a drain, credits to 2
    ``credit``                                           in     pulse: the host released a row FIFO bank
    ``wf_valid, wf_data[32:0], wf_ready``                out    row words to the word FIFO, ``wf_data[32]`` is start of row
