@@ -1,0 +1,87 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Builds the top-level testbench in Verilator and runs it
+# ============================================================================
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+jobs=1
+if [ "${1:-}" = "-j" ]; then
+  jobs=$2
+  shift 2
+fi
+
+all_runs="workload detect_track chirp_dwell links_loss ratio_change ratio_clamp
+          registers overrun reset_sample reset_fabric reset_both reset_sweep"
+runs=${*:-$all_runs}
+
+out=${BENCH_OUT:-build/bench}
+mkdir -p "$out"
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models=(
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+  tests/bench/sg13g2_slgcp_1.v
+)
+
+if [ -f rtl/files.f ]; then
+  design=(-f rtl/files.f -Irtl)
+elif [ -f rtl/kilmar_css.sv ]; then
+  echo "rtl/files.f missing: taking every file in rtl/"
+  design=(-Irtl rtl/*.sv)
+else
+  echo "rtl/kilmar_css.sv or rtl/files.f missing: building against the port stub"
+  design=(tests/bench/kilmar_css_stub.sv)
+fi
+
+bench=(tb/kilmar_css_tb_pkg.sv tb/kilmar_css_ahb_monitor.sv tb/kilmar_css_tb.sv)
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+start=$(date +%s)
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL --x-initial unique --x-assign unique \
+  -j 4 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' --top-module kilmar_css_tb --Mdir "$out/obj" -o kilmar_css_tb \
+  "${models[@]}" "${design[@]}" "${bench[@]}" > "$out/build.log" 2>&1 || {
+    grep -m 20 '%Error' "$out/build.log" || tail -20 "$out/build.log"
+    exit 1
+  }
+echo "build: $(( $(date +%s) - start )) s"
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+one_run() {
+  local name=$1
+  local log=$out/run.$name.log
+  local begin end verdict
+  begin=$(date +%s.%N)
+  "$out/obj/kilmar_css_tb" "+test=$name" +period_ns=7.8125 > "$log" 2>&1 || true
+  end=$(date +%s.%N)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  printf '%-14s %6.1f s  %s\n' "$name" "$(echo "$end - $begin" | bc)" "${verdict:-NO VERDICT}"
+}
+export -f one_run
+export out
+
+printf '%s\n' $runs | xargs -P "$jobs" -I{} bash -c 'one_run {}'
+
+failed=0
+for name in $runs; do
+  grep -q '^BENCH PASS' "$out/run.$name.log" || failed=$((failed + 1))
+done
+echo "$(( $(echo $runs | wc -w) - failed )) passed, $failed failed"
+[ "$failed" -eq 0 ]
