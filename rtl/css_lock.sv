@@ -516,13 +516,13 @@ module css_lock #(
 
       // The stepped offset index is already in the table after a loss
       S_CORR: begin
-        write_frac = 1'b1;
+        write_frac       = 1'b1;
+        write_correction = 1'b1;
         if (lost_q) begin
           multiply_start = 1'b1;
           multiplicand   = {1'b0, row_offset_index};
           state_next     = S_MUL;
         end else begin
-          write_correction = 1'b1;
           divide_start     = 1'b1;
           state_next       = S_RECIP;
         end

@@ -132,15 +132,16 @@ class Model:
         c["miss"] = 0 if above else c["miss"] + 1
         frac = interpolate(pm, p0, pp)
         c["frac"] = frac
+        # The result that loses lock updates the correction like any other
+        e = signed(offset, 8) * 256 + frac
+        corr = signed(e - c["corr"], 16)
+        c["corr"] = corr
         if not above and c["miss"] >= LOCK_LOSS:
             self.events[1] += 1
             self.close_link = c["link"]
             c.update(mode=1, link_valid=0, link=0)
             self.step(k)
             return
-        e = signed(offset, 8) * 256 + frac
-        corr = signed(e - c["corr"], 16)
-        c["corr"] = corr
         self.command(k, 0, 1, (corr * ((1 << 40) // RATIO_TRACK)) >> 8)
 
     def freed(self, link):
