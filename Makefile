@@ -1,0 +1,155 @@
+# ==============================================================================
+# Makefile
+# Build flow of kilmar_css
+# ==============================================================================
+
+DESIGN      := kilmar_css
+SYNTH_DIR   := build/synth
+RESULTS     := build/flow
+REPORTS     := build/flow/reports
+LOGS        := build/flow/logs
+STAMPS      := build/stamps
+VIEWS       := build/views
+NETLIST     := $(SYNTH_DIR)/$(DESIGN).v
+
+RTL_LIST    ?= rtl/files.f
+LANES       ?= $(shell sed -n 's/.*parameter int LANES = \([0-9]\).*/\1/p' rtl/kilmar_css.sv)
+SETTINGS    ?= flow/settings.tcl
+SIGNOFF_CFG := signoff/$(DESIGN).toml
+OPENROAD    ?= openroad
+
+include tools/tools.mk
+
+export LANES
+export RESULTS_DIR := $(RESULTS)
+export REPORTS_DIR := $(REPORTS)
+export VIEWS_DIR   := $(VIEWS)
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+# ------------------------------------------------------------------------------
+# Inputs by stage
+# ------------------------------------------------------------------------------
+RTL_FILES   = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^\s*+/d' $(RTL_LIST) 2>/dev/null)
+SDC_FILES   := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(TOOL_FILES)
+
+VIEW_LIBS   := $(VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+               $(VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+               $(VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+SYNTH_IN    = $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(FLOW_COMMON) $(VIEW_LIBS)
+FLOOR_IN    = $(NETLIST) $(FLOW_COMMON) $(SDC_FILES) flow/floorplan.tcl \
+              flow/macros.tcl flow/pins.tcl flow/tracks.tcl
+SCAN_IN     = $(RESULTS)/2_1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
+GRID_IN     = $(RESULTS)/2_2_scan.odb $(FLOW_COMMON) flow/grid.tcl
+PLACE_IN    = $(RESULTS)/2_3_grid.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl \
+              flow/scan_stitch.tcl flow/interface.tcl flow/trees.tcl
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stamp holds the hash of its stage's inputs and is rewritten only when
+# that hash changes, so a stage reruns on new content, not on new dates.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.sha: $(SYNTH_IN) FORCE
+	$(call stamp,LANES=$(LANES))
+
+$(STAMPS)/floorplan.sha: $(FLOOR_IN) FORCE
+	$(call stamp,LANES=$(LANES))
+
+$(STAMPS)/scan.sha: $(SCAN_IN) FORCE
+	$(call stamp)
+
+$(STAMPS)/grid.sha: $(GRID_IN) FORCE
+	$(call stamp)
+
+$(STAMPS)/place.sha: $(PLACE_IN) FORCE
+	$(call stamp)
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+# The 512x64 Liberty of the platform states the read data's load limit in
+# farads where the file's unit is pF; the flow reads copies with 0.064 pF,
+# as the kit's other SRAM views give.
+$(VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(VIEWS)
+	sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(call run_synth,$@,$(SYNTH_DIR)/reports,$(RTL_LIST)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha
+	@mkdir -p $(LOGS)
+	SYNTH_NETLIST=$(NETLIST) $(call run_pnr,flow/floorplan.tcl) 2>&1 | tee $(LOGS)/2_1_floorplan.log
+
+$(RESULTS)/2_2_scan.odb: $(STAMPS)/scan.sha
+	FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb $(call run_pnr,flow/scan_swap.tcl) 2>&1 | tee $(LOGS)/2_2_scan.log
+
+$(RESULTS)/2_3_grid.odb: $(STAMPS)/grid.sha
+	SCAN_DB=$(RESULTS)/2_2_scan.odb $(call run_pnr,flow/grid.tcl) 2>&1 | tee $(LOGS)/2_3_grid.log
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	WRITE_DEF=1 GRID_DB=$(RESULTS)/2_3_grid.odb $(call run_pnr,flow/place.tcl) 2>&1 | tee $(LOGS)/3_place.log
+
+.PHONY: synth floorplan scan grid place flow
+synth:     $(NETLIST)
+floorplan: $(RESULTS)/2_1_floorplan.odb
+scan:      $(RESULTS)/2_2_scan.odb
+grid:      $(RESULTS)/2_3_grid.odb
+place:     $(RESULTS)/3_place.odb
+flow:      place
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+.PHONY: early check-floorplan check-floorplan-fails picture ci
+
+early: place
+	signoff run $(SIGNOFF_CFG) --early $(RESULTS)/3_place.def
+
+check-floorplan: place
+	CHECK_SETTINGS=$(SETTINGS) PLACED_DEF=$(RESULTS)/3_place.def \
+	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# A settings file that puts the sample port on the wrong edge must fail.
+check-floorplan-fails: place
+	@if $(MAKE) --no-print-directory check-floorplan SETTINGS=tests/cases/pin_wrong_side.tcl \
+	    > $(LOGS)/check_floorplan_fails.log 2>&1; then \
+	    echo "check-floorplan passed a floorplan with a pin on the wrong side"; exit 1; \
+	else \
+	    grep -m1 "FAIL pin" $(LOGS)/check_floorplan_fails.log; \
+	fi
+
+picture: place
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(REPORTS)/3_place.png \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	@echo "picture: $(REPORTS)/3_place.png"
+
+ci:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants
+	$(MAKE) flow
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+
+# ------------------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------------------
+.PHONY: clean
+clean:
+	rm -rf $(SYNTH_DIR) $(RESULTS) $(STAMPS) $(VIEWS)

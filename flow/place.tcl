@@ -1,0 +1,131 @@
+# ==============================================================================
+# place.tcl
+# Global placement, scan stitch, design repair and detailed placement
+# ==============================================================================
+
+source flow/common.tcl
+source flow/scan_stitch.tcl
+source flow/interface.tcl
+source flow/trees.tcl
+
+load_views
+read_db $::env(GRID_DB)
+load_timing
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_thread_count $thread_count
+run_hook place
+
+# ------------------------------------------------------------------------------
+# Start
+# ------------------------------------------------------------------------------
+set cell_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set free_area 0.0
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    set free_area [expr {$free_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set start_utilization [expr {$cell_area / $free_area}]
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+# Interface flops stand fixed at their macro pins through global placement.
+# A first placement gives the other flops their places for the chains and
+# the trees; the second goes on from it with the scan nets in view.
+set interface [place_interface_flops]
+global_placement -density $place_density
+stitch_scan_chains
+
+# Reset and scan enable trees are built on the first placement, since the
+# timed placement buffers these nets as they stand.
+build_trees
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+release_interface_flops $interface
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+run_hook repair
+repair_design -case_ports
+detailed_placement
+
+# Setup repair on placement estimates
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+set path_groups {clk_sample clk_fabric asynchronous {path delay}}
+
+proc group_slack {group} {
+    set worst [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1]
+    if {![llength $worst]} {
+        return {}
+    }
+    set failing [find_timing_paths -path_group [list $group] -path_delay max \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+    set tns 0.0
+    foreach path $failing {
+        set tns [expr {$tns + [get_property $path slack]}]
+    }
+    return [list [get_property [lindex $worst 0] slack] $tns [llength $failing]]
+}
+
+proc slack_table {handle title} {
+    global path_groups
+    puts $handle ""
+    puts $handle $title
+    puts $handle [format "  %-14s %10s %10s %8s" group "wns (ns)" "tns (ns)" failing]
+    foreach group $path_groups {
+        set figures [group_slack $group]
+        if {[llength $figures]} {
+            puts $handle [format "  %-14s %10.3f %10.3f %8d" [string map {" " _} $group] {*}$figures]
+        }
+    }
+}
+
+estimate_parasitics -placement
+report_design_area > $reports/place_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
+check_setup -verbose -unconstrained_endpoints -no_clock > $reports/place_constraints.rpt
+
+set handle [open $reports/place.rpt w]
+puts $handle [format "cell area at start    %.0f um2" $cell_area]
+puts $handle [format "free core area        %.0f um2" $free_area]
+puts $handle [format "utilization at start  %.1f %%" [expr {100.0 * $start_utilization}]]
+puts $handle [format "cells placed         %7d" [llength [[block] getInsts]]]
+slack_table $handle "setup, as repaired"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/place_setup_repair.rpt
+
+# The figures that count are those of the constraints alone: slow corner,
+# ideal clocks, the locked uncertainty and the 5 % derates.
+run_hook report
+slack_table $handle "setup, constraints alone"
+close $handle
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/place_setup.rpt
+report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -fields {slew cap fanout} \
+    > $reports/place_macro_read.rpt
+report_worst_slack -min > $reports/place_hold.rpt
+
+write_outputs 3_place
+
+# ------------------------------------------------------------------------------
+# Congestion
+# ------------------------------------------------------------------------------
+# Routed here only to judge the floorplan; the routes are not kept.
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt

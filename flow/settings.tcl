@@ -1,0 +1,167 @@
+# ==============================================================================
+# settings.tcl
+# Flow settings of kilmar_css, by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+set platform_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef        $platform_dir/lef/sg13g2_tech.lef
+set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
+set rc_settings     $platform_dir/setRC.tcl
+set site            CoreSite
+
+# The 512x64 views come with the platform, the 256x32 only with the kit. The
+# 512x64 Liberty is read from the build's copies with its load limit mended.
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
+set macro_lefs [list \
+    $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $sram_dir/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+set slow_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $views_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $views_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
+
+# Clock gates are instantiated by the RTL only.
+set dont_use_cells  {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_low         {sg13g2_tielo L_LO}
+set tie_high        {sg13g2_tiehi L_HI}
+set port_buffer     sg13g2_buf_4
+set thread_count    8
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+set top             kilmar_css
+set lanes           [expr {[info exists ::env(LANES)] ? $::env(LANES) : 3}]
+set func_sdc        constraints/kilmar_css_func.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# At three lanes the cells take 2.20 mm2 at the start of placement and the
+# macros with their halos 1.52 mm2, so 58 % needs a core of 5.32 mm2, which
+# at 4:1 is a die 1,168 um wide (5.46 mm2). The 256x32 banks stand in
+# pin-facing pairs, so every macro row is one 512x64 wide (784.5 um), and
+# with its halo and both core margins that leaves a west column of 350 um.
+# Its least width is set just below, so the fitted width binds.
+set target_utilization  0.58
+set aspect_ratio        4.0
+set max_die_area        7.0e6
+set trial_die_width     1300.0
+set core_margin         12.0
+set macro_halo          10.0
+set west_column_min     340.0
+
+# Pin channels hold one interface flop for every used macro pin and one hold
+# delay cell for every macro input, at this local density.
+set channel_density     0.5
+set scan_flop_area      63.504
+set hold_cell_area      16.3296
+set eco_room_cells      300
+set eco_cell_area       20.0
+
+# Macro column from north to south. The capture memories are split by lane,
+# the first half (rounded up) north of the center band. The first row turns
+# its pins south and each next row the other way, so rows pair up across pin
+# channels; the row after the strip faces the strip. Groups: capture C,
+# detector D, transform T, row FIFO F, ionogram I.
+set macro_column {
+    capture_north
+    detector
+    T0
+    T1
+    T2
+    T3
+    strip
+    F0
+    F1
+    capture_south
+    I0
+    I1
+}
+
+# Instance paths of the macros by group; the index of the group is the
+# number in the path.
+set macro_groups {
+    C   RM_IHPSG13_1P_512x64_c2_bm_bist {g_lane\[(\d+)\]\.u_lane\.u_cap_ram}
+    D   RM_IHPSG13_1P_512x64_c2_bm_bist {u_detector\.g_pair\[(\d+)\]\.u_avg_ram}
+    I   RM_IHPSG13_1P_512x64_c2_bm_bist {u_ionogram\.g_bank\[(\d+)\]\.u_row_ram}
+    T   RM_IHPSG13_1P_256x32_c2_bm_bist {u_xform\.g_bank\[(\d+)\]\.u_bank_ram}
+    F   RM_IHPSG13_1P_256x32_c2_bm_bist {u_row_fifo\.g_bank\[(\d+)\]\.u_fifo_ram}
+}
+
+# Logic that lies beside each group, by instance path, for channel heights.
+set group_units {
+    C   {g_lane\[(\d+)\]\.}
+    D   {u_detector\.}
+    I   {u_ionogram\.}
+    T   {u_xform\.}
+    F   {u_row_fifo\.}
+}
+
+# Pins by edge. Windows are the center band's strip on the east and west
+# edges, the whole edge on the south.
+set pin_edges {
+    west    {smp_valid smp_i[*] smp_q[*] smp_pps}
+    east    {ahb_* irq}
+    south   {clk_sample clk_fabric rst_sample_n rst_fabric_n scan_en scan_mode scan_in[*] scan_out[*]}
+}
+set pin_layer_horizontal  Metal3
+set pin_layer_vertical    Metal2
+set west_pin_window       400.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_chain_count    32
+set scan_max_length     1000
+set scan_fabric_chains  {31}
+set scan_flops {
+    sg13g2_dfrbpq_1     sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2     sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1      sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2      sg13g2_sdfrbp_2
+}
+set sync_first_stage    {u_sync.*stage1_q}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set rail_width          0.44
+set strap_tm1_width     2.2
+set strap_tm1_pitch     75.6
+set strap_tm1_offset    13.6
+# Core Metal5 straps: an odd number of rows between the power and the ground
+# strap (pitch 22 rows), so each lies on a rail of its own net. The first
+# power strap lies this many power rails up from the core's edge.
+set strap_m5_width      2.2
+set strap_m5_pitch      83.16
+set strap_m5_rails      5
+set macro_m5_width      2.2
+set macro_m5_pitch      20.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set signal_layers       Metal2-Metal5
+set clock_layers        Metal2-Metal5
+set place_density       0.65
+
+# Nets into this many reset or scan enable pins get a buffer tree.
+set tree_pins           {RESET_B SET_B SCE}
+set tree_least_sinks    64
+set tree_fanout         8
+set tree_buffer         sg13g2_buf_4
+
+# Interface flops fill the rows up to this depth in front of a macro's pins,
+# with this gap between neighbours.
+set interface_depth     40.0
+set interface_spacing   1.92
+set layer_adjustment    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
