@@ -9,7 +9,7 @@ patience = 4
 
 [files]
 synth = "build/synth/kilmar_css.v"
-def   = "build/flow/final.def"
+def   = "build/flow/3_place.def"
 gds   = "build/flow/final.gds"
 
 # Modes
@@ -20,6 +20,33 @@ sdc  = ["constraints/kilmar_css_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/kilmar_css_shift.sdc"]
+
+# Port drivers, loads and the budgets that the locked limits leave open
+[[timing.port]]
+name     = ["*"]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name      = ["scan_*"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = ["smp_*"]
+modes    = ["shift"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name      = ["ahb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["irq"]
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
 
 # Memories
 [[macro]]
