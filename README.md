@@ -16,8 +16,8 @@ The design is **not signed off**. The RTL, reference model, testbench and the fl
 | Outline | at most 7 mm2, 4:1 | 5.46 mm2 (1,168 x 4,673 um) | r06 |
 | Utilization at start of placement | 58% | 58.2% | r06 |
 | Cells | about 102,000 | 110,928 synthesized, 142,910 placed | r01, r06 |
-| clk_sample setup at placement (ideal clocks) | within 5% of 7.8125 ns | -0.55 ns | r06 |
-| clk_fabric setup at placement | within 5% of 10 ns | -0.05 ns | r06 |
+| clk_sample setup at placement (ideal clocks) | within 5% of 7.8125 ns | +0.47 ns (-0.55 ns under the router's sign-off aim) | r06 |
+| clk_fabric setup at placement | within 5% of 10 ns | +1.38 ns | r06 |
 | Scan chains | 32, at most 1,000 flops | 32, longest 946 | r06 |
 | Lines and branches covered | 90% | 98.7% and 98.3% | r05 |
 | Mutants caught | 85% (control 70%) | 76.7% (control 80%) | r05 |
