@@ -146,6 +146,13 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+	$(MAKE) equiv
+	$(MAKE) equiv-fails
+	$(MAKE) scan-shift
+	$(MAKE) scan-shift-fails
+
+# Equivalence and scan shift checks
+include tools/equiv.mk
 
 # ------------------------------------------------------------------------------
 # Housekeeping
