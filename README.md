@@ -21,6 +21,8 @@ The design is **not signed off**. The RTL, reference model, testbench and the fl
 | Scan chains | 32, at most 1,000 flops | 32, longest 946 | r06 |
 | Lines and branches covered | 90% | 98.7% and 98.3% | r05 |
 | Mutants caught | 85% (control 70%) | 76.7% (control 80%) | r05 |
+| Placed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to placement) | `make equiv` |
+| Scan shift through every chain | pattern returns | 32 of 32 chains | `make scan-shift` |
 | Setup and hold at every corner, IR drop, DRC, LVS | sign-off | not yet run | |
 
 The figures come from the commit that adds this README. `runs/README.rst` lists every run.
@@ -32,10 +34,12 @@ Tools needed: the `signoff` sign-off command, the synthesis, layout, simulation 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off's lock, design, bench and mutant checks, the flow to placement, the early sign-off on the placed DEF, the floorplan check and its failing case |
+| `make ci` | sign-off's lock, design, bench and mutant checks, the flow to placement, the early sign-off on the placed DEF, the floorplan check, the equivalence and scan shift checks, each with its failing case |
 | `make place` | synthesis, floorplan, scan swap, power grid and placement, each stage redone only when its inputs change |
 | `make early` | `signoff run signoff/kilmar_css.toml --early` on the placed design |
 | `make check-floorplan` | the project's floorplan and scan check |
+| `make equiv` | proves the placed netlist equal to the RTL (through the synthesized netlist), scan held off |
+| `make scan-shift` | shifts a pattern through each of the 32 chains of the placed netlist |
 | `tools/xcheck.sh kilmar_css build/xcheck` | four-state check that no output is unknown after reset |
 | `tests/bench/run.sh` | the twelve bench runs in Verilator |
 | `python3 tests/cases/gen_cases.py` | regenerates the model cases |
