@@ -21,6 +21,9 @@ SIGNOFF_HOME  ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 
 export FLOW_HOOKS
 
+# Warnings of the router for a constraint whose objects match nothing
+UNMATCHED_CONSTRAINT := \[WARNING STA-[0-9]+\] .* not found\.|does nothing: one of its lists is empty
+
 # ------------------------------------------------------------------------------
 # Commands
 # ------------------------------------------------------------------------------
