@@ -20,6 +20,9 @@ OPENROAD    ?= openroad
 
 include tools/tools.mk
 
+# A fresh clone has no build folder; the work tree may link it to a cache.
+$(shell [ -d build ] || mkdir -p build)
+
 export LANES
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
@@ -117,7 +120,7 @@ flow:      place
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-.PHONY: early check-floorplan check-floorplan-fails picture ci
+.PHONY: early check-floorplan check-floorplan-fails check-place picture ci
 
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(RESULTS)/3_place.def
@@ -135,15 +138,28 @@ check-floorplan-fails: place
 	    grep -m1 "FAIL pin" $(LOGS)/check_floorplan_fails.log; \
 	fi
 
+# Unconstrained ends, constraints that match nothing, and setup misses that
+# signoff/pending does not list.
+check-place: place
+	python3 scripts/check_place.py --design $(DESIGN) \
+	    --report $(REPORTS)/place.rpt --constraints $(REPORTS)/place_constraints.rpt \
+	    --congestion $(REPORTS)/place_congestion.rpt --pending signoff/pending \
+	    --unmatched '$(UNMATCHED_CONSTRAINT)' \
+	    --logs $(LOGS)/2_1_floorplan.log $(LOGS)/3_place.log 2>&1 | tee $(LOGS)/check_place.log
+
 picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(REPORTS)/3_place.png \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	@echo "picture: $(REPORTS)/3_place.png"
 
+# CI_SIGNOFF_ONLY narrows the sign-off groups for a trial of this target.
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+
 ci:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CFG) --only $(CI_SIGNOFF_ONLY)
 	$(MAKE) flow
 	$(MAKE) early
+	$(MAKE) check-place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) equiv
