@@ -8,9 +8,13 @@ proc hook_place {} {
 }
 
 # Sign-off aim comes after the port buffers, since under it buffer_ports
-# leaves out ports that have a delay and a driver.
+# leaves out ports that have a delay and a driver. The port budgets are the
+# specification's own figures, not shares of the period, so they stay put
+# when a clock misses. The aim takes late data 15 % slower in a design with
+# clock gates; sign-off read run r07 at the constraints' own slack (+0.61 ns
+# against +0.61 ns), so the share is that of a quiet stage.
 proc hook_repair {} {
-    set_signoff_aim
+    set_signoff_aim -ports 0 -share 1.01
 }
 
 # Reports of placement give the constraints' own figures, without the aim.

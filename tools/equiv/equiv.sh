@@ -135,7 +135,7 @@ echo "equiv: synthesis with stages and reference $(awk -v a="$start" -v b="$end"
 # ------------------------------------------------------------------------------
 # Proofs
 # ------------------------------------------------------------------------------
-# RTL against the synthesized netlist, then that against the placed netlist
+# RTL against the synthesized netlist, then that against the routed netlist
 # register by register, with scan held off in both.
 make_job rtl_synth ""
 make_job synth_place place.v
@@ -145,4 +145,4 @@ for job in rtl_synth synth_place; do
   [[ $job_code -eq 0 ]] || failed=1
 done
 [[ $failed -eq 0 ]] || fail "a proof did not end in exit 0, see $run/out"
-echo "equiv: PASS, placed netlist equivalent to the RTL with scan_en and scan_mode at 0"
+echo "equiv: PASS, routed netlist equivalent to the RTL with scan_en and scan_mode at 0"

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ==============================================================================
 # scan_shift.sh
-# Scan shift simulation of the placed netlist in poppy
+# Scan shift simulation of the routed netlist in poppy
 # ==============================================================================
 # Usage: tools/equiv/scan_shift.sh pass
 #        tools/equiv/scan_shift.sh fails SED_SCRIPT
