@@ -49,6 +49,9 @@ SCAN_IN     = $(RESULTS)/2_1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
 GRID_IN     = $(RESULTS)/2_2_scan.odb $(FLOW_COMMON) flow/grid.tcl
 PLACE_IN    = $(RESULTS)/2_3_grid.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl \
               flow/scan_stitch.tcl flow/interface.tcl flow/trees.tcl
+ROUTE_IN    = $(RESULTS)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl flow/channels.tcl
+CTS_IN      = $(RESULTS)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl \
+              flow/trunk.tcl flow/macros.tcl flow/interface.tcl
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -77,6 +80,12 @@ $(STAMPS)/grid.sha: $(GRID_IN) FORCE
 	$(call stamp)
 
 $(STAMPS)/place.sha: $(PLACE_IN) FORCE
+	$(call stamp)
+
+$(STAMPS)/cts.sha: $(CTS_IN) FORCE
+	$(call stamp)
+
+$(STAMPS)/route.sha: $(ROUTE_IN) FORCE
 	$(call stamp)
 
 # ------------------------------------------------------------------------------
@@ -109,18 +118,44 @@ $(RESULTS)/2_3_grid.odb: $(STAMPS)/grid.sha
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	WRITE_DEF=1 GRID_DB=$(RESULTS)/2_3_grid.odb $(call run_pnr,flow/place.tcl) 2>&1 | tee $(LOGS)/3_place.log
 
-.PHONY: synth floorplan scan grid place flow
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	PLACE_DB=$(RESULTS)/3_place.odb $(call run_pnr,flow/cts.tcl) 2>&1 | tee $(LOGS)/4_cts.log
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	WRITE_DEF=1 CTS_DB=$(RESULTS)/4_cts.odb $(call run_pnr,flow/route.tcl) 2>&1 | tee $(LOGS)/5_route.log
+
+# The SRAM streams hold empty placeholder cells of their bit cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+GDS_CELLS    := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+                $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+GDS_EMPTY    := RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+
+$(RESULTS)/final.gds: $(RESULTS)/5_route.odb scripts/def_to_gds.py
+	python3 scripts/def_to_gds.py --def $(RESULTS)/5_route.def --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_EMPTY)' \
+	    --out $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+.PHONY: synth floorplan scan grid place cts route gds flow
 synth:     $(NETLIST)
 floorplan: $(RESULTS)/2_1_floorplan.odb
 scan:      $(RESULTS)/2_2_scan.odb
 grid:      $(RESULTS)/2_3_grid.odb
 place:     $(RESULTS)/3_place.odb
-flow:      place
+cts:       $(RESULTS)/4_cts.odb
+route:     $(RESULTS)/5_route.odb
+gds:       $(RESULTS)/final.gds
+flow:      route
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-.PHONY: early check-floorplan check-floorplan-fails check-place picture ci
+.PHONY: early check-floorplan check-floorplan-fails check-place check-route picture ci
 
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(RESULTS)/3_place.def
@@ -141,11 +176,21 @@ check-floorplan-fails: place
 # Unconstrained ends, constraints that match nothing, and setup misses that
 # signoff/pending does not list.
 check-place: place
-	python3 scripts/check_place.py --design $(DESIGN) \
+	python3 scripts/check_layout.py --design $(DESIGN) --stage place \
 	    --report $(REPORTS)/place.rpt --constraints $(REPORTS)/place_constraints.rpt \
 	    --congestion $(REPORTS)/place_congestion.rpt --pending signoff/pending \
 	    --unmatched '$(UNMATCHED_CONSTRAINT)' \
 	    --logs $(LOGS)/2_1_floorplan.log $(LOGS)/3_place.log 2>&1 | tee $(LOGS)/check_place.log
+
+# Unrouted nets, router violations, open supplies, illegal cells or macros,
+# and slack misses that signoff/pending does not list.
+check-route: route
+	python3 scripts/check_layout.py --design $(DESIGN) --stage route \
+	    --report $(REPORTS)/route.rpt --constraints $(REPORTS)/route_constraints.rpt \
+	    --congestion $(REPORTS)/route_congestion.rpt --drc $(REPORTS)/route_drc.rpt \
+	    --unread $(REPORTS)/route_unread.rpt \
+	    --pending signoff/pending --unmatched '$(UNMATCHED_CONSTRAINT)' \
+	    --logs $(LOGS)/4_cts.log $(LOGS)/5_route.log 2>&1 | tee $(LOGS)/check_route.log
 
 picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(REPORTS)/3_place.png \
@@ -153,19 +198,22 @@ picture: place
 	@echo "picture: $(REPORTS)/3_place.png"
 
 # CI_SIGNOFF_ONLY narrows the sign-off groups for a trial of this target.
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff run $(SIGNOFF_CFG) --only $(CI_SIGNOFF_ONLY)
 	$(MAKE) flow
 	$(MAKE) early
 	$(MAKE) check-place
+	$(MAKE) check-route
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) equiv
 	$(MAKE) equiv-fails
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-fails
+	$(MAKE) xcheck
+	$(MAKE) xcheck-fails
 
 # Equivalence and scan shift checks
 include tools/equiv.mk

@@ -62,3 +62,35 @@ proc write_outputs {stem} {
         write_def $results/$stem.def
     }
 }
+
+# ------------------------------------------------------------------------------
+# Slack by path group
+# ------------------------------------------------------------------------------
+set path_groups {clk_sample clk_fabric asynchronous {path delay}}
+
+proc group_slack {group {delay max}} {
+    set worst [find_timing_paths -path_group [list $group] -path_delay $delay -group_path_count 1]
+    if {![llength $worst]} {
+        return {}
+    }
+    set failing [find_timing_paths -path_group [list $group] -path_delay $delay \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+    set tns 0.0
+    foreach path $failing {
+        set tns [expr {$tns + [get_property $path slack]}]
+    }
+    return [list [get_property [lindex $worst 0] slack] $tns [llength $failing]]
+}
+
+proc slack_table {handle title {delay max}} {
+    global path_groups
+    puts $handle ""
+    puts $handle $title
+    puts $handle [format "  %-14s %10s %10s %8s" group "wns (ns)" "tns (ns)" failing]
+    foreach group $path_groups {
+        set figures [group_slack $group $delay]
+        if {[llength $figures]} {
+            puts $handle [format "  %-14s %10.3f %10.3f %8d" [string map {" " _} $group] {*}$figures]
+        }
+    }
+}

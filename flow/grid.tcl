@@ -32,16 +32,17 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap
     -offset $strap_tm1_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Core Metal5 straps, each centred on a rail of its own net. They join
+# Core Metal5 straps lie midway between a power and a ground rail. They join
 # TopMetal1 alone, so the rails reach them only through the stacks at the
-# TopMetal1 crossings. A Metal1 to Metal5 connection would put a via wall
-# under the whole length of each strap and close Metal2 to Metal4 there.
-# The straps form a grid of their own, since in the rails' grid the channel
-# repair takes them for the rails' next layer and fails.
+# TopMetal1 crossings, and those stacks land beside the straps, not under
+# their vias. A Metal1 to Metal5 connection would put a via wall under the
+# whole length of each strap and close Metal2 to Metal4 there. The straps
+# form a grid of their own, since in the rails' grid the channel repair takes
+# them for the rails' next layer and fails.
 set first_row [lindex [[block] getRows] 0]
 set row_height [microns [[$first_row getSite] getHeight]]
 set power_rail [expr {[microns [lindex [$first_row getOrigin] 1]] + ([$first_row getOrient] eq "R0" ? $row_height : 0.0)}]
-set strap_m5_offset [expr {$power_rail - [microns [[[block] getCoreArea] yMin]] + 2 * $strap_m5_rails * $row_height}]
+set strap_m5_offset [expr {$power_rail - [microns [[[block] getCoreArea] yMin]] + (2 * $strap_m5_rails + 0.5) * $row_height}]
 
 define_pdn_grid -name core_straps -voltage_domains CORE
 add_pdn_stripe -grid core_straps -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \

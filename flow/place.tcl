@@ -70,35 +70,6 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
-set path_groups {clk_sample clk_fabric asynchronous {path delay}}
-
-proc group_slack {group} {
-    set worst [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1]
-    if {![llength $worst]} {
-        return {}
-    }
-    set failing [find_timing_paths -path_group [list $group] -path_delay max \
-        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
-    set tns 0.0
-    foreach path $failing {
-        set tns [expr {$tns + [get_property $path slack]}]
-    }
-    return [list [get_property [lindex $worst 0] slack] $tns [llength $failing]]
-}
-
-proc slack_table {handle title} {
-    global path_groups
-    puts $handle ""
-    puts $handle $title
-    puts $handle [format "  %-14s %10s %10s %8s" group "wns (ns)" "tns (ns)" failing]
-    foreach group $path_groups {
-        set figures [group_slack $group]
-        if {[llength $figures]} {
-            puts $handle [format "  %-14s %10.3f %10.3f %8d" [string map {" " _} $group] {*}$figures]
-        }
-    }
-}
-
 estimate_parasitics -placement
 report_design_area > $reports/place_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt

@@ -41,6 +41,7 @@ set thread_count    8
 set top             kilmar_css
 set lanes           [expr {[info exists ::env(LANES)] ? $::env(LANES) : 3}]
 set func_sdc        constraints/kilmar_css_func.sdc
+set shift_sdc       constraints/kilmar_css_shift.sdc
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -138,8 +139,7 @@ set rail_width          0.44
 set strap_tm1_width     2.2
 set strap_tm1_pitch     75.6
 set strap_tm1_offset    13.6
-# Core Metal5 straps: an odd number of rows between the power and the ground
-# strap (pitch 22 rows), so each lies on a rail of its own net. The first
+# Core Metal5 straps lie half a row above a rail, pitch 22 rows. The first
 # power strap lies this many power rails up from the core's edge.
 set strap_m5_width      2.2
 set strap_m5_pitch      83.16
@@ -165,3 +165,9 @@ set tree_buffer         sg13g2_buf_4
 set interface_depth     40.0
 set interface_spacing   1.92
 set layer_adjustment    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# Hold into the SRAMs needs a margin at the fast corner.
+set hold_margin         0.1

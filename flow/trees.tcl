@@ -47,8 +47,9 @@ proc split_points {points groups} {
         [split_points [lrange $sorted $cut end] [expr {$groups - $low}]]]
 }
 
-# One buffer at the centre of each group of loads drives it. Returns the
-# buffer's input as a load point of the level above.
+# One buffer at the centre of each group of loads drives it. The buffer and
+# its net are named apart, since parasitics files share one name map.
+# Returns the buffer's input as a load point of the level above.
 proc drive_group {points stem} {
     global tree_buffer tree_count
     set x 0
@@ -62,7 +63,7 @@ proc drive_group {points stem} {
 
     incr tree_count
     set master [[ord::get_db] findMaster $tree_buffer]
-    set buffer [odb::dbInst_create [block] $master "${stem}_tree_$tree_count"]
+    set buffer [odb::dbInst_create [block] $master "${stem}_tree_buffer_$tree_count"]
     $buffer setSourceType TIMING
     set net [odb::dbNet_create [block] "${stem}_tree_$tree_count"]
     [$buffer findITerm X] connect $net

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_place.py
-# Placed design held to its constraints and known misses
+# check_layout.py
+# Placed or routed design held to its constraints and known misses
 # ==============================================================================
 
 import argparse
@@ -15,7 +15,7 @@ def read(path):
     try:
         return Path(path).read_text()
     except OSError as error:
-        raise SystemExit(f"check_place: cannot read {path}: {error.strerror}")
+        raise SystemExit(f"check_layout: cannot read {path}: {error.strerror}")
 
 
 # ------------------------------------------------------------------------------
@@ -25,7 +25,7 @@ def slack_table(text, title):
     """Rows of one slack table of the placement report: group -> wns, tns, failing."""
     lines = text.splitlines()
     if title not in lines:
-        raise SystemExit(f"check_place: the placement report has no table '{title}'")
+        raise SystemExit(f"check_layout: the report has no table '{title}'")
     rows = {}
     for line in lines[lines.index(title) + 2:]:
         fields = line.split()
@@ -33,7 +33,7 @@ def slack_table(text, title):
             break
         rows[fields[0]] = (float(fields[1]), float(fields[2]), int(fields[3]))
     if not rows:
-        raise SystemExit(f"check_place: the table '{title}' is empty")
+        raise SystemExit(f"check_layout: the table '{title}' is empty")
     return rows
 
 
@@ -47,14 +47,23 @@ def pending_keys(path):
     return keys
 
 
-def slack_known(keys, design, group):
+def known(keys, design, check, own):
+    """The pending key that lists a miss: the sign-off check's, or the flow's own."""
     for key in keys:
         parts = key.split(":")
-        if len(parts) >= 2 and fnmatch.fnmatchcase(design, parts[0]) and parts[1] == "slack":
+        if len(parts) >= 2 and fnmatch.fnmatchcase(design, parts[0]) and parts[1] == check:
             return key
-        if key in ("flow:place_wns", f"flow:place_wns:{group}"):
+        if key in own:
             return key
     return None
+
+
+def figure(text, label):
+    """The value after a label at the start of a line of the route report."""
+    match = re.search(rf"^{re.escape(label)}\s+(\S+)\s*$", text, re.M)
+    if not match:
+        raise SystemExit(f"check_layout: the report has no line '{label}'")
+    return match.group(1)
 
 
 def overflow(text):
@@ -67,6 +76,9 @@ def overflow(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
+    parser.add_argument("--stage", choices=("place", "route"), required=True)
+    parser.add_argument("--drc", help="router violations, for the route stage")
+    parser.add_argument("--unread", help="inputs that nothing reads, for the route stage")
     parser.add_argument("--report", required=True)
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--congestion", required=True)
@@ -81,10 +93,14 @@ def main():
         results.append(ok)
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
 
-    unconstrained = [line for line in read(options.constraints).splitlines() if line.strip()]
-    verdict("constrained", not unconstrained,
-            "every endpoint constrained and clocked" if not unconstrained
-            else "; ".join(line.strip() for line in unconstrained[:4]))
+    unread = set(read(options.unread).split()) if options.unread else set()
+    unconstrained = [line.strip() for line in read(options.constraints).splitlines()
+                     if line.strip() and not line.startswith("Warning: There are")]
+    left = [name for name in unconstrained if name not in unread]
+    verdict("constrained", not left,
+            "every endpoint constrained and clocked" if not left else "; ".join(left[:4]))
+    if unconstrained and not left:
+        print(f"note: {len(unconstrained)} unread inputs listed as unconstrained: {' '.join(unconstrained)}")
 
     pattern = re.compile(options.unmatched)
     unmatched = []
@@ -96,18 +112,36 @@ def main():
 
     keys = pending_keys(options.pending)
     report = read(options.report)
-    for group, (wns, tns, failing) in slack_table(report, "setup, constraints alone").items():
-        known = slack_known(keys, options.design, group) if wns < 0 else None
-        detail = f"wns {wns:.3f} ns, tns {tns:.3f} ns, {failing} ends"
-        if known:
-            detail += f", listed as {known}"
-        verdict(f"slack_{group}", wns >= 0 or known is not None, detail)
+    stage = options.stage
+    tables = [("setup, constraints alone", "slack", "wns")] if stage == "place" else \
+        [("setup, extracted", "slack", "wns"), ("hold, extracted", "slack", "hold")]
+    for title, check, kind in tables:
+        for group, (wns, tns, failing) in slack_table(report, title).items():
+            own = (f"flow:{stage}_{kind}", f"flow:{stage}_{kind}:{group}")
+            listed = known(keys, options.design, check, own) if wns < 0 else None
+            detail = f"{title.split(',')[0]} wns {wns:.3f} ns, tns {tns:.3f} ns, {failing} ends"
+            if listed:
+                detail += f", listed as {listed}"
+            verdict(f"{kind}_{group}", wns >= 0 or listed is not None, detail)
+
+    if stage == "route":
+        violations = len(re.findall(r"^violation type:", read(options.drc), re.M))
+        listed = known(keys, options.design, "routing", ("flow:route_drc",)) if violations else None
+        verdict("router_drc", violations == 0 or listed is not None,
+                f"{violations} violations" + (f", listed as {listed}" if listed else ""))
+        faults = int(figure(report, "wiring faults"))
+        verdict("wiring", faults == 0, f"{faults} opens, dead ends or rings")
+        for net in ("VDD", "VSS"):
+            state = figure(report, f"supply {net}")
+            verdict(f"supply_{net}", state == "joined", f"{net} grid {state}")
+        state = figure(report, "placement")
+        verdict("placement", state == "legal", f"cells and macros {state}")
 
     print(f"note: global route overflow {overflow(read(options.congestion))} tracks; "
-          f"pending keys read: {options.design}:slack, flow:place_wns, flow:place_wns:GROUP")
+          f"pending keys read: {options.design}:slack, {options.design}:routing, flow:{stage}_*")
     passed = sum(results)
     failed = len(results) - passed
-    print(f"check_place: {passed} passed, {failed} failed")
+    print(f"check_layout: {passed} passed, {failed} failed")
     return 1 if failed else 0
 
 

@@ -9,7 +9,7 @@ patience = 4
 
 [files]
 synth = "build/synth/kilmar_css.v"
-def   = "build/flow/3_place.def"
+def   = "build/flow/5_route.def"
 gds   = "build/flow/final.gds"
 
 # Modes
