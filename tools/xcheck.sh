@@ -26,6 +26,7 @@ options=()
   echo "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   if [[ -n $netlist ]]; then
     [[ -s $netlist ]] || { echo "xcheck: FAIL, missing netlist $netlist"; exit 1; }
+    echo "+define+XCHECK_NETLIST"
     echo "$cells/sg13g2_udp.v"
     echo "$cells/sg13g2_stdcell.v"
     echo "$netlist"
