@@ -48,6 +48,53 @@ name      = ["irq"]
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
+# Inputs that the AHB-Lite slave does not need
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are served as single transfers and protection is not checked; HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, which get the same zero-wait OKAY"
+
+# Crossings between clk_sample and clk_fabric, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.acknowledge_toggle", "u_config_cdc.request_toggle", "u_credit_cdc.toggle",
+          "u_event_cdc.toggle", "u_row_cdc.read_gray", "u_row_cdc.write_gray"]
+reason = "toggles of the handshakes and the Gray-coded pointers of the word FIFO, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_sample_n"]
+to     = ["u_sample_reset.u_sync.stage1_q", "u_sample_reset.u_sync.stage2_q"]
+reason = "asserted asynchronously, released through the sample domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+to     = ["u_fabric_reset.u_sync.stage1_q", "u_fabric_reset.u_sync.stage2_q"]
+reason = "asserted asynchronously, released through the fabric domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_fabric_reset.u_sync.stage2_q", "u_sample_reset.u_sync.stage2_q"]
+reason = "each half of a crossing is cleared from a synchronized copy of the other domain's reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.response_held"]
+to     = ["u_host.hrdata_q"]
+reason = "the response word stays held until the acknowledge toggle, synchronized into the fabric domain, enables its capture"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.request_held"]
+to     = ["u_config_cdc.target_request"]
+reason = "the request word stays held until the request toggle, synchronized into the sample domain, enables its capture"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_row_cdc.storage"]
+reason = "a FIFO word is read only behind the synchronized write pointer, which passes it after the word is written"
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
