@@ -21,3 +21,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 source constraints/kilmar_css_interfaces.sdc
+
+# ------------------------------------------------------------------------------
+# Ionogram adder stage
+# ------------------------------------------------------------------------------
+set adder_inputs  [get_cells {u_ionogram.old_q* u_ionogram.power_q*}]
+set adder_outputs [get_cells {u_ionogram.sum_q*}]
+# The adder stage of the ionogram's accumulation keeps 3 ns of the period for
+# the leaky accumulation that is to follow, so its paths are held to the
+# period less 3 ns.
+set_max_delay 4.8 -from $adder_inputs -to $adder_outputs
