@@ -155,7 +155,8 @@ flow:      route
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-.PHONY: early check-floorplan check-floorplan-fails check-place check-route picture ci
+.PHONY: early check-floorplan check-floorplan-fails check-place check-route check-clocks \
+        check-clocks-fails check-adder-stage check-adder-stage-fails picture ci signoff
 
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(RESULTS)/3_place.def
@@ -192,10 +193,41 @@ check-route: route
 	    --pending signoff/pending --unmatched '$(UNMATCHED_CONSTRAINT)' \
 	    --logs $(LOGS)/4_cts.log $(LOGS)/5_route.log 2>&1 | tee $(LOGS)/check_route.log
 
-picture: place
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(REPORTS)/3_place.png \
+# Clock trees by domain and corner, with each macro's lead over its
+# registers (review finding R13)
+check-clocks: route
+	ROUTED_DEF=$(RESULTS)/5_route.def CHECK_CORNER=slow \
+	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks_slow.log
+	ROUTED_DEF=$(RESULTS)/5_route.def CHECK_CORNER=fast \
+	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks_fast.log
+
+# A lead window that no macro can meet must fail.
+check-clocks-fails: route
+	@if ROUTED_DEF=$(RESULTS)/5_route.def CHECK_LEAD_MIN=2.0 CHECK_LEAD_MAX=3.0 \
+	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl > $(LOGS)/check_clocks_fails.log 2>&1; then \
+	    echo "check-clocks passed a lead window of 2 to 3 ns"; exit 1; \
+	else \
+	    grep -m1 "FAIL lead" $(LOGS)/check_clocks_fails.log; \
+	fi
+
+# Setup slack of the ionogram's adder stage (review finding R9)
+check-adder-stage: route
+	ROUTED_DEF=$(RESULTS)/5_route.def \
+	    $(OPENROAD) -exit -no_init scripts/check_adder_stage.tcl 2>&1 | tee $(LOGS)/check_adder_stage.log
+
+# A required slack of 10 ns must fail.
+check-adder-stage-fails: route
+	@if ROUTED_DEF=$(RESULTS)/5_route.def CHECK_MIN_SLACK=10 \
+	    $(OPENROAD) -exit -no_init scripts/check_adder_stage.tcl > $(LOGS)/check_adder_stage_fails.log 2>&1; then \
+	    echo "check-adder-stage passed a required slack of 10 ns"; exit 1; \
+	else \
+	    grep -m1 "FAIL adder_stage" $(LOGS)/check_adder_stage_fails.log; \
+	fi
+
+picture: route
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/5_route.def PICTURE_PNG=$(REPORTS)/5_route.png \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
-	@echo "picture: $(REPORTS)/3_place.png"
+	@echo "picture: $(REPORTS)/5_route.png"
 
 # CI_SIGNOFF_ONLY narrows the sign-off groups for a trial of this target.
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
@@ -214,6 +246,19 @@ ci:
 	$(MAKE) scan-shift-fails
 	$(MAKE) xcheck
 	$(MAKE) xcheck-fails
+
+# The whole sign-off from a clean checkout: the layout to GDS, the command,
+# and the project's own checks of what the command does not measure.
+SIGNOFF_CHECKS := check-route check-floorplan check-floorplan-fails check-clocks check-clocks-fails \
+                  check-adder-stage check-adder-stage-fails equiv scan-shift xcheck
+
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CFG) || status=1; \
+	for target in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
+	done; \
+	exit $$status
 
 # Equivalence and scan shift checks
 include tools/equiv.mk

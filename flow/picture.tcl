@@ -12,6 +12,8 @@ foreach lef $macro_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only; the rails would cover them at this scale.
-set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}]
-save_image -resolution $resolution -display_option {Nets/* false} $::env(PICTURE_PNG)
+# Cells, macros and signal wires; the supply grid would cover them at this
+# scale.
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 3.0}]
+save_image -resolution $resolution -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} $::env(PICTURE_PNG)

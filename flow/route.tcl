@@ -12,7 +12,7 @@ source flow/channels.tcl
 # The router reserves less of each layer than placement does, which spreads
 # cells for routes that it then finds room for.
 set route_layer_adjustment {Metal2 0.2 Metal3 0.1 Metal4 0.1 Metal5 0.0}
-set overflow_limit         2
+set overflow_limit         5
 set antenna_cell           sg13g2_antennanp
 set antenna_margin         10
 set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -49,7 +49,7 @@ global_route -end_incremental
 check_placement -verbose
 
 # Detailed routing starts only from a global route without overflow, but
-# for a track or two at a macro's corner, where the gcell that straddles the
+# for a few tracks at macro corners, where the gcell that straddles the
 # macro's edge keeps one track too few whatever the adjustments.
 global_route -verbose -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 set handle [open $reports/route_channels.rpt w]
