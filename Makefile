@@ -155,7 +155,7 @@ flow:      route
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-.PHONY: early check-floorplan check-floorplan-fails check-place check-route check-clocks \
+.PHONY: early check-floorplan check-floorplan-fails check-place check-route check-route-fails check-clocks \
         check-clocks-fails check-adder-stage check-adder-stage-fails picture ci signoff
 
 early: place
@@ -192,6 +192,20 @@ check-route: route
 	    --unread $(REPORTS)/route_unread.rpt \
 	    --pending signoff/pending --unmatched '$(UNMATCHED_CONSTRAINT)' \
 	    --logs $(LOGS)/4_cts.log $(LOGS)/5_route.log 2>&1 | tee $(LOGS)/check_route.log
+
+# A route report with a setup miss, wiring faults and an open supply must
+# fail.
+check-route-fails: route
+	@if python3 scripts/check_layout.py --design $(DESIGN) --stage route \
+	    --report tests/cases/route_miss.rpt --constraints $(REPORTS)/route_constraints.rpt \
+	    --congestion $(REPORTS)/route_congestion.rpt --drc $(REPORTS)/route_drc.rpt \
+	    --unread $(REPORTS)/route_unread.rpt --pending signoff/pending \
+	    --unmatched '$(UNMATCHED_CONSTRAINT)' --logs $(LOGS)/5_route.log \
+	    > $(LOGS)/check_route_fails.log 2>&1; then \
+	    echo "check-route passed a report with misses"; exit 1; \
+	else \
+	    grep -m1 "FAIL wns_clk_sample" $(LOGS)/check_route_fails.log; \
+	fi
 
 # Clock trees by domain and corner, with each macro's lead over its
 # registers (review finding R13)
@@ -238,6 +252,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-place
 	$(MAKE) check-route
+	$(MAKE) check-route-fails
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) equiv
