@@ -27,6 +27,17 @@ module kilmar_css_tb;
   localparam int          ROW_WORDS        = 1 + 257 * 128;
   localparam int          PRINT_LIMIT      = 8;
   localparam int          SWEEP_SPAN_NS    = 150;
+  localparam int          SHIFT_RATIO      = 66;
+  localparam int          ROW_HOLD_CYCLES  = 3000;
+  localparam logic [47:0] SCAN_BASE        = 48'hFFF0_0000_0000;
+  localparam logic [47:0] SCAN_RATE        = 48'h0000_0000_3A00;
+  localparam logic [47:0] NULL_STEP        = 48'h0400_0000_0000;
+  localparam logic [47:0] SEARCH_BIN       = 48'h0004_0000_0000;
+  localparam int          TONES            = 2;
+  localparam int          TONE_CONTEXT [2] = '{3, 1};
+  localparam int          TONE_BIN [2]     = '{6, -5};
+  localparam real         TONE_AMPLITUDE   = 2000.0;
+  localparam int          TRACK_ROW_LIMIT  = 12000;
   localparam logic [31:0] UNSET            = 32'hBAD0_BAD0;
   localparam logic [31:0] END_MARK         = 32'hFFFF_FFFF;
 
@@ -182,7 +193,7 @@ module kilmar_css_tb;
   // Sample source
   // ==========================================================================
 
-  typedef enum int {SMP_OFF, SMP_NOISE, SMP_JITTER, SMP_CASE, SMP_MANUAL} smp_mode_t;
+  typedef enum int {SMP_OFF, SMP_NOISE, SMP_TONE, SMP_JITTER, SMP_CASE, SMP_MANUAL} smp_mode_t;
 
   smp_mode_t   smp_mode    = SMP_OFF;
   int          smp_wait    = 0;
@@ -190,6 +201,8 @@ module kilmar_css_tb;
   int          smp_total   = 0;
   longint      smp_sent    = 0;
   logic [31:0] noise_state = 32'h1357_9BDF;
+  logic [47:0] tone_freq  [TONES];
+  logic [31:0] tone_phase [TONES];
   logic [31:0] smp_words [SMP_WORDS];
 
   function automatic logic [31:0] xorshift(logic [31:0] value);
@@ -198,6 +211,21 @@ module kilmar_css_tb;
     next = next ^ (next >> 17);
     next = next ^ (next << 5);
     return next;
+  endfunction
+
+  // Half-scale noise plus weak tones at the phases of their NCOs
+  function automatic logic [31:0] tone_sample(logic [31:0] noise);
+    real         angle;
+    logic [15:0] sum_i;
+    logic [15:0] sum_q;
+    sum_i = 16'($signed(noise[15:0]) >>> 1);
+    sum_q = 16'($signed(noise[31:16]) >>> 1);
+    for (int t = 0; t < TONES; t++) begin
+      angle = 2.0 * 3.14159265358979 * real'(tone_phase[t]) / 4294967296.0;
+      sum_i += 16'(int'(TONE_AMPLITUDE * $cos(angle)));
+      sum_q += 16'(int'(TONE_AMPLITUDE * $sin(angle)));
+    end
+    return {sum_q, sum_i};
   endfunction
 
   // Written like a flip-flop, so the design takes each value one edge later
@@ -216,6 +244,13 @@ module kilmar_css_tb;
           {smp_q, smp_i} <= smp_words[smp_index];
           if (smp_index >= smp_total)
             smp_mode = SMP_OFF;
+        end else if (smp_mode == SMP_TONE) begin
+          noise_state = xorshift(noise_state);
+          {smp_q, smp_i} <= tone_sample(noise_state);
+          for (int t = 0; t < TONES; t++) begin
+            tone_phase[t] = tone_phase[t] + tone_freq[t][47:16];
+            tone_freq[t]  = tone_freq[t] + SCAN_RATE;
+          end
         end else begin
           noise_state = xorshift(noise_state);
           {smp_q, smp_i} <= noise_state;
@@ -638,14 +673,17 @@ module kilmar_css_tb;
   // Common checks
   // ==========================================================================
 
-  task automatic configure_scan(input int ratio);
+  task automatic configure_scan(input int ratio, input bit null_step = 1'b0);
     reg_write(REG_RATIO_SEARCH, ratio);
     reg_write(REG_RATIO_TRACK, ratio);
     reg_write(REG_THRESH_FACTOR, 32'd255);
-    reg_write(REG_OFFSET_STEP_LO, 32'h0180_0000);
-    reg_write(REG_OFFSET_BASE_HI, 32'h0000_FFF0);
+    if (null_step)
+      reg_write(REG_OFFSET_STEP_HI, 32'(NULL_STEP >> 32));
+    else
+      reg_write(REG_OFFSET_STEP_LO, 32'h0180_0000);
+    reg_write(REG_OFFSET_BASE_HI, 32'(SCAN_BASE >> 32));
     for (int r = 0; r < 8; r++)
-      reg_write(rate_lo(r), 32'h0000_3A00 * (r + 1));
+      reg_write(rate_lo(r), 32'(SCAN_RATE) * (r + 1));
   endtask
 
   task automatic read_frames(output logic [31:0] frames);
@@ -688,14 +726,18 @@ module kilmar_css_tb;
     end
   endtask
 
+  function automatic int stagger_points(input int k);
+    return (32 * k / 3) % 256;
+  endfunction
+
   // Clocks from RUN to the end of the earliest first frame at a ratio of 64,
   // with room for its transform
   function automatic int first_frame_cycles();
     int longest;
     longest = 0;
     for (int k = 0; k < contexts; k++)
-      if ((32 * k / 3) % 256 > longest)
-        longest = (32 * k / 3) % 256;
+      if (stagger_points(k) > longest)
+        longest = stagger_points(k);
     return (256 - longest) * 64 * SAMPLE_SPACING + 4096;
   endfunction
 
@@ -733,6 +775,110 @@ module kilmar_css_tb;
   // Run: workload
   // ==========================================================================
 
+  // Each tone lies three eighths of a bin above search bin TONE_BIN of its
+  // context's hypothesis. Every other context sees it within a few bins of a
+  // multiple of 500 kHz, where the decimator has its nulls.
+  function automatic logic [47:0] tone_start_freq(input int t);
+    return SCAN_BASE + 48'(TONE_CONTEXT[t]) * NULL_STEP + 48'(TONE_BIN[t]) * SEARCH_BIN
+           + 3 * (SEARCH_BIN >> 3);
+  endfunction
+
+  function automatic int tone_of(input int k);
+    for (int t = 0; t < TONES; t++)
+      if (TONE_CONTEXT[t] == k)
+        return t;
+    return -1;
+  endfunction
+
+  // Both tone contexts detect after their first dwell, context 3 first, so
+  // they take links 0 and 1. The first track frame of each ends ten frames
+  // after its short first frame, and with ROW_FRAMES at 1 it is drained
+  // alone as a row. No other context detects, so each has stepped once and
+  // holds no peak.
+  task automatic check_tone_track(input longint origin);
+    logic [31:0] header;
+    logic [31:0] data;
+    logic [31:0] track;
+    logic [31:0] largest;
+    longint      last_end;
+    longint      frame_end;
+    int          largest_bin;
+    int          fraction;
+    int          offset;
+    int          k;
+    int          t;
+
+    last_end = 0;
+    for (t = 0; t < TONES; t++) begin
+      frame_end = origin + SAMPLE_SPACING * 64 * (256 - stagger_points(TONE_CONTEXT[t]) + 10 * 256);
+      if (frame_end > last_end)
+        last_end = frame_end;
+    end
+    arm_watchdog(real'(last_end - sample_cycles + TRACK_ROW_LIMIT) * sample_period_ns + 2.0e5);
+    wait_until_cycle(last_end);
+
+    // One row for each link, in link order
+    for (t = 0; t < TONES; t++) begin
+      do
+        reg_read(REG_ROW_HEADER, header);
+      while (!header[31] && sample_cycles < last_end + TRACK_ROW_LIMIT);
+      if (!header[31]) begin
+        fail($sformatf("row of link %0d missing %0d clk_sample cycles after the last first track frame",
+                       t, TRACK_ROW_LIMIT));
+        continue;
+      end
+      if (header !== ((32'd1 << 31) | (32'd1 << 8) | (32'(TONE_CONTEXT[t]) << 3) | 32'(t)))
+        fail($sformatf("row header 0x%08x, expected one frame of context %0d on link %0d",
+                       header, TONE_CONTEXT[t], t));
+      largest     = '0;
+      largest_bin = 0;
+      for (int bin = 0; bin < 256; bin++) begin
+        reg_read(REG_ROW_DATA, data);
+        if (data > largest) begin
+          largest     = data;
+          largest_bin = bin;
+        end
+      end
+      if (largest_bin != 0)
+        fail($sformatf("row of link %0d peaks in bin %0d (0x%08x), expected bin 0", t, largest_bin, largest));
+      reg_write(REG_ROW_POP, 32'd1);
+    end
+    expect_reg(REG_ROW_HEADER, 32'd0, '1, "ROW_HEADER after the track rows");
+    expect_reg(REG_IRQ_STATUS, 32'd1 << IRQ_DETECT, 32'h7F, "events of two detections");
+
+    // Search and track results of the tone contexts
+    for (t = 0; t < TONES; t++) begin
+      k = TONE_CONTEXT[t];
+      expect_reg(ctx_reg(k, CTX_STATE), (32'(k) << 16) | (32'(t) << 3) | 32'h6, '1, "tone context in track");
+      expect_reg(ctx_reg(k, CTX_PEAK0), 32'(TONE_BIN[t] & 255), 32'h0000_00FF, "strongest search bin");
+      reg_read(ctx_reg(k, CTX_FLOOR), data);
+      if (data[18:16] == 3'd0)
+        fail($sformatf("context %0d reports no peak in its search result", k));
+      reg_read(ctx_reg(k, CTX_TRACK), track);
+      fraction = int'($signed(track[16:8]));
+      if (track[7:0] != 8'd0 || track[31:24] != 8'd0 || fraction < 1 || fraction > 127)
+        fail($sformatf("context %0d CTX_TRACK 0x%08x, expected offset 0, no miss and a fraction of 1 to 127",
+                       k, track));
+      expect_reg(ctx_reg(k, CTX_CORR), {16'd0, 16'(fraction)}, '1, "first correction equals the fraction");
+    end
+
+    // Every other context stepped once without a peak, past OFFSET_COUNT
+    // (32) only with more than 3 lanes
+    for (k = 0; k < contexts; k++) begin
+      if (tone_of(k) >= 0)
+        continue;
+      offset = k + contexts;
+      if (offset >= 32)
+        expect_reg(ctx_reg(k, CTX_STATE), (32'(offset - 32) << 16) | 32'h101, '1, "context stepped after its dwell");
+      else
+        expect_reg(ctx_reg(k, CTX_STATE), (32'(offset) << 16) | 32'h1, '1, "context stepped after its dwell");
+      expect_reg(ctx_reg(k, CTX_FLOOR), 32'd0, 32'h0007_0000, "peak count of a noise dwell");
+    end
+    expect_reg(REG_NO_LINK_COUNT, 32'd0, '1, "NO_LINK_COUNT with two detections");
+    expect_reg(REG_ROW_SKIP_COUNT, 32'd0, '1, "ROW_SKIP_COUNT with two detections");
+    expect_reg(REG_FRAME_DROP_COUNT, 32'd0, '1, "FRAME_DROP_COUNT with two detections");
+  endtask
+
   task automatic run_workload();
     logic [31:0] first;
     logic [31:0] last;
@@ -747,10 +893,24 @@ module kilmar_css_tb;
     periods = 1;
     arm_watchdog(real'((periods + 2) * FRAME_CYCLES) * sample_period_ns * 1.5 + 1.0e5);
     bring_up();
-    configure_scan(64);
+    configure_scan(64, 1'b1);
     reg_write(REG_CTRL, 32'd1);
-    wait_sample(START_GAP);
-    start_samples(SMP_NOISE);
+    for (int t = 0; t < TONES; t++) begin
+      tone_freq[t]  = tone_start_freq(t);
+      tone_phase[t] = '0;
+    end
+
+    // The detector and row settings are written during the start gap, so
+    // the window stays where it was
+    fork
+      wait_sample(START_GAP);
+      begin
+        reg_write(REG_DET_SHIFT, 32'd5);
+        reg_write(REG_THRESH_FACTOR, 32'd16);
+        reg_write(REG_ROW_FRAMES, 32'd1);
+      end
+    join
+    start_samples(SMP_TONE);
     origin = sample_cycles;
 
     // Window of whole frame periods, one frame period after RUN
@@ -775,6 +935,8 @@ module kilmar_css_tb;
     check_modes(1, "workload");
     if (rate < 32.0)
       fail($sformatf("sample rate %0.3f MS/s is below 32.0", rate));
+
+    check_tone_track(origin);
     stop_samples();
   endtask
 
@@ -895,6 +1057,12 @@ module kilmar_css_tb;
       end
       expect_reg(REG_ROW_DATA, 32'd0, '1, "ROW_DATA after 256 reads");
       reg_write(REG_ROW_POP, 32'd1);
+
+      // The second row is held for the time of two drains while more rows
+      // wait. Only one bank is free, so the ionogram drains one row into it
+      // and keeps the others.
+      if (row == 0 && rows > 2)
+        wait_sample(ROW_HOLD_CYCLES);
     end
     $display("%s: %0d rows compared, %0d mismatches", name, rows, mismatches);
     if (mismatches > 0)
@@ -949,7 +1117,28 @@ module kilmar_css_tb;
   // Run: ratio clamp
   // ==========================================================================
 
+  task automatic wait_samples_sent(input longint count);
+    if (count - smp_sent > 4)
+      wait_until_cycle(sample_cycles + SAMPLE_SPACING * (count - smp_sent - 2));
+    while (smp_sent < count)
+      @(negedge clk_sample);
+  endtask
+
+  // The last context runs one frame at SHIFT_RATIO, so its frame ends move
+  // 512 samples later, 192 samples before those of context 10 (at 12
+  // contexts). Three frames then end within 3,328 clocks. The pair of the
+  // first is free again about 2,750 clocks after its grant (load, transform
+  // and unload), before the third frame ends, so no frame may be dropped.
   task automatic run_ratio_clamp();
+    logic [31:0] first;
+    logic [31:0] last;
+    longint      origin;
+    longint      base;
+    longint      shifted_end;
+    longint      next_end;
+    longint      third_end;
+    int          count;
+
     arm_watchdog(2.0 * FRAME_CYCLES * sample_period_ns + 1.0e5);
     bring_up();
     configure_scan(2000);
@@ -960,8 +1149,34 @@ module kilmar_css_tb;
     reg_write(REG_CTRL, 32'd1);
     wait_sample(START_GAP);
     start_samples(SMP_NOISE);
-    check_frame_rate(3 * FRAME_CYCLES / 8, "ratio written as 16");
-    expect_reg(REG_FRAME_DROP_COUNT, 32'd0, '1, "ratio clamp drops");
+    origin = sample_cycles;
+    base   = smp_sent;
+
+    // One frame of the last context at SHIFT_RATIO
+    shifted_end = base + 64 * (256 - stagger_points(contexts - 1));
+    next_end    = base + 64 * (256 - stagger_points(contexts - 2));
+    third_end   = base + 64 * (256 - stagger_points(contexts - 3)) + 256 * 64;
+    reg_write(REG_RATIO_SEARCH, SHIFT_RATIO);
+    wait_until_cycle(origin + 3 * FRAME_CYCLES / 8);
+    read_frames(first);
+    wait_samples_sent((shifted_end + next_end) / 2);
+    reg_write(REG_RATIO_SEARCH, 32'd16);
+    if (smp_sent >= next_end)
+      fail($sformatf("RATIO_SEARCH written 16 after the frame end of context %0d", contexts - 2));
+    expect_reg(REG_RATIO_SEARCH, 32'd64, '1, "RATIO_SEARCH written 16 while running");
+
+    // Frames of one frame period
+    wait_until_cycle(origin + 3 * FRAME_CYCLES / 8 + FRAME_CYCLES);
+    read_frames(last);
+    count = int'(last - first);
+    $display("ratio written as 16: %0d frames in one frame period (%0d contexts)", count, contexts);
+    if (count < contexts - 1 || count > contexts + 1)
+      fail($sformatf("ratio written as 16: %0d frames in one frame period, expected %0d (ratio 64)", count, contexts));
+
+    // A frame is dropped when point 0 of the next frame is written, one
+    // output period after its end
+    wait_samples_sent(third_end + 80);
+    expect_reg(REG_FRAME_DROP_COUNT, 32'd0, '1, "frames of three contexts within 3,328 clocks");
     stop_samples();
   endtask
 
@@ -1366,7 +1581,7 @@ module kilmar_css_tb;
 
       // Configuration in use
       if (round == 0) begin
-        check_frame_rate(3 * FRAME_CYCLES / 8, "after the sample reset");
+        check_frame_rate(FRAME_CYCLES / 8, "after the sample reset");
       end else begin
         wait_sample(first_frame_cycles());
         read_frames(frames);
