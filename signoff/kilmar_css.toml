@@ -48,6 +48,11 @@ name      = ["irq"]
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
+# Power over the sustained workload's figure window
+[power]
+from_ns = "window_start_ns"
+to_ns   = "window_end_ns"
+
 # Inputs that the AHB-Lite slave does not need
 [[allow]]
 what   = "unread_input"
