@@ -13,7 +13,9 @@ source flow/trunk.tcl
 # ------------------------------------------------------------------------------
 # The trunk stays in the west column, this far from the die's west edge at
 # most. Pads are the delay line's steps; the macro lead is the time by which
-# a memory's clock comes ahead of its band's registers.
+# a memory's clock comes ahead of its band's registers. A memory hangs on a
+# tree net due at most the window before its target, and a way of 1 mm to
+# its pin costs as much as 0.5 ns of that.
 set trunk_buffer         sg13g2_buf_16
 set tap_buffer           sg13g2_buf_16
 set branch_buffer        sg13g2_buf_8
@@ -27,7 +29,8 @@ set tree_buffer_distance 150.0
 set tree_max_skew        0.15
 set pad_delay            0.08
 set macro_lead           0.5
-set hang_window          0.3
+set hang_window          0.2
+set wire_price           0.0005
 
 load_views
 read_db $::env(PLACE_DB)

@@ -297,11 +297,12 @@ proc tap_band {tap_net} {
 # Branches onto the tap trees
 # ------------------------------------------------------------------------------
 # Moves the pin at the end of a branch onto the tree net whose driver is due
-# nearest the target and no later, within the window, among the nearest
-# drivers with room for a load, and removes the branch. Returns the driver's
+# no later than the target, within the window, and has room for a load, and
+# removes the branch. Of those, the net whose driver is due nearest the
+# target counts the way to the pin at the wire price. Returns the driver's
 # arrival, or {} where no net of the tree is due in the window.
 proc hang_branch {branch_net candidates target} {
-    global hang_window tree_fanout
+    global hang_window tree_fanout wire_price
     set cells [branch_cells $branch_net]
     set pin [branch_pin $branch_net]
     lassign [sink_point $pin] x y
@@ -310,9 +311,10 @@ proc hang_branch {branch_net candidates target} {
         lassign $candidate net arrival net_x net_y
         if {$arrival > $target || $arrival < $target - $hang_window} continue
         if {[net_loads $net] >= $tree_fanout} continue
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-            set best [list $distance $net $arrival]
+        set distance [microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+        set cost [expr {$target - $arrival + $wire_price * $distance}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+            set best [list $cost $net $arrival]
         }
     }
     if {![llength $best]} {
