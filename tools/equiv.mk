@@ -10,7 +10,7 @@ CHECKS_DIR      ?= build/checks
 CHECK_THREADS   ?= 4
 EQUIV_BUDGET    ?= 540
 
-LAYOUT_DB       := $(RESULTS)/5_route.odb
+LAYOUT_DB       := $(RESULTS)/6_eco.odb
 SCAN_REPORT     := $(REPORTS)/scan_chains.rpt
 EQUIV_BAD_CASE  := tests/cases/equiv_gate_swap.sed
 SCAN_BAD_CASE   := tests/cases/scan_cut_link.sed
