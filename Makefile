@@ -50,6 +50,7 @@ GRID_IN     = $(RESULTS)/2_2_scan.odb $(FLOW_COMMON) flow/grid.tcl
 PLACE_IN    = $(RESULTS)/2_3_grid.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl \
               flow/scan_stitch.tcl flow/interface.tcl flow/trees.tcl
 ROUTE_IN    = $(RESULTS)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl flow/channels.tcl
+ECO_IN      = $(RESULTS)/5_route.odb $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl
 CTS_IN      = $(RESULTS)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl \
               flow/trunk.tcl flow/macros.tcl flow/interface.tcl
 
@@ -86,6 +87,9 @@ $(STAMPS)/cts.sha: $(CTS_IN) FORCE
 	$(call stamp)
 
 $(STAMPS)/route.sha: $(ROUTE_IN) FORCE
+	$(call stamp)
+
+$(STAMPS)/eco.sha: $(ECO_IN) FORCE
 	$(call stamp)
 
 # ------------------------------------------------------------------------------
@@ -135,13 +139,16 @@ GDS_CELLS    := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
                 $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 GDS_EMPTY    := RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
 
-$(RESULTS)/final.gds: $(RESULTS)/5_route.odb scripts/def_to_gds.py
-	python3 scripts/def_to_gds.py --def $(RESULTS)/5_route.def --top $(DESIGN) \
+$(RESULTS)/6_eco.odb: $(STAMPS)/eco.sha
+	WRITE_DEF=1 ROUTE_DB=$(RESULTS)/5_route.odb $(call run_pnr,flow/eco.tcl) 2>&1 | tee $(LOGS)/6_eco.log
+
+$(RESULTS)/final.gds: $(RESULTS)/6_eco.odb scripts/def_to_gds.py
+	python3 scripts/def_to_gds.py --def $(RESULTS)/6_eco.def --top $(DESIGN) \
 	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_EMPTY)' \
 	    --out $@ 2>&1 | tee $(LOGS)/6_gds.log
 
-.PHONY: synth floorplan scan grid place cts route gds flow
+.PHONY: synth floorplan scan grid place cts route eco gds flow
 synth:     $(NETLIST)
 floorplan: $(RESULTS)/2_1_floorplan.odb
 scan:      $(RESULTS)/2_2_scan.odb
@@ -149,8 +156,9 @@ grid:      $(RESULTS)/2_3_grid.odb
 place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
 route:     $(RESULTS)/5_route.odb
+eco:       $(RESULTS)/6_eco.odb
 gds:       $(RESULTS)/final.gds
-flow:      route
+flow:      eco
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -185,22 +193,22 @@ check-place: place
 
 # Unrouted nets, router violations, open supplies, illegal cells or macros,
 # and slack misses that signoff/pending does not list.
-check-route: route
+check-route: eco
 	python3 scripts/check_layout.py --design $(DESIGN) --stage route \
-	    --report $(REPORTS)/route.rpt --constraints $(REPORTS)/route_constraints.rpt \
-	    --congestion $(REPORTS)/route_congestion.rpt --drc $(REPORTS)/route_drc.rpt \
-	    --unread $(REPORTS)/route_unread.rpt \
+	    --report $(REPORTS)/final.rpt --constraints $(REPORTS)/final_constraints.rpt \
+	    --congestion $(REPORTS)/route_congestion.rpt --drc $(REPORTS)/final_drc.rpt \
+	    --unread $(REPORTS)/final_unread.rpt \
 	    --pending signoff/pending --unmatched '$(UNMATCHED_CONSTRAINT)' \
-	    --logs $(LOGS)/4_cts.log $(LOGS)/5_route.log 2>&1 | tee $(LOGS)/check_route.log
+	    --logs $(LOGS)/4_cts.log $(LOGS)/5_route.log $(LOGS)/6_eco.log 2>&1 | tee $(LOGS)/check_route.log
 
 # A route report with a setup miss, wiring faults and an open supply must
 # fail.
-check-route-fails: route
+check-route-fails: eco
 	@if python3 scripts/check_layout.py --design $(DESIGN) --stage route \
-	    --report tests/cases/route_miss.rpt --constraints $(REPORTS)/route_constraints.rpt \
-	    --congestion $(REPORTS)/route_congestion.rpt --drc $(REPORTS)/route_drc.rpt \
-	    --unread $(REPORTS)/route_unread.rpt --pending signoff/pending \
-	    --unmatched '$(UNMATCHED_CONSTRAINT)' --logs $(LOGS)/5_route.log \
+	    --report tests/cases/route_miss.rpt --constraints $(REPORTS)/final_constraints.rpt \
+	    --congestion $(REPORTS)/route_congestion.rpt --drc $(REPORTS)/final_drc.rpt \
+	    --unread $(REPORTS)/final_unread.rpt --pending signoff/pending \
+	    --unmatched '$(UNMATCHED_CONSTRAINT)' --logs $(LOGS)/6_eco.log \
 	    > $(LOGS)/check_route_fails.log 2>&1; then \
 	    echo "check-route passed a report with misses"; exit 1; \
 	else \
@@ -209,15 +217,15 @@ check-route-fails: route
 
 # Clock trees by domain and corner, with each macro's lead over its
 # registers (review finding R13)
-check-clocks: route
-	ROUTED_DEF=$(RESULTS)/5_route.def CHECK_CORNER=slow \
+check-clocks: eco
+	ROUTED_DEF=$(RESULTS)/6_eco.def CHECK_CORNER=slow \
 	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks_slow.log
-	ROUTED_DEF=$(RESULTS)/5_route.def CHECK_CORNER=fast \
+	ROUTED_DEF=$(RESULTS)/6_eco.def CHECK_CORNER=fast \
 	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks_fast.log
 
 # A lead window that no macro can meet must fail.
-check-clocks-fails: route
-	@if ROUTED_DEF=$(RESULTS)/5_route.def CHECK_LEAD_MIN=2.0 CHECK_LEAD_MAX=3.0 \
+check-clocks-fails: eco
+	@if ROUTED_DEF=$(RESULTS)/6_eco.def CHECK_LEAD_MIN=2.0 CHECK_LEAD_MAX=3.0 \
 	    $(OPENROAD) -exit -no_init scripts/check_clocks.tcl > $(LOGS)/check_clocks_fails.log 2>&1; then \
 	    echo "check-clocks passed a lead window of 2 to 3 ns"; exit 1; \
 	else \
@@ -225,23 +233,23 @@ check-clocks-fails: route
 	fi
 
 # Setup slack of the ionogram's adder stage (review finding R9)
-check-adder-stage: route
-	ROUTED_DEF=$(RESULTS)/5_route.def \
+check-adder-stage: eco
+	ROUTED_DEF=$(RESULTS)/6_eco.def \
 	    $(OPENROAD) -exit -no_init scripts/check_adder_stage.tcl 2>&1 | tee $(LOGS)/check_adder_stage.log
 
 # A required slack of 10 ns must fail.
-check-adder-stage-fails: route
-	@if ROUTED_DEF=$(RESULTS)/5_route.def CHECK_MIN_SLACK=10 \
+check-adder-stage-fails: eco
+	@if ROUTED_DEF=$(RESULTS)/6_eco.def CHECK_MIN_SLACK=10 \
 	    $(OPENROAD) -exit -no_init scripts/check_adder_stage.tcl > $(LOGS)/check_adder_stage_fails.log 2>&1; then \
 	    echo "check-adder-stage passed a required slack of 10 ns"; exit 1; \
 	else \
 	    grep -m1 "FAIL adder_stage" $(LOGS)/check_adder_stage_fails.log; \
 	fi
 
-picture: route
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/5_route.def PICTURE_PNG=$(REPORTS)/5_route.png \
+picture: eco
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_eco.def PICTURE_PNG=$(REPORTS)/6_eco.png \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
-	@echo "picture: $(REPORTS)/5_route.png"
+	@echo "picture: $(REPORTS)/6_eco.png"
 
 # CI_SIGNOFF_ONLY narrows the sign-off groups for a trial of this target.
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage

@@ -94,3 +94,41 @@ proc slack_table {handle title {delay max}} {
         }
     }
 }
+
+# ------------------------------------------------------------------------------
+# Routed reports
+# ------------------------------------------------------------------------------
+# Timing on extracted parasitics, the constraints' own figures: setup at the
+# slow corner, hold at the fast one, with wiring, supplies and legality.
+# The caller defines the extraction corner once.
+proc report_routed {stem} {
+    global reports platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    run_hook report
+    report_design_area > $reports/${stem}_area.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stem}_drv.rpt
+    check_setup -verbose -unconstrained_endpoints -no_clock > $reports/${stem}_constraints.rpt
+
+    # Inputs that nothing reads, which the timer lists as unconstrained once
+    # their delays count from a reference pin
+    set handle [open $reports/${stem}_unread.rpt w]
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} {
+            puts $handle [$bterm getName]
+        }
+    }
+    close $handle
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/${stem}_setup.rpt
+    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} > $reports/${stem}_hold.rpt
+
+    set handle [open $reports/${stem}.rpt w]
+    puts $handle [format "cells placed         %7d" [llength [[block] getInsts]]]
+    puts $handle [format "wiring faults        %7d" [check_wiring]]
+    foreach net {VDD VSS} {
+        puts $handle [format "supply %-13s %7s" $net [expr {[catch {check_power_grid -net $net}] ? "open" : "joined"}]]
+    }
+    puts $handle [format "placement          %9s" [expr {[catch {check_placement -verbose}] ? "illegal" : "legal"}]]
+    slack_table $handle "setup, extracted"
+    slack_table $handle "hold, extracted" min
+    close $handle
+}

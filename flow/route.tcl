@@ -73,34 +73,5 @@ write_outputs 5_route
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
-# Timing on extracted parasitics, the constraints' own figures: setup at the
-# slow corner, hold at the fast one.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-run_hook report
-report_design_area > $reports/route_area.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_drv.rpt
-check_setup -verbose -unconstrained_endpoints -no_clock > $reports/route_constraints.rpt
-
-# Inputs that nothing reads, which the timer lists as unconstrained once
-# their delays count from a reference pin
-set handle [open $reports/route_unread.rpt w]
-foreach bterm [[block] getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} {
-        puts $handle [$bterm getName]
-    }
-}
-close $handle
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/route_setup.rpt
-report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} > $reports/route_hold.rpt
-
-set handle [open $reports/route.rpt w]
-puts $handle [format "cells placed         %7d" [llength [[block] getInsts]]]
-puts $handle [format "wiring faults        %7d" [check_wiring]]
-foreach net {VDD VSS} {
-    puts $handle [format "supply %-13s %7s" $net [expr {[catch {check_power_grid -net $net}] ? "open" : "joined"}]]
-}
-puts $handle [format "placement          %9s" [expr {[catch {check_placement -verbose}] ? "illegal" : "legal"}]]
-slack_table $handle "setup, extracted"
-slack_table $handle "hold, extracted" min
-close $handle
+report_routed route

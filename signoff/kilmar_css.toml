@@ -9,7 +9,7 @@ patience = 4
 
 [files]
 synth = "build/synth/kilmar_css.v"
-def   = "build/flow/5_route.def"
+def   = "build/flow/6_eco.def"
 gds   = "build/flow/final.gds"
 
 # Modes

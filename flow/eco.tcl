@@ -1,0 +1,95 @@
+# ==============================================================================
+# eco.tcl
+# Last slew and load repairs on the routed database
+# ==============================================================================
+
+source flow/common.tcl
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+# Sign-off's slow corner takes the extracted capacitance 12 % up, so loads
+# are repaired with that much and a little more in hand.
+set cap_margin      15
+set slew_margin     15
+set filler_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+load_views
+read_db $::env(ROUTE_DB)
+load_timing
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $thread_count
+run_hook route
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+set before [dict create]
+foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Cells that stand stay where they are; only new and resized cells move.
+remove_fillers
+global_route -start_incremental
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+set changed {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+detailed_placement
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The wires of every net at a new or resized cell are routed anew, where
+# the repair left them.
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Route and fill
+# ------------------------------------------------------------------------------
+detailed_route -output_drc $reports/final_drc.rpt -verbose 1
+filler_placement $filler_cells
+global_connect
+write_outputs 6_eco
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+set handle [open $reports/eco.rpt w]
+puts $handle [format "cells changed        %7d" [llength $changed]]
+puts $handle [format "nets rerouted        %7d" $rerouted]
+close $handle
+report_routed final
