@@ -65,12 +65,12 @@ Table 1 gives each finding, its fix and the test or run that covers it. Bench ru
      - The leaky term in series with the ionogram adder missed the stage by about 4 ns
      - serious
      - One bin an access, old-value flip-flop, adder stage flip-flop to flip-flop, 3 ns of slack and room for 300 cells
-     - base timing report on the ionogram adder stage (runs/); the change's own sign-off run
+     - the constraints hold the stage to the period less 3 ns; ``make check-adder-stage`` reads 4.09 ns of setup slack at the slow corner (run r10, 1.37 ns in run r08 before the bound); the change's own sign-off run
    * - R10
      - About 26,000 flip-flops in chains of at most 1,000 need more than 16 chains
      - moderate
      - 32 chains
-     - floorplan check of chain count, length and domain (CI); scan shift simulation through every chain
+     - floorplan check: 32 chains of 630 to 946 flip-flops, each in one domain (CI); scan shift through all 32 chains of the routed netlist (run r10)
    * - R11
      - A search/track change in mid-frame mixed two ratios in a frame and moved the context out of its stagger slot
      - moderate
@@ -80,22 +80,22 @@ Table 1 gives each finding, its fix and the test or run that covers it. Bench ru
      - The flip-flop count needed about 6.8 mm2, not 5.4
      - serious
      - Flip-flop table from the bit widths, trial outline 1,300 x 5,200 um, LANES lowered if needed
-     - first synthesis and placement: cell area, flip-flops and utilization by the floorplan check (runs/)
+     - outline derived at 58.2% utilization, 1,168.8 x 4,675.2 um (5.46 mm2, specification section 7.1); utilization checked in CI by the floorplan check
    * - R13
      - SRAM inputs need 0.85 to 0.99 ns of hold at the slow corner
      - serious
      - Macro clock pins about 0.5 ns early, delay cells in the pin channels with room kept
-     - hold at the slow and fast corners after the clock tree; global route of the channels
+     - memories hang 0.46 to 0.66 ns ahead of their registers at the slow corner (``make check-clocks``, run r10); sign-off hold at the fast corner met with margin; no global-route overflow in any pin channel (run r10)
    * - R14
      - The cell ceiling was above the machine's sign-off capacity, and LANES changed the macro count
      - serious
      - LANES set after the first synthesis and placement; macros found by query
-     - first synthesis at 3, 4 and 6 lanes (specification section 8.3, runs/)
+     - first synthesis at 3, 4 and 6 lanes (specification section 8.3, runs r01 and r02); 110,748 synthesized cells at sign-off (run r08)
    * - R15
      - Two 256x32 side by side are wider than the macro column
      - moderate
      - Narrowed west column beside them, or stacked pin-facing pairs
-     - floorplan and global route of the center band (runs/)
+     - stacked pin-facing pairs; no global-route overflow in the transform and row FIFO channels (``route_channels.rpt``, run r10)
    * - S1
      - A lost lock in mid-row never frees its link, and eight such losses stop all tracking
      - serious

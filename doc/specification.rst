@@ -319,15 +319,42 @@ Clock gates use the kit's gate with a test enable, behind ``css_clock_gate``. Th
 
 The floorplan is derived in the integration notes and the flow's scripts. The block is a 4:1 strip running north-south, with the macros in one column at the east edge and the lane datapaths and north-south buses in the west column. From north to south the bands are: lanes 0 to ``ceil(LANES/2) - 1`` with their capture memories, the center band with the detector, transform, ionogram and row FIFO memories, then the other lanes. The sample port is on the west edge of the center band, the AHB-Lite slave and interrupt on its east edge, and clocks, resets and scan on the south edge.
 
+7.1 Outline
+-----------
+
+The outline is derived from the standard-cell area measured at the start of global placement, after the scan flip-flops are in and the synthesis buffers are removed. That area must fill 58% of the core outside the macros, their 10 um halos and the rows cut beside them. With a core margin ``m`` of 12 um on each side and a die ``W`` wide and ``4W`` high, the core is ``(W - 2m)(4W - 2m)``, which must equal the cell area divided by 0.58 plus the blocked area. The flow solves this for ``W`` at every run and rounds it up to the 0.48 um site grid. Table 5 gives the figures of the frozen RTL.
+
+.. table:: Table 5. Outline derivation (``floorplan.rpt``, run r10)
+
+   ==========================================  ==================
+   Quantity                                    Value
+   ==========================================  ==================
+   Standard-cell area at start of placement    2,200,608 um2
+   Cell area over 0.58                         3,794,152 um2
+   Macros, halos and cut rows in the core      1,541,784 um2
+   Core needed                                 5,335,936 um2
+   Width solved for                            1,168.53 um
+   Die (on the site grid)                      1,168.80 x 4,675.20 um
+   Die area                                    5.46 mm2 (limit 7 mm2)
+   Utilization at start of placement           58.2%
+   ==========================================  ==================
+
+The widest macro row (784.5 um) beside the least west column of 340 um needs 1,158.48 um, so the 58% rule binds. After the clock trees, hold repair and routing the cells fill 74% of the core, macros included.
+
+7.2 Clock trees
+---------------
+
+Both clocks enter at the south edge. ``clk_sample`` runs up the west column on a trunk of buffers, one every 300 um, with a tap for each band at the mean height of its registers. ``clk_fabric`` runs to the mean place of its registers in the center band. Each tap drives a balanced tree of its band's registers. Each clock gate whose tree fits hangs on its band's tree where its own tree ends with the tap's, and one delay line from the trunk for each band feeds the tap and the remaining gates so that every tree ends at once. Every memory hangs on its band's tree about 0.5 ns ahead of the band's registers, so that the read data has that much more of the period and the hold time into the memory is met with fewer delay cells.
+
 8 Budgets
 =========
 
 8.1 Latency
 -----------
 
-Table 5 gives the latency from the sample port to the capture write.
+Table 6 gives the latency from the sample port to the capture write.
 
-.. table:: Table 5. Latency from the sample port to the capture write
+.. table:: Table 6. Latency from the sample port to the capture write
 
    ============================================  ========
    Stage                                         Clocks
@@ -350,9 +377,9 @@ A frame takes 8 stages of 128 butterflies at two clocks each, plus the pipeline 
 8.3 Size and the number of lanes
 --------------------------------
 
-The first synthesis of the whole design (slow corner, registers kept, no scan) gave the cell counts of Table 6. A lane came out at about 23,700 cells and 4,400 flip-flops, twice the first estimate, because the pruned CIC alone takes 10,000 cells and 2,400 flip-flops, and the lock unit at about 23,600 cells, four times the estimate, because its context table of 181 bits a context is held in reset flip-flops for the host.
+The first synthesis of the whole design (slow corner, registers kept, no scan) gave the cell counts of Table 7. A lane came out at about 23,700 cells and 4,400 flip-flops, twice the first estimate, because the pruned CIC alone takes 10,000 cells and 2,400 flip-flops, and the lock unit at about 23,600 cells, four times the estimate, because its context table of 181 bits a context is held in reset flip-flops for the host.
 
-.. table:: Table 6. First synthesis by the number of lanes
+.. table:: Table 7. First synthesis by the number of lanes
 
    =======  ===============  ==========  =====================================================
    LANES    Cells            Registers   Outcome
@@ -364,12 +391,17 @@ The first synthesis of the whole design (slow corner, registers kept, no scan) g
 
 ``LANES`` is therefore 3 (12 contexts, 13 macros). Six lanes exceed both the outline ceiling at 58% and the sign-off capacity of about 150,000 synthesized cells.
 
+8.4 Adder-stage reserve
+-----------------------
+
+The ionogram's accumulation adds each frame's power in a stage that runs from the old-value and power flip-flops to the sum flip-flops. That stage keeps at least 3 ns of setup slack at the slow corner, so that the leaky accumulation can be added to it later without a new pipeline stage. The functional constraints hold the stage to the period less 3 ns, and ``make check-adder-stage`` measures the slack against the clock on the routed layout.
+
 9 Unit interfaces
 =================
 
 All unit ports are synchronous to the unit's clock. ``rst_n`` is the unit's synchronized reset, ``test_en`` is ``scan_mode`` for the clock gates, and ``run`` is the sample copy of ``CTRL.RUN``. When ``run`` is 0 a unit returns its frame-level state to idle within one clock and holds it there. ``CTX = 4 * LANES``. Context numbers are global (0 to ``CTX - 1``). A ``tag`` is 6 bits: ``{valid, track, num[3:0]}``. Pulses are one clock long.
 
-.. table:: Table 7. Lane (``css_lane #(LANES, LANE)``)
+.. table:: Table 8. Lane (``css_lane #(LANES, LANE)``)
 
    ===============================  =====  ===========================================================================
    Port                             Dir    Meaning
@@ -388,7 +420,7 @@ All unit ports are synchronous to the unit's clock. ``rst_n`` is the unit's sync
 
 A command to an idle context starts it as a reload at the next sample, with its point counter preset for the stagger and its first frame marked invalid. A command to a running context is held and taken at its next frame boundary; a later command before that replaces it. The capture write of slot ``c`` is exactly ``11 + c`` clocks after ``in_valid`` is seen at the lane's input.
 
-.. table:: Table 8. Transform engine (``css_xform #(LANES)``)
+.. table:: Table 9. Transform engine (``css_xform #(LANES)``)
 
    ========================================================  =====  ===================================================================
    Port                                                      Dir    Meaning
@@ -401,7 +433,7 @@ A command to an idle context starts it as a reload at the next sample, with its 
    ``frame_done``                                            out    pulse with the last bin of a frame
    ========================================================  =====  ===================================================================
 
-.. table:: Table 9. Detector (``css_detector #(LANES)``)
+.. table:: Table 10. Detector (``css_detector #(LANES)``)
 
    ==========================================================  =====  ==========================================================
    Port                                                        Dir    Meaning
@@ -415,7 +447,7 @@ A command to an idle context starts it as a reload at the next sample, with its 
    ``tr_pm[12:0], tr_p0[12:0], tr_pp[12:0], tr_above``         out    ``p13`` of the bin and its neighbours, above threshold
    ==========================================================  =====  ==========================================================
 
-.. table:: Table 10. Lock and schedule (``css_lock #(LANES)``)
+.. table:: Table 11. Lock and schedule (``css_lock #(LANES)``)
 
    =========================================================================  =====  =================================================
    Port                                                                       Dir    Meaning
@@ -432,7 +464,7 @@ A command to an idle context starts it as a reload at the next sample, with its 
    ``st_ctx[4:0], st_word[2:0], st_data[31:0]``                               both   context table word for the host (registered)
    =========================================================================  =====  =================================================
 
-.. table:: Table 11. Ionogram (``css_ionogram #(LANES)``)
+.. table:: Table 12. Ionogram (``css_ionogram #(LANES)``)
 
    ===================================================  =====  =============================================================
    Port                                                 Dir    Meaning
@@ -448,3 +480,8 @@ A command to an idle context starts it as a reload at the next sample, with its 
    ===================================================  =====  =============================================================
 
 The header word holds the link in bits 2:0, the context in bits 7:3 and the frame count in bits 15:8.
+
+10 RTL freeze
+=============
+
+The RTL was frozen at commit 5428cda (the lock unit's fix of ``CTX_CORR``), with ``LANES = 3``. The routed timing, the sign-off reports, the design reviews and the tests called for no later RTL change: the adder-stage reserve of section 8.4 is met by a constraint. Any later change to ``rtl/`` must name the report, review finding or failing test that calls for it.
