@@ -27,7 +27,7 @@ Signals use Metal1 to Metal5. The supply pins ``VDD`` and ``VSS`` are TopMetal1 
 3 Clocks and resets
 ===================
 
-``clk_sample`` (128 MHz) and ``clk_fabric`` (100 MHz) are asynchronous to each other and enter at the south edge. Both run at 25 MHz in scan shift. ``rst_sample_n`` and ``rst_fabric_n`` are asynchronous and active low, and each must be held for at least 32 cycles of the slower running clock (320 ns in functional mode). A reset of one domain alone is allowed at any time; the specification gives what it does.
+``clk_sample`` (128 MHz) and ``clk_fabric`` (100 MHz) are asynchronous to each other and enter at the south edge. Both run at 25 MHz in scan shift. ``rst_sample_n`` and ``rst_fabric_n`` are asynchronous and active low, and each must be held for at least 32 cycles of the slower running clock (320 ns in functional mode). A reset of one domain alone is allowed at any time; the specification gives what it does. At the slow corner the block's clock trees add 4.3 to 4.9 ns to ``clk_sample`` and 2.9 to 3.2 ns to ``clk_fabric`` (run r11); the port budgets of section 4 count from their mean.
 
 4 Port timing
 =============
@@ -51,4 +51,4 @@ Scan chain 31 shifts on ``clk_fabric``, chains 0 to 30 on ``clk_sample``. In shi
 5 Power
 =======
 
-The block is fed over its TopMetal1 straps. The static IR-drop limit is 3% of the supply on each rail for the block alone. In a chip the limit is shared between the block and the levels above it, since their drops add.
+The block is fed over its TopMetal1 straps. The static IR-drop limit is 3% of the supply on each rail for the block alone. With the straps fed along their whole length the drop is 0.14% (1.7 mV) at 165.5 mW of the sustained workload (run r11); the chip's TopMetal2 grid decides the real feed. In a chip the limit is shared between the block and the levels above it, since their drops add.

@@ -14,6 +14,13 @@ Table 1 lists the runs that decided something. Each has a record beside this fil
    r03    placement             -2.22        -409         -0.69       n/r           n/r         3      6.73 (die)
    r05    bench and mutants     n/a          n/a          n/a         n/a           n/a         3      n/a
    r06    placement             +0.47        0            -0.71       402           n/r         3      5.46 (die)
+   r07    sign-off timing       +0.61        0            +0.09       1             0           3      5.46 (die)
+   r08    sign-off, whole       +0.54        0            +0.09       1             0           3      5.46 (die)
+   r09    routing               +0.48        0            +0.11       3             0           3      5.46 (die)
+   r10    sign-off, stopped     +0.72        0            +0.11       1             0           3      5.46 (die)
+   r11    sign-off, whole       +0.70        0            +0.08       1             0           3      5.46 (die)
    =====  ====================  ===========  ===========  ==========  ============  ==========  =====  ============
 
-n/r marks a figure the run did not record and n/a one that does not apply. WNS and TNS are by the constraints alone (run r06 reads -0.55 ns under the router's sign-off aim). No run has reached the clock tree or routing yet, so no DRC count exists.
+n/r marks a figure the run did not record and n/a one that does not apply. Through run r06, WNS and TNS are by the constraints alone with ideal clocks on placement estimates (run r06 reads -0.55 ns under the router's sign-off aim). From run r07 on they are with the clock trees on extracted parasitics: sign-off's own figures where the run reached its timing group (r07, r08, r11), else the flow's (r09, r10). Overflow is the global route's before detailed routing, DRC count the router's violations and, from run r08, sign-off's DRC. Hold is at the fast corner.
+
+The routed layout of run r11 is shown in r11_route.png, drawn from its DEF with the supply grid hidden.
