@@ -23,4 +23,4 @@ Table 1 lists the runs that decided something. Each has a record beside this fil
 
 n/r marks a figure the run did not record and n/a one that does not apply. Through run r06, WNS and TNS are by the constraints alone with ideal clocks on placement estimates (run r06 reads -0.55 ns under the router's sign-off aim). From run r07 on they are with the clock trees on extracted parasitics: sign-off's own figures where the run reached its timing group (r07, r08, r11), else the flow's (r09, r10). Overflow is the global route's before detailed routing, DRC count the router's violations and, from run r08, sign-off's DRC. Hold is at the fast corner.
 
-The routed layout of run r11 is shown in r11_route.png, drawn from its DEF with the supply grid hidden.
+The routed layout of run r11 is shown in r11_route.png, drawn from its DEF with the supply grid hidden. runs/signoff.csv holds the figures of run r11 as ``signoff run signoff/kilmar_css.toml --record`` wrote them; a later recorded run replaces it.
