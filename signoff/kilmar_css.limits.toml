@@ -52,11 +52,13 @@ name = ["irq"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
-# Outline ceiling and sustained sample rate
+# Outline fixed at RTL freeze: 58% utilization at the start of placement,
+# 4:1, 1,168.8 x 4,675.2 um (5.464 mm2), within the 7 mm2 ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5465000
 
+# Sustained sample rate
 [[goal]]
 figure = "bench_sample_rate_msps"
 min = 32.0
