@@ -286,6 +286,9 @@ signoff: gds
 # Equivalence and scan shift checks
 include tools/equiv.mk
 
+# Hand-off views, the leaky-ionogram revision and the checks of the late change
+-include mk/*.mk
+
 # ------------------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------------------
