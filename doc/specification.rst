@@ -237,7 +237,7 @@ The ionogram keeps eight link rows of 256 bins of 32 bits in two 512 x 64 memori
    frames = 0:  row[n] = pi
    else:        row[n] = row[n] + pi                 (32 bits)
 
-The read-modify-write path is read data flip-flop, old-value flip-flop, adder, write-data flip-flop, so the adder stage is a bare flip-flop to flip-flop path. Control bit ``CTRL.LEAKY`` is reserved for a later accumulation mode and reads 0.
+The read-modify-write path is read data flip-flop, old-value flip-flop, adder, write-data flip-flop, so the adder stage is a bare flip-flop to flip-flop path. In the base revision control bit ``CTRL.LEAKY`` reads 0 and writes to it are ignored. The ECO revision adds the leaky accumulation of section 11 to this path.
 
 After ``ROW_FRAMES`` frames (1 to 255), or when the lock unit closes the row, the row is complete. A complete row is drained when the row FIFO has a free bank: a header word, then the 256 bins in order, each word with a start-of-row bit that is set only on the header. The header holds the link, the context and the number of frames. The row's frame count then returns to 0, and a closed row frees its link. While a complete row waits for a free bank, frames of its link are skipped and counted in ``ROW_SKIP_COUNT`` (the ``ROW_SKIP`` event). When a bank is freed and several complete rows wait, the row of the lowest link drains first. A row closed with no frames frees its link without a drain. The ionogram knows the free banks from credits: two after the crossing leaves reset, one taken for each drain, one returned when the host releases a bank.
 
@@ -485,3 +485,91 @@ The header word holds the link in bits 2:0, the context in bits 7:3 and the fram
 =============
 
 The RTL was frozen at commit 5428cda (the lock unit's fix of ``CTX_CORR``), with ``LANES = 3``. The routed timing, the sign-off reports, the design reviews and the tests called for no later RTL change: the adder-stage reserve of section 8.4 is met by a constraint. Any later change to ``rtl/`` must name the report, review finding or failing test that calls for it.
+
+11 Leaky accumulation (ECO revision)
+====================================
+
+The ECO revision adds a leaky mode to the ionogram accumulation, selected by ``CTRL.LEAKY``. In this mode each frame takes an eighth off the bin before adding its power, so a row weighs recent frames more and a bin settles instead of growing with the frame count. The base revision tapes out without it and both revisions are delivered. The revision is made from the frozen RTL of section 10 by the patches in ``eco/`` and is added to the routed base layout as an ECO. The adder-stage reserve of section 8.4 was kept for it (review finding R9).
+
+11.1 Bin update
+---------------
+
+Each bin update of section 3.10 becomes:
+
+.. code-block:: text
+
+   frames = 0:               row[n] = pi
+   frames > 0, LEAKY = 0:    row[n] = row[n] + pi
+   frames > 0, LEAKY = 1:    row[n] = row[n] - (row[n] >> 3) + pi       (32 bits)
+
+``row[n]`` is the unsigned 32-bit bin and ``pi`` the 24-bit power of section 3.8, so ``row[n] >> 3`` is ``floor(row[n] / 8)``. For example a bin of 100 with a power of 5 becomes 93 in leaky mode and 105 in plain mode, and a bin of 7 loses nothing to the leak. The first frame of a row finds an old value of 0 and writes ``pi`` in either mode.
+
+With a constant power ``p`` a leaky bin rises toward ``8p`` and settles between ``8p`` and ``8p + 7``. The weight of a frame falls by 7/8 with each later frame, to half after about 5.2 frames.
+
+11.2 Range of a bin
+-------------------
+
+Neither mode saturates, and no bin overflows or wraps. Table 13 gives the bound of a bin in each case, with ``P = 2^24 - 1``, the largest power.
+
+.. table:: Table 13. Bound of a bin
+
+   ===============================  ===============================================  ==========================
+   Row                              Bound                                            Largest value
+   ===============================  ===============================================  ==========================
+   Plain mode                       at most 255 frames of at most ``P``: ``255P``    4,278,189,825
+   Leaky mode                       ``8P + 7 = 2^27 - 1``, for any number of frames  134,217,727
+   Frames of both modes             ``255P``, as in plain mode                       4,278,189,825
+   ===============================  ===============================================  ==========================
+
+The leaky bound follows from the recurrence ``b' = f(b) + p`` with ``f(b) = b - floor(b / 8)``. ``f`` never decreases as ``b`` grows, and with ``B = 8P + 7`` it gives ``f(B) = B - P``, so ``b <= B`` leads to ``b' <= B - P + p <= B``. Every row starts from a bin of 0, which is below ``B``. A bin of a row with frames of both modes is bounded as in plain mode, because ``floor(b / 8)`` is never negative, so no update of either mode adds more than ``p``. The largest bin, 4,278,189,825, is below ``2^32 = 4,294,967,296``. The leak never exceeds the old value, so its subtraction never wraps either.
+
+11.3 Control
+------------
+
+``LEAKY`` is one flip-flop of the fabric domain, bit 1 of ``CTRL``, with reset value 0. It is written by every ``CTRL`` write, together with ``RUN``, and read back at ``CTRL[1]`` without wait states. The ``CTRL`` write crosses to the sample domain as before, so it takes its 6 to 12 wait states, and a ``CTRL`` write that ends with ERROR changes neither ``RUN`` nor ``LEAKY``. ``LEAKY`` is loaded at the ``clk_fabric`` edge at which ``ahb_hreadyout`` rises to end the write, the edge that also loads the fabric copy of ``RUN``, so a read right behind the write returns the new value.
+
+``LEAKY`` is not carried by the configuration request and is not part of the reload. It reaches the sample domain through its own two-flop synchronizer beside the read-modify-write stage (``u_ionogram.u_leaky_sync``), clocked by the ungated ``clk_sample`` and reset by the sample domain's reset. The synchronizer output follows ``LEAKY`` between one and three ``clk_sample`` periods (7.8 to 23.4 ns) after the loading edge. In simulation, which has no metastability, it changes at the second ``clk_sample`` edge after the loading edge.
+
+11.4 Rows of both modes
+-----------------------
+
+The mode is applied to each bin update on its own, as the synchronizer output reads when the write-data flip-flop last takes the bin's sum, one or two clocks before the bin is written. Bins are updated in order, so a change of ``LEAKY`` splits the updates at one point: every update before it is made in the old mode and every update from it on in the new mode. A change while a row accumulates therefore gives a row with frames of both modes, and at most one frame of the row is split at a bin boundary, with its lower bins in the old mode. Each bin of such a row is exactly the result of the rule of section 11.1 applied frame by frame with the mode of each update, and the header does not show the mode. A frame of a link is accumulated in 512 ``clk_sample`` cycles (4 us), and the frames of one track context are at least a frame period apart (512 us at a ratio of 64), so a change made between two frames of a row splits no frame.
+
+A host that needs every row in one mode changes ``LEAKY`` only while ``RUN`` is 0 (a stop discards every partial row, section 2.1), or in the same ``CTRL`` write that sets ``RUN``. The first bin update after ``RUN`` rises follows a whole search dwell and a detection, milliseconds later, long after ``LEAKY`` has arrived.
+
+11.5 Resets
+-----------
+
+Table 14 gives what each reset does to the leaky mode.
+
+.. table:: Table 14. Leaky mode at a reset
+
+   ===========================  ==============================================================================================================
+   Reset                        Effect
+   ===========================  ==============================================================================================================
+   ``rst_fabric_n``             Clears ``LEAKY`` to 0. The synchronizer output falls within three ``clk_sample`` periods, no later than the
+                                sample copy of ``RUN`` is forced to 0, and the stop discards every row that could still be updated
+                                (Table 2), so no row holds updates from before and after the reset. After release ``CTRL[1]`` reads 0 and
+                                rows accumulate in plain mode until the host sets ``LEAKY`` again.
+   ``rst_sample_n``             Clears the synchronizer to 0 with the rest of the sample domain, rows included. ``LEAKY`` keeps its value and
+                                reads back unchanged. The synchronizer output follows it again from the second ``clk_sample`` edge after the
+                                sample domain's reset is released, which is long before the reload sets ``RUN`` again, so rows after the
+                                reset are accumulated in the mode that ``LEAKY`` holds.
+   ===========================  ==============================================================================================================
+
+11.6 Changes to the base revision
+---------------------------------
+
+Table 15 gives the changed units. The input logic of only two existing registers changes, the write-data flip-flops ``u_ionogram.sum_q[31:0]`` and the read data flip-flop ``u_host.hrdata_q[1]``. Three flip-flops are added: ``u_host.leaky`` and the two stages of ``u_ionogram.u_leaky_sync``.
+
+.. table:: Table 15. Changes of the ECO revision
+
+   ==================  ===================================================================================================
+   Unit                Change
+   ==================  ===================================================================================================
+   ``css_host``        ``LEAKY`` flip-flop on the clock gate of the ``CTRL`` copy, output ``leaky``, ``CTRL[1]`` in the read
+   ``css_ionogram``    input ``leaky``, synchronizer ``u_leaky_sync`` (``css_sync_ff``), leak term in the adder stage
+   ``kilmar_css``      net ``leaky`` from the host to the ionogram
+   ==================  ===================================================================================================
+
+The leak is taken off in the adder stage itself, ``sum_q <= old_q + pi - (LEAKY ? old_q >> 3 : 0)``, so the stage gains one gate level for the selection and one carry-save level ahead of its adder, and no pipeline stage is added. The ``LEAKY`` flip-flop takes the write data directly, so neither the configuration request nor the reload changes. It hangs on the clock gate of the fabric copy of ``CTRL``, which opens only in reset and for a ``CTRL`` write that the sample copy has taken, so it needs no enable logic of its own.
