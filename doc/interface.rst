@@ -62,7 +62,7 @@ Table 2 gives the registers. Bits not named read 0, and writes to them are ignor
    Address          Name                Access  Dom.  Reset                      Fields
    ===============  ==================  ======  ====  =========================  ======================================================================
    0x000            ID                  RO      F     0x4B435301                 identification
-   0x004            CTRL                RW      C     0                          [0] RUN; [1] LEAKY, reserved, reads 0
+   0x004            CTRL                RW      C     0                          [0] RUN; [1] LEAKY (ECO revision, section 3.3), base reads 0
    0x008            STATUS              RO/W1C  F     0                          [0] SAMPLE_RESET (W1C); [1] RELOAD_BUSY; [2] SAMPLE_READY; [15:8] LANES
    0x00C            IRQ_STATUS          RO/W1C  F     0                          [0] ROW (RO); [1] DETECT; [2] LOST; [3] NO_LINK; [4] OVERRUN;
                                                                                  [5] FRAME_DROP; [6] ROW_SKIP
@@ -124,6 +124,22 @@ Table 3 gives the outcome where two requests meet on one register or resource in
    Link freed and a detection in one clock         the freed link is free from the next clock
    Two events of one kind in one clock             counted once per source (frame drops of several lanes add)
    ==============================================  ====================================================================
+
+3.3 CTRL in the ECO revision
+----------------------------
+
+The ECO revision adds the leaky ionogram accumulation (specification section 11) and its control bit ``CTRL.LEAKY``. Table 4 gives the fields of ``CTRL`` in that revision. In the base revision ``CTRL[1]`` reads 0 and writes to it are ignored.
+
+.. table:: Table 4. CTRL in the ECO revision
+
+   ===  =======  ======  =====  ======  ==================================================================================
+   Bit  Name     Access  Reset  Domain  Function
+   ===  =======  ======  =====  ======  ==================================================================================
+   0    RUN      RW      0      C       scanner running
+   1    LEAKY    RW      0      F       leaky accumulation of the ionogram rows, in effect after a two-flop synchronizer
+   ===  =======  ======  =====  ======  ==================================================================================
+
+``LEAKY`` is held in the fabric domain only and is neither sent with the configuration nor reloaded. It is written by every ``CTRL`` write together with ``RUN``, so the write keeps the wait states and ERROR rules of a configuration write, and a write that ends with ERROR changes neither bit. It is loaded at the ``clk_fabric`` edge at which ``ahb_hreadyout`` rises to end the write. ``rst_fabric_n`` clears it and ``rst_sample_n`` leaves it unchanged. The latency to the ionogram and the effect of each reset on the rows are given in sections 11.3 to 11.5 of the specification.
 
 4 Resets
 ========
