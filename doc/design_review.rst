@@ -5,7 +5,7 @@ Kilmar-CSS design review
 1 Method
 ========
 
-The plan was reviewed against the requirements by reviewers who had no part in it. Each worked concrete cases through the plan and reported only faults that it could show with a failing case. The plan was then fixed. Later work that changes the architecture gets the same review. A second reading of the plan added the cases S1 to S6.
+The plan was reviewed against the requirements by reviewers who had no part in it. Each worked concrete cases through the plan and reported only faults that it could show with a failing case. The plan was then fixed. Later work that changes the architecture gets the same review. A second reading of the plan added the cases S1 to S6. The cases E1 to E4 belong to the leaky-ionogram revision (specification section 11).
 
 2 Findings
 ==========
@@ -126,3 +126,23 @@ Table 1 gives each finding, its fix and the test or run that covers it. Bench ru
      - moderate
      - Power into the ionogram scaled to 24 bits with saturation, rows of at most 255 frames
      - bench ``detect_track`` rows; specification section 3.10
+   * - E1
+     - The leak was given as old/8 without its rounding. A bin of 15 leaks 1 by floor and 2 by rounding, so the RTL and the model part in the lowest bits
+     - moderate
+     - Floor, ``old >> 3`` on the unsigned 32-bit bin, with examples; a row's first frame writes the power in either mode
+     - leaky bench run: rows against the model in leaky mode
+   * - E2
+     - ``LEAKY`` written while a row accumulates changed the mode at a bin that nothing named, so a row could not be predicted
+     - moderate
+     - The mode is taken per bin update after the synchronizer, so a change splits the updates at one point; a row in one mode is made by changing the bit with ``RUN``
+     - leaky bench run: a change of ``LEAKY`` in mid-row; ECO sign-off
+   * - E3
+     - A leaky row without a frame limit was taken to overflow, and a plain row of 255 full-power frames comes within 0.4% of ``2^32``
+     - moderate
+     - Leaky bins stay at most ``2^27 - 1`` for any number of frames, plain and mixed rows at most 255 times ``2^24 - 1``, so no saturation is needed
+     - specification section 11.2; leaky bench run
+   * - E4
+     - A reset of one domain in mid-row could leave the ionogram leaky while ``CTRL[1]`` reads 0, or plain while it reads 1
+     - serious
+     - ``rst_fabric_n`` clears ``LEAKY`` and the stop discards the rows it could reach; ``rst_sample_n`` clears the synchronizer, which follows ``LEAKY`` again two clocks after release
+     - leaky bench run: each reset in mid-row with ``LEAKY`` set; ECO sign-off
