@@ -572,4 +572,4 @@ Table 15 gives the changed units. The input logic of only two existing registers
    ``kilmar_css``      net ``leaky`` from the host to the ionogram
    ==================  ===================================================================================================
 
-The leak is taken off in the adder stage itself, ``sum_q <= old_q + pi - (LEAKY ? old_q >> 3 : 0)``, so the stage gains one gate level for the selection and one carry-save level ahead of its adder, and no pipeline stage is added. The ``LEAKY`` flip-flop takes the write data directly, so neither the configuration request nor the reload changes. It hangs on the clock gate of the fabric copy of ``CTRL``, which opens only in reset and for a ``CTRL`` write that the sample copy has taken, so it needs no enable logic of its own.
+The leak is taken off in the adder stage itself, ``sum_q <= old_q + pi - (LEAKY ? old_q >> 3 : 0)``, and no pipeline stage is added. Synthesis builds it as one three-input sum, a gate level for the selection and a carry-save level ahead of the adder, so the stage keeps most of the reserve of section 8.4. The ``LEAKY`` flip-flop takes the write data directly, so neither the configuration request nor the reload changes. It hangs on the clock gate of the fabric copy of ``CTRL``, which opens only in reset and for a ``CTRL`` write that the sample copy has taken, so it needs no enable logic of its own.
