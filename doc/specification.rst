@@ -504,7 +504,7 @@ Each bin update of section 3.10 becomes:
 
 ``row[n]`` is the unsigned 32-bit bin and ``pi`` the 24-bit power of section 3.8, so ``row[n] >> 3`` is ``floor(row[n] / 8)``. For example a bin of 100 with a power of 5 becomes 93 in leaky mode and 105 in plain mode, and a bin of 7 loses nothing to the leak. The first frame of a row finds an old value of 0 and writes ``pi`` in either mode.
 
-With a constant power ``p`` a leaky bin rises toward ``8p`` and settles between ``8p`` and ``8p + 7``. The weight of a frame falls by 7/8 with each later frame, to half after about 5.2 frames.
+With a constant power ``p`` a leaky bin rises toward ``8p`` and settles between ``8p`` and ``8p + 7``. The weight of a frame falls to 7/8 with each later frame, to half after about 5.2 frames.
 
 11.2 Range of a bin
 -------------------
