@@ -29,6 +29,7 @@ module kilmar_css_tb;
   localparam int          SWEEP_SPAN_NS    = 150;
   localparam int          SHIFT_RATIO      = 66;
   localparam int          ROW_HOLD_CYCLES  = 3000;
+  localparam int          SLOT_WINDOW      = 12;
   localparam logic [47:0] SCAN_BASE        = 48'hFFF0_0000_0000;
   localparam logic [47:0] SCAN_RATE        = 48'h0000_0000_3A00;
   localparam logic [47:0] NULL_STEP        = 48'h0400_0000_0000;
@@ -1124,11 +1125,67 @@ module kilmar_css_tb;
       @(negedge clk_sample);
   endtask
 
+  // Steps of FRAMES_DONE, each with the samples sent when it was read
+  longint done_at [$];
+  bit     watch_done = 1'b0;
+
+  task automatic watch_frames(input longint until_sent);
+    logic [31:0] frames;
+    logic [31:0] last;
+    reg_read(REG_FRAMES_DONE, last);
+    while (smp_sent < until_sent) begin
+      reg_read(REG_FRAMES_DONE, frames);
+      repeat (int'(frames - last))
+        done_at.push_back(smp_sent);
+      last = frames;
+
+      // Other transfers of the run get the bus first
+      wait_fabric(2);
+    end
+    watch_done = 1'b1;
+  endtask
+
+  function automatic longint first_done_after(input longint sent);
+    foreach (done_at[i])
+      if (done_at[i] > sent)
+        return done_at[i];
+    return -1;
+  endfunction
+
+  // The engine is idle whenever the last context ends a frame here, so the
+  // frame is counted a fixed time after its end. That time is taken from the
+  // first step, the short first frame of the last context. Its second frame
+  // is the first to end after every first frame, and its third the first
+  // after every second frame of the others.
+  task automatic check_slot(input longint base, input int context_index);
+    longint first_end;
+    longint latency;
+    longint expected;
+    longint seen;
+    string  what;
+    first_end = 64 * (256 - stagger_points(context_index));
+    latency   = done_at[0] - base - first_end;
+    for (int frame = 2; frame <= 3; frame++) begin
+      expected = first_end + 256 * SHIFT_RATIO + 256 * 64 * (frame - 2);
+      seen     = first_done_after(base + 256 * 64 * (frame - 1) + latency + SLOT_WINDOW);
+      what     = $sformatf("frame %0d of context %0d", frame, context_index);
+      if (seen < 0)
+        fail($sformatf("%s never counted in FRAMES_DONE", what));
+      else if (seen - base - latency < expected - SLOT_WINDOW || seen - base - latency > expected + SLOT_WINDOW)
+        fail($sformatf("%s ends near sample %0d, expected %0d after a frame at ratio %0d",
+                       what, seen - base - latency, expected, SHIFT_RATIO));
+      else
+        $display("%s ends near sample %0d, expected %0d", what, seen - base - latency, expected);
+    end
+  endtask
+
   // The last context runs one frame at SHIFT_RATIO, so its frame ends move
   // 512 samples later, 192 samples before those of context 10 (at 12
   // contexts). Three frames then end within 3,328 clocks. The pair of the
   // first is free again about 2,750 clocks after its grant (load, transform
   // and unload), before the third frame ends, so no frame may be dropped.
+  // Its frame at SHIFT_RATIO follows its short first frame without a gap,
+  // and the next one lasts 256 points at 64, so it keeps its point count.
   task automatic run_ratio_clamp();
     logic [31:0] first;
     logic [31:0] last;
@@ -1139,7 +1196,7 @@ module kilmar_css_tb;
     longint      third_end;
     int          count;
 
-    arm_watchdog(2.0 * FRAME_CYCLES * sample_period_ns + 1.0e5);
+    arm_watchdog(3.0 * FRAME_CYCLES * sample_period_ns + 1.0e5);
     bring_up();
     configure_scan(2000);
     reg_write(REG_RATIO_SEARCH, 32'd16);
@@ -1151,6 +1208,9 @@ module kilmar_css_tb;
     start_samples(SMP_NOISE);
     origin = sample_cycles;
     base   = smp_sent;
+    fork
+      watch_frames(base + 64 * (256 - stagger_points(contexts - 1)) + 256 * (SHIFT_RATIO + 64) + 2048);
+    join_none
 
     // One frame of the last context at SHIFT_RATIO
     shifted_end = base + 64 * (256 - stagger_points(contexts - 1));
@@ -1177,6 +1237,10 @@ module kilmar_css_tb;
     // output period after its end
     wait_samples_sent(third_end + 80);
     expect_reg(REG_FRAME_DROP_COUNT, 32'd0, '1, "frames of three contexts within 3,328 clocks");
+
+    // Frame ends of the last context across the change
+    wait (watch_done);
+    check_slot(base, contexts - 1);
     stop_samples();
   endtask
 
