@@ -10,10 +10,14 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 jobs=1
-if [ "${1:-}" = "-j" ]; then
-  jobs=$2
-  shift 2
-fi
+probes=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    -j) jobs=$2; shift 2 ;;
+    -p) probes=1; shift ;;
+    *)  break ;;
+  esac
+done
 
 all_runs="workload detect_track chirp_dwell links_loss ratio_change ratio_clamp
           registers overrun reset_sample reset_fabric reset_both reset_sweep"
@@ -21,6 +25,15 @@ runs=${*:-$all_runs}
 
 out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
+
+# RANDOM_START=N starts every unreset register and memory word from the
+# random values of seed N instead of zeros. The design's assertions are not
+# qualified by its reset and would judge that state before the reset has
+# acted, so they are off in such a run.
+start_args=""
+if [ -n "${RANDOM_START:-}" ]; then
+  start_args="+verilator+rand+reset+2 +verilator+seed+$RANDOM_START +verilator+noassert"
+fi
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -34,8 +47,9 @@ models=(
   tests/bench/sg13g2_slgcp_1.v
 )
 
-if [ -f rtl/files.f ]; then
-  design=(-f rtl/files.f -Irtl)
+rtl_list=${RTL_LIST:-rtl/files.f}
+if [ -f "$rtl_list" ]; then
+  design=(-f "$rtl_list" -I"$(dirname "$rtl_list")")
 elif [ -f rtl/kilmar_css.sv ]; then
   echo "rtl/files.f missing: taking every file in rtl/"
   design=(-Irtl rtl/*.sv)
@@ -46,6 +60,13 @@ fi
 
 bench=(tb/kilmar_css_tb_pkg.sv tb/kilmar_css_ahb_monitor.sv tb/kilmar_css_tb.sv)
 
+# The probes bind checks into the design. The sign-off build has none, since
+# its bench may not reach inside.
+extra=()
+if [ "$probes" -eq 1 ]; then
+  extra=(tests/bench/kilmar_css_probes.sv)
+fi
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
@@ -54,7 +75,7 @@ start=$(date +%s)
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL --x-initial unique --x-assign unique \
   -j 4 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' --top-module kilmar_css_tb --Mdir "$out/obj" -o kilmar_css_tb \
-  "${models[@]}" "${design[@]}" "${bench[@]}" > "$out/build.log" 2>&1 || {
+  "${extra[@]}" "${models[@]}" "${design[@]}" "${bench[@]}" > "$out/build.log" 2>&1 || {
     grep -m 20 '%Error' "$out/build.log" || tail -20 "$out/build.log"
     exit 1
   }
@@ -69,19 +90,24 @@ one_run() {
   local log=$out/run.$name.log
   local begin end verdict
   begin=$(date +%s.%N)
-  "$out/obj/kilmar_css_tb" "+test=$name" +period_ns=7.8125 > "$log" 2>&1 || true
+  "$out/obj/kilmar_css_tb" $start_args "+test=$name" +period_ns=7.8125 > "$log" 2>&1 || true
   end=$(date +%s.%N)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  if grep -q '^%Error' "$log"; then
+    verdict="FAIL (assertion)"
+  fi
   printf '%-14s %6.1f s  %s\n' "$name" "$(echo "$end - $begin" | bc)" "${verdict:-NO VERDICT}"
 }
 export -f one_run
-export out
+export out start_args
 
 printf '%s\n' $runs | xargs -P "$jobs" -I{} bash -c 'one_run {}'
 
 failed=0
 for name in $runs; do
-  grep -q '^BENCH PASS' "$out/run.$name.log" || failed=$((failed + 1))
+  if ! grep -q '^BENCH PASS' "$out/run.$name.log" || grep -q '^%Error' "$out/run.$name.log"; then
+    failed=$((failed + 1))
+  fi
 done
 echo "$(( $(echo $runs | wc -w) - failed )) passed, $failed failed"
 [ "$failed" -eq 0 ]
