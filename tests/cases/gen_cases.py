@@ -46,6 +46,12 @@ def check_lanes():
 
 AMPLITUDE = 8000
 BIN_64    = 1 << 34
+
+# Full scale less the largest noise sample, so that no sample wraps. A
+# full-scale tone on a bin centre gives a power of about 2^19 at a ratio of
+# 64, since the decimator's gain is 1/4.
+FULL_SCALE   = 32767 - 64
+STRONG_POWER = 1 << 18
 FRAME_64  = 256 * 64
 MARGIN    = 64
 
@@ -76,10 +82,10 @@ def lfsr_noise(count, seed):
     return noise_i, noise_q
 
 
-def tone(count, freq, rate=0):
+def tone(count, freq, rate=0, amplitude=AMPLITUDE):
     phases, _, _ = nco(freq, 0, rate, count)
-    tone_i = (AMPLITUDE * cos_lut(phases) + (1 << 14)) >> 15
-    tone_q = (AMPLITUDE * sin_lut(phases) + (1 << 14)) >> 15
+    tone_i = (amplitude * cos_lut(phases) + (1 << 14)) >> 15
+    tone_q = (amplitude * sin_lut(phases) + (1 << 14)) >> 15
     return tone_i, tone_q
 
 
@@ -211,7 +217,9 @@ def links_loss():
     # The tone stops before the second track frame of the first linked context
     tone_stop = dwell_end(linked[0]) + FRAME_64 - 256
     count = dwell_end(linked[-1]) + 3 * FRAME_64 + MARGIN
-    tone_i, tone_q = tone(count, cfg.offset_base + 27 * (1 << 31))
+    # A full-scale tone on the centre of search bin 3 gives the strongest
+    # power that a tone can reach
+    tone_i, tone_q = tone(count, cfg.offset_base + 3 * BIN_64, amplitude=FULL_SCALE)
     tone_i[tone_stop:] = 0
     tone_q[tone_stop:] = 0
     noise_i, noise_q = lfsr_noise(count, 0x3A5F0C77)
@@ -229,6 +237,10 @@ def links_loss():
                                             for row in rows),
             "not every link drained one partial row")
     require(name, not any(scanner.link_busy), "a link was not freed")
+    require(name, rows[0][1] >= STRONG_POWER,
+            f"bin 0 of the first row is {rows[0][1]}, below {STRONG_POWER}")
+    require(name, any(registers[ctx_address(k, 1)] >> 8 == 8 * 8191 for k in range(CONTEXTS)),
+            "no search sum reaches eight frames of the largest p13")
     write_case(name, cfg, samples_i, samples_q, scanner, registers, rows)
 
 
