@@ -9,6 +9,7 @@ Line kinds (fields in hex):
   M frames                 ROW_FRAMES
   L ctx link valid         link of a context
   P ctx tag p0 .. p255     one frame of the power stream, a bin every two clocks
+  F ctx tag power frames   frames whose bins all have one power
   G clocks                 idle
   X link                   close a row
   C                        credit pulse
@@ -80,6 +81,14 @@ class Model:
     def frame(self, ctx, tag):
         powers = [self.rng.getrandbits(24) for _ in range(256)]
         self.emit("P", ctx, tag, *powers)
+        self.accumulate(ctx, tag, powers)
+
+    def flat_frames(self, ctx, tag, power, frames):
+        self.emit("F", ctx, tag, power, frames)
+        for _ in range(frames):
+            self.accumulate(ctx, tag, [power] * 256)
+
+    def accumulate(self, ctx, tag, powers):
         if tag != TRACK or ctx not in self.links:
             return
         link = self.links[ctx]
@@ -177,6 +186,19 @@ def main():
     m.frame(2, TRACK)
     m.frame(4, TRACK)
     m.settle()
+
+    # A row of 255 frames of the largest power reaches 255 * (2^24 - 1), the
+    # largest bin, 16,777,471 below 2^32
+    m.settle()
+    m.credit()
+    m.credit()
+    m.set_frames(255)
+    m.link(8, 5)
+    m.flat_frames(8, TRACK, (1 << 24) - 1, 255)
+    m.settle()
+    largest = m.expected[-1]
+    if largest[1] != 255 * ((1 << 24) - 1) or (largest[0] >> 8) & 0xFF != 255:
+        sys.exit("the row of 255 frames does not reach 255 * (2^24 - 1)")
 
     m.emit("K", m.skips, m.dropped, len(m.freed), *m.freed)
     for row in m.expected:

@@ -194,6 +194,23 @@ module tb_ionogram;
           end
           repeat (20) @(negedge clk);
         end
+        "F": begin
+          read_fields(4);
+          repeat (int'(field[3])) begin
+            for (int n = 0; n < 256; n++) begin
+              @(negedge clk);
+              pw_valid = 1'b1;
+              pw_ctx   = field[0][4:0];
+              pw_tag   = field[1][5:0];
+              pw_bin   = 8'(n);
+              pw_power = field[2][23:0];
+              @(negedge clk);
+              pw_valid = 1'b0;
+              pw_power = 'x;
+            end
+            repeat (20) @(negedge clk);
+          end
+        end
         "G": begin
           read_fields(1);
           repeat (int'(field[0])) @(posedge clk);
