@@ -113,3 +113,16 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan"
+
+# Hand-off views, rebuilt by make views
+[[rebuilt]]
+committed = "views/base/*.lef"
+built     = "build/handoff/base/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built     = "build/handoff/base/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built     = "build/handoff/base/*.sdc"
