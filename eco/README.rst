@@ -17,6 +17,8 @@ Table 1 gives the patches. Each is a unified diff with paths ``a/rtl/...`` and `
    =====================  ====================================================================================
    Patch                  Change
    =====================  ====================================================================================
+   ``leaky_bench.patch``  Bench, reference model, model cases and the ionogram unit test of the revision
+                          (section 4).
    ``leaky_rtl.patch``    ``css_host``: the ``LEAKY`` flip-flop on the clock gate of the ``CTRL`` copy, read
                           back at ``CTRL[1]``. ``css_ionogram``: input ``leaky``, synchronizer
                           ``u_leaky_sync`` and the leak term in the adder stage. ``kilmar_css``: the net between
@@ -36,3 +38,25 @@ By hand, from the repository's root and with ``COPY`` a new folder:
 
    mkdir COPY && cp -r rtl tb model tests constraints COPY/
    for patch in eco/*.patch; do patch -p1 -d COPY < $patch; done
+
+4 Bench
+=======
+
+``leaky_bench.patch`` makes the revision's bench, reference model and cases from the base's, which stay as committed. The model adds the leaky bin update of specification section 11.1 to each frame of a row in the mode in effect at the frame's last sample, and ``Control`` models ``CTRL`` across writes and resets. A case's configuration file now ends with writes made while the samples flow, at a stated sample. Table 2 gives the runs of the twelve that check the leaky mode.
+
+.. table:: Table 2. Runs that check the leaky mode
+
+   ================  ===============================================================================================
+   Run               Check
+   ================  ===============================================================================================
+   ``links_loss``    ``LEAKY`` is set with ``RUN`` and cleared at sample 200,000, between the second and third track
+                     frame of every linked context. The eight rows of three frames, with a full-scale first frame,
+                     must equal the model's bit for bit, and 682 of their words differ from the base's rows.
+   ``registers``     ``CTRL[1]`` written and read back, kept by an ERROR write and by a sample reset.
+   ``reset_sample``  ``CTRL`` with ``RUN`` and ``LEAKY`` kept across two sample resets in mid-traffic.
+   ``reset_fabric``  ``CTRL[1]`` set while the scanner runs, and 0 after each fabric reset.
+   ================  ===============================================================================================
+
+The other model cases now end by reading ``CTRL``. The ionogram unit test adds a leaky row of 255 frames of the largest power, which settles between ``8 x (2^24 - 1)`` and ``2^27 - 1``, and a row whose mode changes between frames.
+
+The bench reads its cases from ``tests/cases`` under the folder it runs from, or from the folder that the define ``CASE_DIR`` names, so a run from the repository's root takes the revision's cases with ``CASE_DIR`` set to ``"build/leaky/src/tests/cases"``. On a copy of the sources with both patches applied, every run of the patched bench passed on the patched RTL. On the base RTL the patched bench failed in ``links_loss``, ``registers``, ``reset_sample`` and ``reset_fabric``, and the base bench still passes there.
