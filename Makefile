@@ -196,23 +196,24 @@ check-place: place
 check-route: eco
 	python3 scripts/check_layout.py --design $(DESIGN) --stage route \
 	    --report $(REPORTS)/final.rpt --constraints $(REPORTS)/final_constraints.rpt \
-	    --congestion $(REPORTS)/route_congestion.rpt --drc $(REPORTS)/final_drc.rpt \
+	    --congestion $(REPORTS)/route_congestion.rpt --channels $(REPORTS)/route_channels.rpt --drc $(REPORTS)/final_drc.rpt \
 	    --unread $(REPORTS)/final_unread.rpt \
 	    --pending signoff/pending --unmatched '$(UNMATCHED_CONSTRAINT)' \
 	    --logs $(LOGS)/4_cts.log $(LOGS)/5_route.log $(LOGS)/6_eco.log 2>&1 | tee $(LOGS)/check_route.log
 
-# A route report with a setup miss, wiring faults and an open supply must
-# fail.
+# A route report with a setup miss, wiring faults and an open supply, and a
+# channel report with overflow, must fail.
 check-route-fails: eco
 	@if python3 scripts/check_layout.py --design $(DESIGN) --stage route \
 	    --report tests/cases/route_miss.rpt --constraints $(REPORTS)/final_constraints.rpt \
-	    --congestion $(REPORTS)/route_congestion.rpt --drc $(REPORTS)/final_drc.rpt \
+	    --congestion $(REPORTS)/route_congestion.rpt --channels tests/cases/route_channels_miss.rpt --drc $(REPORTS)/final_drc.rpt \
 	    --unread $(REPORTS)/final_unread.rpt --pending signoff/pending \
 	    --unmatched '$(UNMATCHED_CONSTRAINT)' --logs $(LOGS)/6_eco.log \
 	    > $(LOGS)/check_route_fails.log 2>&1; then \
 	    echo "check-route passed a report with misses"; exit 1; \
 	else \
 	    grep -m1 "FAIL wns_clk_sample" $(LOGS)/check_route_fails.log; \
+	    grep -m1 "FAIL global_route" $(LOGS)/check_route_fails.log; \
 	fi
 
 # Clock trees by domain and corner, with each macro's lead over its
@@ -275,9 +276,13 @@ ci:
 SIGNOFF_CHECKS := check-route check-floorplan check-floorplan-fails check-clocks check-clocks-fails \
                   check-adder-stage check-adder-stage-fails equiv scan-shift xcheck
 
+# The run's figures are recorded in runs/signoff.csv; SIGNOFF_RECORD= leaves
+# the record as committed.
+SIGNOFF_RECORD ?= --record
+
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CFG) || status=1; \
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_RECORD) || status=1; \
 	for target in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
 	done; \

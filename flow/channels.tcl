@@ -27,23 +27,40 @@ proc macro_channels {} {
     return $channels
 }
 
+# Congestion markers that the last global route left in the database, each
+# as its overflow in tracks and its box.
+proc route_markers {} {
+    set markers {}
+    set pending [list [[block] findMarkerCategory "Global route"]]
+    while {[llength $pending]} {
+        set category [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$category eq "NULL"} continue
+        lappend pending {*}[$category getMarkerCategories]
+        foreach marker [$category getMarkers] {
+            if {![regexp {congestion:(\d+)} [$marker getComment] match overflow]} {
+                error "congestion marker without a track count: [$marker getComment]"
+            }
+            set box [$marker getBBox]
+            lappend markers [list $overflow [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $markers
+}
+
 # Sums the overflow of each congestion marker whose box touches a channel,
 # or the rest. Returns the overflow in the channels and that outside them.
-proc channel_overflow {report handle} {
+proc channel_overflow {handle} {
     set channels [macro_channels]
     set counts [lrepeat [llength $channels] 0]
     set other 0
     set total 0
-    set text [read [set file [open $report]]]
-    close $file
-    set per_micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
-    foreach {match overflow x0 y0 x1 y1} [regexp -all -inline \
-            {congestion:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    foreach marker [route_markers] {
+        lassign $marker overflow x0 y0 x1 y1
         set found 0
         foreach channel $channels index [lsearch -all $channels *] {
             lassign $channel low up cx0 cy0 cx1 cy1
-            if {$x1 * $per_micron >= $cx0 && $x0 * $per_micron <= $cx1
-                && $y1 * $per_micron >= $cy0 && $y0 * $per_micron <= $cy1} {
+            if {$x1 >= $cx0 && $x0 <= $cx1 && $y1 >= $cy0 && $y0 <= $cy1} {
                 lset counts $index [expr {[lindex $counts $index] + $overflow}]
                 set found 1
                 break

@@ -30,7 +30,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
     -offset $strap_tm1_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks from the rails up to TopMetal1 are one cut wide. Full-width
+# stacks closed about eight vertical tracks in every gcell column that holds
+# a strap, and beside the macros' west corners, where the routes from the
+# west column turn, those columns overflowed in global routing.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
 
 # Core Metal5 straps lie midway between a power and a ground rail. They join
 # TopMetal1 alone, so the rails reach them only through the stacks at the

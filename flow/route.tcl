@@ -12,7 +12,7 @@ source flow/channels.tcl
 # The router reserves less of each layer than placement does, which spreads
 # cells for routes that it then finds room for.
 set route_layer_adjustment {Metal2 0.2 Metal3 0.1 Metal4 0.1 Metal5 0.0}
-set overflow_limit         5
+set overflow_limit         0
 set antenna_cell           sg13g2_antennanp
 set antenna_margin         10
 set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -34,6 +34,9 @@ run_hook route
 # Global route
 # ------------------------------------------------------------------------------
 global_route -verbose -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+set handle [open $reports/route_first_channels.rpt w]
+channel_overflow $handle
+close $handle
 estimate_parasitics -global_routing
 run_hook repair
 repair_timing -setup
@@ -44,16 +47,20 @@ global_route -end_incremental
 
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
-global_route -start_incremental
-global_route -end_incremental
 check_placement -verbose
 
-# Detailed routing starts only from a global route without overflow, but
-# for a few tracks at macro corners, where the gcell that straddles the
-# macro's edge keeps one track too few whatever the adjustments.
-global_route -verbose -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+# Detailed routing starts only from a global route without overflow. The
+# last incremental route reroutes the nets at any overflow left with the nets
+# around them, and its report holds its own markers alone. A fresh route from
+# scratch ended with a track over at a macro corner in every run.
+set category [[block] findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+}
+global_route -start_incremental
+global_route -end_incremental
 set handle [open $reports/route_channels.rpt w]
-lassign [channel_overflow $reports/route_congestion.rpt $handle] in_channels outside
+lassign [channel_overflow $handle] in_channels outside
 close $handle
 if {$in_channels + $outside > $overflow_limit} {
     write_outputs 5_route_global

@@ -82,6 +82,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--congestion", required=True)
+    parser.add_argument("--channels", help="overflow by macro channel of the last global route, for the route stage")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--unmatched", required=True, help="regular expression of the warnings")
     parser.add_argument("--logs", nargs="+", required=True)
@@ -136,8 +137,12 @@ def main():
             verdict(f"supply_{net}", state == "joined", f"{net} grid {state}")
         state = figure(report, "placement")
         verdict("placement", state == "legal", f"cells and macros {state}")
+        if not options.channels:
+            raise SystemExit("check_layout: the route stage needs --channels")
+        tracks = int(figure(read(options.channels), "total"))
+        verdict("global_route", tracks == 0, f"{tracks} tracks of overflow before detailed routing")
 
-    print(f"note: global route overflow {overflow(read(options.congestion))} tracks; "
+    print(f"note: first global route overflow {overflow(read(options.congestion))} tracks; "
           f"pending keys read: {options.design}:slack, {options.design}:routing, flow:{stage}_*")
     passed = sum(results)
     failed = len(results) - passed
