@@ -138,6 +138,11 @@ proc graft_sweep {name} {
     }
 }
 
+# The database keeps the escapes of bus brackets in names.
+proc plain_name {object} {
+    return [string map {\\ ""} [$object getName]]
+}
+
 # Register and macro pins that the cone of a cell reaches
 proc forward_reach {inst} {
     set reached [dict create]
@@ -159,7 +164,7 @@ proc forward_reach {inst} {
                 set other [$load getInst]
                 set master [$other getMaster]
                 if {[$master isSequential] || [$master isBlock]} {
-                    dict set reached "[$other getName]/[[$load getMTerm] getName]" 1
+                    dict set reached "[plain_name $other]/[[$load getMTerm] getName]" 1
                 } else {
                     lappend queue $other
                 }
@@ -170,18 +175,20 @@ proc forward_reach {inst} {
 }
 
 # Loads of a register's output whose cones reach the mended sinks alone.
-# Scan inputs and loads that reach other registers stay; a load that
-# reaches both cannot be split and stops the graft.
+# Scan inputs, the graft's own cells and loads that reach other registers
+# stay; a load that reaches both cannot be split and stops the graft.
 proc rewire_loads {net} {
-    global graft_rewire_sinks
+    global graft_rewire_sinks graft_added
     set sinks [dict create]
     foreach item $graft_rewire_sinks {
         dict set sinks [join $item /] 1
     }
+    set grafted [lmap inst $graft_added {$inst getName}]
     set moving {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
         set inst [$iterm getInst]
+        if {[$inst getName] in $grafted} continue
         set master [$inst getMaster]
         if {[$master isSequential] || [$master isBlock]} continue
         set inside 0

@@ -59,14 +59,27 @@ leaky-src: $(LEAKY_RTL_LIST)
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-LEAKY_SYNTH_IN = $(LEAKY_STAMPS)/src.sha $(LEAKY_RTL_LIST) $(SDC_FILES) $(FLOW_COMMON) $(VIEW_LIBS)
+# The stamp hashes the patched copies that synthesis reads, so a change of
+# the tests or documents alone does not synthesize again. A netlist equal to
+# the last one is not written over, so its date stays behind the layout's.
+LEAKY_RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^\s*+/d' $(LEAKY_RTL_LIST) 2>/dev/null)
+LEAKY_SYNTH_IN  = $(LEAKY_RTL_LIST) $(LEAKY_RTL_FILES) $(SDC_FILES) $(FLOW_COMMON) $(VIEW_LIBS)
 
 $(LEAKY_STAMPS)/synth.sha: $(LEAKY_SYNTH_IN) FORCE
 	$(call leaky_stamp,LANES=$(LANES))
 
-$(LEAKY_NETLIST): $(LEAKY_STAMPS)/synth.sha
+$(LEAKY_STAMPS)/synth.done: $(LEAKY_STAMPS)/synth.sha
 	@mkdir -p $(LEAKY_SYNTH_DIR)
-	$(call run_synth,$@,$(LEAKY_SYNTH_DIR)/reports,$(LEAKY_RTL_LIST)) 2>&1 | tee $(LEAKY_SYNTH_DIR)/synth.log
+	$(call run_synth,$(LEAKY_SYNTH_DIR)/fresh.v,$(LEAKY_SYNTH_DIR)/reports,$(LEAKY_RTL_LIST)) 2>&1 \
+	    | tee $(LEAKY_SYNTH_DIR)/synth.log
+	@if cmp -s $(LEAKY_SYNTH_DIR)/fresh.v $(LEAKY_NETLIST); then \
+	    rm $(LEAKY_SYNTH_DIR)/fresh.v; echo "synthesis: netlist unchanged"; \
+	else \
+	    mv $(LEAKY_SYNTH_DIR)/fresh.v $(LEAKY_NETLIST); \
+	fi
+	@touch $@
+
+$(LEAKY_NETLIST): $(LEAKY_STAMPS)/synth.done
 
 .PHONY: leaky-synth
 leaky-synth: $(LEAKY_NETLIST)
@@ -121,3 +134,105 @@ $(LEAKY_DB): $(LEAKY_STAMPS)/eco.sha
 
 .PHONY: leaky-eco
 leaky-eco: $(LEAKY_DB)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+$(LEAKY_DEF): $(LEAKY_DB)
+
+$(LEAKY_GDS): $(LEAKY_DB) $(LEAKY_DEF) scripts/def_to_gds.py
+	python3 scripts/def_to_gds.py --def $(LEAKY_DEF) --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_EMPTY)' \
+	    --out $@ 2>&1 | tee $(LEAKY_LOGS)/gds.log
+
+.PHONY: leaky-gds
+leaky-gds: $(LEAKY_GDS)
+
+# ------------------------------------------------------------------------------
+# Checks of the revision
+# ------------------------------------------------------------------------------
+.PHONY: check-leaky-size check-leaky-size-fails check-leaky-frozen check-leaky-frozen-fails \
+        check-leaky-equiv check-leaky-equiv-fails check-leaky-scan check-leaky-scan-fails \
+        check-leaky-xcheck signoff-eco
+
+# Cells added, moved or resized against the base layout
+check-leaky-size: $(LEAKY_DEF)
+	python3 scripts/leaky_size.py --base $(LEAKY_BASE_DIR)/6_eco.def --eco $(LEAKY_DEF) \
+	    --limit $(LEAKY_MAX_CELLS) --report $(LEAKY_REPORTS)/leaky_size.rpt
+
+# A layout with thousands of cells turned must fail.
+check-leaky-size-fails: $(LEAKY_DEF)
+	@mkdir -p $(LEAKY_CHECKS)
+	sed -f tests/cases/leaky_turned_cells.sed $(LEAKY_DEF) > $(LEAKY_CHECKS)/turned_cells.def
+	@if python3 scripts/leaky_size.py --base $(LEAKY_BASE_DIR)/6_eco.def --eco $(LEAKY_CHECKS)/turned_cells.def \
+	    --limit $(LEAKY_MAX_CELLS) --report $(LEAKY_CHECKS)/leaky_size_fails.rpt > $(LEAKY_CHECKS)/leaky_size_fails.log 2>&1; then \
+	    echo "check-leaky-size passed a layout with turned cells"; exit 1; \
+	else \
+	    grep -m1 "FAIL leaky_size" $(LEAKY_CHECKS)/leaky_size_fails.log; \
+	fi
+
+# Supply straps on Metal5 and TopMetal1 and the macros, which sign-off's
+# frozen check does not name
+check-leaky-frozen: $(LEAKY_DEF)
+	python3 scripts/check_frozen.py --start $(LEAKY_BASE_DIR)/6_eco.def --final $(LEAKY_DEF) \
+	    --report $(LEAKY_REPORTS)/leaky_frozen.rpt
+
+# A layout with a macro moved and a Metal5 strap lost must fail.
+check-leaky-frozen-fails: $(LEAKY_DEF)
+	@mkdir -p $(LEAKY_CHECKS)
+	sed -f tests/cases/leaky_frozen_broken.sed $(LEAKY_DEF) > $(LEAKY_CHECKS)/frozen_broken.def
+	@if python3 scripts/check_frozen.py --start $(LEAKY_BASE_DIR)/6_eco.def --final $(LEAKY_CHECKS)/frozen_broken.def \
+	    --report $(LEAKY_CHECKS)/leaky_frozen_fails.rpt > $(LEAKY_CHECKS)/leaky_frozen_fails.log 2>&1; then \
+	    echo "check-leaky-frozen passed a layout with a macro moved"; exit 1; \
+	else \
+	    grep "FAIL frozen" $(LEAKY_CHECKS)/leaky_frozen_fails.log; \
+	    grep -q "FAIL frozen: macro" $(LEAKY_CHECKS)/leaky_frozen_fails.log; \
+	    grep -q "FAIL frozen: VDD Metal5 lost" $(LEAKY_CHECKS)/leaky_frozen_fails.log; \
+	fi
+
+# Equivalence, scan shift and the four-state check of the base, run on the
+# revision's netlists
+LEAKY_EQUIV_ENV = RTL_LIST=$(LEAKY_RTL_LIST) EQUIV_NETLIST=$(LEAKY_NETLIST) EQUIV_PLACE_DB=$(LEAKY_DB) \
+    EQUIV_THREADS=$(CHECK_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) SIGNOFF_HOME=$(SIGNOFF_HOME)
+LEAKY_SCAN_ENV  = SCAN_PLACE_DB=$(LEAKY_DB) SCAN_REPORT=$(LEAKY_REPORTS)/scan_chains.rpt SCAN_THREADS=$(CHECK_THREADS)
+LEAKY_XCHECK_NETLIST := $(LEAKY_CHECKS)/xcheck/kilmar_css_leaky.v
+
+check-leaky-equiv: $(LEAKY_NETLIST) $(LEAKY_DB)
+	$(LEAKY_EQUIV_ENV) EQUIV_DIR=$(LEAKY_CHECKS)/equiv tools/equiv/equiv.sh prove
+
+check-leaky-equiv-fails: $(LEAKY_NETLIST) $(LEAKY_DB)
+	$(LEAKY_EQUIV_ENV) EQUIV_DIR=$(LEAKY_CHECKS)/equiv_fails tools/equiv/equiv.sh fails $(EQUIV_BAD_CASE)
+
+check-leaky-scan: $(LEAKY_DB)
+	$(LEAKY_SCAN_ENV) SCAN_DIR=$(LEAKY_CHECKS)/scan tools/equiv/scan_shift.sh pass
+
+check-leaky-scan-fails: $(LEAKY_DB)
+	$(LEAKY_SCAN_ENV) SCAN_DIR=$(LEAKY_CHECKS)/scan_fails tools/equiv/scan_shift.sh fails $(SCAN_BAD_CASE)
+
+$(LEAKY_XCHECK_NETLIST): $(LEAKY_DB)
+	@mkdir -p $(dir $@)
+	NETLIST_SOURCE=$(LEAKY_DB) NETLIST_FULL=$@ NETLIST_FUNC=$(basename $@)_func.v \
+	    $(call run_pnr,tools/equiv/write_netlists.tcl) > $(LEAKY_CHECKS)/xcheck/write.log 2>&1
+
+check-leaky-xcheck: $(LEAKY_XCHECK_NETLIST)
+	XCHECK_NETLIST=$(LEAKY_XCHECK_NETLIST) tools/xcheck.sh kilmar_css $(LEAKY_CHECKS)/xcheck
+
+# ------------------------------------------------------------------------------
+# Sign-off of the revision
+# ------------------------------------------------------------------------------
+# The command's frozen check starts from the base layout that the ECO read,
+# and the run goes to the revision's own folder.
+LEAKY_SIGNOFF_OUT  ?= $(LEAKY_DIR)/signoff
+LEAKY_SIGNOFF_ARGS ?= --record
+LEAKY_OWN_CHECKS   := check-leaky-size check-leaky-size-fails check-leaky-frozen check-leaky-frozen-fails \
+                      check-leaky-equiv check-leaky-equiv-fails check-leaky-scan check-leaky-scan-fails \
+                      check-leaky-xcheck xcheck-fails
+
+signoff-eco: $(LEAKY_GDS)
+	@status=0; \
+	signoff run $(LEAKY_CFG) -D base_dir=$(LEAKY_BASE_DIR) --out $(LEAKY_SIGNOFF_OUT) $(LEAKY_SIGNOFF_ARGS) || status=1; \
+	for target in $(LEAKY_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || { status=1; echo "signoff-eco: $$target failed"; }; \
+	done; \
+	exit $$status
