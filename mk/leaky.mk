@@ -90,7 +90,7 @@ leaky-synth: $(LEAKY_NETLIST)
 include tools/eco.mk
 
 LEAKY_PIECE_SOURCE   := eco/leaky_pieces.sv
-LEAKY_PIECE_PERIOD   ?= 5.0
+LEAKY_PIECE_PERIOD   ?= 4.0
 LEAKY_PIECE_NAMES     = $(shell sed -n 's/^module \([a-z_]*\).*/\1/p' $(LEAKY_PIECE_SOURCE))
 LEAKY_PIECE_NETLISTS  = $(patsubst %,$(LEAKY_DIR)/pieces/%.v,$(LEAKY_PIECE_NAMES))
 LEAKY_LIBERTY        := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
