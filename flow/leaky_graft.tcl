@@ -33,6 +33,27 @@ proc graft_tie {value} {
     return $net
 }
 
+# Logic meets an input port behind its port buffer, where the layout has
+# one, so that the port keeps its single load.
+proc port_side_net {bterm} {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT"} {
+        return $net
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        set outputs [lmap mterm [$master getMTerms] {
+            expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}
+        }]
+        if {[llength [$master getMTerms]] <= 5 && $outputs eq "X" && ![$master isSequential]
+                && [string match sg13g2_buf_* [$master getName]]} {
+            return [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    return $net
+}
+
 proc graft_net {reference} {
     global graft_before
     set kind [lindex $reference 0]
@@ -64,7 +85,7 @@ proc graft_net {reference} {
             if {$bterm eq "NULL"} {
                 error "graft: no port [lindex $reference 1]"
             }
-            return [$bterm getNet]
+            return [port_side_net $bterm]
         }
         const {
             return [graft_tie [lindex $reference 1]]

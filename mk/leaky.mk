@@ -37,16 +37,18 @@ endef
 # Patched sources
 # ------------------------------------------------------------------------------
 # The patches apply in name order to a copy of the sources, and the file list
-# is rewritten to name the copies.
-LEAKY_SRC_IN = $(shell find $(LEAKY_COPIED) -type f -not -name '*.pyc' | LC_ALL=C sort) $(LEAKY_PATCHES)
+# is rewritten to name the copies. The copy is taken from the last commit, so
+# an edit in progress in the work tree reaches the revision only once it is
+# committed and cannot make a patch fail half-way.
+LEAKY_SRC_TREE = $(shell git ls-tree -r HEAD $(LEAKY_COPIED) | sha256sum | cut -c1-64)
 
-$(LEAKY_STAMPS)/src.sha: $(LEAKY_SRC_IN) FORCE
-	$(call leaky_stamp,$(LEAKY_PATCHES))
+$(LEAKY_STAMPS)/src.sha: $(LEAKY_PATCHES) FORCE
+	$(call leaky_stamp,$(LEAKY_PATCHES) $(LEAKY_SRC_TREE))
 
 $(LEAKY_RTL_LIST): $(LEAKY_STAMPS)/src.sha
 	rm -rf $(LEAKY_SRC)
 	mkdir -p $(LEAKY_SRC)
-	cp -r $(LEAKY_COPIED) $(LEAKY_SRC)/
+	git archive HEAD $(LEAKY_COPIED) | tar -x -C $(LEAKY_SRC)
 	for patch in $(LEAKY_PATCHES); do \
 	    echo "applying $$patch"; \
 	    patch -p1 -d $(LEAKY_SRC) --no-backup-if-mismatch -s < $$patch || exit 1; \
