@@ -17,6 +17,15 @@ proc hook_repair {} {
     set_signoff_aim -ports 0 -share 1.01
 }
 
+# Hold repair reads early edges without crosstalk from switching neighbours,
+# as sign-off reads them: sign-off times no coupling, and the flow's hold
+# margin already stands for what that leaves out. With the coupling on top,
+# the repair padded about 2,900 ends that met hold and the margin at sign-off
+# without the cells (run r11).
+proc hook_hold {} {
+    set_signoff_aim -ports 0 -share 1.01 -coupling 1
+}
+
 # Reports of placement give the constraints' own figures, without the aim.
 proc hook_report {} {
     set_signoff_aim -off
