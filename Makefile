@@ -51,7 +51,7 @@ PLACE_IN    = $(RESULTS)/2_3_grid.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl
               flow/scan_stitch.tcl flow/interface.tcl flow/trees.tcl
 ROUTE_IN    = $(RESULTS)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl flow/channels.tcl
 ECO_IN      = $(RESULTS)/5_route.odb $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl
-CTS_IN      = $(RESULTS)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl \
+CTS_IN      = $(RESULTS)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl flow/scan_stitch.tcl \
               flow/trunk.tcl flow/macros.tcl flow/interface.tcl
 
 # ------------------------------------------------------------------------------

@@ -7,6 +7,7 @@ source flow/common.tcl
 source flow/macros.tcl
 source flow/interface.tcl
 source flow/trunk.tcl
+source flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -91,6 +92,11 @@ set fabric_branches [hang_branches $fabric_taps $fabric_branches macro $handle]
 close $handle
 detailed_placement
 
+# ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+reorder_scan_chains
+
 set handle [open $reports/clock_groups.rpt w]
 puts $handle [format "  %-40s %-6s %6s  %7s %7s %7s" group kind sinks "min ns" "mean ns" "max ns"]
 report_clock_groups $handle [concat $sample_taps $sample_branches]
@@ -108,7 +114,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 run_hook repair
 repair_timing -setup
+run_hook hold
 repair_timing -hold -hold_margin $hold_margin
+run_hook repair
 detailed_placement
 
 # Scan shift paths are held off in the functional constraints, so their hold
@@ -116,7 +124,9 @@ detailed_placement
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+run_hook hold
 repair_timing -hold -hold_margin $hold_margin
+run_hook repair
 detailed_placement
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

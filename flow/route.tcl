@@ -40,7 +40,9 @@ close $handle
 estimate_parasitics -global_routing
 run_hook repair
 repair_timing -setup
+run_hook hold
 repair_timing -hold -hold_margin $hold_margin
+run_hook repair
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

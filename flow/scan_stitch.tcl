@@ -190,3 +190,114 @@ proc stitch_scan_chains {} {
     }
     close $handle
 }
+
+# Rank of each scan flop in the depth-first order of the clock trees, so that
+# the flops of one leaf, and the leaves of one branch, follow each other.
+proc clock_tree_ranks {} {
+    global scan_flops
+    set twins [dict values $scan_flops]
+    set ranks [dict create]
+    set rank 0
+    foreach port {clk_sample clk_fabric} {
+        set stack [list [[[block] findBTerm $port] getNet]]
+        while {[llength $stack]} {
+            set net [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[lsearch -exact $twins [$master getName]] >= 0} {
+                    if {[[$iterm getMTerm] getName] eq "CLK"} {
+                        dict set ranks $inst [incr rank]
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend stack [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $ranks
+}
+
+# The scan-in pin that a net reaches through buffers, delay cells and
+# inverter pairs, which repair may have put on the way, or the scan-out port.
+proc scan_successor {net chain} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                return port
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return $inst
+            }
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {[regexp {^sg13g2_inv_} $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    error "scan chain $chain breaks off"
+}
+
+# After the clock trees stand, each chain keeps its flops but takes them in
+# the trees' order. Neighbours on a chain then share their clock path up to a
+# leaf or a near branch, so the derates of unshared clock paths, which set
+# most shift-mode hold misses, fall away.
+proc reorder_scan_chains {} {
+    global scan_chain_count sync_first_stage
+    set ranks [clock_tree_ranks]
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set members {}
+        set next [scan_successor [[[block] findBTerm "scan_in\[$chain\]"] getNet] $chain]
+        while {$next ne "port"} {
+            if {![dict exists $ranks $next]} {
+                error "scan flop [$next getName] of chain $chain hangs on no clock tree"
+            }
+            lappend members [list [dict get $ranks $next] $next]
+            set next [scan_successor [[$next findITerm Q] getNet] $chain]
+        }
+        set members [lmap item [lsort -integer -index 0 $members] {lindex $item 1}]
+
+        # A chain must not end on a synchronizer's first stage.
+        set last [expr {[llength $members] - 1}]
+        for {set back $last} {$back >= 0} {incr back -1} {
+            if {![regexp $sync_first_stage [string map {\\ ""} [[lindex $members $back] getName]]]} break
+        }
+        if {$back != $last} {
+            set moved [lindex $members $back]
+            set members [linsert [lreplace $members $back $back] end $moved]
+        }
+
+        set old {}
+        set previous [[[block] findBTerm "scan_in\[$chain\]"] getNet]
+        foreach inst $members {
+            set pin [$inst findITerm SCD]
+            lappend old [[$pin getNet] getName]
+            $pin disconnect
+            $pin connect $previous
+            set previous [output_net $inst]
+        }
+        drive_port "scan_out\[$chain\]" $previous
+        foreach name [lsort -unique $old] {
+            set net [[block] findNet $name]
+            if {$net ne "NULL"} {
+                sweep_dead $net
+            }
+        }
+    }
+}
