@@ -125,6 +125,23 @@ for {set round 0} {[llength $unplaced] && $round < 64} {incr round} {
 if {[llength $unplaced]} {
     error "[llength $unplaced] new cells touch no placed cell"
 }
+
+# A new flip-flop that feeds only another new flip-flop, as a first
+# synchronizer stage does, stands beside it, so that the pair resolves over
+# a short wire.
+foreach inst $added {
+    if {![[$inst getMaster] isSequential]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] == 1 && [lindex $loads 0] in $added && [[[lindex $loads 0] getMaster] isSequential]} {
+        set box [[lindex $loads 0] getBBox]
+        $inst setLocation [$box xMin] [$box yMin]
+    }
+}
 detailed_placement
 
 # ------------------------------------------------------------------------------
