@@ -217,9 +217,16 @@ def links_loss():
     # The tone stops before the second track frame of the first linked context
     tone_stop = dwell_end(linked[0]) + FRAME_64 - 256
     count = dwell_end(linked[-1]) + 3 * FRAME_64 + MARGIN
-    # A full-scale tone on the centre of search bin 3 gives the strongest
-    # power that a tone can reach
-    tone_i, tone_q = tone(count, cfg.offset_base + 3 * BIN_64, amplitude=FULL_SCALE)
+    # As the first track frame starts, the tone moves to the centre of
+    # search bin 3, where the track frames find it after the adjust, and
+    # rises to full scale: the strongest power that a tone can reach. Every
+    # search result comes from earlier samples, where the tone between bins
+    # leaks into bin 0, so that a small offset of a lane shows.
+    switch = dwell_end(linked[0])
+    tone_i, tone_q = tone(count, cfg.offset_base + 27 * (1 << 31))
+    full_i, full_q = tone(count, cfg.offset_base + 3 * BIN_64, amplitude=FULL_SCALE)
+    tone_i[switch:] = full_i[switch:]
+    tone_q[switch:] = full_q[switch:]
     tone_i[tone_stop:] = 0
     tone_q[tone_stop:] = 0
     noise_i, noise_q = lfsr_noise(count, 0x3A5F0C77)
@@ -239,8 +246,8 @@ def links_loss():
     require(name, not any(scanner.link_busy), "a link was not freed")
     require(name, rows[0][1] >= STRONG_POWER,
             f"bin 0 of the first row is {rows[0][1]}, below {STRONG_POWER}")
-    require(name, any(registers[ctx_address(k, 1)] >> 8 == 8 * 8191 for k in range(CONTEXTS)),
-            "no search sum reaches eight frames of the largest p13")
+    require(name, max(dwell_end(k) for k in range(CONTEXTS)) - FRAME_64 <= switch,
+            "a search result takes samples of the full-scale tone")
     write_case(name, cfg, samples_i, samples_q, scanner, registers, rows)
 
 
