@@ -7,7 +7,7 @@ BENCH_CHECKS ?= build/bench_checks
 BENCH_JOBS   ?= 12
 RANDOM_SEEDS ?= 7 12345
 
-.PHONY: bench-probes bench-probes-fails bench-random-start bench-random-start-fails
+.PHONY: bench-probes bench-probes-fails bench-random-start bench-random-start-fails leaky-bench-fails
 
 # $(call bad_rtl,FOLDER,FILE,SED): the RTL with one file edited by a sed script
 define bad_rtl
@@ -49,4 +49,19 @@ bench-random-start-fails:
 	    echo "a random start passed FRAMES_DONE without its reset"; exit 1; \
 	else \
 	    grep -m1 "MISMATCH.*0x118" $(BENCH_CHECKS)/random_fails/run.chirp_dwell.log; \
+	fi
+
+# The bench of the leaky revision must fail on the base RTL, in the read-back
+# of CTRL.LEAKY and in the rows of the leaky case.
+leaky-bench-fails:
+	rm -rf $(BENCH_CHECKS)/leaky_base && mkdir -p $(BENCH_CHECKS)/leaky_base
+	cp -r rtl tb model tests $(BENCH_CHECKS)/leaky_base/
+	patch -p1 -d $(BENCH_CHECKS)/leaky_base --no-backup-if-mismatch -s < eco/leaky_bench.patch
+	@if BENCH_OUT=$(abspath $(BENCH_CHECKS))/leaky_base/out \
+	    $(BENCH_CHECKS)/leaky_base/tests/bench/run.sh -j 2 registers links_loss \
+	    > $(BENCH_CHECKS)/leaky_base.log 2>&1; then \
+	    echo "the bench of the leaky revision passed on the base RTL"; exit 1; \
+	else \
+	    grep -m1 "ERROR" $(BENCH_CHECKS)/leaky_base/out/run.registers.log; \
+	    grep -m1 "row words differ" $(BENCH_CHECKS)/leaky_base/out/run.links_loss.log; \
 	fi
