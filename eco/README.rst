@@ -57,6 +57,6 @@ By hand, from the repository's root and with ``COPY`` a new folder:
    ``reset_fabric``  ``CTRL[1]`` set while the scanner runs, and 0 after each fabric reset.
    ================  ===============================================================================================
 
-The other model cases now end by reading ``CTRL``. The ionogram unit test adds a leaky row of 255 frames of the largest power, which settles between ``8 x (2^24 - 1)`` and ``2^27 - 1``, and a row whose mode changes between frames.
+The other model cases now end by reading ``CTRL``. The ionogram unit test adds a leaky row of 255 frames of the largest power, which settles between ``8 x (2^24 - 1)`` and ``2^27 - 1``, a row whose mode changes between frames, and a reset of the unit in mid-row with ``LEAKY`` held, after which the next row is leaky again. No run of the bench resets a domain in mid-row: a row needs a detection, a dwell after ``RUN``, so the bench checks ``CTRL[1]`` across the resets but not the rows after them.
 
 The bench reads its cases from ``tests/cases`` under the folder it runs from, or from the folder that the define ``CASE_DIR`` names, so a run from the repository's root takes the revision's cases with ``CASE_DIR`` set to ``"build/leaky/src/tests/cases"``. On a copy of the sources with both patches applied, every run of the patched bench passed on the patched RTL. On the base RTL the patched bench failed in ``links_loss``, ``registers``, ``reset_sample`` and ``reset_fabric``, and the base bench still passes there. ``make leaky-bench-fails`` repeats the first two.
