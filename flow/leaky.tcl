@@ -580,3 +580,12 @@ puts $handle [format "cells changed        %7d" [llength $changed]]
 puts $handle [format "nets rerouted        %7d" $rerouted]
 close $handle
 report_routed leaky
+
+# The routed report's slack rests on the router's estimates; the table of
+# the ECO's record is taken on extraction, as the one before the ECO was.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+run_hook report
+set handle [open $reports/leaky_after.rpt w]
+slack_table $handle "setup, extracted"
+slack_table $handle "hold, extracted" min
+close $handle

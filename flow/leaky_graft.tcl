@@ -33,22 +33,30 @@ proc graft_tie {value} {
     return $net
 }
 
-# Logic meets an input port behind its port buffer, where the layout has
-# one, so that the port keeps its single load.
+# Logic meets an input port behind its port buffer, so that the port keeps
+# its single load. Repairs may have made that buffer an inverter pair, so
+# the first net behind an even number of inverters is taken.
 proc port_side_net {bterm} {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT"} {
         return $net
     }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        set outputs [lmap mterm [$master getMTerms] {
-            expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}
-        }]
-        if {[llength [$master getMTerms]] <= 5 && $outputs eq "X" && ![$master isSequential]
-                && [string match sg13g2_buf_* [$master getName]]} {
-            return [[[$iterm getInst] findITerm X] getNet]
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] current inverted
+        set queue [lrange $queue 1 end]
+        if {$current ne $net && !$inverted} {
+            return $current
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+                lappend queue [list [[$inst findITerm X] getNet] $inverted]
+            } elseif {[string match sg13g2_inv_* $name]} {
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+            }
         }
     }
     return $net
