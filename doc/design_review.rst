@@ -140,9 +140,9 @@ Table 1 gives each finding, its fix and the test or run that covers it. Bench ru
      - A leaky row without a frame limit was taken to overflow, and a plain row of 255 full-power frames comes within 0.4% of ``2^32``
      - moderate
      - Leaky bins stay at most ``2^27 - 1`` for any number of frames, plain and mixed rows at most 255 times ``2^24 - 1``, so no saturation is needed
-     - specification section 11.2; leaky bench run
+     - specification section 11.2; model tests of the bound and the ionogram unit test of a leaky 255-frame row at ``2^24 - 1`` (the ports reach about ``2^20``, so no bench run comes near it)
    * - E4
      - A reset of one domain in mid-row could leave the ionogram leaky while ``CTRL[1]`` reads 0, or plain while it reads 1
      - serious
      - ``rst_fabric_n`` clears ``LEAKY`` and the stop discards the rows it could reach; ``rst_sample_n`` clears the synchronizer, which follows ``LEAKY`` again two clocks after release
-     - leaky bench run: each reset in mid-row with ``LEAKY`` set; ECO sign-off
+     - ionogram unit test: a reset in mid-row with ``LEAKY`` held; leaky bench runs ``registers``, ``reset_sample`` and ``reset_fabric``: ``CTRL[1]`` across each reset (a row needs a detection a dwell after ``RUN``, so no bench run resets in mid-row); ECO sign-off

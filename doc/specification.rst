@@ -136,7 +136,7 @@ When a context starts a frame whose ratio or mode differs from its previous fram
 3.5 Frames, stagger and tags
 ----------------------------
 
-A frame is 256 consecutive output points of one context. When a context is started, its point counter is preset to ``floor(32 * k / 3) mod 256``, so its first frame is short and the frames of the contexts end at least ten output periods apart. The first frame after a start is marked invalid in every context, context 0 included. Invalid frames are still transformed and counted in ``FRAMES_DONE``. Frames of a running context then follow each other without gaps, and its ratio and NCO parameters change only at its own frame boundary, so the context keeps its stagger slot.
+A frame is 256 consecutive output points of one context. When a context is started, its point counter is preset to ``floor(32 * k / 3) mod 256``, so its first frame is short and, while every context runs at one ratio, the frames of the contexts end at least ten output periods apart. After a change of ratio the spacing follows from the frame lengths (for example 192 samples, three output periods, in the bench run ``ratio_clamp``). The first frame after a start is marked invalid in every context, context 0 included. Invalid frames are still transformed and counted in ``FRAMES_DONE``. Frames of a running context then follow each other without gaps, and its ratio and NCO parameters change only at its own frame boundary, so the context keeps its stagger slot.
 
 Every frame carries a tag from its first sample: ``valid`` (0 for a short first frame), ``track`` (the mode the frame was captured in) and ``num``, the number of valid frames since the last command taken by the context (0 for the first valid frame after it, saturating at 15). The detector, lock unit and ionogram use only valid frames, and act on a frame according to its tag, never according to the context's present mode.
 
