@@ -49,7 +49,8 @@ SCAN_IN     = $(RESULTS)/2_1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
 GRID_IN     = $(RESULTS)/2_2_scan.odb $(FLOW_COMMON) flow/grid.tcl
 PLACE_IN    = $(RESULTS)/2_3_grid.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl \
               flow/scan_stitch.tcl flow/interface.tcl flow/trees.tcl
-ROUTE_IN    = $(RESULTS)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl flow/channels.tcl
+ROUTE_IN    = $(RESULTS)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl flow/channels.tcl \
+              $(wildcard signoff/pending)
 ECO_IN      = $(RESULTS)/5_route.odb $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl
 CTS_IN      = $(RESULTS)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl flow/scan_stitch.tcl \
               flow/trunk.tcl flow/macros.tcl flow/interface.tcl
@@ -274,7 +275,8 @@ ci:
 # The whole sign-off from a clean checkout: the layout to GDS, the command,
 # and the project's own checks of what the command does not measure.
 SIGNOFF_CHECKS := check-route check-floorplan check-floorplan-fails check-clocks check-clocks-fails \
-                  check-adder-stage check-adder-stage-fails equiv scan-shift xcheck
+                  check-adder-stage check-adder-stage-fails equiv scan-shift xcheck \
+                  check-eco-room check-eco-room-fails hold-cells check-views check-views-fails
 
 # The run's figures are recorded in runs/signoff.csv; SIGNOFF_RECORD= leaves
 # the record as committed.

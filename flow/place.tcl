@@ -43,6 +43,30 @@ set start_utilization [expr {$cell_area / $free_area}]
 # the trees; the second goes on from it with the scan nets in view.
 set interface [place_interface_flops]
 global_placement -density $place_density
+
+# Room for the late change: a square of the planned area is kept free of cells
+# at the centre of the ionogram's read-modify-write stage until the fillers go
+# in, so that the change's gates find sites beside the stage.
+set stage_x 0.0
+set stage_y 0.0
+set stage_flops 0
+foreach inst [[block] getInsts] {
+    if {[regexp $eco_room_registers [string map {\\ ""} [$inst getName]]]} {
+        set box [$inst getBBox]
+        set stage_x [expr {$stage_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set stage_y [expr {$stage_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr stage_flops
+    }
+}
+if {$stage_flops == 0} {
+    error "no flip-flop of the read-modify-write stage matches $eco_room_registers"
+}
+set half [dbu [expr {sqrt($eco_room_cells * $eco_cell_area) / 2.0}]]
+set stage_x [expr {round($stage_x / $stage_flops)}]
+set stage_y [expr {round($stage_y / $stage_flops)}]
+odb::dbBlockage_create [block] [expr {$stage_x - $half}] [expr {$stage_y - $half}] \
+    [expr {$stage_x + $half}] [expr {$stage_y + $half}]
+
 stitch_scan_chains
 
 # Reset and scan enable trees are built on the first placement, since the

@@ -67,6 +67,7 @@ set scan_flop_area      63.504
 set hold_cell_area      16.3296
 set eco_room_cells      300
 set eco_cell_area       20.0
+set eco_room_registers  {^u_ionogram\.(old_q|power_q|sum_q)\[\d+\]}
 
 # Macro column from north to south. The capture memories are split by lane,
 # the first half (rounded up) north of the center band. The first row turns

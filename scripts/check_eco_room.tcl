@@ -11,10 +11,13 @@ source scripts/netlist_walks.tcl
 # Settings
 # ------------------------------------------------------------------------------
 # The read-modify-write stage takes the change's gates and the sample
-# synchronizer, the control register one fabric flop and a few gates.
+# synchronizer, the control register one fabric flop and a few gates. The
+# planned 300 cells of 20 um2 need a disc of at least 44 um even if it were
+# empty, and the stage's flip-flops lie 127 um from their centroid on
+# average, so room is counted within 80 um of it, inside the stage.
 set threads          [setting CHECK_THREADS 4]
 set report_path      [setting ECO_ROOM_REPORT ""]
-set distance         [setting CHECK_ECO_DISTANCE 40.0]
+set distance         [setting CHECK_ECO_DISTANCE 80.0]
 set stage_cells      [setting CHECK_ECO_CELLS $eco_room_cells]
 set host_cells       [setting CHECK_ECO_HOST_CELLS 8]
 set cell_area        [setting CHECK_ECO_CELL_AREA ""]

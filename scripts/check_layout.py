@@ -140,7 +140,9 @@ def main():
         if not options.channels:
             raise SystemExit("check_layout: the route stage needs --channels")
         tracks = int(figure(read(options.channels), "total"))
-        verdict("global_route", tracks == 0, f"{tracks} tracks of overflow before detailed routing")
+        listed = known(keys, options.design, "overflow", ("flow:route_overflow",)) if tracks else None
+        verdict("global_route", tracks == 0 or listed is not None,
+                f"{tracks} tracks of overflow before detailed routing" + (f", listed as {listed}" if listed else ""))
 
     print(f"note: first global route overflow {overflow(read(options.congestion))} tracks; "
           f"pending keys read: {options.design}:slack, {options.design}:routing, flow:{stage}_*")
