@@ -72,9 +72,43 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The tap whose tree clocks a pin: the tree nets carry the tap's name, and a
+# gate's own tree leads back to the tree net at its clock input.
+proc clock_tap {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        if {[regexp {(clk_\w+_tap_\w+)$} [$net getName] match tap]} {
+            return $tap
+        }
+        set driver NULL
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set inst [$driver getInst]
+        set through NULL
+        foreach name {CLK A} {
+            if {[set candidate [$inst findITerm $name]] ne "NULL"} {
+                set through $candidate
+                break
+            }
+        }
+        if {$through eq "NULL"} {
+            return none
+        }
+        set net [$through getNet]
+    }
+    return none
+}
+
 set latency [dict create]
 set register_clock [dict create]
 set domains [dict create]
+set taps [dict create]
 attempt registers {
     foreach clock $clocks {
         set clock_object [get_clocks $clock]
@@ -100,6 +134,8 @@ attempt registers {
                 }
                 set delay [expr {$arrival - $edge_time}]
                 dict set latency $register $delay
+                set iterm [sta::sta_to_db_pin $pin]
+                dict lappend taps [expr {$iterm eq "NULL" ? "none" : [clock_tap $iterm]}] $delay
                 dict set register_clock $register $clock
                 lappend times $delay
                 set slew [expr {max($slew, [get_property $pin slew_max])}]
@@ -257,6 +293,18 @@ dict for {clock measures} $domains {
     } else {
         puts [format "  %-12s %9d %7s %7s %7s %7s %7s" $clock 0 - - - - -]
     }
+}
+
+puts ""
+puts "Clock trees by tap, late arrivals in ns"
+puts ""
+puts [format "  %-24s %9s %7s %7s %7s %7s" tap registers min mean max skew]
+foreach tap [lsort [dict keys $taps]] {
+    set times [dict get $taps $tap]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "  %-24s %9d %7.3f %7.3f %7.3f %7.3f" $tap [llength $times] $low $mean $high [expr {$high - $low}]]
 }
 
 puts ""
