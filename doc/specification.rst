@@ -346,15 +346,75 @@ The widest macro row (784.5 um) beside the least west column of 340 um needs 1,1
 
 Both clocks enter at the south edge. ``clk_sample`` runs up the west column on a trunk of buffers, one every 300 um, with a tap for each band at the mean height of its registers. ``clk_fabric`` runs to the mean place of its registers in the center band. Each tap drives a balanced tree of its band's registers. Each clock gate whose tree fits hangs on its band's tree where its own tree ends with the tap's, and one delay line from the trunk for each band feeds the tap and the remaining gates so that every tree ends at once. Every memory hangs on its band's tree about 0.5 ns ahead of the band's registers, so that the read data has that much more of the period and the hold time into the memory is met with fewer delay cells.
 
+The insertion delay is set by the trunk and the delay lines. The north tap stands about 3,500 um up the trunk, and each other tap gets a delay line of 0.08 ns steps (``sg13g2_buf_2``) that brings its tree to the north tap's arrival, so every ``clk_sample`` register sees the north tap's trunk delay plus a tap tree of 12 to 14 levels. Table 6 gives the arrivals that ``make check-clocks`` measured on the routed layout of run r13.
+
+.. table:: Table 6. Clock arrival by tap (run r13, routed, late arrivals)
+
+   =========================  =========  =====================  =====================
+   Tap                        Registers  Slow: mean / skew, ns  Fast: mean / skew, ns
+   =========================  =========  =====================  =====================
+   ``clk_sample`` north           5,908  4.434 / 0.449          2.001 / 0.205
+   ``clk_sample`` center         10,304  4.475 / 0.421          1.993 / 0.180
+   ``clk_sample`` south           3,342  4.839 / 0.299          2.107 / 0.127
+   ``clk_sample`` all            19,554  4.525 / 0.812          2.015 / 0.283
+   ``clk_fabric`` center            946  3.179 / 0.571          1.451 / 0.258
+   =========================  =========  =====================  =====================
+
+The plan bounds no skew of its own. Skew is paid from setup and hold slack, and every path passes sign-off with it. Within a tap it stays under 0.45 ns at the slow corner. The south tap ends 0.36 ns after the others, because its delay line is balanced on placement estimates, and that offset makes up most of the 0.81 ns across ``clk_sample``. It falls on the paths between the south band and the center band, which are the broadcast and capture buses, each a register-to-register stage. Trimming the south line by four steps is the next change to the tree.
+
+7.3 Hold delay cells
+--------------------
+
+Hold is repaired after the trees at the fast corner with a margin of 0.1 ns, which the memory inputs need (their hold times are 0.29 to 0.41 ns at the fast corner). Three causes filled the layout of run r11 with 5,636 delay cells (``make hold-cells``): the repair read early edges with crosstalk from switching neighbours, which sign-off does not time, so about 2,900 cells padded ends that met hold and the margin without them; scan chains stitched by location joined flip-flops whose clock paths part high in the tap trees, so the 5% derate on the unshared paths set the hold of 1,589 scan links; and memory inputs. The repair now reads early edges as sign-off does, and after the trees each chain takes its flip-flops in the depth-first order of the clock trees, so that neighbours on a chain share their leaf or a near branch. Table 7 gives the counts and the worst hold slack at the fast corner.
+
+.. table:: Table 7. Hold delay cells, before and after (fast corner)
+
+   ================================  =====================  =====================
+   Group                             Run r11                Run r13
+   ================================  =====================  =====================
+   Functional data pins              2,202                  516
+   Memory inputs                     991                    698
+   Scan links (shift)                2,436                  55
+   Ports                             7                      4
+   ``clk_sample`` / ``clk_fabric``   5,176 / 460            1,160 / 113
+   Center / south / north band       3,963 / 1,079 / 587    812 / 243 / 214
+   All                               5,636                  1,273
+   Worst hold, func / shift          +0.081 / +0.081 ns     +0.027 / +0.027 ns
+   ================================  =====================  =====================
+
+The worst hold path of both modes in run r13 runs from the ``scan_in`` ports, whose minimum input delay is 0, to the first flip-flop of a chain in the south band. Scan-in pins are also timed in the functional mode, since ``scan_en`` holds only the multiplexer's select.
+
+7.4 Global routing
+------------------
+
+The global route before detailed routing must show no overflow. The stacks from the rails up to the TopMetal1 straps are one cut wide, since full-width stacks closed about eight vertical tracks in every gcell column holding a strap, and the route stage ends with an incremental route that reroutes any overflow with the nets around it. Run r13 still ends with 3 tracks over at the north-west corner of row FIFO bank F0 (x 705 to 742 um, y 1,512 to 1,526 um), where the routes along the FIFO pair's west side turn east into the strip. The miss is listed in ``signoff/pending``, and the detailed router routes the corner without a violation.
+
+7.5 Room for the late change
+----------------------------
+
+The leaky accumulation (section 11) adds gates and a synchronizer at the ionogram's read-modify-write stage and one flip-flop beside the control register, with the macros, pins, grid and clock tree frozen. Placement keeps a square of the planned 300 cells of 20 um2 (6,000 um2) free at the stage until the fillers go in. ``make check-eco-room`` measures the room on the routed layout (Table 8). The stage's 88 flip-flops lie 134 um from their centroid on average, so sites are counted within 80 um of it.
+
+.. table:: Table 8. Room for the late change (run r13)
+
+   ==========================================  =============================  ===========================
+   Figure                                      Read-modify-write stage        Control register
+   ==========================================  =============================  ===========================
+   Usable free sites within 80 um              3,332 (3,307 needed)           2,946 (124 needed)
+   Nearest leaf with spare loads               16.2 um, 5 of 8 loads          5.8 um, 1 of 8 loads
+   Leaf slew and arrival at the slow corner    0.057 ns, 5.005 ns             0.028 ns, 3.384 ns
+   Nearest scan chains with the new flops      1 (633), 0 (632), 2 (633)      31 (947)
+   Adder-stage slack (``check-adder-stage``)   4.249 ns (3 ns needed)         -
+   ==========================================  =============================  ===========================
+
 8 Budgets
 =========
 
 8.1 Latency
 -----------
 
-Table 6 gives the latency from the sample port to the capture write.
+Table 9 gives the latency from the sample port to the capture write.
 
-.. table:: Table 6. Latency from the sample port to the capture write
+.. table:: Table 9. Latency from the sample port to the capture write
 
    ============================================  ========
    Stage                                         Clocks
@@ -377,9 +437,9 @@ A frame takes 8 stages of 128 butterflies at two clocks each, plus the pipeline 
 8.3 Size and the number of lanes
 --------------------------------
 
-The first synthesis of the whole design (slow corner, registers kept, no scan) gave the cell counts of Table 7. A lane came out at about 23,700 cells and 4,400 flip-flops, twice the first estimate, because the pruned CIC alone takes 10,000 cells and 2,400 flip-flops, and the lock unit at about 23,600 cells, four times the estimate, because its context table of 181 bits a context is held in reset flip-flops for the host.
+The first synthesis of the whole design (slow corner, registers kept, no scan) gave the cell counts of Table 10. A lane came out at about 23,700 cells and 4,400 flip-flops, twice the first estimate, because the pruned CIC alone takes 10,000 cells and 2,400 flip-flops, and the lock unit at about 23,600 cells, four times the estimate, because its context table of 181 bits a context is held in reset flip-flops for the host.
 
-.. table:: Table 7. First synthesis by the number of lanes
+.. table:: Table 10. First synthesis by the number of lanes
 
    =======  ===============  ==========  =====================================================
    LANES    Cells            Registers   Outcome
@@ -401,7 +461,7 @@ The ionogram's accumulation adds each frame's power in a stage that runs from th
 
 All unit ports are synchronous to the unit's clock. ``rst_n`` is the unit's synchronized reset, ``test_en`` is ``scan_mode`` for the clock gates, and ``run`` is the sample copy of ``CTRL.RUN``. When ``run`` is 0 a unit returns its frame-level state to idle within one clock and holds it there. ``CTX = 4 * LANES``. Context numbers are global (0 to ``CTX - 1``). A ``tag`` is 6 bits: ``{valid, track, num[3:0]}``. Pulses are one clock long.
 
-.. table:: Table 8. Lane (``css_lane #(LANES, LANE)``)
+.. table:: Table 11. Lane (``css_lane #(LANES, LANE)``)
 
    ===============================  =====  ===========================================================================
    Port                             Dir    Meaning
@@ -420,7 +480,7 @@ All unit ports are synchronous to the unit's clock. ``rst_n`` is the unit's sync
 
 A command to an idle context starts it as a reload at the next sample, with its point counter preset for the stagger and its first frame marked invalid. A command to a running context is held and taken at its next frame boundary; a later command before that replaces it. The capture write of slot ``c`` is exactly ``11 + c`` clocks after ``in_valid`` is seen at the lane's input.
 
-.. table:: Table 9. Transform engine (``css_xform #(LANES)``)
+.. table:: Table 12. Transform engine (``css_xform #(LANES)``)
 
    ========================================================  =====  ===================================================================
    Port                                                      Dir    Meaning
@@ -433,7 +493,7 @@ A command to an idle context starts it as a reload at the next sample, with its 
    ``frame_done``                                            out    pulse with the last bin of a frame
    ========================================================  =====  ===================================================================
 
-.. table:: Table 10. Detector (``css_detector #(LANES)``)
+.. table:: Table 13. Detector (``css_detector #(LANES)``)
 
    ==========================================================  =====  ==========================================================
    Port                                                        Dir    Meaning
@@ -447,7 +507,7 @@ A command to an idle context starts it as a reload at the next sample, with its 
    ``tr_pm[12:0], tr_p0[12:0], tr_pp[12:0], tr_above``         out    ``p13`` of the bin and its neighbours, above threshold
    ==========================================================  =====  ==========================================================
 
-.. table:: Table 11. Lock and schedule (``css_lock #(LANES)``)
+.. table:: Table 14. Lock and schedule (``css_lock #(LANES)``)
 
    =========================================================================  =====  =================================================
    Port                                                                       Dir    Meaning
@@ -464,7 +524,7 @@ A command to an idle context starts it as a reload at the next sample, with its 
    ``st_ctx[4:0], st_word[2:0], st_data[31:0]``                               both   context table word for the host (registered)
    =========================================================================  =====  =================================================
 
-.. table:: Table 12. Ionogram (``css_ionogram #(LANES)``)
+.. table:: Table 15. Ionogram (``css_ionogram #(LANES)``)
 
    ===================================================  =====  =============================================================
    Port                                                 Dir    Meaning
@@ -509,9 +569,9 @@ With a constant power ``p`` a leaky bin rises toward ``8p`` and settles between 
 11.2 Range of a bin
 -------------------
 
-Neither mode saturates, and no bin overflows or wraps. Table 13 gives the bound of a bin in each case, with ``P = 2^24 - 1``, the largest power.
+Neither mode saturates, and no bin overflows or wraps. Table 16 gives the bound of a bin in each case, with ``P = 2^24 - 1``, the largest power.
 
-.. table:: Table 13. Bound of a bin
+.. table:: Table 16. Bound of a bin
 
    ===============================  ===============================================  ==========================
    Row                              Bound                                            Largest value
@@ -540,9 +600,9 @@ A host that needs every row in one mode changes ``LEAKY`` only while ``RUN`` is 
 11.5 Resets
 -----------
 
-Table 14 gives what each reset does to the leaky mode.
+Table 17 gives what each reset does to the leaky mode.
 
-.. table:: Table 14. Leaky mode at a reset
+.. table:: Table 17. Leaky mode at a reset
 
    ===========================  ==============================================================================================================
    Reset                        Effect
@@ -560,9 +620,9 @@ Table 14 gives what each reset does to the leaky mode.
 11.6 Changes to the base revision
 ---------------------------------
 
-Table 15 gives the changed units. The input logic of only two existing registers changes, the write-data flip-flops ``u_ionogram.sum_q[31:0]`` and the read data flip-flop ``u_host.hrdata_q[1]``. Three flip-flops are added: ``u_host.leaky`` and the two stages of ``u_ionogram.u_leaky_sync``.
+Table 18 gives the changed units. The input logic of only two existing registers changes, the write-data flip-flops ``u_ionogram.sum_q[31:0]`` and the read data flip-flop ``u_host.hrdata_q[1]``. Three flip-flops are added: ``u_host.leaky`` and the two stages of ``u_ionogram.u_leaky_sync``.
 
-.. table:: Table 15. Changes of the ECO revision
+.. table:: Table 18. Changes of the ECO revision
 
    ==================  ===================================================================================================
    Unit                Change
