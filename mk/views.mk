@@ -108,6 +108,7 @@ views-eco-update: views-eco
 # signs, so make signoff builds them after the GDS.
 signoff: views
 views: $(if $(filter signoff,$(MAKECMDGOALS)),gds)
+signoff-eco: views-eco
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -132,3 +132,16 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_host.leaky$_DFF_PP0_", "u_ionogram.u_leaky_sync.stage1_q$_DFF_PP0_",
           "u_ionogram.u_leaky_sync.stage2_q$_DFF_PP0_"]
 reason = "u_host.leaky is the new CTRL.LEAKY flip-flop, on the clock leaf of the CTRL copy gate; u_ionogram.u_leaky_sync.stage1_q and stage2_q are its new synchronizer, on the nearest clk_sample leaves with room; each is a new sink of an existing leaf net, with no clock buffer added or moved"
+
+# Hand-off views, committed and rebuilt by make views-eco
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built     = "build/handoff/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built     = "build/handoff/eco/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/*.sdc"
+built     = "build/handoff/eco/*.sdc"
