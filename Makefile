@@ -271,6 +271,11 @@ ci:
 	$(MAKE) scan-shift-fails
 	$(MAKE) xcheck
 	$(MAKE) xcheck-fails
+	$(MAKE) leaky-eco
+	$(MAKE) check-leaky-size
+	$(MAKE) check-leaky-size-fails
+	$(MAKE) check-leaky-frozen
+	$(MAKE) check-leaky-frozen-fails
 
 # The whole sign-off from a clean checkout: the layout to GDS, the command,
 # and the project's own checks of what the command does not measure.
