@@ -279,6 +279,36 @@ proc join_leaf {inst pin root} {
         [load_count $leaf] [microns $distance]]
 }
 
+# A new flip-flop stands beside the nearest leaf of its clock with room, not
+# at the centroid of its data, when that lies farther than the leaf reach.
+# The control register's gated leaf lay 350 um from the centroid of its
+# new flip-flop's data, and the wire gave the clock pin a slew of 404 ps.
+set leaf_reach 40.0
+set moved 0
+foreach item $pending {
+    lassign $item inst pin root
+    if {$pin ne "CLK"} continue
+    lassign [center $inst] x y
+    set best ""
+    foreach leaf [tree_leaves $root $pin] {
+        if {[load_count $leaf] >= $leaf_limit} continue
+        lassign [net_center $leaf] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $lx $ly]
+        }
+    }
+    if {$best ne "" && [lindex $best 0] > [dbu $leaf_reach]} {
+        lassign $best distance lx ly
+        set master [$inst getMaster]
+        $inst setLocation [expr {round($lx - [$master getWidth] / 2)}] [expr {round($ly - [$master getHeight] / 2)}]
+        incr moved
+    }
+}
+if {$moved} {
+    detailed_placement
+}
+
 set handle [open $reports/leaky_leaves.rpt w]
 set scan_en_net [[[block] findBTerm scan_en] getNet]
 foreach item $pending {
