@@ -203,12 +203,12 @@ check-route: eco
 	    --logs $(LOGS)/4_cts.log $(LOGS)/5_route.log $(LOGS)/6_eco.log 2>&1 | tee $(LOGS)/check_route.log
 
 # A route report with a setup miss, wiring faults and an open supply, and a
-# channel report with overflow, must fail.
+# channel report with overflow, must fail when no pending row lists them.
 check-route-fails: eco
 	@if python3 scripts/check_layout.py --design $(DESIGN) --stage route \
 	    --report tests/cases/route_miss.rpt --constraints $(REPORTS)/final_constraints.rpt \
 	    --congestion $(REPORTS)/route_congestion.rpt --channels tests/cases/route_channels_miss.rpt --drc $(REPORTS)/final_drc.rpt \
-	    --unread $(REPORTS)/final_unread.rpt --pending signoff/pending \
+	    --unread $(REPORTS)/final_unread.rpt --pending /dev/null \
 	    --unmatched '$(UNMATCHED_CONSTRAINT)' --logs $(LOGS)/6_eco.log \
 	    > $(LOGS)/check_route_fails.log 2>&1; then \
 	    echo "check-route passed a report with misses"; exit 1; \
