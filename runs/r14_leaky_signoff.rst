@@ -58,7 +58,7 @@ The project's own checks of the revision passed, and each failed on its bad inpu
    slack, clocks, frozen, electrical       all passed (39, 16, 6 and 19 items)
    lvs, rtl, power, ir                     all passed (11, 7, 4 and 2 items)
    size, bench, placement, goals           all passed (goals: outline and sample rate)
-   drc                                     running when this record was written
+   drc                                     passed (3 items), 0 violations
    ======================================  ====================================================
 
 Table 3 gives the revision's sign-off figures against the base's.

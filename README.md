@@ -31,7 +31,7 @@ Routed layout of run r13 (signal wires; macros in the east column, lanes north a
 | Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed) | r13 (`make equiv`) |
 | Power (workload, typical) | none | 165.0 mW, 38.9 mW of it in clocks | r13 sign-off |
 
-The leaky revision (run r14) is the scripted ECO `flow/leaky.tcl` on the run-r13 base: 374 cells added, none moved or resized (limit 400), macros, pins, grid and clock tree frozen but for the three new sinks. Every check of `signoff/kilmar_css_eco.toml` passed, but in several runs: the whole `make signoff-eco` run was ended twice by the kernel for memory while other sign-off runs were in their DRC, so the remaining checks ran apart with `--only`, and no single run of the revision has given SIGNOFF PASS (`runs/r14_leaky_signoff.rst`). Its views are built by `make views-eco` and committed in `views/eco`. The release run (`signoff run --release`) was not made; `signoff/pending` still holds the global-route miss.
+The leaky revision (run r14) is the scripted ECO `flow/leaky.tcl` on the run-r13 base: 374 cells added, none moved or resized (limit 400), macros, pins, grid and clock tree frozen but for the three new sinks. Every check of `signoff/kilmar_css_eco.toml` passed, but in several runs: the whole `make signoff-eco` run was ended twice by the kernel for memory while other sign-off runs were in their DRC, so the remaining checks ran apart with `--only` (DRC clean, LVS matched), and no single run of the revision has given SIGNOFF PASS (`runs/r14_leaky_signoff.rst`). Its views are built by `make views-eco` and committed in `views/eco`. The release run (`signoff run --release`) was not made; `signoff/pending` still holds the global-route miss.
 
 The figures come from the commit that adds them. `runs/README.rst` lists every run, and each run's record gives its reports.
 
