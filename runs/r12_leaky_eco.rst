@@ -93,7 +93,7 @@ The project's own checks of the revision (``make signoff-eco`` runs them after t
    PASS  routing      6 of 6 items passed, 1668 s
    /bin/bash: line 6: 24217 Killed  signoff run signoff/kilmar_css_eco.toml ... --record
 
-The open checks were then run apart with ``--only``, each into its own folder, the heavy ones once the base's run had ended (Table 5). Lock, design, bench, coverage, size, structure, crossings, placement, macros, grid, antenna, parasitics, corners, clocks, sdc, constrained and exceptions passed in the whole run as well. No run holds every check at once, and ``runs/signoff.csv`` has no rows of the revision, so the record check was not run.
+Lock, design, bench, coverage, size, structure, crossings, placement, macros, grid, antenna, parasitics, corners, clocks, sdc, constrained, exceptions and power passed in that run too. The open checks were then run apart with ``--only``, each into a folder of its own: frozen (6 of 6), goals with placement and bench (2 of 2, 32 MS/s), and power with IR drop (2 of 2). No run holds every check at once, and ``runs/signoff.csv`` has no rows of the revision, so the record check was not run.
 
 Table 5 gives the revision's sign-off figures.
 
@@ -112,10 +112,12 @@ Table 5 gives the revision's sign-off figures.
    Die, cells                          5.46 mm2, 2.557 mm2 of cells
    Frozen against run r11              ports, pins, pin order, outline; clock tree
                                        with the 3 new sinks excepted
-   DRC                                 DRC_RESULT
+   DRC                                 not finished (see below); router: 0
    ==================================  ==============================================
 
 Setup and hold are the figures of run r11 (+0.703 ns, +0.078 ns), whose worst paths the ECO does not touch.
+
+The DRC decks did not finish. A run of ``--only drc`` was ended by the kernel for memory beside another sign-off run, and a second ended without a verdict after 23 minutes. Of the decks that finished in these runs, ``front``, ``back``, ``wells``, ``extra1``, ``extra3`` and ``extra4`` found nothing, and the router's own check found no violation after the detailed route. The DRC of the revision is open.
 
 5 What failed on the way
 ========================
@@ -132,4 +134,4 @@ A repair of the whole block found 290 fanout violations and 182 long wires on es
 6 What was not checked
 ======================
 
-The pieces are written by hand from the RTL patch, and the changed registers are found by simulation on random patterns, which misses conditions as rare as an accepted read of ``CTRL`` (``hrdata_q[1]`` is caught only because its cone reads the new flip-flop). The proof of the finished database against the patched RTL is what stands behind both. A read past the end of ``slot_value`` (SV-276) leaves synthesis a free value; the committed patch left it as the base's (no register differs outside the change), but a later patch that touches the host's slots can move it, and a proof against the resynthesized netlist then fails where the RTL allows any value. The stage started from the frozen copy of run r11, not from ``build/flow``, which was being rerun, so the revision must be made again from the base that tapes out. ``u_host.leaky`` was legalized 185 um from the centroid of its pins, 222 um from the copy gate's leaf, and the synchronizer's resets join a tree net about 380 um away. The stricter antenna deck of the kit was not run on the revision's GDS.
+The pieces are written by hand from the RTL patch, and the changed registers are found by simulation on random patterns, which misses conditions as rare as an accepted read of ``CTRL`` (``hrdata_q[1]`` is caught only because its cone reads the new flip-flop). The proof of the finished database against the patched RTL is what stands behind both. A read past the end of ``slot_value`` (SV-276) leaves synthesis a free value; the committed patch left it as the base's (no register differs outside the change), but a later patch that touches the host's slots can move it, and a proof against the resynthesized netlist then fails where the RTL allows any value. The stage started from the frozen copy of run r11, not from ``build/flow``, which was being rerun, so the revision must be made again from the base that tapes out, with ``LEAKY_BASE_DIR`` left at ``build/flow``. ``u_host.leaky`` was legalized 185 um from the centroid of its pins, 222 um from the copy gate's leaf, and the synchronizer's resets join a tree net about 380 um away. The stricter antenna deck of the kit was not run on the revision's GDS.
