@@ -19,7 +19,7 @@ Table 1 lists the runs that decided something. Each has a record beside this fil
    r09    routing               +0.48        0            +0.11       3             0           3      5.46 (die)
    r10    sign-off, stopped     +0.72        0            +0.11       1             0           3      5.46 (die)
    r11    sign-off, whole       +0.70        0            +0.08       1             0           3      5.46 (die)
-   r12    leaky ECO, in parts   +0.70        0            +0.08       n/r           n/r         3      5.46 (die)
+   r12    leaky ECO, in parts   +0.70        0            +0.08       n/r           0           3      5.46 (die)
    r13    sign-off, clean       +0.35        0            +0.01       3             0           3      5.46 (die)
    r14    leaky ECO, sign-off   +0.35        0            +0.01       n/a           n/r         3      5.46 (die)
    =====  ====================  ===========  ===========  ==========  ============  ==========  =====  ============

@@ -112,12 +112,17 @@ Table 5 gives the revision's sign-off figures.
    Die, cells                          5.46 mm2, 2.557 mm2 of cells
    Frozen against run r11              ports, pins, pin order, outline; clock tree
                                        with the 3 new sinks excepted
-   DRC                                 not finished (see below); router: 0
+   DRC                                 0 violations (3 of 3 items); router: 0
    ==================================  ==============================================
 
 Setup and hold are the figures of run r11 (+0.703 ns, +0.078 ns), whose worst paths the ECO does not touch.
 
-The DRC decks did not finish. A run of ``--only drc`` was ended by the kernel for memory beside another sign-off run, and a second ended without a verdict after 23 minutes. Of the decks that finished in these runs, ``front``, ``back``, ``wells``, ``extra1``, ``extra3`` and ``extra4`` found nothing, and the router's own check found no violation after the detailed route. The DRC of the revision is open.
+DRC needed three tries. A run of ``--only drc`` was ended by the kernel for memory beside another sign-off run, and a second ended without a verdict after 23 minutes. The third, on a quiet machine, passed in 54 minutes; the macros are black boxes to the deck and density was not checked:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3222 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
 
 5 What failed on the way
 ========================
