@@ -30,7 +30,7 @@ The patch changes the input logic of two groups of existing registers only, ``u_
 3 Build
 =======
 
-The make rules of the revision copy the repository's ``rtl/``, ``tb/``, ``model/`` and ``tests/``, with the other sources that the build reads, into ``build/leaky/src/``. They apply every ``eco/*.patch`` in name order with ``patch -p1`` in that copy, stop at the first patch that does not apply, and build from the copy. The base sources are never patched in place. A later change of the revision is added as a further patch whose name sorts after the patches it depends on.
+The make rules of the revision copy the repository's ``rtl/``, ``tb/``, ``model/``, ``tests/``, ``constraints/`` and ``doc/`` as the last commit holds them (not the work tree) into ``build/leaky/src/``. They apply every ``eco/*.patch`` in name order with ``patch -p1`` in that copy, stop at the first patch that does not apply, and build from the copy. The base sources are never patched in place. A later change of the revision is added as a further patch whose name sorts after the patches it depends on.
 
 By hand, from the repository's root and with ``COPY`` a new folder:
 
