@@ -174,13 +174,20 @@ check-floorplan: place
 	CHECK_SETTINGS=$(SETTINGS) PLACED_DEF=$(RESULTS)/3_place.def \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# A settings file that puts the sample port on the wrong edge must fail.
+# A settings file that puts the sample port on the wrong edge must fail, and
+# one whose gcell grid misses the macros' west edges.
 check-floorplan-fails: place
 	@if $(MAKE) --no-print-directory check-floorplan SETTINGS=tests/cases/pin_wrong_side.tcl \
 	    > $(LOGS)/check_floorplan_fails.log 2>&1; then \
 	    echo "check-floorplan passed a floorplan with a pin on the wrong side"; exit 1; \
 	else \
 	    grep -m1 "FAIL pin" $(LOGS)/check_floorplan_fails.log; \
+	fi
+	@if $(MAKE) --no-print-directory check-floorplan SETTINGS=tests/cases/gcell_off_grid.tcl \
+	    > $(LOGS)/check_floorplan_gcell_fails.log 2>&1; then \
+	    echo "check-floorplan passed macros off the gcell grid"; exit 1; \
+	else \
+	    grep -m1 "FAIL macro_column" $(LOGS)/check_floorplan_gcell_fails.log; \
 	fi
 
 # Unconstrained ends, constraints that match nothing, and setup misses that

@@ -71,7 +71,10 @@ proc build_floorplan {width} {
 }
 
 # Trial outline, to measure what the macros and halos take. Synthesis buffers
-# were chosen before the cells had places, and placement buffers anew.
+# were chosen before the cells had places, and placement buffers anew. Its
+# rows end flush with the east edge; the outline's rows then snap west to
+# gcell lines, and the rows that a snap takes raise the utilization a little.
+set macro_gcell_snap 0
 init_outline $trial_die_width
 remove_buffers
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
@@ -97,7 +100,8 @@ foreach row [column_rows $macros] {
         set widest [expr {max($widest, [lindex [row_size $macros $row] 0])}]
     }
 }
-set least_width [expr {$widest + $macro_halo + $west_column_min + 2.0 * $margin}]
+# A row's west edge snaps west to the gcell grid by less than one gcell.
+set least_width [expr {$widest + $route_gcell + $macro_halo + $west_column_min + 2.0 * $margin}]
 # Above the ceiling the outline stays at the ceiling and the utilization goes
 # over its target, which the floorplan check reports; fewer lanes are the cure.
 set die_width [expr {ceil(max($fit_width, $least_width) / 0.48) * 0.48}]
@@ -112,6 +116,7 @@ if {$die_width < $least_width} {
 }
 set die_area [expr {$die_width * $die_width * $aspect_ratio}]
 
+set macro_gcell_snap 1
 lassign [build_floorplan $die_width] strip column_report
 set core [[block] getCoreArea]
 set free [row_area]
@@ -136,6 +141,16 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
     set tech_layer [$tech findLayer $layer]
     odb::dbObstruction_create [block] $tech_layer [$core xMax] [$core yMin] [$die xMax] $strip_low
     odb::dbObstruction_create [block] $tech_layer [$core xMax] $strip_high [$die xMax] [$core yMax]
+}
+# A row that its gcell snap moved off the core's east edge leaves a gap, closed
+# the same way beside the macro, so that the margin stays shut outside the strip.
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] >= [$core xMax]} continue
+    foreach layer {Metal1 Metal2 Metal3 Metal4} {
+        odb::dbObstruction_create [block] [$tech findLayer $layer] [$box xMax] [$box yMin] [$core xMax] [$box yMax]
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -198,7 +198,7 @@ proc macro_weights {macros} {
 # height in proportion to the flops of the logic beside their macros. Returns
 # the strip's lower and upper edge.
 proc place_macro_column {} {
-    global macro_halo channel_density eco_room_cells eco_cell_area
+    global macro_halo channel_density eco_room_cells eco_cell_area route_gcell
     set macros [find_macros]
     set items [column_items [column_rows $macros]]
     lassign [macro_weights $macros] weights other
@@ -277,7 +277,15 @@ proc place_macro_column {} {
                 foreach key [lreverse $keys] {
                     set inst [dict get $macros $key]
                     lassign [macro_size $inst] w h
-                    set x [expr {$core_left + floor(($east - $w - $core_left) / $site_width) * $site_width}]
+                    if {$::macro_gcell_snap} {
+                        set x [expr {floor(($east - $w) / $route_gcell) * $route_gcell}]
+                    } else {
+                        set x [expr {$core_left + floor(($east - $w - $core_left) / $site_width) * $site_width}]
+                    }
+                    set sites [expr {($x - $core_left) / $site_width}]
+                    if {abs($sites - round($sites)) > 1e-6} {
+                        error [format "macro %s at x %.2f um is off the site grid" [$inst getName] $x]
+                    }
                     place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orient -exact
                     $inst setPlacementStatus FIRM
                     set east [expr {$x - $macro_halo}]

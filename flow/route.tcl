@@ -34,6 +34,13 @@ run_hook route
 # Global route
 # ------------------------------------------------------------------------------
 global_route -verbose -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+# The floorplan put the macros' west edges on gcell lines of this pitch.
+set gcell_lines [[[block] getGCellGrid] getGridX]
+set gcell_pitch [microns [expr {[lindex $gcell_lines 1] - [lindex $gcell_lines 0]}]]
+if {[lindex $gcell_lines 0] != 0 || abs($gcell_pitch - $route_gcell) > 1e-6} {
+    error [format "gcells start at %d and are %.3f um wide, not %.3f um from the origin as the floorplan assumed" \
+        [lindex $gcell_lines 0] $gcell_pitch $route_gcell]
+}
 set handle [open $reports/route_first_channels.rpt w]
 channel_overflow $handle
 close $handle

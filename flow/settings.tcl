@@ -59,6 +59,12 @@ set trial_die_width     1300.0
 set core_margin         12.0
 set macro_halo          10.0
 set west_column_min     340.0
+# The global router's gcells are 15 Metal2 pitches square from the die's
+# origin. Each macro's west edge lies on a gcell line: a gcell column that a
+# macro's edge cut left the routes along the macro's side a few tracks short
+# where the pin edge's escapes turned into them, and the last global routes
+# overflowed there at the corners of the 256x32 rows.
+set route_gcell         7.2
 
 # Pin channels hold one interface flop for every used macro pin and one hold
 # delay cell for every macro input, at this local density.

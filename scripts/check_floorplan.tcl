@@ -105,7 +105,8 @@ foreach inst $macros {
 verdict macros [expr {[llength $problems] == 0}] \
     [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[llength $macros] macros firm, inside the core, R0 or MX, apart"}]
 
-# Each macro row ends at the core's east edge.
+# Each macro row ends within one gcell of the core's east edge, and each
+# macro's west edge lies on a gcell line.
 set loose {}
 foreach {name box} $boxes {
     set east_most 1
@@ -114,12 +115,16 @@ foreach {name box} $boxes {
             set east_most 0
         }
     }
-    if {$east_most && [um [expr {[$core xMax] - [$box xMax]}]] > 0.5} {
-        lappend loose $name
+    if {$east_most && [um [expr {[$core xMax] - [$box xMax]}]] >= $route_gcell} {
+        lappend loose "$name [format {%.2f um} [um [expr {[$core xMax] - [$box xMax]}]]] from the east edge"
+    }
+    set gcells [expr {[um [$box xMin]] / $route_gcell}]
+    if {abs($gcells - round($gcells)) > 1e-6} {
+        lappend loose "$name west edge [format {%.2f um} [um [$box xMin]]] off the gcell grid"
     }
 }
 verdict macro_column [expr {[llength $loose] == 0}] \
-    [expr {[llength $loose] ? "not flush with the east edge: [join $loose {, }]" : "every row flush with the core's east edge"}]
+    [expr {[llength $loose] ? [join [lrange $loose 0 4] {; }] : [format "every row within one gcell (%.1f um) of the core's east edge, west edges on gcell lines" $route_gcell]}]
 
 # Pin edge of each macro faces a channel: rows within two halos of it.
 set blind {}
