@@ -5,7 +5,10 @@
 
 # The lists graft_registers, graft_cells, graft_rewires and graft_sinks come
 # from scripts/leaky_graft.py. A net is given as one of
-#   {base {INST PIN} ...}  the net on the first of these pins that exists
+#   {base {INST PIN} ...}  the net on the first of these pins that exists;
+#                          {INST PIN up} names an input pin, and the net is
+#                          the one above it through buffers and inverter
+#                          pairs, since repairs may have rebuilt its driver
 #   {pin {INST PIN}}       the net that drives this input pin before the graft
 #   {port NAME}            the net of a port
 #   {const 0|1}            a tie cell of the graft
@@ -62,17 +65,57 @@ proc port_side_net {bterm} {
     return $net
 }
 
+# The net above NET through buffers and inverter pairs
+proc graft_tree_root {net} {
+    while 1 {
+        set driver [graft_driver $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            set above [[$driver findITerm A] getNet]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set first [[$driver findITerm A] getNet]
+            set before [expr {$first eq "NULL" ? "" : [graft_driver $first]}]
+            if {$before eq "" || ![string match sg13g2_inv_* [[$before getMaster] getName]]} {
+                return $net
+            }
+            set above [[$before findITerm A] getNet]
+        } else {
+            return $net
+        }
+        if {$above eq "NULL"} {
+            return $net
+        }
+        set net $above
+    }
+}
+
+proc graft_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 proc graft_net {reference} {
     global graft_before
     set kind [lindex $reference 0]
     switch $kind {
         base {
             foreach choice [lrange $reference 1 end] {
-                lassign $choice name pin
+                lassign $choice name pin up
                 set inst [[block] findInst $name]
                 if {$inst eq "NULL"} continue
                 set iterm [$inst findITerm $pin]
                 set net [$iterm getNet]
+                if {$up eq "up"} {
+                    if {$net eq "NULL"} continue
+                    return [graft_tree_root $net]
+                }
                 if {$net eq "NULL"} {
                     set net [odb::dbNet_create [block] "${name}_$pin"]
                     $iterm connect $net

@@ -405,6 +405,15 @@ def main():
             sys.exit(f"leaky_graft: no register {stem}")
         return name, netlist.pins[name]["Q"]
 
+    def load_choices(name, pin):
+        """Register pins that the base net on NAME/PIN reaches, as choices that
+        name the net by its loads: the layout's repairs may rebuild the gate that
+        drives it, while the tree above a register pin leads back to it."""
+        net = base.pins[name][pin]
+        loads = sorted((load, load_pin) for load, load_pin in base.loads.get(net, [])
+                       if library.is_leaf(base.cells[load]) and not base.cells[load].startswith("RM_"))
+        return "".join(f" {{{{{load}}} {load_pin} up}}" for load, load_pin in loads[:2])
+
     kept_fanin = None
     moved_count = 0
     for path in args.piece_netlists:
@@ -451,7 +460,7 @@ def main():
                             reference = f"{{port {{{best[1]}}}}}"
                         else:
                             driver, pin = base.driver[best[1]]
-                            reference = f"{{base {{{{{driver}}} {pin}}}}}"
+                            reference = f"{{base {{{{{driver}}} {pin}}}{load_choices(driver, pin)}}}"
                     else:
                         sys.exit(f"leaky_graft: {module}.{port} has an unknown input kind {kind}")
                     inputs[piece_net] = value
@@ -571,7 +580,8 @@ def main():
             ports = [n for _, kind, n in choices if kind == "port"]
             if ports:
                 return f"{{port {{{ports[0]}}}}}"
-            return "{base " + " ".join(f"{{{{{n}}} {p}}}" for _, n, p in choices[:4]) + "}"
+            return ("{base " + " ".join(f"{{{{{n}}} {p}}}" for _, n, p in choices[:4])
+                    + "".join(load_choices(n, p) for _, n, p in choices[:4]) + "}")
         copy(name)
         return f"{{new {{{args.prefix}{net}}}}}"
 
