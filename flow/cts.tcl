@@ -14,7 +14,8 @@ source flow/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 # The trunk stays in the west column, this far from the die's west edge at
 # most. Pads are the delay line's steps; the macro lead is the time by which
-# a memory's clock comes ahead of its band's registers. A memory hangs on a
+# a memory's clock comes ahead of its interface flip-flops (of its band's
+# registers where it has fewer than the least count). A memory hangs on a
 # tree net due at most the window before its target, and a way of 1 mm to
 # its pin costs as much as 0.5 ns of that.
 set trunk_buffer         sg13g2_buf_16
@@ -30,6 +31,7 @@ set tree_buffer_distance 150.0
 set tree_max_skew        0.15
 set pad_delay            0.08
 set macro_lead           0.5
+set macro_lead_flops     8
 set hang_window          0.2
 set wire_price           0.0005
 

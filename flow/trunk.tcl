@@ -332,11 +332,33 @@ proc hang_branch {branch_net candidates target} {
     return [lindex $best 2]
 }
 
+# Clocks that reach a pin
+proc pin_clocks {iterm} {
+    set pin [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    return [lsort [lmap object [get_property $pin clocks] {get_name $object}]]
+}
+
+# Clock pins of the flip-flops that a memory's pins join straight, on the
+# clock of the memory's own clock pin
+proc interface_clock_pins {macro_pin} {
+    set clocks [pin_clocks $macro_pin]
+    set pins {}
+    foreach flop [dict keys [interface_flops [$macro_pin getInst]]] {
+        set clock_pin [$flop findITerm CLK]
+        if {$clock_pin ne "NULL" && [pin_clocks $clock_pin] eq $clocks} {
+            lappend pins $clock_pin
+        }
+    }
+    return $pins
+}
+
 # Hangs the branches of one kind on their band's tree. A gate goes where its
-# own tree then ends with the tap's, a macro the macro lead ahead of the tap's
-# registers. Writes a line for each branch; returns the branches kept.
+# own tree then ends with the tap's, a macro the macro lead ahead of its
+# interface flip-flops, which can lie early or late in a band's spread, or
+# ahead of the tap's registers where it has fewer than macro_lead_flops.
+# Writes a line for each branch; returns the branches kept.
 proc hang_branches {taps branches kind handle} {
-    global macro_lead
+    global macro_lead macro_lead_flops
     estimate_parasitics -placement
     set named [lmap branch $branches {list [$branch getName] [branch_band $branch] $branch}]
     set kept {}
@@ -356,7 +378,13 @@ proc hang_branches {taps branches kind handle} {
             if {$kind eq "gate"} {
                 set target [expr {$mean - [mean_arrival [register_sinks $branch]] + [pin_arrival $pin]}]
             } else {
-                set target [expr {$mean - $macro_lead}]
+                set flop_pins [interface_clock_pins $pin]
+                if {[llength $flop_pins] >= $macro_lead_flops} {
+                    set target [expr {[mean_arrival $flop_pins] - $macro_lead}]
+                } else {
+                    set target [expr {$mean - $macro_lead}]
+                }
+                append label [format " (%d flops)" [llength $flop_pins]]
             }
             set arrival [hang_branch $branch $candidates $target]
             if {$arrival eq ""} {
