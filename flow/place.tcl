@@ -47,25 +47,34 @@ global_placement -density $place_density
 # Room for the late change: a square of the planned area is kept free of cells
 # at the centre of the ionogram's read-modify-write stage until the fillers go
 # in, so that the change's gates find sites beside the stage.
-set stage_x 0.0
-set stage_y 0.0
-set stage_flops 0
-foreach inst [[block] getInsts] {
-    if {[regexp $eco_room_registers [string map {\\ ""} [$inst getName]]]} {
-        set box [$inst getBBox]
-        set stage_x [expr {$stage_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set stage_y [expr {$stage_y + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr stage_flops
+proc stage_centroid {} {
+    global eco_room_registers
+    set stage_x 0.0
+    set stage_y 0.0
+    set stage_flops 0
+    foreach inst [[block] getInsts] {
+        if {[regexp $eco_room_registers [string map {\\ ""} [$inst getName]]]} {
+            set box [$inst getBBox]
+            set stage_x [expr {$stage_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set stage_y [expr {$stage_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr stage_flops
+        }
     }
+    if {$stage_flops == 0} {
+        error "no flip-flop of the read-modify-write stage matches $eco_room_registers"
+    }
+    return [list [expr {round($stage_x / $stage_flops)}] [expr {round($stage_y / $stage_flops)}]]
 }
-if {$stage_flops == 0} {
-    error "no flip-flop of the read-modify-write stage matches $eco_room_registers"
+
+proc room_square {} {
+    global eco_room_cells eco_cell_area
+    lassign [stage_centroid] stage_x stage_y
+    set half [dbu [expr {sqrt($eco_room_cells * $eco_cell_area) / 2.0}]]
+    return [odb::dbBlockage_create [block] [expr {$stage_x - $half}] [expr {$stage_y - $half}] \
+        [expr {$stage_x + $half}] [expr {$stage_y + $half}]]
 }
-set half [dbu [expr {sqrt($eco_room_cells * $eco_cell_area) / 2.0}]]
-set stage_x [expr {round($stage_x / $stage_flops)}]
-set stage_y [expr {round($stage_y / $stage_flops)}]
-odb::dbBlockage_create [block] [expr {$stage_x - $half}] [expr {$stage_y - $half}] \
-    [expr {$stage_x + $half}] [expr {$stage_y + $half}]
+
+set room [room_square]
 
 stitch_scan_chains
 
@@ -74,6 +83,13 @@ stitch_scan_chains
 build_trees
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 release_interface_flops $interface
+
+# The timed placement pushes the stage's flip-flops out of the square, to one
+# side: in run r13 and on the gcell-aligned layout their centroid ended 80 um
+# east of it, with half of the room farther than 80 um from them. The square
+# moves to where they now stand, and the detailed placement below clears it.
+odb::dbBlockage_destroy $room
+set room [room_square]
 
 # ------------------------------------------------------------------------------
 # Repair
