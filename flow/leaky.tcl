@@ -549,8 +549,32 @@ foreach inst [[block] getInsts] {
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 lassign [group_slack clk_sample] sample_wns
 lassign [group_slack clk_fabric] fabric_wns
+# Worst setup slack of the paths through the cells that repair may change
+proc change_slack {names} {
+    set pins {}
+    foreach name $names {
+        foreach iterm [[[block] findInst $name] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend pins [get_pins [string map {\\ ""} $name]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    set worst [find_timing_paths -through $pins -path_delay max -group_path_count 1]
+    return [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+}
+
+# The estimates of the routed nets outside the change read some paths short
+# that sign-off finds met on extracted wires (the AHB write strobe into the
+# row FIFO's address, about -0.5 ns), and repair goes by the worst end. It
+# first sizes the free cells alone, and buffers only while a path through
+# them still misses.
 if {$sample_wns < 0 || $fabric_wns < 0} {
-    repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_gate_cloning -skip_remap
+    repair_timing -setup -skip_buffering -skip_last_gasp -skip_cell_moves -skip_gate_cloning -skip_remap
+    set slack [change_slack [dict keys $free_insts]]
+    puts [format "repair: worst path through the free cells after sizing %.3f ns" $slack]
+    if {$slack < 0} {
+        repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_gate_cloning -skip_remap
+    }
 }
 lassign [group_slack clk_sample min] sample_hold
 lassign [group_slack clk_fabric min] fabric_hold
