@@ -174,6 +174,20 @@ check-leaky-size-fails: $(LEAKY_DEF)
 	    grep -m1 "FAIL leaky_size" $(LEAKY_CHECKS)/leaky_size_fails.log; \
 	fi
 
+# Picture of the ECO region: the ionogram's channel between its two memories
+# around the read-modify-write stage, signal wires left out, with every cell
+# that the ECO added, moved or resized marked.
+LEAKY_PICTURE_AREA ?= 700 150 1160 460
+.PHONY: leaky-picture
+leaky-picture: check-leaky-size
+	awk '$$1 == "added" || $$1 == "moved" || $$1 == "resized" {print $$2}' \
+	    $(LEAKY_REPORTS)/leaky_size.rpt > $(LEAKY_REPORTS)/eco_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_CELLS_ONLY=1 PICTURE_DEF=$(LEAKY_DEF) \
+	    PICTURE_PNG=$(LEAKY_REPORTS)/eco_region.png PICTURE_AREA="$(LEAKY_PICTURE_AREA)" \
+	    PICTURE_HIGHLIGHT=$(LEAKY_REPORTS)/eco_cells.txt PICTURE_RESOLUTION=0.25 \
+	    $(OPENROAD) -gui -no_init flow/picture_gui.tcl 2>&1 | tee $(LEAKY_LOGS)/picture.log
+	@echo "leaky-picture: $(LEAKY_REPORTS)/eco_region.png"
+
 # Supply straps on Metal5 and TopMetal1 and the macros, which sign-off's
 # frozen check does not name
 check-leaky-frozen: $(LEAKY_DEF)
