@@ -139,4 +139,11 @@ write_outputs 3_place
 # Congestion
 # ------------------------------------------------------------------------------
 # Routed here only to judge the floorplan; the routes are not kept.
+# The router writes its congestion report only where the route overflows.
+file delete -force $reports/place_congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+if {![file exists $reports/place_congestion.rpt]} {
+    set handle [open $reports/place_congestion.rpt w]
+    puts $handle "no congestion: the global route of the placement ended without overflow"
+    close $handle
+}

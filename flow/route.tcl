@@ -33,7 +33,16 @@ run_hook route
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
+# The router writes its congestion report only where the route overflows, so
+# a report of an earlier run is removed first, and a route without overflow
+# leaves a report that says so.
+file delete -force $reports/route_congestion.rpt
 global_route -verbose -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+if {![file exists $reports/route_congestion.rpt]} {
+    set handle [open $reports/route_congestion.rpt w]
+    puts $handle "no congestion: the first global route ended without overflow"
+    close $handle
+}
 # The floorplan put the macros' west edges on gcell lines of this pitch.
 set gcell_lines [[[block] getGCellGrid] getGridX]
 set gcell_pitch [microns [expr {[lindex $gcell_lines 1] - [lindex $gcell_lines 0]}]]
