@@ -61,22 +61,22 @@ Signals use Metal1 to Metal5, and the abstract closes Metal1 to TopMetal1 over t
 
 ``clk_sample`` (128 MHz) and ``clk_fabric`` (100 MHz) are asynchronous to each other and enter at the south edge. Both run at 25 MHz in scan shift. ``rst_sample_n`` and ``rst_fabric_n`` are asynchronous and active low, and each must be held for at least 32 cycles of the slower running clock (320 ns in functional mode). A reset of one domain alone is allowed at any time, and the specification gives what it does.
 
-The clock trees delay each clock from its port to the registers, and every memory is clocked about 0.5 ns ahead of its band's registers. Table 3 gives the insertion delay of each clock at each corner. The mean is taken over the registers and is the reference of the port budgets. The earliest arrival is at a memory clock pin with the early derate, the latest at a register with the late derate. The Liberty range is the models' clock tree path at the smallest input slew, without derates.
+The clock trees delay each clock from its port to the registers, and every memory is clocked about 0.5 ns ahead of the flip-flops that its pins join. Table 3 gives the insertion delay of each clock at each corner. The mean is taken over the registers and is the reference of the port budgets. The earliest arrival is at a memory clock pin with the early derate, the latest at a register with the late derate. The Liberty range is the models' clock tree path at the smallest input slew, without derates.
 
-.. table:: Table 3. Clock insertion delay (ns), views of the run r11 layout
+.. table:: Table 3. Clock insertion delay (ns), views of the run r15 layout
 
    ==============  ================  ======  ========  ======  ==============
    Clock           Corner            Mean    Earliest  Latest  Liberty range
    ==============  ================  ======  ========  ======  ==============
-   ``clk_sample``  slow_1p08V_125C   4.395   3.559     4.986   3.75 to 4.84
-   ``clk_sample``  typ_1p20V_25C     2.770   2.235     3.106   2.35 to 3.06
-   ``clk_sample``  fast_1p32V_m40C   1.888   1.519     2.097   1.60 to 2.04
-   ``clk_fabric``  slow_1p08V_125C   2.914   2.219     3.167   2.34 to 3.14
-   ``clk_fabric``  typ_1p20V_25C     1.857   1.417     1.997   1.49 to 2.02
-   ``clk_fabric``  fast_1p32V_m40C   1.280   0.979     1.382   1.03 to 1.38
+   ``clk_sample``  slow_1p08V_125C   4.663   3.775     5.306   3.97 to 5.11
+   ``clk_sample``  typ_1p20V_25C     2.940   2.371     3.294   2.50 to 3.23
+   ``clk_sample``  fast_1p32V_m40C   2.010   1.617     2.216   1.70 to 2.17
+   ``clk_fabric``  slow_1p08V_125C   3.182   2.348     3.435   2.47 to 3.38
+   ``clk_fabric``  typ_1p20V_25C     2.017   1.492     2.168   1.57 to 2.17
+   ``clk_fabric``  fast_1p32V_m40C   1.379   1.032     1.487   1.09 to 1.48
    ==============  ================  ======  ========  ======  ==============
 
-The figures come from the reports of ``make views`` (``arrival_func.rpt`` and ``latency_<corner>.rpt``) on the routed database of run r11. Sign-off read the mean of ``clk_sample`` at the slow corner as 4.378 ns in the same run. The chip's clock tree must balance the registers that talk to the block against the mean of the same corner.
+The figures come from the reports of ``make views`` (``arrival_func.rpt`` and ``latency_<corner>.rpt``) on the routed database of run r15, and the Liberty range from the committed models in ``views/base``. The insertion grew by about 0.27 ns over the run r11 layout, since the tap trees came out deeper (specification section 7.2). The chip's clock tree must balance the registers that talk to the block against the mean of the same corner.
 
 5 Port timing
 =============
@@ -97,19 +97,21 @@ The port budgets count from the mean arrival of the port's clock at the block's 
 
 Table 5 gives the windows that the models set at the block's clock pins, at the smallest input slew and a load of 10 fF. Setup and clock to output are the largest values at the slow corner, hold the largest and clock to output the smallest at the fast corner. A negative setup lets the data arrive after the clock edge at the pin, because the clock trees delay the capturing registers.
 
-.. table:: Table 5. Port windows of the timing models (ns), views of the run r11 layout
+.. table:: Table 5. Port windows of the timing models (ns), views of the run r15 layout
 
    =================================  ===========  ===========  ==========  ===============  ===============
    Ports                              Clock        Setup, slow  Hold, fast  Output, slow     Output, fast
    =================================  ===========  ===========  ==========  ===============  ===============
-   ``smp_*``                          clk_sample   -1.89        1.45
-   ``ahb_*`` inputs                   clk_fabric   1.31         0.91
-   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.37             1.85
-   ``scan_in[30:0]``                  clk_sample   -1.37        1.47
-   ``scan_in[31]``                    clk_fabric   -0.88        0.70
-   ``scan_out[30:0]``                 clk_sample                            7.60             2.45
-   ``scan_out[31]``                   clk_fabric                            6.13             2.42
+   ``smp_*``                          clk_sample   -2.56        1.72
+   ``ahb_*`` inputs                   clk_fabric   0.80         1.11
+   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.55             1.96
+   ``scan_in[30:0]``                  clk_sample   -1.74        1.86
+   ``scan_in[31]``                    clk_fabric   -1.71        1.00
+   ``scan_out[30:0]``                 clk_sample                            7.50             2.41
+   ``scan_out[31]``                   clk_fabric                            3.89             1.62
    =================================  ===========  ===========  ==========  ===============  ===============
+
+``python3 scripts/liberty_windows.py views/base`` prints the windows of Table 5 and the Liberty ranges of Table 3 from the committed models; on the models of the run r11 layout it printed the figures that these tables gave then.
 
 The resets carry a setup arc only, from the 7.8 ns bound on their spread. ``scan_en`` and ``scan_mode`` carry no arc, because both modes hold them by case analysis, so the chip must change them only while both clocks are stopped. No path from a port crosses to the other clock, so the crossing bounds, which the models leave out, change no arc.
 
@@ -149,7 +151,7 @@ At 1.2 V the total is 138 mA, about 9 mA for each ``VDD`` strap. With the straps
 
 The block has 32 scan chains of the flow's scan flip-flops, stitched by placement. Chains 0 to 30 shift on ``clk_sample`` and chain 31 on ``clk_fabric``. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run at 25 MHz. ``scan_mode`` opens the clock gates and bypasses the reset synchronizers. Table 8 gives the chain lengths.
 
-.. table:: Table 8. Scan chains (base revision, run r11)
+.. table:: Table 8. Scan chains (base revision, run r15)
 
    ========================  ===========  ======================
    Chains                    Clock        Flip-flops per chain

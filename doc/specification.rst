@@ -339,28 +339,30 @@ The outline is derived from the standard-cell area measured at the start of glob
    Utilization at start of placement           58.2%
    ==========================================  ==================
 
-The widest macro row (784.5 um) beside the least west column of 340 um needs 1,158.48 um, so the 58% rule binds. After the clock trees, hold repair and routing the cells fill 74% of the core, macros included.
+The widest macro row (784.5 um) beside the least west column of 340 um, with one gcell (7.2 um) for the snap below, needs 1,165.68 um, so the 58% rule binds. After the clock trees, hold repair and routing the cells fill 74% of the core, macros included.
+
+Each macro's west edge lies on a line of the global router's gcell grid, which is 7.2 um (15 Metal2 pitches) square from the die's origin, so each row ends up to one gcell short of the core's east edge (4.80 um for the 512x64 rows, 5.76 um for the 256x32 rows). A macro edge inside a gcell column leaves that column a few tracks short along the macro's side, and the last global routes of runs r11 to r13 overflowed there (section 7.4). The gap at the east edge lies inside the macro's halo and is closed to Metal1 to Metal4, like the east margin outside the strip. The trial outline measures its rows flush with the east edge, so the solved width stays as in Table 5, and the rows that the snap takes raise the utilization at the start of placement from 58.2% to 58.4%. ``make check-floorplan`` checks every west edge on the grid and every row within one gcell of the edge.
 
 7.2 Clock trees
 ---------------
 
-Both clocks enter at the south edge. ``clk_sample`` runs up the west column on a trunk of buffers, one every 300 um, with a tap for each band at the mean height of its registers. ``clk_fabric`` runs to the mean place of its registers in the center band. Each tap drives a balanced tree of its band's registers. Each clock gate whose tree fits hangs on its band's tree where its own tree ends with the tap's, and one delay line from the trunk for each band feeds the tap and the remaining gates so that every tree ends at once. Every memory hangs on its band's tree about 0.5 ns ahead of the band's registers, so that the read data has that much more of the period and the hold time into the memory is met with fewer delay cells.
+Both clocks enter at the south edge. ``clk_sample`` runs up the west column on a trunk of buffers, one every 300 um, with a tap for each band at the mean height of its registers. ``clk_fabric`` runs to the mean place of its registers in the center band. Each tap drives a balanced tree of its band's registers. Each clock gate whose tree fits hangs on its band's tree where its own tree ends with the tap's, and one delay line from the trunk for each band feeds the tap and the remaining gates so that every tree ends at once. Every memory hangs on its band's tree about 0.5 ns ahead of its interface flip-flops (those that its pins join directly, on its own clock; of the band's registers where it has fewer than eight), so that the read data has that much more of the period and the hold time into the memory is met with fewer delay cells. Until run r13 the target was the band's mean; on the first trial of the gcell-aligned layout the center tap's registers spread over 0.84 ns, the detector memories' 139 interface flip-flops lay early in the spread, and their lead fell to 0.07 ns, below the window of 0.30 to 0.80 ns that ``make check-clocks`` holds.
 
-The insertion delay is set by the trunk and the delay lines. The north tap stands about 3,500 um up the trunk, and each other tap gets a delay line of 0.08 ns steps (``sg13g2_buf_2``) that brings its tree to the north tap's arrival, so every ``clk_sample`` register sees the north tap's trunk delay plus a tap tree of 12 to 14 levels. Table 6 gives the arrivals that ``make check-clocks`` measured on the routed layout of run r13.
+The insertion delay is set by the trunk and the delay lines. The north tap stands about 3,500 um up the trunk, and each tap but the latest gets a delay line of 0.08 ns steps (``sg13g2_buf_2``) that brings its tree to the latest tap's arrival at placement estimates (the center tap's, fed no step, in runs r13 and r15), so every ``clk_sample`` register sees a trunk delay plus a tap tree of 12 to 14 levels. Table 6 gives the arrivals that ``make check-clocks`` measured on the routed layout of run r15, with run r13's for comparison.
 
-.. table:: Table 6. Clock arrival by tap (run r13, routed, late arrivals)
+.. table:: Table 6. Clock arrival by tap (routed, late arrivals)
 
-   =========================  =========  =====================  =====================
-   Tap                        Registers  Slow: mean / skew, ns  Fast: mean / skew, ns
-   =========================  =========  =====================  =====================
-   ``clk_sample`` north           5,908  4.434 / 0.449          2.001 / 0.205
-   ``clk_sample`` center         10,304  4.475 / 0.421          1.993 / 0.180
-   ``clk_sample`` south           3,342  4.839 / 0.299          2.107 / 0.127
-   ``clk_sample`` all            19,554  4.525 / 0.812          2.015 / 0.283
-   ``clk_fabric`` center            946  3.179 / 0.571          1.451 / 0.258
-   =========================  =========  =====================  =====================
+   =========================  =========  =====================  =====================  =====================
+   Tap                        Registers  r15 slow: mean / skew  r15 fast: mean / skew  r13 slow: mean / skew
+   =========================  =========  =====================  =====================  =====================
+   ``clk_sample`` north           5,885  4.743 / 0.239          2.135 / 0.117          4.434 / 0.449
+   ``clk_sample`` center         10,364  4.749 / 0.531          2.123 / 0.209          4.475 / 0.421
+   ``clk_sample`` south           3,305  5.013 / 0.329          2.191 / 0.116          4.839 / 0.299
+   ``clk_sample`` all            19,554  4.792 / 0.718          2.138 / 0.237          4.525 / 0.812
+   ``clk_fabric`` center            946  3.269 / 0.484          1.483 / 0.205          3.179 / 0.571
+   =========================  =========  =====================  =====================  =====================
 
-The plan bounds no skew of its own. Skew is paid from setup and hold slack, and every path passes sign-off with it. Within a tap it stays under 0.45 ns at the slow corner. The south tap ends 0.36 ns after the others, because its delay line is balanced on placement estimates, and that offset makes up most of the 0.81 ns across ``clk_sample``. It falls on the paths between the south band and the center band, which are the broadcast and capture buses, each a register-to-register stage. Trimming the south line by four steps is the next change to the tree.
+All figures are in ns. The plan bounds no skew of its own. Skew is paid from setup and hold slack, and every path passes sign-off with it. In run r15 the tap trees came out deeper than in run r13 (the tree builder's own latency for the center tap's direct sinks was 3.43 to 3.47 ns against 3.05 to 3.11 ns), so the insertion grew by about 0.27 ns. The south tap still ends about 0.26 ns after the others (0.36 ns in run r13), and that offset is most of the 0.72 ns across ``clk_sample``. Within the center tap the skew grew to 0.53 ns. Grouped by the clock gate above them (a script outside the flow on the routed layout of run r15), the registers straight on the center tap span 4.63 to 5.07 ns, and the 832 registers under the detector's gate arrive at 4.58 ns on average, 0.20 ns ahead of the tap's own (4.78 ns): the gate was hung where, at placement estimates, its own 3 ns tree ended with the tap's, and routed that tree is faster than estimated. Hanging the gated branches again after the first global route, on the route's estimates, and trimming the south line are the next changes to the tree.
 
 7.3 Hold delay cells
 --------------------
@@ -369,41 +371,43 @@ Hold is repaired after the trees at the fast corner with a margin of 0.1 ns, whi
 
 .. table:: Table 7. Hold delay cells, before and after (fast corner)
 
-   ================================  =====================  =====================
-   Group                             Run r11                Run r13
-   ================================  =====================  =====================
-   Functional data pins              2,202                  516
-   Memory inputs                     991                    698
-   Scan links (shift)                2,436                  55
-   Ports                             7                      4
-   ``clk_sample`` / ``clk_fabric``   5,176 / 460            1,160 / 113
-   Center / south / north band       3,963 / 1,079 / 587    812 / 243 / 214
-   All                               5,636                  1,273
-   Worst hold, func / shift          +0.081 / +0.081 ns     +0.027 / +0.027 ns
-   ================================  =====================  =====================
+   ================================  =====================  =====================  =====================
+   Group                             Run r11                Run r13                Run r15
+   ================================  =====================  =====================  =====================
+   Functional data pins              2,202                  516                    660
+   Memory inputs                     991                    698                    884
+   Scan links (shift)                2,436                  55                     51
+   Ports                             7                      4                      9
+   ``clk_sample`` / ``clk_fabric``   5,176 / 460            1,160 / 113            1,533 / 71
+   Center / south / north band       3,963 / 1,079 / 587    812 / 243 / 214        1,145 / 217 / 233
+   All                               5,636                  1,273                  1,604
+   Worst hold, func / shift          +0.081 / +0.081 ns     +0.027 / +0.027 ns     +0.023 / +0.023 ns
+   ================================  =====================  =====================  =====================
 
-The worst hold path of both modes in run r13 runs from the ``scan_in`` ports, whose minimum input delay is 0, to the first flip-flop of a chain in the south band. Scan-in pins are also timed in the functional mode, since ``scan_en`` holds only the multiplexer's select.
+The worst hold path of both modes in run r13 runs from the ``scan_in`` ports, whose minimum input delay is 0, to the first flip-flop of a chain in the south band. Scan-in pins are also timed in the functional mode, since ``scan_en`` holds only the multiplexer's select. In run r15 the memory inputs take 186 cells more than in run r13. The launching registers' clock comes about 0.23 ns after the memory's in both runs, but the derate of the launch clock's own path grew from 0.082 to 0.113 ns on average in the center band, since the tap trees are deeper (section 7.2), and 462 of the center band's 608 memory-input cells are set by the memories' hold time (287 of 440 in run r13). The worst end of ``make hold-cells`` in run r15 is a memory input of ``clk_fabric`` in the center band (+0.023 ns).
 
 7.4 Global routing
 ------------------
 
-The global route before detailed routing must show no overflow. The stacks from the rails up to the TopMetal1 straps are one cut wide, since full-width stacks closed about eight vertical tracks in every gcell column holding a strap, and the route stage ends with an incremental route that reroutes any overflow with the nets around it. Run r13 still ends with 3 tracks over at the north-west corner of row FIFO bank F0 (x 705 to 742 um, y 1,512 to 1,526 um), where the routes along the FIFO pair's west side turn east into the strip. The miss is listed in ``signoff/pending``, and the detailed router routes the corner without a violation.
+The global route before detailed routing must show no overflow, in the macro channels and outside them, and the route stage stops on any. The stacks from the rails up to the TopMetal1 straps are one cut wide, since full-width stacks closed about eight vertical tracks in every gcell column holding a strap, and the route stage ends with an incremental route that reroutes any overflow with the nets around it.
+
+Runs r11 to r13 still ended with 1 to 3 tracks over at the west corner of a 256x32 row's pin edge: in run r13 at the north-west corner of row FIFO bank F0 (x 705 to 742 um, y 1,512 to 1,526 um), where the routes along the FIFO pair's west side turn east into the strip, and in an earlier trial at the south-west corner of transform bank T2. The congestion report of run r13 put two of its three gcell edges in the column from x 734.4 to 741.6 um, which the macro's west edge at 740.16 um cut: that column offered 19 vertical tracks where the column at x 705.6 offered 21, just where the escapes of the pin edge turn into the routes along the macro's side. With every west edge on a gcell line (section 7.1) the column beside each macro is whole, and the first and the last global route of run r15 end with no overflow anywhere (``route_first_channels.rpt``, ``route_channels.rpt``).
 
 7.5 Room for the late change
 ----------------------------
 
-The leaky accumulation (section 11) adds gates and a synchronizer at the ionogram's read-modify-write stage and one flip-flop beside the control register, with the macros, pins, grid and clock tree frozen. Placement keeps a square of the planned 300 cells of 20 um2 (6,000 um2) free at the stage until the fillers go in. ``make check-eco-room`` measures the room on the routed layout (Table 8). The stage's 88 flip-flops lie 134 um from their centroid on average, so sites are counted within 80 um of it.
+The leaky accumulation (section 11) adds gates and a synchronizer at the ionogram's read-modify-write stage and one flip-flop beside the control register, with the macros, pins, grid and clock tree frozen. Placement keeps a square of the planned 300 cells of 20 um2 (6,000 um2) free at the stage until the fillers go in. The square is set at the centroid of the stage's flip-flops after the first global placement, and set again at their centroid after the timed placement, which pushes them out of it to one side: in run r13 they ended 80 um east of the first square, which left 3,332 usable sites within 80 um against 3,307 needed, and on the first trial of the gcell-aligned layout only 2,905. ``make check-eco-room`` measures the room on the routed layout (Table 8). The stage's 88 flip-flops lie 134 um from their centroid on average, so sites are counted within 80 um of it.
 
-.. table:: Table 8. Room for the late change (run r13)
+.. table:: Table 8. Room for the late change (run r15, run r13 in brackets)
 
    ==========================================  =============================  ===========================
    Figure                                      Read-modify-write stage        Control register
    ==========================================  =============================  ===========================
-   Usable free sites within 80 um              3,332 (3,307 needed)           2,946 (124 needed)
-   Nearest leaf with spare loads               16.2 um, 5 of 8 loads          5.8 um, 1 of 8 loads
-   Leaf slew and arrival at the slow corner    0.057 ns, 5.005 ns             0.028 ns, 3.384 ns
-   Nearest scan chains with the new flops      1 (633), 0 (632), 2 (633)      31 (947)
-   Adder-stage slack (``check-adder-stage``)   4.249 ns (3 ns needed)         -
+   Usable free sites within 80 um              4,205 (3,332); 3,307 needed    1,759 (2,946); 124 needed
+   Nearest leaf with spare loads               47.7 um, 4 of 8 loads          4.5 um, 7 of 8 loads
+   Leaf slew and arrival at the slow corner    0.061 ns, 5.132 ns             0.034 ns, 3.417 ns
+   Nearest scan chains with the new flops      1 (633), 0 (632)               31 (947)
+   Adder-stage slack (``check-adder-stage``)   4.135 ns (4.249); 3 ns needed  -
    ==========================================  =============================  ===========================
 
 8 Budgets

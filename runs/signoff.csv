@@ -2,16 +2,16 @@ name,figure,value
 kilmar_css,bench_sample_rate_msps,32
 kilmar_css,bench_window_end_ns,1.03075e+06
 kilmar_css,bench_window_start_ns,518750
-kilmar_css,cell_area_um2,2.50263e+06
+kilmar_css,cell_area_um2,2.51603e+06
 kilmar_css,core_area_um2,5.31398e+06
 kilmar_css,die_area_um2,5.46437e+06
-kilmar_css,excepted_endpoints,868
+kilmar_css,excepted_endpoints,867
 kilmar_css,exceptions,11
-kilmar_css,hold_slack_ns,0.012461
+kilmar_css,hold_slack_ns,0.034412
 kilmar_css,max_delays_ns,12.6
 kilmar_css,period_ns,7.8125
-kilmar_css,power_mw,165.009
-kilmar_css,setup_slack_ns,0.345338
+kilmar_css,power_mw,165.561
+kilmar_css,setup_slack_ns,0.507902
 kilmar_css,synth_cells,111025
 kilmar_css,timed_endpoints,88808
-kilmar_css,wire_length_um,7.37182e+06
+kilmar_css,wire_length_um,7.51982e+06
