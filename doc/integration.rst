@@ -133,18 +133,18 @@ Here k runs from 0 to 14, so a ``VDD`` strap lies 37.8 um east of each ``VSS`` s
 
 Table 7 gives the power of the sustained workload at the typical corner.
 
-.. table:: Table 7. Power at the sustained workload (typical corner, run r11)
+.. table:: Table 7. Power at the sustained workload (typical corner, run r15)
 
    ==============================  ===========
    Part                            Power (mW)
    ==============================  ===========
-   Total                           165.5
+   Total                           165.6
    Clock network                   39.1
    Memories                        4.1
    Leakage                         0.04
    ==============================  ===========
 
-At 1.2 V the total is 138 mA, about 9 mA for each ``VDD`` strap. With the straps fed along their whole length the static drop is 0.14% (1.7 mV) of the supply (run r11), against a limit of 3% on each rail for the block alone. In a chip the limit is shared between the block and the levels above it, since their drops add, so the chip's TopMetal2 grid decides the real figure.
+At 1.2 V the total is 138 mA, about 9 mA for each ``VDD`` strap. With the straps fed along their whole length the static drop is 0.39% (4.7 mV) of the supply (run r15), against a limit of 3% on each rail for the block alone. In a chip the limit is shared between the block and the levels above it, since their drops add, so the chip's TopMetal2 grid decides the real figure.
 
 7 Scan
 ======
