@@ -65,7 +65,7 @@ Table 1 gives each finding, its fix and the test or run that covers it. Bench ru
      - The leaky term in series with the ionogram adder missed the stage by about 4 ns
      - serious
      - One bin an access, old-value flip-flop, adder stage flip-flop to flip-flop, 3 ns of slack and room for 300 cells
-     - the constraints hold the stage to the period less 3 ns; ``make check-adder-stage`` reads 4.09 ns of setup slack at the slow corner (run r10, 1.37 ns in run r08 before the bound); the change's own sign-off run
+     - the constraints hold the stage to the period less 3 ns; ``make check-adder-stage`` reads 4.135 ns of setup slack at the slow corner (run r15; 4.09 ns in run r10, 1.37 ns in run r08 before the bound); the change's own sign-off run
    * - R10
      - About 26,000 flip-flops in chains of at most 1,000 need more than 16 chains
      - moderate
@@ -85,7 +85,7 @@ Table 1 gives each finding, its fix and the test or run that covers it. Bench ru
      - SRAM inputs need 0.85 to 0.99 ns of hold at the slow corner
      - serious
      - Macro clock pins about 0.5 ns early, delay cells in the pin channels with room kept
-     - memories hang 0.46 to 0.66 ns ahead of their registers at the slow corner (``make check-clocks``, run r10); sign-off hold at the fast corner met with margin; no global-route overflow in any pin channel (run r10)
+     - memories hang 0.35 to 0.63 ns ahead of their interface flip-flops at the slow corner (``make check-clocks``, run r15; 0.46 to 0.66 ns in run r10); sign-off hold at the fast corner met (+0.034 ns, run r15); no global-route overflow in the channels or outside them (run r15)
    * - R14
      - The cell ceiling was above the machine's sign-off capacity, and LANES changed the macro count
      - serious
@@ -95,7 +95,7 @@ Table 1 gives each finding, its fix and the test or run that covers it. Bench ru
      - Two 256x32 side by side are wider than the macro column
      - moderate
      - Narrowed west column beside them, or stacked pin-facing pairs
-     - stacked pin-facing pairs; no global-route overflow in the transform and row FIFO channels (``route_channels.rpt``, run r10)
+     - stacked pin-facing pairs; no global-route overflow in the transform and row FIFO channels (``route_channels.rpt``, runs r10 and r15); the pin-edge corners of the pairs overflowed by 1 to 3 tracks in runs r11 to r13 until the macros' west edges were put on gcell lines (specification section 7.4)
    * - S1
      - A lost lock in mid-row never frees its link, and eight such losses stop all tracking
      - serious
