@@ -589,6 +589,40 @@ foreach net [[block] getNets] {
     $net setDoNotTouch 0
 }
 
+# Hold touch-ups: a delay cell ahead of each input pin that the list names.
+# Sign-off of the revision found hold misses that the flow's own timing of
+# the ECO does not read (eco/hold_touchups.txt gives each with its reason).
+# Each new cell stands at its pin and is placed and routed with the change.
+if {[info exists ::env(LEAKY_HOLD_TOUCHUPS)] && $::env(LEAKY_HOLD_TOUCHUPS) ne ""} {
+    set file [open $::env(LEAKY_HOLD_TOUCHUPS)]
+    set count 0
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign [regexp -all -inline {\S+} $line] inst_name pin_name cell
+        set inst [[block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst_name [string map {[ \\[ ] \\]} [string map {\\ ""} $inst_name]]
+            set inst [[block] findInst $inst_name]
+        }
+        if {$inst eq "NULL"} {
+            error "hold touch-up: no instance $inst_name"
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "hold touch-up: no connected pin $pin_name on $inst_name"
+        }
+        set box [$iterm getBBox]
+        set place [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        insert_buffer -buffer_cell $cell -load_pins [list [get_pins [string map {\\ ""} $inst_name]/$pin_name]] \
+            -location $place -buffer_name leaky_hold_touchup -net_name leaky_hold_touchup
+        incr count
+    }
+    close $file
+    puts "hold touch-up: $count delay cells inserted"
+}
+
 set changed {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]

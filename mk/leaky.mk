@@ -123,7 +123,8 @@ leaky-graft: $(LEAKY_GRAFT)
 $(LEAKY_SDC): $(LEAKY_RTL_LIST)
 
 LEAKY_ECO_IN = $(LEAKY_BASE_DIR)/6_eco.odb $(LEAKY_GRAFT) $(LEAKY_SDC) constraints/kilmar_css_interfaces.sdc \
-               $(FLOW_COMMON) flow/leaky.tcl flow/leaky_graft.tcl flow/scan_stitch.tcl $(VIEW_LIBS)
+               $(FLOW_COMMON) flow/leaky.tcl flow/leaky_graft.tcl flow/scan_stitch.tcl $(VIEW_LIBS) \
+               eco/hold_touchups.txt
 
 $(LEAKY_STAMPS)/eco.sha: $(LEAKY_ECO_IN) FORCE
 	$(call leaky_stamp)
@@ -131,7 +132,7 @@ $(LEAKY_STAMPS)/eco.sha: $(LEAKY_ECO_IN) FORCE
 $(LEAKY_DB): $(LEAKY_STAMPS)/eco.sha
 	@mkdir -p $(LEAKY_LOGS) $(LEAKY_REPORTS)
 	WRITE_DEF=1 RESULTS_DIR=$(LEAKY_DIR) REPORTS_DIR=$(LEAKY_REPORTS) BASE_DB=$(LEAKY_BASE_DIR)/6_eco.odb \
-	    GRAFT_TCL=$(LEAKY_GRAFT) LEAKY_SDC=$(LEAKY_SDC) \
+	    GRAFT_TCL=$(LEAKY_GRAFT) LEAKY_SDC=$(LEAKY_SDC) LEAKY_HOLD_TOUCHUPS=eco/hold_touchups.txt \
 	    $(call run_pnr,flow/leaky.tcl) 2>&1 | tee $(LEAKY_LOGS)/7_leaky.log
 
 .PHONY: leaky-eco
