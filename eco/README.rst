@@ -60,3 +60,8 @@ By hand, from the repository's root and with ``COPY`` a new folder:
 The other model cases now end by reading ``CTRL``. The ionogram unit test adds a leaky row of 255 frames of the largest power, which settles between ``8 x (2^24 - 1)`` and ``2^27 - 1``, a row whose mode changes between frames, and a reset of the unit in mid-row with ``LEAKY`` held, after which the next row is leaky again. No run of the bench resets a domain in mid-row: a row needs a detection, a dwell after ``RUN``, so the bench checks ``CTRL[1]`` across the resets but not the rows after them.
 
 The bench reads its cases from ``tests/cases`` under the folder it runs from, or from the folder that the define ``CASE_DIR`` names, so a run from the repository's root takes the revision's cases with ``CASE_DIR`` set to ``"build/leaky/src/tests/cases"``. On a copy of the sources with both patches applied, every run of the patched bench passed on the patched RTL. On the base RTL the patched bench failed in ``links_loss``, ``registers``, ``reset_sample`` and ``reset_fabric``, and the base bench still passes there. ``make leaky-bench-fails`` repeats the first two.
+
+5 Hold touch-ups
+================
+
+``eco/hold_touchups.txt`` names input pins that get a delay cell in the ECO stage, one a line as instance, pin and cell, each with its reason in comments. The stage inserts the cells after its repair, and places and routes them with the change's other cells, so they count towards the limit of 400 cells. The list holds misses that the revision's sign-off found on paths that the change does not touch but whose wires or clock its routes moved; the flow's own timing of the ECO reads memory-input hold about 50 ps more generously than sign-off and does not see them. It holds one pin, row FIFO bank 1's ``A_ADDR[6]`` (run r16).

@@ -2,36 +2,44 @@
 
 Kilmar-CSS is the chirp sounder scanner of an oblique-sounding network receiver, implemented as one flat block in IHP SG13G2. It takes 16-bit complex baseband samples at 32 MS/s, dechirps them against four hypotheses in each of three lanes, transforms each 256-point frame, averages eight frames of power, reports the four strongest bins of every hypothesis, tracks detections and accumulates ionogram rows that the host reads over AHB-Lite. The specification is `doc/specification.rst`, the ports and registers `doc/interface.rst`.
 
-<img src="runs/r13_route.png" alt="Routed layout, run r13" width="110">
+<img src="runs/r15_route.png" alt="Routed layout, run r15" width="110">
 
-Routed layout of run r13 (signal wires; macros in the east column, lanes north and south of the center band).
+Routed layout of run r15 (signal wires; macros in the east column, lanes north and south of the center band).
 
 ## Status
 
-`make signoff` from a clean checkout of commit c58a3b8 (run r13) gave **SIGNOFF PASS** for `signoff/kilmar_css.toml` (29 checks passed, both modes, three corners), and every own check passed on the same layout. One miss of the project's own stands in `signoff/pending`: the last global route ends with 3 tracks over at the north-west corner of row FIFO bank F0 (specification section 7.4); the detailed router routes it without a violation. The hand-off views of the base are built by `make views`, and LEF, Liberty and SDC are committed in `views/base`. The leaky-ionogram revision (specification section 11) is a scripted ECO on the routed base (`eco/`, `make signoff-eco`); its status is given below the table. The RTL is frozen at commit 5428cda (specification section 10).
+Release 1.0 is commit @@RELCOMMIT@@: both revisions passed `signoff run --release` on it with nothing open (run r17), and `signoff/pending` is empty.
+
+- Base revision (tapes out): `make signoff` from a clean checkout of commit 2dd4bc2 (run r15) gave **SIGNOFF PASS** for `signoff/kilmar_css.toml` (29 checks passed, both modes, three corners) and wrote `runs/signoff.csv`. Of the own checks, `check-route` stopped on a congestion report that the router does not write when nothing overflows; commit c4c9994 fixes that, and on the same layout (DEF byte for byte equal) it passed with no global-route overflow. Every other own check passed in the run. The hand-off views are built by `make views`; LEF, Liberty and SDC are committed in `views/base`.
+- Leaky-ionogram revision (specification section 11): the scripted ECO `flow/leaky.tcl` on the routed base of run r15 (run r16): 310 cells added, none moved or resized (limit 400), macros, pins, grid and clock tree frozen but for the three new sinks. Its first whole sign-off run failed one item, hold by 0.3 ps at a row FIFO address pin that the change does not touch; a delay cell from the committed list `eco/hold_touchups.txt` mended it, and the release run of the revision passed every check. Its views are built by `make views-eco` and committed in `views/eco`.
+
+The RTL is frozen at commit 5428cda (specification section 10).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained sample rate | at least 32.0 MS/s | 32.0 MS/s, no drops | r13 (bench `workload`) |
-| Outline | at most 5,465,000 um2 (locked at RTL freeze), 4:1 | 5,464,374 um2 (1,168.8 x 4,675.2 um), specification section 7.1 | r13 |
-| Utilization at start of placement | 58% | 58.2% | r13 |
-| Cells | about 102,000 | 111,025 synthesized, 150,299 placed | r13 |
-| Setup, slow corner, both modes | met | +0.345 ns (func), +3.043 ns (shift) | r13 sign-off |
-| Hold, every corner, both modes | met | +0.012 ns | r13 sign-off |
-| Global-route overflow | 0 | 3 tracks, listed in `signoff/pending` | r13 |
-| Static IR drop | at most 3% | 0.40% (4.8 mV), TopMetal1 pins fed along their length | r13 sign-off |
-| DRC and LVS (kit decks) | clean | 0 DRC violations, LVS matched | r13 sign-off |
-| Ionogram adder-stage reserve | at least 3 ns | 4.249 ns (`make check-adder-stage`) | r13 |
-| Room for the late change | 300 cells, leaves, chains | 3,332 sites for 3,307, leaves with 3 spare loads, chains at 633 and 947 (`make check-eco-room`) | r13 |
-| Hold delay cells | none | 1,273 (5,636 in run r11), specification section 7.3 | r13 |
-| Memory clock lead | about 0.5 ns | 0.38 to 0.59 ns at slow (`make check-clocks`) | r13 |
-| Scan chains | 32, at most 1,000 flops | 32, longest 946; shift through all 32 | r13 |
-| Lines and branches covered | 90% | 98.7% and 98.4% | r13 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 in control | r13 |
-| Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed) | r13 (`make equiv`) |
-| Power (workload, typical) | none | 165.0 mW, 38.9 mW of it in clocks | r13 sign-off |
+| Sustained sample rate | at least 32.0 MS/s | 32.0 MS/s, no drops | r15 (bench `workload`) |
+| Outline | at most 5,465,000 um2 (locked at RTL freeze), 4:1 | 5,464,374 um2 (1,168.8 x 4,675.2 um), specification section 7.1 | r15 |
+| Utilization at start of placement | 58% | 58.4% (58.2% before the gcell snap) | r15 |
+| Cells | about 102,000 | 111,025 synthesized, 152,301 placed | r15 |
+| Setup, slow corner, both modes | met | +0.508 ns (func), +3.255 ns (shift) | r15 sign-off |
+| Hold, every corner, both modes | met | +0.034 ns | r15 sign-off |
+| Global-route overflow | 0 | 0 tracks, first and last route, channels and outside | r15 |
+| Static IR drop | at most 3% | 0.39% (4.7 mV), TopMetal1 pins fed along their length | r15 sign-off |
+| DRC and LVS (kit decks) | clean | 0 DRC violations, LVS matched; the stricter antenna deck of the machine's notes marked nothing | r15 sign-off |
+| Ionogram adder-stage reserve | at least 3 ns | 4.135 ns (`make check-adder-stage`) | r15 |
+| Room for the late change | 300 cells, leaves, chains | 4,205 sites for 3,307, leaves with 4 spare loads, chains at 633 and 947 (`make check-eco-room`) | r15 |
+| Hold delay cells | none | 1,604 (1,273 in run r13), specification section 7.3 | r15 |
+| Memory clock lead | about 0.5 ns | 0.35 to 0.63 ns at slow (`make check-clocks`) | r15 |
+| Scan chains | 32, at most 1,000 flops | 32, longest 946; shift through all 32 | r15 |
+| Lines and branches covered | 90% | 98.7% and 98.4% | r15 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 in control | r15 |
+| Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed) | r15 (`make equiv`) |
+| Power (workload, typical) | none | 165.6 mW, 39.1 mW of it in clocks | r15 sign-off |
+| ECO cells added or moved | at most 400 | 310 added, 0 moved, 0 resized (`make check-leaky-size`) | r16 |
+| ECO sign-off | SIGNOFF PASS | @@ECOPASS@@ | r16, r17 |
+| Release bars, both revisions | nothing open | @@RELPASS@@ | r17 |
 
-The leaky revision (run r14) is the scripted ECO `flow/leaky.tcl` on the run-r13 base: 374 cells added, none moved or resized (limit 400), macros, pins, grid and clock tree frozen but for the three new sinks. Every check of `signoff/kilmar_css_eco.toml` passed, but in several runs: the whole `make signoff-eco` run was ended twice by the kernel for memory while other sign-off runs were in their DRC, so the remaining checks ran apart with `--only` (DRC clean, LVS matched), and no single run of the revision has given SIGNOFF PASS (`runs/r14_leaky_signoff.rst`). Its views are built by `make views-eco` and committed in `views/eco`. The release run (`signoff run --release`) was not made; `signoff/pending` still holds the global-route miss.
+What stays open or thin: the center tap's clock skew grew to 0.53 ns, with the detector's gated branch 0.2 ns early, and the south tap ends about 0.26 ns after the others (specification section 7.2); hold at sign-off has 34 ps to spare at a `scan_in` port; the ECO's synchronizer resets join a reset-tree net about 970 um away, and 15 of the ECO's read-back cells were legalized up to 293 um from their loads (timing met); the flow's own hold timing of memory inputs reads about 50 ps more slack than sign-off's, so the ECO's hold touch-up comes from a sign-off run.
 
 The figures come from the commit that adds them. `runs/README.rst` lists every run, and each run's record gives its reports.
 
@@ -48,6 +56,8 @@ Tools needed: the `signoff` sign-off command, the synthesis, layout, simulation 
 | `make signoff` | the layout to GDS, the views, `signoff run signoff/kilmar_css.toml --record`, and every own check; fails if any fails |
 | `make views` | the base's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC by mode); `make views-update` refreshes `views/base` |
 | `make signoff-eco` | the leaky revision: patched RTL, its synthesis, the ECO stage on the routed base, GDS, views, `signoff run signoff/kilmar_css_eco.toml`, and its own checks |
+| `signoff run signoff/kilmar_css.toml --release` | the release bars on the base, after `make signoff`; `signoff run signoff/kilmar_css_eco.toml -D base_dir=build/flow --release` on the revision, after `make signoff-eco` |
+| `make leaky-picture` | the ECO region with the cells that the ECO added marked |
 | `make check-eco-room` | free sites, clock leaves and scan chains for the late change |
 | `make hold-cells` | hold delay cells by mode, clock, band and cause |
 | `make path-excerpts` | the worst path of each timing group from a sign-off run's reports |
