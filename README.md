@@ -8,10 +8,10 @@ Routed layout of run r15 (signal wires; macros in the east column, lanes north a
 
 ## Status
 
-Release 1.0 is commit @@RELCOMMIT@@: both revisions passed `signoff run --release` on it with nothing open (run r17), and `signoff/pending` is empty.
+Release 1.0 is commit 38bbfd6: both revisions passed `signoff run --release` on it with nothing open (run r17, `runs/r17_release.rst`), the lock compared, and `signoff/pending` is empty. Later commits change only records and documents.
 
 - Base revision (tapes out): `make signoff` from a clean checkout of commit 2dd4bc2 (run r15) gave **SIGNOFF PASS** for `signoff/kilmar_css.toml` (29 checks passed, both modes, three corners) and wrote `runs/signoff.csv`. Of the own checks, `check-route` stopped on a congestion report that the router does not write when nothing overflows; commit c4c9994 fixes that, and on the same layout (DEF byte for byte equal) it passed with no global-route overflow. Every other own check passed in the run. The hand-off views are built by `make views`; LEF, Liberty and SDC are committed in `views/base`.
-- Leaky-ionogram revision (specification section 11): the scripted ECO `flow/leaky.tcl` on the routed base of run r15 (run r16): 310 cells added, none moved or resized (limit 400), macros, pins, grid and clock tree frozen but for the three new sinks. Its first whole sign-off run failed one item, hold by 0.3 ps at a row FIFO address pin that the change does not touch; a delay cell from the committed list `eco/hold_touchups.txt` mended it, and the release run of the revision passed every check. Its views are built by `make views-eco` and committed in `views/eco`.
+- Leaky-ionogram revision (specification section 11): the scripted ECO `flow/leaky.tcl` on the routed base of run r15 (run r16): 310 cells added, none moved or resized (limit 400), macros, pins, grid and clock tree frozen but for the three new sinks. Its first whole sign-off run failed one item, hold by 0.3 ps at a row FIFO address pin that the change does not touch; a delay cell from the committed list `eco/hold_touchups.txt` mended it, and the release run of the revision passed every check (run r17). Its views are built by `make views-eco` and committed in `views/eco`.
 
 The RTL is frozen at commit 5428cda (specification section 10).
 
@@ -36,8 +36,8 @@ The RTL is frozen at commit 5428cda (specification section 10).
 | Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed) | r15 (`make equiv`) |
 | Power (workload, typical) | none | 165.6 mW, 39.1 mW of it in clocks | r15 sign-off |
 | ECO cells added or moved | at most 400 | 310 added, 0 moved, 0 resized (`make check-leaky-size`) | r16 |
-| ECO sign-off | SIGNOFF PASS | @@ECOPASS@@ | r16, r17 |
-| Release bars, both revisions | nothing open | @@RELPASS@@ | r17 |
+| ECO sign-off | SIGNOFF PASS | the first whole run failed hold by 0.3 ps at one memory pin; after the touch-up, SIGNOFF PASS in the release run (32 checks) | r16, r17 |
+| Release bars, both revisions | nothing open | SIGNOFF PASS with `--release`: base 31 checks, revision 32 checks, record within 2% | r17 |
 
 What stays open or thin: the center tap's clock skew grew to 0.53 ns, with the detector's gated branch 0.2 ns early, and the south tap ends about 0.26 ns after the others (specification section 7.2); hold at sign-off has 34 ps to spare at a `scan_in` port; the ECO's synchronizer resets join a reset-tree net about 970 um away, and 15 of the ECO's read-back cells were legalized up to 293 um from their loads (timing met); the flow's own hold timing of memory inputs reads about 50 ps more slack than sign-off's, so the ECO's hold touch-up comes from a sign-off run.
 
