@@ -165,7 +165,8 @@ flow:      eco
 # Checks
 # ------------------------------------------------------------------------------
 .PHONY: early check-floorplan check-floorplan-fails check-place check-route check-route-fails check-clocks \
-        check-clocks-fails check-adder-stage check-adder-stage-fails picture ci signoff
+        check-clocks-fails check-adder-stage check-adder-stage-fails picture ci signoff signoff-base \
+        signoff-verdict-fails
 
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(RESULTS)/3_place.def
@@ -283,24 +284,60 @@ ci:
 	$(MAKE) check-leaky-size-fails
 	$(MAKE) check-leaky-frozen
 	$(MAKE) check-leaky-frozen-fails
+	$(MAKE) signoff-verdict-fails
 
-# The whole sign-off from a clean checkout: the layout to GDS, the command,
-# and the project's own checks of what the command does not measure.
+# The whole sign-off from a clean checkout, both revisions one after the other
+# (each sign-off run takes a large share of the memory): the base to GDS, its
+# views, the command and the base's own checks, then the leaky revision's
+# build, the command on it and its own checks. Each half writes one verdict
+# line; the target prints both and fails if either half failed.
 SIGNOFF_CHECKS := check-route check-floorplan check-floorplan-fails check-clocks check-clocks-fails \
                   check-adder-stage check-adder-stage-fails equiv scan-shift xcheck \
                   check-eco-room check-eco-room-fails hold-cells check-views check-views-fails
 
 # The run's figures are recorded in runs/signoff.csv; SIGNOFF_RECORD= leaves
 # the record as committed.
-SIGNOFF_RECORD ?= --record
+SIGNOFF_RECORD  ?= --record
+SIGNOFF_OUT     := build/signoff/$(DESIGN)
+SIGNOFF_VERDICT := build/signoff/verdict_base.txt
 
-signoff: gds
-	@status=0; \
-	signoff run $(SIGNOFF_CFG) $(SIGNOFF_RECORD) || status=1; \
-	for target in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target failed"; }; \
+# $(call signoff_half,LABEL,COMMAND,CHECKS,VERDICT_FILE,REPORT)
+# Runs the command and every check, writes the verdict line and fails if the
+# command gave anything but SIGNOFF PASS or any check failed.
+define signoff_half
+	@mkdir -p $(dir $(4)); rm -f $(4); status=0; failed=""; \
+	$(2) || status=1; \
+	verdict=$$(python3 scripts/signoff_verdict.py $(5)) || status=1; \
+	[ -n "$$verdict" ] || verdict="no verdict (report missing or unreadable)"; \
+	for target in $(3); do \
+	    $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; echo "$(1): $$target failed"; }; \
 	done; \
+	total=$$(echo $(3) | wc -w); nfail=$$(echo $$failed | wc -w); \
+	line="$(1): $$verdict; own checks $$((total - nfail)) of $$total passed$${failed:+ (failed:$$failed)}"; \
+	echo "$$line" | tee $(4); \
 	exit $$status
+endef
+
+# The verdict line is seen to fail on a report whose verdict is FAIL and on
+# one without checks.
+signoff-verdict-fails:
+	@if python3 scripts/signoff_verdict.py tests/cases/signoff_report_fail.json; then \
+	    echo "signoff_verdict.py passed a report whose verdict is FAIL"; exit 1; fi
+	@if python3 scripts/signoff_verdict.py tests/cases/signoff_report_empty.json; then \
+	    echo "signoff_verdict.py passed a report without checks"; exit 1; fi
+	@echo "signoff-verdict-fails: both bad reports failed"
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	echo "== sign-off verdicts =="; \
+	cat $(SIGNOFF_VERDICT) 2>/dev/null || { echo "base: no verdict written"; status=1; }; \
+	cat $(LEAKY_VERDICT) 2>/dev/null || { echo "leaky: no verdict written"; status=1; }; \
+	exit $$status
+
+signoff-base: gds
+	$(call signoff_half,base,signoff run $(SIGNOFF_CFG) $(SIGNOFF_RECORD),$(SIGNOFF_CHECKS),$(SIGNOFF_VERDICT),$(SIGNOFF_OUT)/report.json)
 
 # Equivalence and scan shift checks
 include tools/equiv.mk

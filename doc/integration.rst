@@ -26,7 +26,7 @@ Kilmar-CSS integration notes
    ``kilmar_css_func.sdc``, ``_shift``  SDC           the block's constraints of each mode as written from the routed block
    ===================================  ============  ==========================================================================
 
-The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, those of sign-off. The LEF, the three Liberty files and the two SDC files are committed in ``views/base/`` and ``views/eco/``, each with a first line that names the make target that wrote it. The GDS, the netlists and the SPEF stay in the build folder (``build/handoff/base/`` and ``build/handoff/eco/``), where ``checksums.sha256`` lists the SHA-256 sum of every view of the revision.
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, those of sign-off. At the fast corner the block's cells are at 1.32 V and -40 C and its memories at 1.32 V and -55 C, since the kit gives no other fast model of either memory; the flow, sign-off and the fast Liberty model all use that pairing, and the hold of the memory inputs inside the block rests on it (specification section 2.3). The LEF, the three Liberty files and the two SDC files are committed in ``views/base/`` and ``views/eco/``, each with a first line that names the make target that wrote it. The GDS, the netlists and the SPEF stay in the build folder (``build/handoff/base/`` and ``build/handoff/eco/``), where ``checksums.sha256`` lists the SHA-256 sum of every view of the revision.
 
 The parasitics are extracted once with the platform's rules and the kit's via resistances. The slow SPEF takes that capacitance 1.12 times and the fast SPEF 0.88 times, as sign-off does, through the ``C_UNIT`` line of its header, and the resistances are the same at every corner.
 

@@ -62,6 +62,17 @@ A scanner stop (``RUN`` cleared) returns every context to idle, frees every link
 
 In ``func`` both ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1 and both clocks run at 25 MHz. ``scan_mode`` makes every clock gate transparent and holds the synchronized resets released, so a shift reaches every flip-flop. ``scan_en`` selects the scan input of every flip-flop. The RTL ties ``scan_out`` to 0; scan flip-flops and chains are inserted by the flow.
 
+2.3 Corners
+-----------
+
+The block is timed at three corners, those of the layout flow and of sign-off alike:
+
+- ``slow_1p08V_125C``: cells and memories at 1.08 V and 125 C; setup, slew and capacitance, with 5% on-chip variation on cells and nets.
+- ``typ_1p20V_25C``: cells and memories at 1.20 V and 25 C; the power of the sustained workload.
+- ``fast_1p32V_m40C``: cells at 1.32 V and -40 C, paired with the memories' fast models at 1.32 V and -55 C, the only fast models that the kit gives for either memory; hold, with 5% on-chip variation.
+
+At the fast corner the memories' input hold times (0.29 to 0.41 ns) therefore come from models 15 C colder than the cells around them. The hold of every memory input at that corner, and the hold delay cells in the pin channels that meet it (section 7.3), rest on that pairing; there is no memory model at -40 C to judge the difference.
+
 3 Data flow and arithmetic
 ==========================
 

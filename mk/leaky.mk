@@ -246,10 +246,7 @@ LEAKY_OWN_CHECKS   := check-leaky-size check-leaky-size-fails check-leaky-frozen
                       check-leaky-equiv check-leaky-equiv-fails check-leaky-scan check-leaky-scan-fails \
                       check-leaky-xcheck xcheck-fails
 
+LEAKY_VERDICT      := $(LEAKY_DIR)/verdict_leaky.txt
+
 signoff-eco: $(LEAKY_GDS)
-	@status=0; \
-	signoff run $(LEAKY_CFG) -D base_dir=$(LEAKY_BASE_DIR) --out $(LEAKY_SIGNOFF_OUT) $(LEAKY_SIGNOFF_ARGS) || status=1; \
-	for target in $(LEAKY_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || { status=1; echo "signoff-eco: $$target failed"; }; \
-	done; \
-	exit $$status
+	$(call signoff_half,leaky,signoff run $(LEAKY_CFG) -D base_dir=$(LEAKY_BASE_DIR) --out $(LEAKY_SIGNOFF_OUT) $(LEAKY_SIGNOFF_ARGS),$(LEAKY_OWN_CHECKS),$(LEAKY_VERDICT),$(LEAKY_SIGNOFF_OUT)/report.json)

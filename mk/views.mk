@@ -106,8 +106,8 @@ views-eco-update: views-eco
 
 # Sign-off compares the committed views with views of the layout that it
 # signs, so make signoff builds them after the GDS.
-signoff: views
-views: $(if $(filter signoff,$(MAKECMDGOALS)),gds)
+signoff-base: views
+views: $(if $(filter signoff-base,$(MAKECMDGOALS)),gds)
 signoff-eco: views-eco
 
 # ------------------------------------------------------------------------------

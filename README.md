@@ -53,10 +53,10 @@ Tools needed: the `signoff` sign-off command, the synthesis, layout, simulation 
 | `make ci` | sign-off's lock, design, bench, mutant and coverage checks, the flow through detailed routing and the ECO, the early sign-off on the placed DEF, the placement, routing and floorplan checks, equivalence, scan shift and the four-state check, each check with its failing case |
 | `make flow` | synthesis, floorplan, scan swap, power grid, placement, clock trees, routing and the ECO, each stage redone only when its inputs change |
 | `make gds` | the GDS of the routed layout, streamed by KLayout |
-| `make signoff` | the layout to GDS, the views, `signoff run signoff/kilmar_css.toml --record`, and every own check; fails if any fails |
+| `make signoff` | both revisions from a clean checkout, one after the other: the base to GDS and its views, `signoff run signoff/kilmar_css.toml --record` and the base's own checks (`make signoff-base`), then the leaky revision (`make signoff-eco`); ends with one verdict line a revision and fails if either half fails |
 | `make views` | the base's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC by mode); `make views-update` refreshes `views/base` |
-| `make signoff-eco` | the leaky revision: patched RTL, its synthesis, the ECO stage on the routed base, GDS, views, `signoff run signoff/kilmar_css_eco.toml`, and its own checks |
-| `signoff run signoff/kilmar_css.toml --release` | the release bars on the base, after `make signoff`; `signoff run signoff/kilmar_css_eco.toml -D base_dir=build/flow --release` on the revision, after `make signoff-eco` |
+| `make signoff-eco` | the leaky revision's half of `make signoff`: patched RTL, its synthesis, the ECO stage on the routed base, GDS, views, one whole `signoff run signoff/kilmar_css_eco.toml --record`, and its own checks |
+| `signoff run signoff/kilmar_css.toml --release` | the release bars on the base, after `make signoff`; `signoff run signoff/kilmar_css_eco.toml -D base_dir=build/flow --release` on the revision, after the same `make signoff` |
 | `make leaky-picture` | the ECO region with the cells that the ECO added marked |
 | `make check-eco-room` | free sites, clock leaves and scan chains for the late change |
 | `make hold-cells` | hold delay cells by mode, clock, band and cause |
