@@ -175,8 +175,8 @@ check-floorplan: place
 	CHECK_SETTINGS=$(SETTINGS) PLACED_DEF=$(RESULTS)/3_place.def \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# A settings file that puts the sample port on the wrong edge must fail, and
-# one whose gcell grid misses the macros' west edges.
+# A settings file that puts the sample port on the wrong edge must fail, one
+# whose gcell grid misses the macros' west edges, and one with another outline.
 check-floorplan-fails: place
 	@if $(MAKE) --no-print-directory check-floorplan SETTINGS=tests/cases/pin_wrong_side.tcl \
 	    > $(LOGS)/check_floorplan_fails.log 2>&1; then \
@@ -189,6 +189,12 @@ check-floorplan-fails: place
 	    echo "check-floorplan passed macros off the gcell grid"; exit 1; \
 	else \
 	    grep -m1 "FAIL macro_column" $(LOGS)/check_floorplan_gcell_fails.log; \
+	fi
+	@if $(MAKE) --no-print-directory check-floorplan SETTINGS=tests/cases/outline_moved.tcl \
+	    > $(LOGS)/check_floorplan_outline_fails.log 2>&1; then \
+	    echo "check-floorplan passed an outline other than the frozen one"; exit 1; \
+	else \
+	    grep -m1 "FAIL outline" $(LOGS)/check_floorplan_outline_fails.log; \
 	fi
 
 # Unconstrained ends, constraints that match nothing, and setup misses that

@@ -333,7 +333,9 @@ The floorplan is derived in the integration notes and the flow's scripts. The bl
 7.1 Outline
 -----------
 
-The outline is derived from the standard-cell area measured at the start of global placement, after the scan flip-flops are in and the synthesis buffers are removed. That area must fill 58% of the core outside the macros, their 10 um halos and the rows cut beside them. With a core margin ``m`` of 12 um on each side and a die ``W`` wide and ``4W`` high, the core is ``(W - 2m)(4W - 2m)``, which must equal the cell area divided by 0.58 plus the blocked area. The flow solves this for ``W`` at every run and rounds it up to the 0.48 um site grid. Table 5 gives the figures of the frozen RTL.
+The outline was derived at the RTL freeze from the standard-cell area measured at the start of global placement, after the scan flip-flops are in and the synthesis buffers are removed. That area had to fill 58% of the core outside the macros, their 10 um halos and the rows cut beside them. With a core margin ``m`` of 12 um on each side and a die ``W`` wide and ``4W`` high, the core is ``(W - 2m)(4W - 2m)``, which had to equal the cell area divided by 0.58 plus the blocked area, and ``W`` was rounded up to the 0.48 um site grid. Table 5 gives the figures of the frozen RTL.
+
+The outline, the pins and the macro places are frozen since: the floorplan takes the die of 1,168.8 x 4,675.2 um as it stands and no longer solves the width from the cell area, so a netlist with fewer cells lowers the utilization instead of shrinking the block. It stops if the widest macro row and the least west column no longer fit that die. ``make check-floorplan`` fails on any other outline (a settings case with another one is seen to fail) and reports the utilization at the start of placement against the frozen outline, at most 58% with one point of tolerance.
 
 .. table:: Table 5. Outline derivation (``floorplan.rpt``, run r10)
 
@@ -352,7 +354,7 @@ The outline is derived from the standard-cell area measured at the start of glob
 
 The widest macro row (784.5 um) beside the least west column of 340 um, with one gcell (7.2 um) for the snap below, needs 1,165.68 um, so the 58% rule binds. After the clock trees, hold repair and routing the cells fill 74% of the core, macros included.
 
-Each macro's west edge lies on a line of the global router's gcell grid, which is 7.2 um (15 Metal2 pitches) square from the die's origin, so each row ends up to one gcell short of the core's east edge (4.80 um for the 512x64 rows, 5.76 um for the 256x32 rows). A macro edge inside a gcell column leaves that column a few tracks short along the macro's side, and the last global routes of runs r11 to r13 overflowed there (section 7.4). The gap at the east edge lies inside the macro's halo and is closed to Metal1 to Metal4, like the east margin outside the strip. The trial outline measures its rows flush with the east edge, so the solved width stays as in Table 5, and the rows that the snap takes raise the utilization at the start of placement from 58.2% to 58.4%. ``make check-floorplan`` checks every west edge on the grid and every row within one gcell of the edge.
+Each macro's west edge lies on a line of the global router's gcell grid, which is 7.2 um (15 Metal2 pitches) square from the die's origin, so each row ends up to one gcell short of the core's east edge (4.80 um for the 512x64 rows, 5.76 um for the 256x32 rows). A macro edge inside a gcell column leaves that column a few tracks short along the macro's side, and the last global routes of runs r11 to r13 overflowed there (section 7.4). The gap at the east edge lies inside the macro's halo and is closed to Metal1 to Metal4, like the east margin outside the strip. The rows that the snap takes raised the utilization at the start of placement from 58.2% to 58.4% in run r15. ``make check-floorplan`` checks every west edge on the grid and every row within one gcell of the edge.
 
 7.2 Clock trees
 ---------------

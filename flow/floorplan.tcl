@@ -17,13 +17,12 @@ run_hook floorplan
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-proc init_outline {width} {
-    global aspect_ratio core_margin site
+proc init_outline {width height} {
+    global core_margin site
     set site_width 0.48
     set row_height 3.78
     set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
     set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-    set height [expr {$aspect_ratio * $width}]
     set core_right [expr {$margin_x + floor(($width - 2 * $margin_x) / $site_width) * $site_width}]
     set core_top [expr {$margin_y + floor(($height - 2 * $margin_y) / $row_height) * $row_height}]
     foreach inst [[block] getInsts] {
@@ -62,37 +61,26 @@ proc start_cell_area {} {
     return $area
 }
 
-proc build_floorplan {width} {
+proc build_floorplan {width height} {
     global macro_halo
-    init_outline $width
+    init_outline $width $height
     set plan [place_macro_column]
     cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
     return $plan
 }
 
-# Trial outline, to measure what the macros and halos take. Synthesis buffers
-# were chosen before the cells had places, and placement buffers anew. Its
-# rows end flush with the east edge; the outline's rows then snap west to
-# gcell lines, and the rows that a snap takes raise the utilization a little.
-set macro_gcell_snap 0
-init_outline $trial_die_width
+# Synthesis buffers were chosen before the cells had places, and placement
+# buffers anew.
+set macro_gcell_snap 1
+init_outline $die_width $die_height
 remove_buffers
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 set cell_area [start_cell_area]
-build_floorplan $trial_die_width
-set core [[block] getCoreArea]
-set blocked [expr {[microns [$core dx]] * [microns [$core dy]] - [row_area]}]
 
-# The die width that gives the target utilization at the set aspect ratio,
-# no narrower than the widest macro row beside the least west column.
-set needed [expr {$cell_area / $target_utilization + $blocked}]
-set margin [microns [$core xMin]]
-set a $aspect_ratio
-set b [expr {-2.0 * $margin * (1.0 + $a)}]
-set c [expr {4.0 * $margin * $margin - $needed}]
-set fit_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
+# The frozen outline must still hold the widest macro row beside the least
+# west column, with the row's snap west to the gcell grid.
+set margin [microns [[[block] getCoreArea] xMin]]
 set widest 0.0
 set macros [find_macros]
 foreach row [column_rows $macros] {
@@ -100,24 +88,12 @@ foreach row [column_rows $macros] {
         set widest [expr {max($widest, [lindex [row_size $macros $row] 0])}]
     }
 }
-# A row's west edge snaps west to the gcell grid by less than one gcell.
 set least_width [expr {$widest + $route_gcell + $macro_halo + $west_column_min + 2.0 * $margin}]
-# Above the ceiling the outline stays at the ceiling and the utilization goes
-# over its target, which the floorplan check reports; fewer lanes are the cure.
-set die_width [expr {ceil(max($fit_width, $least_width) / 0.48) * 0.48}]
-set ceiling_width [expr {floor(sqrt($max_die_area / $aspect_ratio) / 0.48) * 0.48}]
-set held ""
-if {$die_width > $ceiling_width} {
-    set held [format "held at the ceiling; the target needs %.2f um" $die_width]
-    set die_width $ceiling_width
-}
 if {$die_width < $least_width} {
-    error "the macro column does not fit under the outline ceiling"
+    error [format "the macro column needs a die %.2f um wide, the frozen outline is %.2f um" $least_width $die_width]
 }
-set die_area [expr {$die_width * $die_width * $aspect_ratio}]
 
-set macro_gcell_snap 1
-lassign [build_floorplan $die_width] strip column_report
+lassign [build_floorplan $die_width $die_height] strip column_report
 set core [[block] getCoreArea]
 set free [row_area]
 set utilization [expr {$cell_area / $free}]
@@ -157,13 +133,9 @@ foreach inst [[block] getInsts] {
 # Reports
 # ------------------------------------------------------------------------------
 set handle [open $reports/floorplan.rpt w]
-puts $handle [format "die              %.2f x %.2f um" $die_width [expr {$die_width * $aspect_ratio}]]
-puts $handle [format "die area         %.0f um2" $die_area]
-puts $handle [format "fitted width     %.2f um" $fit_width]
+puts $handle [format "die              %.2f x %.2f um (frozen)" $die_width $die_height]
+puts $handle [format "die area         %.0f um2" [expr {$die_width * $die_height}]]
 puts $handle [format "least width      %.2f um" $least_width]
-if {$held ne ""} {
-    puts $handle "outline          $held"
-}
 puts $handle [format "cell area        %.0f um2" $cell_area]
 puts $handle [format "free core area   %.0f um2" $free]
 puts $handle [format "utilization      %.1f %%" [expr {100.0 * $utilization}]]

@@ -46,16 +46,18 @@ set shift_sdc       constraints/kilmar_css_shift.sdc
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# At three lanes the cells take 2.20 mm2 at the start of placement and the
-# macros with their halos 1.52 mm2, so 58 % needs a core of 5.32 mm2, which
-# at 4:1 is a die 1,168 um wide (5.46 mm2). The 256x32 banks stand in
-# pin-facing pairs, so every macro row is one 512x64 wide (784.5 um), and
+# The outline, pins and macro places were frozen at the RTL freeze, when three
+# lanes took 2.20 mm2 of cells at the start of placement and the macros with
+# their halos 1.52 mm2: 58 % then needed a core of 5.32 mm2, a die 1,168.8 um
+# wide at 4:1. The floorplan takes that outline as it stands, so fewer cells
+# lower the utilization instead of shrinking the block. The 256x32 banks stand
+# in pin-facing pairs, so every macro row is one 512x64 wide (784.5 um), and
 # with its halo and both core margins that leaves a west column of 350 um.
-# Its least width is set just below, so the fitted width binds.
+set die_width           1168.8
+set die_height          4675.2
 set target_utilization  0.58
 set aspect_ratio        4.0
 set max_die_area        7.0e6
-set trial_die_width     1300.0
 set core_margin         12.0
 set macro_halo          10.0
 set west_column_min     340.0

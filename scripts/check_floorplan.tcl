@@ -51,9 +51,10 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 set width [um [$die dx]]
 set height [um [$die dy]]
-set ratio [expr {$height / $width}]
-verdict outline [expr {abs($ratio - $aspect_ratio) < 0.01 && $width * $height <= $max_die_area}] \
-    [format "%.2f x %.2f um, %.3f:1, %.0f um2 (ceiling %.0f)" $width $height $ratio [expr {$width * $height}] $max_die_area]
+set frozen [expr {abs($width - $die_width) < 0.001 && abs($height - $die_height) < 0.001}]
+verdict outline [expr {$frozen && [$die xMin] == 0 && [$die yMin] == 0 && $width * $height <= $max_die_area}] \
+    [format "%.2f x %.2f um, %.0f um2 (frozen %.2f x %.2f um, ceiling %.0f um2)" \
+        $width $height [expr {$width * $height}] $die_width $die_height $max_die_area]
 
 # Cells that placement added (port and repair buffers) are told apart by
 # their source; tie cells were split before placement and count.
@@ -71,8 +72,8 @@ foreach row [$block getRows] {
 set utilization [expr {$start_area / $free_area}]
 
 verdict utilization [expr {$utilization <= $target_utilization + 0.01}] \
-    [format "%.1f %% of %.0f um2 outside macros and halos (target %.0f %%)" \
-        [expr {100 * $utilization}] $free_area [expr {100 * $target_utilization}]]
+    [format "%.1f %% at the start of placement, of %.0f um2 outside macros and halos (target %.0f %%, at most %.0f %%)" \
+        [expr {100 * $utilization}] $free_area [expr {100 * $target_utilization}] [expr {100 * $target_utilization + 1}]]
 
 # ------------------------------------------------------------------------------
 # Macros
