@@ -650,3 +650,118 @@ Table 18 gives the changed units. The input logic of only two existing registers
    ==================  ===================================================================================================
 
 The leak is taken off in the adder stage itself, ``sum_q <= old_q + pi - (LEAKY ? old_q >> 3 : 0)``, and no pipeline stage is added. Synthesis builds it as one three-input sum, a gate level for the selection and a carry-save level ahead of the adder, so the stage keeps most of the reserve of section 8.4. The ``LEAKY`` flip-flop takes the write data directly, so neither the configuration request nor the reload changes. It hangs on the clock gate of the fabric copy of ``CTRL``, which opens only in reset and for a ``CTRL`` write that the sample copy has taken, so it needs no enable logic of its own.
+
+12 Clock power
+==============
+
+Of the 165.6 mW of the sustained workload at the typical corner, 39.1 mW are drawn by the clock network and 98.0 mW by the 20,500 flip-flops, in run r17 (the release-1.0 layout of run r15). Most of the flip-flops' power is the internal power of their clock pins, which is drawn in every clock whether the flip-flop loads or not. The figures of this section come from ``scripts/enable_activity.py`` (``make enable-activity``) on the flat netlist, the activity and the instance power of that run. The activity was counted over the power window, from 518,750 ns to 1,030,750 ns (one frame period at a ratio of 64).
+
+12.1 Enable registers
+---------------------
+
+Synthesis maps a register with an enable onto a scan flip-flop whose D comes from a hold multiplexer. The usual form is an ``sg13g2_a22oi_1`` with Q and the inverted select on one pair, the new value and the select on the other, followed by an inverter. Counters and some control registers have the multiplexer merged into their next-state logic (for example an ``sg13g2_o21ai_1`` with the inverted Q and a NAND of the new value and the select). A flip-flop is taken as an enable register when a net of D's cone, held at one value, makes D equal to Q for every value of the cone's other inputs. The cone is searched up to four gates deep. Where one such net serves every bit of an RTL register it is taken for all of them, and of several the one that loads least, so a counter is grouped by its enable and not by its carries. The flip-flops that share a select and a unit form a bank. The enable fraction of a bank is the fraction of clocks in which the select is at its loading value, taken from the select's duty in the activity (one minus the duty where the multiplexer loads on a low select).
+
+Synthesis named 12,165 flip-flops as enable registers. The search found the hold multiplexer of 11,636 of them and of 3 plain flip-flops of ``u_ionogram.frame_link_q``, 11,639 in all in 167 banks. The remaining 529 are counters and state registers whose enable is merged with a reset or a load value so that no single net holds them (``u_ionogram.frames_q``, ``u_sample_regs.*_count``, ``u_sample_in.time_smp``, part of each lane's ``u_nco.phase_q`` and others). They are not counted below.
+
+12.2 Clock power of a register
+------------------------------
+
+The clock power of a register is the internal power of its clock pin and its share of the leaf buffer that drives it. The clock pin power is the rise and fall energy of the Liberty's clock pin tables in the state with D equal to Q (21.2 fJ with Q low and 21.8 fJ with Q high for ``sg13g2_sdfrbpq_1`` at 50 ps slew), weighted by the duty of Q, times the clock pin's own rate from the activity. It is at most the flip-flop's internal power in the instance power of the run for every flip-flop, and the rest is the power of data changes. The leaf buffer's whole power (internal, switching of the clock net and leakage) is shared equally by the loads of the net it drives. Over all flip-flops the clock pins draw 37.8 mW and the leaf buffers 21.5 mW, 59.4 mW in all. The share of a bank below is its part of these 59.4 mW.
+
+A bank with enable fraction ``a`` behind a new ``sg13g2_slgcp_1`` saves
+
+.. code-block:: text
+
+   saving = (P_pin + P_leaf) * (1 - a) + P_mux - f * (E_clk + a * E_gclk)
+
+with ``P_pin`` and ``P_leaf`` the clock pin power and leaf share of its registers, ``P_mux`` the power of the hold multiplexers that go with the gate, ``f`` the bank's clock rate, ``E_clk`` the gate's clock pin energy (14.9 fJ) and ``E_gclk`` its output's internal energy (14.9 fJ at 50 ps and 20 fF). ``P_mux`` counts the gates of D's cone that only this register uses and that read Q or the select, and the buffers and inverters that only they use (the inverter after an ``sg13g2_a22oi_1`` and the one on Q). The enable's own buffer tree stays and is not counted. The leaf share assumes that the clock tree is built again with the gated registers on leaves of their own.
+
+12.3 Enable registers by unit
+-----------------------------
+
+Table 19 gives the enable registers of each unit, the mean enable fraction weighted by bits, their clock power and share, and the banks chosen in section 12.5 with their saving.
+
+.. table:: Table 19. Enable registers by unit, run r17
+
+   ====================  =====  =====  =========  ==========  =========  ==================  ===========
+   Unit                  Bits   Banks  Enable on  Clock (mW)  Share (%)  Gated banks (bits)  Saving (mW)
+   ====================  =====  =====  =========  ==========  =========  ==================  ===========
+   ``g_lane[0].u_lane``  2512   11     0.824      10.66       18.0       3 (448)             1.84
+   ``g_lane[1].u_lane``  2496   12     0.823      10.58       17.8       3 (448)             1.85
+   ``g_lane[2].u_lane``  2491   11     0.822      10.53       17.7       3 (448)             1.84
+   ``u_config_cdc``      148    3      0.000      0.66        1.1        0 (0)               0.00
+   ``u_detector``        381    20     0.010      0.16        0.3        0 (0)               0.00
+   ``u_host``            53     4      0.000      0.23        0.4        1 (11)              0.04
+   ``u_ionogram``        232    19     0.000      0.55        0.9        5 (113)             0.48
+   ``u_lock``            2427   39     0.004      9.59        16.2       18 (2155)           8.97
+   ``u_row_cdc``         132    1      0.000      0.56        0.9        0 (0)               0.00
+   ``u_row_fifo``        93     9      0.000      0.40        0.7        5 (88)              0.38
+   ``u_sample_in``       20     18     0.062      0.09        0.1        0 (0)               0.00
+   ``u_sample_regs``     559    12     0.000      0.00        0.0        0 (0)               0.00
+   ``u_xform``           95     8      0.041      0.32        0.5        2 (36)              0.15
+   total                 11639  167    0.532      44.32       74.7       40 (3747)           15.56
+   ====================  =====  =====  =========  ==========  =========  ==================  ===========
+
+The enable registers draw 44.3 mW of clock power, three quarters of the 59.4 mW. Each lane's 2,050 registers on the rated rate and the lock unit's context table account for most of it.
+
+12.4 Registers already gated and registers on every clock
+---------------------------------------------------------
+
+The RTL clock gates (``css_clock_gate``) already stop the clock of 6,608 flip-flops of ``clk_sample``, of which 1,325 are enable registers. Table 20 gives the gates of ``clk_sample`` with their enable duty in the window.
+
+.. table:: Table 20. RTL clock gates of clk_sample, run r17
+
+   ============================================  ============  ===========
+   Gate                                          Flip-flops    Enable duty
+   ============================================  ============  ===========
+   ``g_lane[L].u_lane.u_cic.u_comb_gate``        1,171 a lane  0.0156
+   ``g_lane[L].u_lane.u_capture.u_writer_gate``  104 a lane    0.0234
+   ``u_detector.u_det_gate``                     832           0.0945
+   ``u_xform.u_dp_gate``                         941           0.4915
+   ``u_ionogram.u_clock_gate``                   265           0.0000
+   ``u_lock.u_arith_gate``                       186           0.0000
+   ``u_sample_regs.u_config_gate``               559           0.0000
+   ============================================  ============  ===========
+
+The comb gate opens once in 64 clocks, as the ratio of 64 sets. The enable registers behind these gates are not gated again.
+
+The lanes load their NCO, sine and CIC integrator registers in every clock at the rated 32 MS/s, because the four contexts of a lane take the datapath in turn, one each clock. Their selects (``stage_valid_q[3]`` to ``stage_valid_q[5]`` for the integrators, ``slot_on_q`` for the NCO and the control registers) are high for the whole window. Table 21 gives these banks, 6,142 registers and 26.1 mW of clock power, which a gate cannot save.
+
+.. table:: Table 21. Banks on every clock, run r17
+
+   ===================================================================================  ====================  =======  ===============
+   Registers                                                                            Select                Bits     Enable fraction
+   ===================================================================================  ====================  =======  ===============
+   ``g_lane[*].u_lane.u_cic.integrator1_*_q``                                           ``stage_valid_q[3]``  3 x 480  1.000
+   ``g_lane[*].u_lane.u_cic.integrator2_*_q``                                           ``stage_valid_q[4]``  3 x 416  1.000
+   ``g_lane[*].u_lane.u_cic.integrator3_*_q``                                           ``stage_valid_q[5]``  3 x 360  1.000
+   ``g_lane[*].u_lane.u_nco`` phase, sine and cosine stages                             sine stage valid      634      1.000
+   ``g_lane[*].u_lane.u_nco.{frequency_q,rate_q}``, ``u_control`` counters and tags     ``slot_on_q``         3 x 580  1.000
+   ===================================================================================  ====================  =======  ===============
+
+12.5 Banks to gate
+------------------
+
+A bank is gated when its enable fraction is at most 0.5, it has at least 8 bits, it is not behind an RTL clock gate and the gate saves more than it costs. The ionogram's ``old_q``, ``power_q`` and ``sum_q`` stay on the free-running clock because the leaky change of section 11 reads and replaces them, and ``u_host.hrdata_q`` keeps its multiplexer because that change rewrites the input logic of ``hrdata_q[1]`` (section 11.6), so that the graft meets the same structure in both revisions. The crossings and synchronizers (``css_cdc_*``, ``css_sync_ff``, ``css_reset_sync``) are not gated either. Table 22 gives the 40 banks chosen, grouped by register.
+
+.. table:: Table 22. Banks to gate, run r17
+
+   ================================================================================  =====  =====  ===============  ===========
+   Registers                                                                         Banks  Bits   Enable fraction  Saving (mW)
+   ================================================================================  =====  =====  ===============  ===========
+   ``u_lock.search_*_q``, ``u_lock.u_table.{peaks_q,floor_q,count_q}``               1      1394   0.0000           5.79
+   ``g_lane[*].u_lane.u_control.pending_*_q``                                        3      1176   0.0000           4.93
+   ``u_lock.u_table.{correction_q,frac_q,miss_q,offset_index_q,rate_q}``             15     622    0.0000           2.59
+   ``u_lock.{cmd_f,cmd_r}``, ``u_lock.track_*_q``                                    2      139    0.0000           0.59
+   ``g_lane[*].u_lane.{sample_i_q,sample_q_q}``                                      3      96     0.2500           0.32
+   ``g_lane[*].u_lane.u_control.tag_q``                                              3      72     0.0001           0.29
+   ``u_ionogram.{row_ctx_q,stage0_*_q,frame_*_q,wf_data,drain_bin_q,...}``           5      113    0.0000           0.48
+   ``u_row_fifo.{ram_wdata,header,ram_address,fill_address}``                        5      88     0.0000           0.38
+   ``u_host.{address_word_q,write_q}``                                               1      11     0.0000           0.04
+   ``u_xform.{pair_ctx,pair_tag}``, ``u_xform.u_merge.{grant_ctx,last_lane,...}``    2      36     0.0002           0.15
+   total                                                                             40     3747                    15.56
+   ================================================================================  =====  =====  ===============  ===========
+
+The lock unit's context table and the lanes' pending commands change only when a search or track result arrives, a few clocks in a frame period, and no such result fell in the window. The input sample registers load one clock in four. The hold multiplexers of the chosen banks add 0.02 mW to the saving because they hardly switch, and the 40 gates cost 0.08 mW.
+
+The estimated saving is 15.6 mW, which brings the workload from 165.6 mW to about 150.0 mW at the typical corner, below the target of 157 mW. The estimate assumes that each gated bank gets leaves of its own and that the activity of the window holds for the sustained workload.
