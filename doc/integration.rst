@@ -34,6 +34,8 @@ Each timing model is written in a session that loads its corner alone, with that
 
 The SDC files are written from the routed block with all three corners loaded. Each port budget counts from a named register clock pin (``-reference_pin``), the one whose clock arrival lies nearest the mean at every corner (section 5). A chip that times the block flat must add the instance path to these pin names.
 
+The views of a release come from one ``make signoff`` on a clean checkout. It rebuilds the base to GDS with its views, runs ``signoff run signoff/kilmar_css.toml --record`` and the project's own checks, then rebuilds the ECO revision (patched RTL, its synthesis, the ECO stage on the routed base, GDS and views), runs ``signoff run signoff/kilmar_css_eco.toml --record`` and the revision's own checks, and ends with one verdict line a revision. Sign-off compares the committed LEF, Liberty and SDC files with the views that it rebuilt. After it, ``signoff run signoff/kilmar_css.toml --release`` and ``signoff run signoff/kilmar_css_eco.toml -D base_dir=build/flow --release`` apply the release bars to the same build.
+
 3 Pins and edges
 ================
 

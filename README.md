@@ -8,36 +8,45 @@ Routed layout of run r15 (signal wires; macros in the east column, lanes north a
 
 ## Status
 
-Release 1.0 is commit 38bbfd6: both revisions passed `signoff run --release` on it with nothing open (run r17, `runs/r17_release.rst`), the lock compared, and `signoff/pending` is empty. Later commits change only records and documents.
+Release 1.0.1 is commit bb056a9: one `make signoff` on a fresh clone of it, with an empty build folder, rebuilt both revisions to GDS and gave **SIGNOFF PASS** for both, with every own check passing, in 2 h 30 min (run r18, `runs/r18_release.rst`):
 
-- Base revision (tapes out): `make signoff` from a clean checkout of commit 2dd4bc2 (run r15) gave **SIGNOFF PASS** for `signoff/kilmar_css.toml` (29 checks passed, both modes, three corners) and wrote `runs/signoff.csv`. Of the own checks, `check-route` stopped on a congestion report that the router does not write when nothing overflows; commit c4c9994 fixes that, and on the same layout (DEF byte for byte equal) it passed with no global-route overflow. Every other own check passed in the run. The hand-off views are built by `make views`; LEF, Liberty and SDC are committed in `views/base`.
-- Leaky-ionogram revision (specification section 11): the scripted ECO `flow/leaky.tcl` on the routed base of run r15 (run r16): 310 cells added, none moved or resized (limit 400), macros, pins, grid and clock tree frozen but for the three new sinks. Its first whole sign-off run failed one item, hold by 0.3 ps at a row FIFO address pin that the change does not touch; a delay cell from the committed list `eco/hold_touchups.txt` mended it, and the release run of the revision passed every check (run r17). Its views are built by `make views-eco` and committed in `views/eco`.
+```
+base: SIGNOFF PASS (kilmar_css: 4 n/a, 30 pass); own checks 15 of 15 passed
+leaky: SIGNOFF PASS (kilmar_css_eco: 3 n/a, 31 pass); own checks 10 of 10 passed
+```
+
+Both configurations then passed `signoff run --release` on the same build with the lock compared and nothing open (base 31 checks, revision 32 checks, record within 2%). The layout, the views and `runs/signoff.csv` came out equal to those of release 1.0 (commit 38bbfd6, runs r15 to r17), and a stricter copy of the kit's antenna deck marked nothing on either final GDS. Later commits change only records, documents and analysis scripts, and the floorplan's outline, which is now a fixed figure and gives the same layout (specification section 7.1).
+
+- Base revision (tapes out): `signoff/kilmar_css.toml`, both modes, three corners. The hand-off views are built by `make views`; LEF, Liberty and SDC are committed in `views/base`.
+- Leaky-ionogram revision (specification section 11): the scripted ECO `flow/leaky.tcl` on the routed base: 310 cells added, none moved or resized (limit 400), macros, pins, grid and clock tree frozen but for the three new sinks, and one hold delay cell from the committed list `eco/hold_touchups.txt`. Its views are built by `make views-eco` and committed in `views/eco`.
+
+Release 1.1 (clock gating of the idle enable registers and even clock trees) is in progress and not signed off. Specification section 12 gives the activity of the enable banks, the banks chosen and the estimated saving (15.6 mW, to about 150.0 mW). The gated synthesis and the clock trees evened on the first global route stand on the branch `release-1.1`, not on the main line: on their own the even trees meet every skew target, but the leaky ECO stops on their base, and with the gated netlist the last global route overflows (run r19, `runs/r19_release11_trials.rst`).
 
 The RTL is frozen at commit 5428cda (specification section 10).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained sample rate | at least 32.0 MS/s | 32.0 MS/s, no drops | r15 (bench `workload`) |
-| Outline | at most 5,465,000 um2 (locked at RTL freeze), 4:1 | 5,464,374 um2 (1,168.8 x 4,675.2 um), specification section 7.1 | r15 |
-| Utilization at start of placement | 58% | 58.4% (58.2% before the gcell snap) | r15 |
-| Cells | about 102,000 | 111,025 synthesized, 152,301 placed | r15 |
-| Setup, slow corner, both modes | met | +0.508 ns (func), +3.255 ns (shift) | r15 sign-off |
-| Hold, every corner, both modes | met | +0.034 ns | r15 sign-off |
-| Global-route overflow | 0 | 0 tracks, first and last route, channels and outside | r15 |
-| Static IR drop | at most 3% | 0.39% (4.7 mV), TopMetal1 pins fed along their length | r15 sign-off |
-| DRC and LVS (kit decks) | clean | 0 DRC violations, LVS matched; the stricter antenna deck of the machine's notes marked nothing | r15 sign-off |
-| Ionogram adder-stage reserve | at least 3 ns | 4.135 ns (`make check-adder-stage`) | r15 |
-| Room for the late change | 300 cells, leaves, chains | 4,205 sites for 3,307, leaves with 4 spare loads, chains at 633 and 947 (`make check-eco-room`) | r15 |
-| Hold delay cells | none | 1,604 (1,273 in run r13), specification section 7.3 | r15 |
-| Memory clock lead | about 0.5 ns | 0.35 to 0.63 ns at slow (`make check-clocks`) | r15 |
-| Scan chains | 32, at most 1,000 flops | 32, longest 946; shift through all 32 | r15 |
-| Lines and branches covered | 90% | 98.7% and 98.4% | r15 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 in control | r15 |
-| Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed) | r15 (`make equiv`) |
-| Power (workload, typical) | none | 165.6 mW, 39.1 mW of it in clocks | r15 sign-off |
-| ECO cells added or moved | at most 400 | 310 added, 0 moved, 0 resized (`make check-leaky-size`) | r16 |
-| ECO sign-off | SIGNOFF PASS | the first whole run failed hold by 0.3 ps at one memory pin; after the touch-up, SIGNOFF PASS in the release run (32 checks) | r16, r17 |
-| Release bars, both revisions | nothing open | SIGNOFF PASS with `--release`: base 31 checks, revision 32 checks, record within 2% | r17 |
+| Sustained sample rate | at least 32.0 MS/s | 32.0 MS/s, no drops | r18 (bench `workload`) |
+| Outline | at most 5,465,000 um2 (locked at RTL freeze), 4:1 | 5,464,374 um2 (1,168.8 x 4,675.2 um), specification section 7.1 | r18 |
+| Utilization at start of placement | 58% | 58.4% (58.2% before the gcell snap) | r18 |
+| Cells | about 102,000 | 111,025 synthesized, 152,301 placed | r18 |
+| Setup, slow corner, both modes | met | +0.508 ns (func), +3.255 ns (shift) | r18 sign-off |
+| Hold, every corner, both modes | met | +0.034 ns | r18 sign-off |
+| Global-route overflow | 0 | 0 tracks, first and last route, channels and outside | r18 |
+| Static IR drop | at most 3% | 0.39% (4.7 mV), TopMetal1 pins fed along their length | r18 sign-off |
+| DRC and LVS (kit decks) | clean | 0 DRC violations, LVS matched; a stricter copy of the antenna deck marked nothing on either GDS | r18 sign-off |
+| Ionogram adder-stage reserve | at least 3 ns | 4.135 ns (`make check-adder-stage`) | r18 |
+| Room for the late change | 300 cells, leaves, chains | 4,205 sites for 3,307, leaves with 4 spare loads, chains at 633 and 947 (`make check-eco-room`) | r18 |
+| Hold delay cells | none | 1,604 (1,273 in run r13), specification section 7.3 | r18 |
+| Memory clock lead | about 0.5 ns | 0.35 to 0.63 ns at slow (`make check-clocks`) | r18 |
+| Scan chains | 32, at most 1,000 flops | 32, longest 946; shift through all 32 | r18 |
+| Lines and branches covered | 90% | 98.7% and 98.4% | r18 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 in control | r18 |
+| Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed) | r18 (`make equiv`) |
+| Power (workload, typical) | none | 165.6 mW, 39.1 mW of it in clocks | r18 sign-off |
+| ECO cells added or moved | at most 400 | 310 added, 0 moved, 0 resized (`make check-leaky-size`) | r18 |
+| ECO sign-off | SIGNOFF PASS | SIGNOFF PASS in one whole recorded run (31 checks), every own check passing; one hold delay cell from `eco/hold_touchups.txt` since run r16 | r18 |
+| Release bars, both revisions | nothing open | SIGNOFF PASS with `--release` on the build of `make signoff`: base 31 checks, revision 32 checks, lock compared, record within 2% | r18 |
 
 What stays open or thin: the center tap's clock skew grew to 0.53 ns, with the detector's gated branch 0.2 ns early, and the south tap ends about 0.26 ns after the others (specification section 7.2); hold at sign-off has 34 ps to spare at a `scan_in` port; the ECO's synchronizer resets join a reset-tree net about 970 um away, and 15 of the ECO's read-back cells were legalized up to 293 um from their loads (timing met); the flow's own hold timing of memory inputs reads about 50 ps more slack than sign-off's, so the ECO's hold touch-up comes from a sign-off run.
 
