@@ -553,7 +553,12 @@ lassign [group_slack clk_fabric] fabric_wns
 proc change_slack {names} {
     set pins {}
     foreach name $names {
-        foreach iterm [[[block] findInst $name] getITerms] {
+        # A cell that an earlier repair removed has no pins to read.
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} {
                 lappend pins [get_pins [string map {\\ ""} $name]/[[$iterm getMTerm] getName]]
             }
