@@ -20,7 +20,7 @@ Both configurations then passed `signoff run --release` on the same build with t
 - Base revision (tapes out): `signoff/kilmar_css.toml`, both modes, three corners. The hand-off views are built by `make views`; LEF, Liberty and SDC are committed in `views/base`.
 - Leaky-ionogram revision (specification section 11): the scripted ECO `flow/leaky.tcl` on the routed base: 310 cells added, none moved or resized (limit 400), macros, pins, grid and clock tree frozen but for the three new sinks, and one hold delay cell from the committed list `eco/hold_touchups.txt`. Its views are built by `make views-eco` and committed in `views/eco`.
 
-Release 1.1 (clock gating of the idle enable registers and even clock trees) is in progress and not signed off. Specification section 12 gives the activity of the enable banks, the banks chosen and the estimated saving (15.6 mW, to about 150.0 mW). The gated synthesis and the clock trees evened on the first global route stand on the branch `release-1.1`, not on the main line: on their own the even trees meet every skew target, but the leaky ECO stops on their base, and with the gated netlist the last global route overflows (run r19, `runs/r19_release11_trials.rst`).
+Release 1.1 (clock gating of the idle enable registers and even clock trees) is in progress and not signed off. Specification section 12 gives the activity of the enable banks, the banks chosen and the estimated saving (15.6 mW, to about 150.0 mW). The gated synthesis and the clock trees evened on the first global route stand on the branch `release-1.1`, not on the main line: on their own the even trees meet every skew target, but the leaky ECO on their base misses recovery by 0.62 ns, and with the gated netlist the last global route overflows (run r19, `runs/r19_release11_trials.rst`).
 
 The RTL is frozen at commit 5428cda (specification section 10).
 
