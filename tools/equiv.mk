@@ -24,10 +24,14 @@ SCAN_ENV = SCAN_PLACE_DB=$(LAYOUT_DB) SCAN_REPORT=$(SCAN_REPORT) SCAN_THREADS=$(
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
-.PHONY: equiv equiv-fails scan-shift scan-shift-fails xcheck xcheck-fails
+.PHONY: equiv equiv-synth equiv-fails scan-shift scan-shift-fails xcheck xcheck-fails
 
 equiv: $(NETLIST) $(LAYOUT_DB)
 	$(EQUIV_ENV) EQUIV_DIR=$(CHECKS_DIR)/equiv tools/equiv/equiv.sh prove
+
+# The first proof alone, RTL against the synthesized netlist, with no layout.
+equiv-synth: $(NETLIST)
+	$(EQUIV_ENV) EQUIV_DIR=$(CHECKS_DIR)/equiv_synth tools/equiv/equiv.sh synth
 
 # A routed netlist with one gate changed must be found not equivalent.
 equiv-fails: $(NETLIST) $(LAYOUT_DB)

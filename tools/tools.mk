@@ -13,7 +13,7 @@ EQUIV_TOOL    ?= eqcheck
 
 SYNTH_SCRIPT  := tools/synth.tcl
 FLOW_HOOKS    := tools/hooks.tcl
-TOOL_FILES    := tools/tools.mk $(SYNTH_SCRIPT) $(FLOW_HOOKS)
+TOOL_FILES    := tools/tools.mk $(SYNTH_SCRIPT) tools/synth_enables.sdc $(FLOW_HOOKS)
 
 # The SDC sources the sign-off helper for port budgets, which synthesis may
 # only read from a folder that it is given.

@@ -4,15 +4,17 @@
 # Equivalence of the flow's netlists with eqcheck
 # ==============================================================================
 # Usage: tools/equiv/equiv.sh prove
+#        tools/equiv/equiv.sh synth
 #        tools/equiv/equiv.sh fails SED_SCRIPT
-# Reads EQUIV_NETLIST, EQUIV_PLACE_DB and EQUIV_DIR, optionally EQUIV_THREADS
-# and EQUIV_BUDGET, and runs from the repository root.
+# Reads EQUIV_NETLIST, EQUIV_PLACE_DB (not in synth) and EQUIV_DIR, optionally
+# EQUIV_THREADS and EQUIV_BUDGET, and runs from the repository root.
 set -euo pipefail
 
 mode=${1:?prove or fails}
 mutation=${2:-}
 netlist=${EQUIV_NETLIST:?}
-place_db=${EQUIV_PLACE_DB:?}
+place_db=${EQUIV_PLACE_DB:-}
+[[ $mode == synth || -n $place_db ]] || { echo "equiv: FAIL: EQUIV_PLACE_DB is not set"; exit 1; }
 work=${EQUIV_DIR:?}
 threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET:-540}
@@ -30,10 +32,15 @@ seconds() {
 # ------------------------------------------------------------------------------
 # Snapshot
 # ------------------------------------------------------------------------------
-for file in "$netlist" "$place_db"; do
+# Synthesis alone proves RTL against the synthesized netlist only.
+inputs=("$netlist")
+[[ $mode == synth ]] || inputs+=("$place_db")
+for file in "${inputs[@]}"; do
   [[ -s $file ]] || fail "missing input $file"
 done
-[[ $place_db -nt $netlist ]] || fail "$place_db is older than $netlist, so it was not placed from it"
+if [[ $mode != synth ]]; then
+  [[ $place_db -nt $netlist ]] || fail "$place_db is older than $netlist, so it was not placed from it"
+fi
 
 mkdir -p "$work"
 work=$(realpath "$work")
@@ -41,10 +48,10 @@ snap=$work/snap
 run=$work/run
 rm -rf "$snap" "$run"
 mkdir -p "$snap" "$run/in/lib" "$run/out"
-before=$(stat -c %Y "$netlist" "$place_db")
+before=$(stat -c %Y "${inputs[@]}")
 cp -p "$netlist" "$snap/synth.v"
-cp -p "$place_db" "$snap/place.odb"
-[[ $(stat -c %Y "$netlist" "$place_db") == "$before" ]] || fail "the flow rewrote its results during the copy"
+[[ $mode == synth ]] || cp -p "$place_db" "$snap/place.odb"
+[[ $(stat -c %Y "${inputs[@]}") == "$before" ]] || fail "the flow rewrote its results during the copy"
 
 # ------------------------------------------------------------------------------
 # Netlists
@@ -56,7 +63,7 @@ write_netlist() {
     laypnr -exit tools/equiv/write_netlists.tcl > "$4" 2>&1 || { tail -20 "$4"; fail "netlist writer, see $4"; }
 }
 write_netlist "$snap/synth.v" "" "$run/in/synth.v" "$work/write_synth.log"
-write_netlist "$snap/place.odb" "$run/in/place_full.v" "$run/in/place.v" "$work/write_place.log"
+[[ $mode == synth ]] || write_netlist "$snap/place.odb" "$run/in/place_full.v" "$run/in/place.v" "$work/write_place.log"
 
 liberty=()
 while read -r lib; do
@@ -106,7 +113,7 @@ if [[ $mode == fails ]]; then
   fi
   fail "the changed netlist was not found not equivalent (exit $job_code)"
 fi
-[[ $mode == prove ]] || fail "unknown mode $mode"
+[[ $mode == prove || $mode == synth ]] || fail "unknown mode $mode"
 
 # ------------------------------------------------------------------------------
 # Stages and reference
@@ -138,11 +145,19 @@ echo "equiv: synthesis with stages and reference $(awk -v a="$start" -v b="$end"
 # RTL against the synthesized netlist, then that against the routed netlist
 # register by register, with scan held off in both.
 make_job rtl_synth ""
-make_job synth_place place.v
+jobs=(rtl_synth)
+if [[ $mode == prove ]]; then
+  make_job synth_place place.v
+  jobs+=(synth_place)
+fi
 failed=0
-for job in rtl_synth synth_place; do
+for job in "${jobs[@]}"; do
   run_job "$job"
   [[ $job_code -eq 0 ]] || failed=1
 done
 [[ $failed -eq 0 ]] || fail "a proof did not end in exit 0, see $run/out"
-echo "equiv: PASS, routed netlist equivalent to the RTL with scan_en and scan_mode at 0"
+if [[ $mode == synth ]]; then
+  echo "equiv: PASS, synthesized netlist equivalent to the RTL with scan_en and scan_mode at 0"
+else
+  echo "equiv: PASS, routed netlist equivalent to the RTL with scan_en and scan_mode at 0"
+fi
