@@ -42,7 +42,9 @@ VIEW_LIBS   := $(VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                $(VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
                $(VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-SYNTH_IN    = $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(FLOW_COMMON) $(VIEW_LIBS)
+UNGATED     := $(sort $(wildcard flow/clock_gating*.txt))
+
+SYNTH_IN    = $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(FLOW_COMMON) $(VIEW_LIBS) $(UNGATED)
 FLOOR_IN    = $(NETLIST) $(FLOW_COMMON) $(SDC_FILES) flow/floorplan.tcl \
               flow/macros.tcl flow/pins.tcl flow/tracks.tcl
 SCAN_IN     = $(RESULTS)/2_1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
@@ -106,9 +108,14 @@ $(VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
+# A netlist that fails the clock gate check is removed, so that the stage
+# runs again rather than pass on the next call.
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(call run_synth,$@,$(SYNTH_DIR)/reports,$(RTL_LIST)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	python3 scripts/clock_gates.py --netlist $@ --ungated $(UNGATED) \
+	    --output $(SYNTH_DIR)/reports/clock_gates.rpt > /dev/null || { rm -f $@; \
+	    grep -A20 '^Failures' $(SYNTH_DIR)/reports/clock_gates.rpt; exit 1; }
 
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(LOGS)
@@ -164,6 +171,30 @@ flow:      eco
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+.PHONY: clock-gates clock-gates-fails
+
+# The same synthesis without inferred gates gives the cells before gating.
+UNGATED_NETLIST := $(SYNTH_DIR)/ungated/$(DESIGN).v
+
+$(UNGATED_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(dir $@)
+	SYNTH_CLOCK_GATES=0 $(call run_synth,$@,$(dir $@)reports,$(RTL_LIST)) > $(dir $@)synth.log 2>&1
+
+clock-gates: $(NETLIST) $(UNGATED_NETLIST)
+	python3 scripts/clock_gates.py --netlist $(NETLIST) --before $(UNGATED_NETLIST) \
+	    --ungated $(UNGATED) --output $(SYNTH_DIR)/reports/clock_gates.rpt
+
+# A netlist with a gate behind another and a gate of three registers must fail.
+clock-gates-fails:
+	@mkdir -p $(SYNTH_DIR)
+	@if python3 scripts/clock_gates.py --netlist tests/cases/clock_gates_nested.v \
+	    > $(SYNTH_DIR)/clock_gates_fails.log 2>&1; then \
+	    echo "clock-gates passed a netlist with a nested gate"; exit 1; \
+	fi
+	@grep -q "sits behind gate" $(SYNTH_DIR)/clock_gates_fails.log
+	@grep -q "fewer than 8" $(SYNTH_DIR)/clock_gates_fails.log
+	@echo "clock-gates-fails: PASS, the nested and the small gate were caught"
+
 .PHONY: early check-floorplan check-floorplan-fails check-place check-route check-route-fails check-clocks \
         check-clocks-fails check-adder-stage check-adder-stage-fails picture ci signoff signoff-base \
         signoff-verdict-fails
@@ -273,6 +304,7 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 ci:
 	signoff run $(SIGNOFF_CFG) --only $(CI_SIGNOFF_ONLY)
 	$(MAKE) flow
+	$(MAKE) clock-gates-fails
 	$(MAKE) early
 	$(MAKE) check-place
 	$(MAKE) check-route

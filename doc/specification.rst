@@ -323,7 +323,7 @@ The wrapper ports are ``clk``, ``enable``, ``write``, ``addr``, ``wdata``, ``wma
 6 Clock gating, scan and test
 =============================
 
-Clock gates use the kit's gate with a test enable, behind ``css_clock_gate``. They gate each lane's combs and capture writer, the transform datapath (idle about 97% of the time at the search ratio), the detector, the lock unit's interpolator, the ionogram, the row FIFO and the register file. Full scan replaces every flip-flop with a scan flip-flop after the floorplan and stitches 32 chains by placement. No chain crosses a clock domain, none has more than 1,000 flip-flops and none ends on the first stage of a synchronizer.
+Clock gates use the kit's gate with a test enable, behind ``css_clock_gate``. They gate each lane's combs and capture writer, the transform datapath (idle about 97% of the time at the search ratio), the detector, the lock unit's interpolator, the ionogram, the row FIFO and the register file. Synthesis turns the enables of further register banks of at least 8 bits into gates of the same cell, with ``scan_mode`` on the test enable, and never behind a gate of the RTL. Banks that load in every clock at the sample rate, crossing and synchronizer registers, and the ionogram's adder stage keep their enables (``flow/clock_gating.txt``). Full scan replaces every flip-flop with a scan flip-flop after the floorplan and stitches 32 chains by placement. No chain crosses a clock domain, none has more than 1,000 flip-flops and none ends on the first stage of a synchronizer.
 
 7 Floorplan
 ===========

@@ -28,7 +28,8 @@ set fast_libs [list \
     $views_dir/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
     $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
 
-# Clock gates are instantiated by the RTL only.
+# The layout places no clock gate of its own. Synthesis frees sg13g2_slgcp_1
+# for the gates that it infers.
 set dont_use_cells  {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set tie_low         {sg13g2_tielo L_LO}
 set tie_high        {sg13g2_tiehi L_HI}

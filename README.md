@@ -75,6 +75,8 @@ Tools needed: the `signoff` sign-off command, the synthesis, layout, simulation 
 | `make check-adder-stage` | setup slack of the ionogram's adder stage |
 | `make check-floorplan` | the floorplan and scan targets |
 | `make equiv` | proves the routed netlist equal to the RTL, scan held off |
+| `make equiv-synth` | proves the synthesized netlist equal to the RTL, without a layout |
+| `make clock-gates` | clock gates and gated registers by unit, and cells before and after gating (`build/synth/reports/clock_gates.rpt`) |
 | `make scan-shift` | shifts a pattern through each of the 32 chains of the routed netlist |
 | `make xcheck` | four-state check that no output of the routed netlist is unknown after reset |
 | `make picture` | the layout picture |
