@@ -26,6 +26,16 @@ proc hook_hold {} {
     set_signoff_aim -ports 0 -share 1.01 -coupling 1
 }
 
+# The clock trees are evened on global-route estimates that foretell
+# extraction. Plain estimates took the trunk's long wires about 0.16 ns
+# slower than extracted up to the north tap and the delay line's pads as
+# extracted, so lines set on them left the south tap late (run r15). The
+# stage sources the platform's wire values again before its repair, which
+# ends the rules.
+proc hook_balance {} {
+    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+}
+
 # Reports of placement give the constraints' own figures, without the aim.
 proc hook_report {} {
     set_signoff_aim -off
