@@ -51,11 +51,13 @@ SCAN_IN     = $(RESULTS)/2_1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
 GRID_IN     = $(RESULTS)/2_2_scan.odb $(FLOW_COMMON) flow/grid.tcl
 PLACE_IN    = $(RESULTS)/2_3_grid.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl \
               flow/scan_stitch.tcl flow/interface.tcl flow/trees.tcl
-ROUTE_IN    = $(RESULTS)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl flow/channels.tcl \
+ROUTE_IN    = $(RESULTS)/4_balance.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl flow/channels.tcl \
               $(wildcard signoff/pending)
 ECO_IN      = $(RESULTS)/5_route.odb $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl
-CTS_IN      = $(RESULTS)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl flow/scan_stitch.tcl \
-              flow/trunk.tcl flow/macros.tcl flow/interface.tcl
+CTS_IN      = $(RESULTS)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl flow/trunk.tcl \
+              flow/macros.tcl flow/interface.tcl
+BALANCE_IN  = $(RESULTS)/4_cts.odb $(FLOW_COMMON) $(SDC_FILES) flow/balance.tcl flow/trunk.tcl \
+              flow/interface.tcl flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -87,6 +89,9 @@ $(STAMPS)/place.sha: $(PLACE_IN) FORCE
 	$(call stamp)
 
 $(STAMPS)/cts.sha: $(CTS_IN) FORCE
+	$(call stamp)
+
+$(STAMPS)/balance.sha: $(BALANCE_IN) FORCE
 	$(call stamp)
 
 $(STAMPS)/route.sha: $(ROUTE_IN) FORCE
@@ -133,8 +138,11 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	PLACE_DB=$(RESULTS)/3_place.odb $(call run_pnr,flow/cts.tcl) 2>&1 | tee $(LOGS)/4_cts.log
 
+$(RESULTS)/4_balance.odb: $(STAMPS)/balance.sha
+	CTS_DB=$(RESULTS)/4_cts.odb $(call run_pnr,flow/balance.tcl) 2>&1 | tee $(LOGS)/4_balance.log
+
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
-	WRITE_DEF=1 CTS_DB=$(RESULTS)/4_cts.odb $(call run_pnr,flow/route.tcl) 2>&1 | tee $(LOGS)/5_route.log
+	WRITE_DEF=1 BALANCE_DB=$(RESULTS)/4_balance.odb $(call run_pnr,flow/route.tcl) 2>&1 | tee $(LOGS)/5_route.log
 
 # The SRAM streams hold empty placeholder cells of their bit cells.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -156,13 +164,14 @@ $(RESULTS)/final.gds: $(RESULTS)/6_eco.odb scripts/def_to_gds.py
 	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_EMPTY)' \
 	    --out $@ 2>&1 | tee $(LOGS)/6_gds.log
 
-.PHONY: synth floorplan scan grid place cts route eco gds flow
+.PHONY: synth floorplan scan grid place cts balance route eco gds flow
 synth:     $(NETLIST)
 floorplan: $(RESULTS)/2_1_floorplan.odb
 scan:      $(RESULTS)/2_2_scan.odb
 grid:      $(RESULTS)/2_3_grid.odb
 place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
+balance:   $(RESULTS)/4_balance.odb
 route:     $(RESULTS)/5_route.odb
 eco:       $(RESULTS)/6_eco.odb
 gds:       $(RESULTS)/final.gds
@@ -245,7 +254,7 @@ check-route: eco
 	    --congestion $(REPORTS)/route_congestion.rpt --channels $(REPORTS)/route_channels.rpt --drc $(REPORTS)/final_drc.rpt \
 	    --unread $(REPORTS)/final_unread.rpt \
 	    --pending signoff/pending --unmatched '$(UNMATCHED_CONSTRAINT)' \
-	    --logs $(LOGS)/4_cts.log $(LOGS)/5_route.log $(LOGS)/6_eco.log 2>&1 | tee $(LOGS)/check_route.log
+	    --logs $(LOGS)/4_cts.log $(LOGS)/4_balance.log $(LOGS)/5_route.log $(LOGS)/6_eco.log 2>&1 | tee $(LOGS)/check_route.log
 
 # A route report with a setup miss, wiring faults and an open supply, and a
 # channel report with overflow, must fail when no pending row lists them.

@@ -359,7 +359,7 @@ Each macro's west edge lies on a line of the global router's gcell grid, which i
 7.2 Clock trees
 ---------------
 
-Both clocks enter at the south edge. ``clk_sample`` runs up the west column on a trunk of buffers, one every 300 um, with a tap for each band at the mean height of its registers. ``clk_fabric`` runs to the mean place of its registers in the center band. Each tap drives a balanced tree of its band's registers. Each clock gate whose tree fits hangs on its band's tree where its own tree ends with the tap's, and one delay line from the trunk for each band feeds the tap and the remaining gates so that every tree ends at once. Every memory hangs on its band's tree about 0.5 ns ahead of its interface flip-flops (those that its pins join directly, on its own clock; of the band's registers where it has fewer than eight), so that the read data has that much more of the period and the hold time into the memory is met with fewer delay cells. Until run r13 the target was the band's mean; on the first trial of the gcell-aligned layout the center tap's registers spread over 0.84 ns, the detector memories' 139 interface flip-flops lay early in the spread, and their lead fell to 0.07 ns, below the window of 0.30 to 0.80 ns that ``make check-clocks`` holds.
+Both clocks enter at the south edge. ``clk_sample`` runs up the west column on a trunk of buffers, one every 300 um, with a tap for each band at the mean height of its registers. ``clk_fabric`` runs to the mean place of its registers in the center band. Each tap drives a balanced tree of its band's registers. Each clock gate hangs on its band's tree where its own tree ends with the tap's, and one delay line from the trunk for each band feeds the tap and any gate whose own tree is too deep for that, so that every tree ends at once. Every memory hangs on its band's tree about 0.5 ns ahead of its interface flip-flops (those that its pins join directly, on its own clock; of the band's registers where it has fewer than eight), so that the read data has that much more of the period and the hold time into the memory is met with fewer delay cells. A gate or memory within 60 um of the tree net it hangs on is wired to it straight. A farther one keeps the buffer of its branch, placed beside the net's driver, so that the tree net sees one input pin and the buffer drives the long way. Until run r13 the memories' target was the band's mean; on the first trial of the gcell-aligned layout the center tap's registers spread over 0.84 ns, the detector memories' 139 interface flip-flops lay early in the spread, and their lead fell to 0.07 ns, below the window of 0.30 to 0.80 ns that ``make check-clocks`` holds.
 
 The insertion delay is set by the trunk and the delay lines. The north tap stands about 3,500 um up the trunk, and each tap but the latest gets a delay line of 0.08 ns steps (``sg13g2_buf_2``) that brings its tree to the latest tap's arrival at placement estimates (the center tap's, fed no step, in runs r13 and r15), so every ``clk_sample`` register sees a trunk delay plus a tap tree of 12 to 14 levels. Table 6 gives the arrivals that ``make check-clocks`` measured on the routed layout of run r15, with run r13's for comparison.
 
@@ -375,12 +375,23 @@ The insertion delay is set by the trunk and the delay lines. The north tap stand
    ``clk_fabric`` center            946  3.269 / 0.484          1.483 / 0.205          3.179 / 0.571
    =========================  =========  =====================  =====================  =====================
 
-All figures are in ns. The plan bounds no skew of its own. Skew is paid from setup and hold slack, and every path passes sign-off with it. In run r15 the tap trees came out deeper than in run r13 (the tree builder's own latency for the center tap's direct sinks was 3.43 to 3.47 ns against 3.05 to 3.11 ns), so the insertion grew by about 0.27 ns. The south tap still ends about 0.26 ns after the others (0.36 ns in run r13), and that offset is most of the 0.72 ns across ``clk_sample``. Within the center tap the skew grew to 0.53 ns. Grouped by the clock gate above them (a script outside the flow on the routed layout of run r15), the registers straight on the center tap span 4.63 to 5.07 ns, and the 832 registers under the detector's gate arrive at 4.58 ns on average, 0.20 ns ahead of the tap's own (4.78 ns): the gate was hung where, at placement estimates, its own 3 ns tree ended with the tap's, and routed that tree is faster than estimated. Hanging the gated branches again after the first global route, on the route's estimates, and trimming the south line are the next changes to the tree.
+All figures are in ns. The plan bounds no skew of its own. Skew is paid from setup and hold slack, and every path passes sign-off with it. In run r15 the tap trees came out deeper than in run r13 (the tree builder's own latency for the center tap's direct sinks was 3.43 to 3.47 ns against 3.05 to 3.11 ns), so the insertion grew by about 0.27 ns. Two causes set the rest of the spread, both found on the routed layout of run r15:
+
+- Gates and memories were wired straight to tree nets far from them, and the wire slowed the whole subtree under that net. The subtree under the net that took lane 1's capture gate 645 um away ended 0.25 ns after its neighbours, the one under the sample register file's gate (867 um) 0.16 ns after, and half of ``clk_fabric`` 0.30 ns late under four host copy gates about 490 um away. Memories 110 to 300 um away added 0.08 to 0.14 ns. The registers straight on the center tap spanned 4.63 to 5.07 ns.
+- The delay lines were set on placement estimates, which take the trunk's long wires slower than extraction and the line's stacked pads about as extraction does. The south tap, fed 23 pads down its line, ended about 0.26 ns after the others, most of the 0.72 ns across ``clk_sample``. Plain global-route estimates share the fault (the trunk up to the north tap 0.16 ns slow), but with the kit's extraction rules in force they foretold every tap's and every gated group's extracted mean within 0.03 ns (0.05 ns at worst).
+
+The trees are therefore built and hung on placement estimates as before, through the branch buffers above, and evened in a stage of their own after the first global route (``flow/balance.tcl``), on estimates that foretell extraction. The stage moves, in this order:
+
+1. each subtree of a tap's own tree whose registers end more than 0.04 ns off the tap's mean, onto another net of the tree tapped within 60 um, with pads where it is early (the tree builder's chains of single small buffers came out up to 0.22 ns slow);
+2. each tap, and each gate still on its branch, along its band's delay line, to end with the latest tap fed straight from the trunk;
+3. each gate, three times, to end with its tap's own registers, and then each memory to lead its interface flip-flops by 0.5 ns.
+
+A move goes to a net due within half a window of 0.08 ns of the target, or to an earlier one with up to three ``sg13g2_buf_2`` pads, 0.12 ns each in front of a buffer. Half the window is about the estimates' own error, and the pad step is the coarsest that still reaches a target between two nets. ``clock_balance.rpt`` lists the moves, and ``clock_groups_route.rpt`` the groups' arrivals after them with every gate's offset and every memory's lead. The scan chains then take the trees' order, and setup and hold are repaired (section 7.3).
 
 7.3 Hold delay cells
 --------------------
 
-Hold is repaired after the trees at the fast corner with a margin of 0.1 ns, which the memory inputs need (their hold times are 0.29 to 0.41 ns at the fast corner). Three causes filled the layout of run r11 with 5,636 delay cells (``make hold-cells``): the repair read early edges with crosstalk from switching neighbours, which sign-off does not time, so about 2,900 cells padded ends that met hold and the margin without them; scan chains stitched by location joined flip-flops whose clock paths part high in the tap trees, so the 5% derate on the unshared paths set the hold of 1,589 scan links; and memory inputs. The repair now reads early edges as sign-off does, and after the trees each chain takes its flip-flops in the depth-first order of the clock trees, so that neighbours on a chain share their leaf or a near branch. Table 7 gives the counts and the worst hold slack at the fast corner.
+Hold is repaired after the trees are evened on the first global route (section 7.2), at the fast corner with a margin of 0.1 ns, which the memory inputs need (their hold times are 0.29 to 0.41 ns at the fast corner). Three causes filled the layout of run r11 with 5,636 delay cells (``make hold-cells``): the repair read early edges with crosstalk from switching neighbours, which sign-off does not time, so about 2,900 cells padded ends that met hold and the margin without them; scan chains stitched by location joined flip-flops whose clock paths part high in the tap trees, so the 5% derate on the unshared paths set the hold of 1,589 scan links; and memory inputs. The repair now reads early edges as sign-off does, and after the trees each chain takes its flip-flops in the depth-first order of the clock trees, so that neighbours on a chain share their leaf or a near branch. Table 7 gives the counts and the worst hold slack at the fast corner.
 
 .. table:: Table 7. Hold delay cells, before and after (fast corner)
 

@@ -1,39 +1,12 @@
 # ==============================================================================
 # cts.tcl
-# Clock trunks and trees, post-tree timing repair
+# Clock trunks and trees on placement estimates
 # ==============================================================================
 
 source flow/common.tcl
 source flow/macros.tcl
 source flow/interface.tcl
 source flow/trunk.tcl
-source flow/scan_stitch.tcl
-
-# ------------------------------------------------------------------------------
-# Settings
-# ------------------------------------------------------------------------------
-# The trunk stays in the west column, this far from the die's west edge at
-# most. Pads are the delay line's steps; the macro lead is the time by which
-# a memory's clock comes ahead of its interface flip-flops (of its band's
-# registers where it has fewer than the least count). A memory hangs on a
-# tree net due at most the window before its target, and a way of 1 mm to
-# its pin costs as much as 0.5 ns of that.
-set trunk_buffer         sg13g2_buf_16
-set tap_buffer           sg13g2_buf_16
-set branch_buffer        sg13g2_buf_8
-set pad_buffer           sg13g2_buf_2
-set trunk_step           300.0
-set trunk_x_max          340.0
-set clock_gate_cell      sg13g2_slgcp_1
-set tree_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cluster_diameter     60.0
-set tree_buffer_distance 150.0
-set tree_max_skew        0.15
-set pad_delay            0.08
-set macro_lead           0.5
-set macro_lead_flops     8
-set hang_window          0.2
-set wire_price           0.0005
 
 load_views
 read_db $::env(PLACE_DB)
@@ -59,7 +32,9 @@ foreach inst [[block] getInsts] {
         lappend gated [[$inst findITerm GCLK] getNet]
     }
 }
-set tree_nets [lmap net [concat $sample_taps $fabric_taps $gated $sample_branches $fabric_branches] {
+# The branches get no tree of their own: the builder spent up to 11 levels on
+# a branch to one gate, which then ended later than every tap.
+set tree_nets [lmap net [concat $sample_taps $fabric_taps $gated] {
     string map {\\ ""} [$net getName]
 }]
 
@@ -93,20 +68,10 @@ set sample_branches [hang_branches $sample_taps $sample_branches macro $handle]
 set fabric_branches [hang_branches $fabric_taps $fabric_branches macro $handle]
 close $handle
 detailed_placement
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
-# Scan order
-# ------------------------------------------------------------------------------
-reorder_scan_chains
-
-set handle [open $reports/clock_groups.rpt w]
-puts $handle [format "  %-40s %-6s %6s  %7s %7s %7s" group kind sinks "min ns" "mean ns" "max ns"]
-report_clock_groups $handle [concat $sample_taps $sample_branches]
-report_clock_groups $handle [concat $fabric_taps $fabric_branches]
-close $handle
-
-# ------------------------------------------------------------------------------
-# Repair
+# Reports
 # ------------------------------------------------------------------------------
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again now that it stands.
@@ -114,30 +79,12 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-run_hook repair
-repair_timing -setup
-run_hook hold
-repair_timing -hold -hold_margin $hold_margin
-run_hook repair
-detailed_placement
+set handle [open $reports/clock_groups.rpt w]
+puts $handle [format "  %-40s %-6s %6s  %7s %7s %7s" group kind sinks "min ns" "mean ns" "max ns"]
+report_clock_groups $handle [concat $sample_taps $sample_branches]
+report_clock_groups $handle [concat $fabric_taps $fabric_branches]
+close $handle
 
-# Scan shift paths are held off in the functional constraints, so their hold
-# is repaired under the shift mode's.
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-run_hook hold
-repair_timing -hold -hold_margin $hold_margin
-run_hook repair
-detailed_placement
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
-estimate_parasitics -placement
 run_hook report
 report_design_area > $reports/cts_area.rpt
 report_clock_skew > $reports/cts_skew.rpt

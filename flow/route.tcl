@@ -9,16 +9,13 @@ source flow/channels.tcl
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-# The router reserves less of each layer than placement does, which spreads
-# cells for routes that it then finds room for.
-set route_layer_adjustment {Metal2 0.2 Metal3 0.1 Metal4 0.1 Metal5 0.0}
 set overflow_limit         0
 set antenna_cell           sg13g2_antennanp
 set antenna_margin         10
 set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 load_views
-read_db $::env(CTS_DB)
+read_db $::env(BALANCE_DB)
 load_timing
 set ::clock_tree_built 1
 read_sdc $func_sdc

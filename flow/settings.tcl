@@ -177,7 +177,46 @@ set interface_spacing   1.92
 set layer_adjustment    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# The trunk stays in the west column, this far from the die's west edge at
+# most. Pads are the delay line's steps; the macro lead is the time by which
+# a memory's clock comes ahead of its interface flip-flops (of its band's
+# registers where it has fewer than the least count). A gate or memory hangs
+# on a tree net that brings it within half the window of its target, or up
+# to hang_pads pads short of it, wired straight to the net within the reach
+# and through its branch's buffer beyond, and a way of 1 mm costs as much as
+# 0.5 ns off the target. A branch buffer's delay grows by hang_wire_delay for
+# every um of way to its pin (global-route estimates, 400 to 1,200 um).
+set trunk_buffer         sg13g2_buf_16
+set tap_buffer           sg13g2_buf_16
+set branch_buffer        sg13g2_buf_8
+set pad_buffer           sg13g2_buf_2
+set trunk_step           300.0
+set trunk_x_max          340.0
+set clock_gate_cell      sg13g2_slgcp_1
+set tree_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cluster_diameter     60.0
+set tree_buffer_distance 150.0
+set tree_max_skew        0.15
+set pad_delay            0.08
+set macro_lead           0.5
+set macro_lead_flops     8
+set hang_window          0.08
+set hang_reach           60.0
+set hang_pads            3
+set hang_wire_delay      0.00016
+set wire_price           0.0005
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # Hold into the SRAMs needs a margin at the fast corner.
 set hold_margin         0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# The router reserves less of each layer than placement does, which spreads
+# cells for routes that it then finds room for.
+set route_layer_adjustment {Metal2 0.2 Metal3 0.1 Metal4 0.1 Metal5 0.0}

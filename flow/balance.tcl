@@ -1,0 +1,167 @@
+# ==============================================================================
+# balance.tcl
+# Clock trees evened on the first global route, timing repair
+# ==============================================================================
+
+source flow/common.tcl
+source flow/interface.tcl
+source flow/trunk.tcl
+source flow/scan_stitch.tcl
+
+load_views
+read_db $::env(CTS_DB)
+load_timing
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_thread_count $thread_count
+run_hook balance
+
+# ------------------------------------------------------------------------------
+# Taps and branches
+# ------------------------------------------------------------------------------
+proc clock_nets {pattern} {
+    set nets {}
+    foreach net [[block] getNets] {
+        if {[regexp $pattern [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Nets of the taps and of the branches still fed from a delay line, by clock
+proc taps_of {clock} {
+    clock_nets "^${clock}_tap_\[a-z\]+\$"
+}
+
+proc kept_branches {clock kind} {
+    lmap net [clock_nets "^${clock}_${kind}_\[a-z\]+_\\d+\$"] {
+        set head [net_driver $net]
+        if {[is_branch_net [[$head findITerm A] getNet]]} continue
+        set driver [net_driver [[$head findITerm A] getNet]]
+        if {![regexp {_(trunk|line)_} [$driver getName]]} continue
+        set net
+    }
+}
+
+# Routes of the nets that the last edits touched, and the estimates from them
+proc update_routes {} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+
+proc write_groups {name} {
+    global reports
+    set handle [open $reports/$name w]
+    puts $handle [format "  %-40s %-6s %6s  %7s %7s %7s" group kind sinks "min ns" "mean ns" "max ns"]
+    foreach clock {clk_sample clk_fabric} {
+        report_clock_groups $handle [concat [taps_of $clock] [kept_branches $clock gate] [kept_branches $clock macro]]
+    }
+    puts $handle ""
+    puts $handle "  Gates and memories on the tap trees, late arrivals in ns"
+    report_hung $handle [concat [taps_of clk_sample] [taps_of clk_fabric]]
+    close $handle
+}
+
+# ------------------------------------------------------------------------------
+# First global route
+# ------------------------------------------------------------------------------
+global_route -allow_congestion
+estimate_parasitics -global_routing
+write_groups clock_groups_placed.rpt
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Tap trees, delay lines, gates and memories
+# ------------------------------------------------------------------------------
+# Subtrees of the taps' own trees move to end with their tap's registers.
+# The taps and the gates still on their branches move along their lines so
+# that all end with the latest fed straight from the trunk. Then each gate
+# on a tap's tree moves to end with the tap's own registers, and each memory
+# to lead its interface flip-flops.
+set handle [open $reports/clock_balance.rpt w]
+foreach round {1 2} {
+    foreach tap [concat [taps_of clk_sample] [taps_of clk_fabric]] {
+        puts $handle "  [string map {\\ ""} [$tap getName]], round $round: [even_tree $tap $handle] subtrees moved"
+    }
+    puts $handle "  cells left without loads: [prune_clock_cells]"
+    update_routes
+}
+
+foreach clock {clk_sample clk_fabric} {
+    trim_lines [taps_of $clock] [kept_branches $clock gate] $handle
+}
+puts $handle "  cells left without loads: [prune_clock_cells]"
+update_routes
+
+foreach round {1 2 3} {
+    rehang [concat [taps_of clk_sample] [taps_of clk_fabric]] {} gate $handle
+    update_routes
+}
+
+rehang [concat [taps_of clk_sample] [taps_of clk_fabric]] \
+    [concat [kept_branches clk_sample macro] [kept_branches clk_fabric macro]] macro $handle
+update_routes
+close $handle
+global_route -end_incremental
+write_groups clock_groups_route.rpt
+
+# ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+reorder_scan_chains
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# The repairs read plain estimates, as the route stage's do. On the foretold
+# ones setup came out 0.09 ns worse at the end and hold took 100 cells more.
+source $rc_settings
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+run_hook repair
+repair_timing -setup
+run_hook hold
+repair_timing -hold -hold_margin $hold_margin
+run_hook repair
+detailed_placement
+
+# Scan shift paths are held off in the functional constraints, so their hold
+# is repaired under the shift mode's.
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+run_hook hold
+repair_timing -hold -hold_margin $hold_margin
+run_hook repair
+detailed_placement
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+run_hook report
+report_design_area > $reports/balance_area.rpt
+report_clock_skew > $reports/balance_skew.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/balance_setup.rpt
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} > $reports/balance_hold.rpt
+report_worst_slack -max > $reports/balance_wns.rpt
+report_worst_slack -min >> $reports/balance_wns.rpt
+report_tns >> $reports/balance_wns.rpt
+
+write_outputs 4_balance

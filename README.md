@@ -48,7 +48,7 @@ The RTL is frozen at commit 5428cda (specification section 10).
 | ECO sign-off | SIGNOFF PASS | SIGNOFF PASS in one whole recorded run (31 checks), every own check passing; one hold delay cell from `eco/hold_touchups.txt` since run r16 | r18 |
 | Release bars, both revisions | nothing open | SIGNOFF PASS with `--release` on the build of `make signoff`: base 31 checks, revision 32 checks, lock compared, record within 2% | r18 |
 
-What stays open or thin: the center tap's clock skew grew to 0.53 ns, with the detector's gated branch 0.2 ns early, and the south tap ends about 0.26 ns after the others (specification section 7.2); hold at sign-off has 34 ps to spare at a `scan_in` port; the ECO's synchronizer resets join a reset-tree net about 970 um away, and 15 of the ECO's read-back cells were legalized up to 293 um from their loads (timing met); the flow's own hold timing of memory inputs reads about 50 ps more slack than sign-off's, so the ECO's hold touch-up comes from a sign-off run.
+What stays open or thin: in run r15 the center tap's clock skew grew to 0.53 ns, with the detector's gated branch 0.2 ns early, and the south tap ended about 0.26 ns after the others; the flow now evens the trees on the first global route (specification section 7.2), which the next sign-off run must confirm; hold at sign-off has 34 ps to spare at a `scan_in` port; the ECO's synchronizer resets join a reset-tree net about 970 um away, and 15 of the ECO's read-back cells were legalized up to 293 um from their loads (timing met); the flow's own hold timing of memory inputs reads about 50 ps more slack than sign-off's, so the ECO's hold touch-up comes from a sign-off run.
 
 The figures come from the commit that adds them. `runs/README.rst` lists every run, and each run's record gives its reports.
 
@@ -60,7 +60,7 @@ Tools needed: the `signoff` sign-off command, the synthesis, layout, simulation 
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | sign-off's lock, design, bench, mutant and coverage checks, the flow through detailed routing and the ECO, the early sign-off on the placed DEF, the placement, routing and floorplan checks, equivalence, scan shift and the four-state check, each check with its failing case |
-| `make flow` | synthesis, floorplan, scan swap, power grid, placement, clock trees, routing and the ECO, each stage redone only when its inputs change |
+| `make flow` | synthesis, floorplan, scan swap, power grid, placement, clock trees, their evening on the first global route with timing repair, routing and the ECO, each stage redone only when its inputs change |
 | `make gds` | the GDS of the routed layout, streamed by KLayout |
 | `make signoff` | both revisions from a clean checkout, one after the other: the base to GDS and its views, `signoff run signoff/kilmar_css.toml --record` and the base's own checks (`make signoff-base`), then the leaky revision (`make signoff-eco`); ends with one verdict line a revision and fails if either half fails |
 | `make views` | the base's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC by mode); `make views-update` refreshes `views/base` |
