@@ -13,8 +13,12 @@ proc hook_place {} {
 # when a clock misses. The aim takes late data 15 % slower in a design with
 # clock gates; sign-off read run r07 at the constraints' own slack (+0.61 ns
 # against +0.61 ns), so the share is that of a quiet stage.
+# Setup is read without crosstalk, as sign-off reads it. With it, the AHB
+# read path into u_host.hrdata_q read 1 ns worse than the constraints, and
+# the repairs before routing resized about 6,800 cells for it until the last
+# global route overflowed.
 proc hook_repair {} {
-    set_signoff_aim -ports 0 -share 1.01
+    set_signoff_aim -ports 0 -share 1.01 -coupling 1
 }
 
 # Hold repair reads early edges without crosstalk from switching neighbours,
