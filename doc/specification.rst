@@ -413,7 +413,7 @@ The worst hold path of both modes in run r13 runs from the ``scan_in`` ports, wh
 7.4 Global routing
 ------------------
 
-The global route before detailed routing must show no overflow, in the macro channels and outside them, and the route stage stops on any. The stacks from the rails up to the TopMetal1 straps are one cut wide, since full-width stacks closed about eight vertical tracks in every gcell column holding a strap, and the route stage ends with an incremental route that reroutes any overflow with the nets around it.
+The global route before detailed routing must show no overflow, in the macro channels and outside them, and the route stage stops on any. The stacks from the rails up to the TopMetal1 straps are one cut wide, since full-width stacks closed about eight vertical tracks in every gcell column holding a strap, and the route stage ends with an incremental route that reroutes any overflow with the nets around it. The route stage repairs setup again only where the constraints' own slack misses, since the balance stage has repaired it. On the gated netlist a second full repair, which read crosstalk that sign-off does not time, resized about 6,800 cells and added about 1,300 buffers for a path that met by 0.63 ns, and the last global route then overflowed by 9 tracks.
 
 Runs r11 to r13 still ended with 1 to 3 tracks over at the west corner of a 256x32 row's pin edge: in run r13 at the north-west corner of row FIFO bank F0 (x 705 to 742 um, y 1,512 to 1,526 um), where the routes along the FIFO pair's west side turn east into the strip, and in an earlier trial at the south-west corner of transform bank T2. The congestion report of run r13 put two of its three gcell edges in the column from x 734.4 to 741.6 um, which the macro's west edge at 740.16 um cut: that column offered 19 vertical tracks where the column at x 705.6 offered 21, just where the escapes of the pin edge turn into the routes along the macro's side. With every west edge on a gcell line (section 7.1) the column beside each macro is whole, and the first and the last global route of run r15 end with no overflow anywhere (``route_first_channels.rpt``, ``route_channels.rpt``).
 

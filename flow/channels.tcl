@@ -48,6 +48,15 @@ proc route_markers {} {
     return $markers
 }
 
+# Markers of an earlier global route stay in the database until removed,
+# and a route without overflow stores none of its own.
+proc clear_route_markers {} {
+    set category [[block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
 # Sums the overflow of each congestion marker whose box touches a channel,
 # or the rest. Returns the overflow in the channels and that outside them.
 proc channel_overflow {handle} {

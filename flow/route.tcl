@@ -34,6 +34,7 @@ run_hook route
 # a report of an earlier run is removed first, and a route without overflow
 # leaves a report that says so.
 file delete -force $reports/route_congestion.rpt
+clear_route_markers
 global_route -verbose -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 if {![file exists $reports/route_congestion.rpt]} {
     set handle [open $reports/route_congestion.rpt w]
@@ -51,8 +52,17 @@ set handle [open $reports/route_first_channels.rpt w]
 channel_overflow $handle
 close $handle
 estimate_parasitics -global_routing
+
+# Setup was repaired in the balance stage, so here it is repaired only where
+# the constraints' own slack misses. The repair's settings change what the
+# timer reads, so the slack is read under the report's.
+run_hook report
+set setup_slack [worst_slack -max]
+puts [format "setup slack before the repair %.3f ns" $setup_slack]
 run_hook repair
-repair_timing -setup
+if {$setup_slack < 0} {
+    repair_timing -setup
+}
 run_hook hold
 repair_timing -hold -hold_margin $hold_margin
 run_hook repair
@@ -68,10 +78,7 @@ check_placement -verbose
 # last incremental route reroutes the nets at any overflow left with the nets
 # around them, and its report holds its own markers alone. A fresh route from
 # scratch ended with a track over at a macro corner in every run.
-set category [[block] findMarkerCategory "Global route"]
-if {$category ne "NULL"} {
-    odb::dbMarkerCategory_destroy $category
-}
+clear_route_markers
 global_route -start_incremental
 global_route -end_incremental
 set handle [open $reports/route_channels.rpt w]
