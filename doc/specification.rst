@@ -383,7 +383,7 @@ All figures are in ns. The plan bounds no skew of its own. Skew is paid from set
 The trees are therefore built and hung on placement estimates as before, through the branch buffers above, and evened in a stage of their own after the first global route (``flow/balance.tcl``), on estimates that foretell extraction. The stage moves, in this order:
 
 1. each subtree of a tap's own tree whose registers end more than 0.04 ns off the tap's mean, onto another net of the tree tapped within 60 um, with pads where it is early (the tree builder's chains of single small buffers came out up to 0.22 ns slow);
-2. each tap, and each gate still on its branch, along its band's delay line, to end with the latest tap fed straight from the trunk;
+2. each tap, and each gate still on its branch, along its band's delay line, to end with the latest group fed straight from the trunk, tap or gate (on the gated netlist the detector's gate, whose own tree is about 3 ns deep and which is fed from the trunk, ended 0.82 ns after every tap and stayed there);
 3. each gate, three times, to end with its tap's own registers, and then each memory to lead its interface flip-flops by 0.5 ns.
 
 A move goes to a net due within half a window of 0.08 ns of the target, or to an earlier one with up to three ``sg13g2_buf_2`` pads, 0.12 ns each in front of a buffer. Half the window is about the estimates' own error, and the pad step is the coarsest that still reaches a target between two nets. ``clock_balance.rpt`` lists the moves, and ``clock_groups_route.rpt`` the groups' arrivals after them with every gate's offset and every memory's lead. The scan chains then take the trees' order, and setup and hold are repaired (section 7.3).

@@ -794,7 +794,9 @@ proc prune_clock_cells {} {
 }
 
 # Moves each tap, and each gate still on its branch, along its band's line
-# so that its registers end with the latest tap fed straight from the trunk.
+# so that its registers end with the latest group fed straight from the
+# trunk. A gate counts as well as a tap: the detector's gate, fed from the
+# trunk, ended 0.82 ns after every tap once the enable banks were gated.
 # A line that is too short for its group grows by pads.
 proc trim_lines {taps gates handle} {
     global pad_buffer pad_delay hang_window
@@ -810,7 +812,7 @@ proc trim_lines {taps gates handle} {
         set fed [net_arrival [$input getNet]]
         set end [mean_arrival $sinks]
         set bare [expr {$end - ($fed - [lindex $points 0 1])}]
-        if {$net in $taps && ($latest eq "" || $bare > $latest)} {
+        if {$latest eq "" || $bare > $latest} {
             set latest $bare
         }
         lappend rows [list $net $input $fed $end $points]
