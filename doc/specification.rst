@@ -391,7 +391,7 @@ A move goes to a net due within half a window of 0.08 ns of the target, or to an
 7.3 Hold delay cells
 --------------------
 
-Hold is repaired after the trees are evened on the first global route (section 7.2), at the fast corner with a margin of 0.1 ns, which the memory inputs need (their hold times are 0.29 to 0.41 ns at the fast corner). Three causes filled the layout of run r11 with 5,636 delay cells (``make hold-cells``): the repair read early edges with crosstalk from switching neighbours, which sign-off does not time, so about 2,900 cells padded ends that met hold and the margin without them; scan chains stitched by location joined flip-flops whose clock paths part high in the tap trees, so the 5% derate on the unshared paths set the hold of 1,589 scan links; and memory inputs. The repair now reads early edges as sign-off does, and after the trees each chain takes its flip-flops in the depth-first order of the clock trees, so that neighbours on a chain share their leaf or a near branch. Table 7 gives the counts and the worst hold slack at the fast corner.
+Hold is repaired after the trees are evened on the first global route (section 7.2), at the fast corner with a margin of 0.1 ns, which the memory inputs need (their hold times are 0.29 to 0.41 ns at the fast corner). Three causes filled the layout of run r11 with 5,636 delay cells (``make hold-cells``): the repair read early edges with crosstalk from switching neighbours, which sign-off does not time, so about 2,900 cells padded ends that met hold and the margin without them; scan chains stitched by location joined flip-flops whose clock paths part high in the tap trees, so the 5% derate on the unshared paths set the hold of 1,589 scan links; and memory inputs. The repair now reads early edges as sign-off does, and after the trees each chain takes its flip-flops in the depth-first order of the clock trees, so that neighbours on a chain share their leaf or a near branch. The last slew and load repair on the routed layout (``flow/eco.tcl``) is followed by one more hold repair on the extracted wires, because it can speed up a flip-flop whose slow edge alone met a memory's hold time. ``u_detector.word[14]`` drove a scan link to lane 0 that slowed its output, and once that link was buffered its detector memory input missed hold by 0.26 ns at the slow corner, where the memory's hold time is 0.86 ns. Table 7 gives the counts and the worst hold slack at the fast corner.
 
 .. table:: Table 7. Hold delay cells, before and after (fast corner)
 

@@ -44,6 +44,14 @@ foreach inst [[block] getInsts] {
     }
 }
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+
+# A slew repair can speed up a flip-flop whose long scan link had met the
+# hold of a memory input on its own (u_detector.word[14] into a detector
+# memory, 0.26 ns short at the slow corner once buffered), so hold is
+# repaired again behind it.
+run_hook hold
+repair_timing -hold -hold_margin $hold_margin
+
 set changed {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
