@@ -155,7 +155,7 @@ Table 1 gives each finding, its fix and the test or run that covers it. Bench ru
      - A gate inferred behind an RTL gate ends about 0.27 ns after its tap while its neighbours end 0.06 ns before it, and nothing balances it
      - serious
      - No gate is inferred behind an RTL gate
-     - the gate check of the gated synthesis (run r19): 0 nested gates, and it fails on a netlist with a nested gate; the branch arrivals of the clock check on a routed gated layout are still to come
+     - the gate check of the gated synthesis (runs r19 and r20): 0 nested gates, and it fails on a netlist with a nested gate; on the gated layout of run r20, at global-route estimates after the balance stage (``clock_groups_route.rpt``), 113 of the 137 gates on a tap end within 0.05 ns of it and all within -0.13 to +0.16 ns; sign-off's clock check still to come
    * - G3
      - With the gate on the don't-use list and every register kept with its enable cells, synthesis gates nothing or stops
      - serious
@@ -165,9 +165,9 @@ Table 1 gives each finding, its fix and the test or run that covers it. Bench ru
      - The registers hung straight on the center tap already span 0.44 ns, which hanging gates and trimming the south line do not touch, so 0.35 ns within a tap is out of reach
      - moderate
      - The tap trees' own subtrees are evened on global-route estimates, with a hang window of 0.08 ns
-     - even-tree trial of run r19 (ungated netlist): within-tap skew 0.21, 0.20 and 0.11 ns at the slow corner; on the gated netlist still to come
+     - even-tree trial of run r19 (ungated netlist): within-tap skew 0.21, 0.20 and 0.11 ns at the slow corner; on the gated netlist of run r20 0.23, 0.44 and 0.22 ns, the center tap still over 0.35 ns
    * - G5
      - Branches moved after the first global route leave scan links whose clocks part high in the tap tree
      - moderate
      - The chains take the trees' depth-first order again after the moves, before hold repair
-     - even-tree trial of run r19: shift-mode hold +0.027 ns in ``make hold-cells``, 1,721 hold cells in all (target 1,604, missed)
+     - even-tree trial of run r19: shift-mode hold +0.027 ns in ``make hold-cells``, 1,721 hold cells in all; run r20: +0.093 ns in both modes, 1,609 cells (target 1,604, missed)

@@ -2,7 +2,7 @@
 Run r19: release 1.1 trials, gated synthesis and even trees
 ==========================================================
 
-Run r19 gathers the first trials of release 1.1 (specification section 12). None of them is signed off, and none of their flow changes is on the main line: they stand on the branch ``release-1.1``, commits 6f3ba13 and 762ec8e (gated synthesis) and 034edd6 and aa2816e (clock trees evened on the first global route). Each trial ran the flow at 8 threads and the project's own checks on the routed layout. The even-tree trial ran at 4 threads; with the release-1.0 scripts a run at 4 threads gave the layout of run r15 byte for byte, so the thread count does not move these figures. Table 1 gives the figures against run r15.
+Run r19 gathers the first trials of release 1.1 (specification section 12). None of them is signed off. The gated synthesis is commits 91aca79 and 3fd957d, the clock trees evened on the first global route commits 04e852c and cc2367b; the trial of the even trees alone applied the latter two to commit 84f0767, without the gated synthesis. Run r20 carries these on with three fixes. Each trial ran the flow at 8 threads and the project's own checks on the routed layout. The even-tree trial ran at 4 threads; with the release-1.0 scripts a run at 4 threads gave the layout of run r15 byte for byte, so the thread count does not move these figures. Table 1 gives the figures against run r15.
 
 .. table:: Table 1. Trials of run r19 against run r15 (slow corner unless said)
 
@@ -38,7 +38,7 @@ With the release-1.0 trees the gates spread ``clk_sample`` to 0.94 ns, the hold 
 
 The skew of run r15 had two causes. Gates and memories hung straight on internal tap-tree nets from far away (the lane-1 capture gate from 645 um, the sample-register gate from 867 um, four host copy gates from about 490 um), so the long wire slowed every register below that net, by up to 0.30 ns. And the delay lines were set on estimates that took the trunk's long wires too slow and the line pads about right, which left the south tap 0.26 ns late. Global-route estimates with the extraction rules loaded foretold every tap's and gated group's extracted mean within 0.03 ns. The balance stage evens the taps' own subtrees, trims the lines, hangs gates within 0.08 ns of their taps and memories 0.5 ns ahead of their interface flip-flops on those estimates, then reorders the scan chains and repairs. Every skew target of release 1.1 is met on the ungated netlist, but the hold cells rose to 1,721, 1,061 of them at memory inputs (884 in run r15).
 
-``make ci`` on a fresh clone of the main line with the even-tree commits passed the flow, the early sign-off, the placement, routing and floorplan checks, equivalence, scan shift and the four-state check, each with its failing case, and then stopped in the leaky ECO: its sizing pass removed a buffer among the cells that it may change, and the slack read that follows ended at ``flow/leaky.tcl`` line 578 on the missing cell. With that read mended on the main line (the release base's ECO comes out byte for byte as before), the ECO completes on the even-tree base with 302 cells added, none moved, and passes its size and frozen checks, but its extracted timing misses recovery by 0.62 ns at 8 ends (the repair read up to -6.12 ns at ``u_lock.u_table.st_data[20]`` on its estimates). The misses sit behind two ``sg13g2_buf_1`` of the sample reset tree (``fanout39316`` and the tree buffer after it) that drive about 0.31 pF each with a slew near 2 ns, which the ECO's own design repair could not mend; the ECO's synchronizer resets join a reset-tree net far from the stage (run r16), whether that join loads these buffers was not traced. So the even trees stay on the branch.
+``make ci`` on a fresh clone of the main line with the even-tree commits passed the flow, the early sign-off, the placement, routing and floorplan checks, equivalence, scan shift and the four-state check, each with its failing case, and then stopped in the leaky ECO: its sizing pass removed a buffer among the cells that it may change, and the slack read that follows ended at ``flow/leaky.tcl`` line 578 on the missing cell. With that read mended on the main line (the release base's ECO comes out byte for byte as before), the ECO completes on the even-tree base with 302 cells added, none moved, and passes its size and frozen checks, but its extracted timing misses recovery by 0.62 ns at 8 ends (the repair read up to -6.12 ns at ``u_lock.u_table.st_data[20]`` on its estimates). The misses sit behind two ``sg13g2_buf_1`` of the sample reset tree (``fanout39316`` and the tree buffer after it) that drive about 0.31 pF each with a slew near 2 ns, which the ECO's own design repair could not mend; the ECO's synchronizer resets join a reset-tree net far from the stage (run r16), whether that join loads these buffers was not traced. So the even trees did not go onto the main line alone.
 
 3 Both together
 ===============
@@ -49,7 +49,7 @@ With the gated netlist and the even trees, the balance stage holds every gated g
 ==============
 
 - The leaky ECO on the even-tree base: recovery misses of 0.62 ns at 8 ends, from its reset joins.
-- The route overflow of the gated, even-tree layout, the detector gate's late branch and the fabric paths' slack.
+- The route overflow of the gated, even-tree layout, the detector gate's late branch and the fabric paths' slack (mended in run r20).
 - Hold cells above 1,604, most of them at memory inputs.
 - The room for the late change on the gated layout.
 - The sign-off of both revisions, the power figure against 157 mW, and the views.

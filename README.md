@@ -15,12 +15,12 @@ base: SIGNOFF PASS (kilmar_css: 4 n/a, 30 pass); own checks 15 of 15 passed
 leaky: SIGNOFF PASS (kilmar_css_eco: 3 n/a, 31 pass); own checks 10 of 10 passed
 ```
 
-Both configurations then passed `signoff run --release` on the same build with the lock compared and nothing open (base 31 checks, revision 32 checks, record within 2%). The layout, the views and `runs/signoff.csv` came out equal to those of release 1.0 (commit 38bbfd6, runs r15 to r17), and a stricter copy of the kit's antenna deck marked nothing on either final GDS. Later commits change only records, documents and analysis scripts, and the floorplan's outline, which is now a fixed figure and gives the same layout (specification section 7.1).
+Both configurations then passed `signoff run --release` on the same build with the lock compared and nothing open (base 31 checks, revision 32 checks, record within 2%). The layout, the views and `runs/signoff.csv` came out equal to those of release 1.0 (commit 38bbfd6, runs r15 to r17), and a stricter copy of the kit's antenna deck marked nothing on either final GDS. Release 1.0.1's layout and views are those of commit bb056a9; the main line has moved on to release 1.1 since, and its layout differs.
 
 - Base revision (tapes out): `signoff/kilmar_css.toml`, both modes, three corners. The hand-off views are built by `make views`; LEF, Liberty and SDC are committed in `views/base`.
 - Leaky-ionogram revision (specification section 11): the scripted ECO `flow/leaky.tcl` on the routed base: 310 cells added, none moved or resized (limit 400), macros, pins, grid and clock tree frozen but for the three new sinks, and one hold delay cell from the committed list `eco/hold_touchups.txt`. Its views are built by `make views-eco` and committed in `views/eco`.
 
-Release 1.1 (clock gating of the idle enable registers and even clock trees) is in progress and not signed off. Specification section 12 gives the activity of the enable banks, the banks chosen and the estimated saving (15.6 mW, to about 150.0 mW). The gated synthesis and the clock trees evened on the first global route stand on the branch `release-1.1`, not on the main line: on their own the even trees meet every skew target, but the leaky ECO on their base misses recovery by 0.62 ns, and with the gated netlist the last global route overflows (run r19, `runs/r19_release11_trials.rst`).
+Release 1.1 (clock gating of the idle enable registers and even clock trees) is in progress on the main line and not signed off. Specification section 12 gives the activity of the enable banks, the banks chosen and the estimated saving (15.6 mW, to about 150.0 mW). Synthesis now infers 111 clock gates over 3,835 registers (cells 111,038 to 102,150), and the clock trees are evened on the first global route. The flow of run r20 (`runs/r20_release11_flow.rst`) routes with no overflow and meets the skew targets across registers (0.441 ns) and for `clk_fabric` (0.120 ns), the insertion (4.12 ns) and the memory leads, but not the center tap's own skew (0.441 ns against 0.35), the hold cell count (1,609 against 1,604) or the room for the late change, and its flow setup of +0.373 ns lies under the +0.40 ns asked of sign-off. The committed views and the figures above are still release 1.0.1's, so `make signoff` on the main line will not pass before release 1.1 is closed.
 
 The RTL is frozen at commit 5428cda (specification section 10).
 
