@@ -150,7 +150,7 @@ Table 1 gives each finding, its fix and the test or run that covers it. Bench ru
      - Half of the enable registers load in every clock at the workload. At 32 MS/s the lanes' contexts take the datapath in turn, so their NCO, sine and integrator banks load every clock, and a saving of 15.6 mW from the other banks needs more than their whole clock share
      - serious
      - Estimate the saving from the workload's activity first, gate only the banks that idle, target at most 157 mW
-     - activity table of specification section 12 (run r17): the lane banks (6,142 registers) on every clock, 40 idle banks chosen, 15.6 mW estimated; the release run's power figure is still to come
+     - activity table of specification section 12 (run r17): the lane banks (6,142 registers) on every clock, 40 idle banks chosen, 15.6 mW estimated; a partial sign-off of the gated layout (run r20) read 136.4 mW; the release run's power figure is still to come
    * - G2
      - A gate inferred behind an RTL gate ends about 0.27 ns after its tap while its neighbours end 0.06 ns before it, and nothing balances it
      - serious

@@ -27,7 +27,30 @@ Run r20 is the flow of commit 5aa315e, the gated synthesis and the even clock tr
    Room for the late change                   passes          fails           passes
    =========================================  ==============  ==============  ================
 
-The timing figures of both runs in this table are the flow's own. Sign-off read the setup of run r15 74 ps worse than the flow (+0.508 ns against +0.582 ns), so the setup of run r20 is likely to fall further short of +0.40 ns at sign-off.
+The timing figures of both runs in this table are the flow's own. Sign-off read the setup of run r15 74 ps worse than the flow (+0.508 ns against +0.582 ns), but the partial sign-off below read run r20's setup 84 ps better than its flow (+0.457 ns).
+
+A partial sign-off run on the same build, ``signoff run signoff/kilmar_css.toml --only slack,power,clocks``, passed its three checks (39, 4 and 16 items) and gave these figures, which are not a sign-off of the release:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 209 s
+   PASS  clocks       16 of 16 items passed, 424 s
+   figures: power_mw=136.44 period_ns=7.8125 setup_slack_ns=0.45716 hold_slack_ns=0.078172
+   SIGNOFF PARTIAL kilmar_css (not signed off): 3 passed
+
+.. table:: Table 2. Partial sign-off of run r20 against run r15
+
+   ========================================  ===========  ===========  ==============
+   Figure (sign-off)                         Run r15      Run r20      Release 1.1
+   ========================================  ===========  ===========  ==============
+   Power at the workload, typical            165.6 mW     136.4 mW     at most 157 mW
+   Clock network power                       39.1 mW      32.9 mW      n/a
+   Sequential power                          98.0 mW      77.7 mW      n/a
+   Setup, func, slow                         +0.508 ns    +0.457 ns    at least +0.40
+   Hold, every corner, both modes            +0.034 ns    +0.078 ns    at least +0.030
+   ========================================  ===========  ===========  ==============
+
+The power fell by 29.1 mW, against the 15.6 mW that section 12 of the specification estimated from the chosen banks. The gated set holds idle counters beyond the chosen banks, 8,888 fewer cells switch after the multiplexers went, and the trees changed too; the share of each has not been taken apart. The worst setup path runs from the AHB write data into the configuration crossing's held request, and the worst hold from ``scan_in[3]`` in both modes.
 
 1 Fixes over run r19
 ====================
@@ -42,5 +65,5 @@ The timing figures of both runs in this table are the flow's own. Sign-off read 
 - Skew within the center tap, 0.441 ns against 0.35. It is a broad spread over the tap's 727 leaves, from the transform memories' read registers (early, near y 2,600 um) to lane 0's NCO and the lock table near row FIFO bank F0 (late, near y 1,800 um), which the subtree evening within 60 um leaves.
 - Hold delay cells, 1,609 against 1,604. The ECO stage's new hold repair adds 36.
 - Room for the late change. 3,298 usable sites within 80 um of the read-modify-write stage for 3,307 needed, because the room square of 6,000 um2 is cut across rows and sites and the ring around it is full; and the nearest ungated leaf with two spare loads lies 88.1 um from the stage. A square of whole rows and sites shifted the placement so that the first global route overflowed at the north-west corner of row FIFO bank F0 in two trials, so it was not kept.
-- Setup of ``clk_sample``, +0.373 ns in the flow against the target of +0.40 ns at sign-off.
-- The sign-off of both revisions, the power figure against 157 mW, the views and the integration notes.
+- Setup read +0.373 ns in the flow and +0.457 ns at the partial sign-off; the whole sign-off must confirm it.
+- The whole sign-off of both revisions, the release runs, the views and the integration notes.
