@@ -52,6 +52,8 @@ A partial sign-off run on the same build, ``signoff run signoff/kilmar_css.toml 
 
 The power fell by 29.1 mW, against the 15.6 mW that section 12 of the specification estimated from the chosen banks. The gated set holds idle counters beyond the chosen banks, 8,888 fewer cells switch after the multiplexers went, and the trees changed too; the share of each has not been taken apart. The worst setup path runs from the AHB write data into the configuration crossing's held request, and the worst hold from ``scan_in[3]`` in both modes.
 
+r20_route.png shows the routed layout of run r20, drawn from its DEF by ``make picture``.
+
 1 Fixes over run r19
 ====================
 
