@@ -44,3 +44,36 @@ proc hook_balance {} {
 proc hook_report {} {
     set_signoff_aim -off
 }
+
+# ------------------------------------------------------------------------------
+# Options that the router takes beyond the standard commands
+# ------------------------------------------------------------------------------
+# The tree builder spends skew on timing unless the skew is bounded, and each
+# tree is built to end as early as it can, since the delay lines even them
+# out afterwards.
+proc options_trees {} {
+    return [list -max_skew $::tree_max_skew -no_tree_balance]
+}
+
+# The first repair of the placement buffers the nets of ports under case
+# analysis too.
+proc options_port_repair {} {
+    return [list -case_ports]
+}
+
+# Extraction for timing on the late change's layout.
+proc options_extract {} {
+    return [list -for_timing]
+}
+
+# The late change's repairs move no standing cells and rebuild no logic cones,
+# so that only the change's own cells and their sizes change.
+proc options_eco_setup {} {
+    return [list -skip_cell_moves -skip_remap]
+}
+
+# Hold repair of the late change keeps nothing in hand at ends that already
+# meet the margin.
+proc options_eco_hold {} {
+    return [list -skip_cell_moves -hold_missed_only]
+}
