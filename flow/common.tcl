@@ -43,6 +43,20 @@ proc run_hook {name} {
     }
 }
 
+# Options that only the router takes come from the same file: a command of
+# the flow appends what the stage's option list returns, and without hooks it
+# runs on its standard options.
+proc hook_options {name} {
+    if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
+        return {}
+    }
+    source $::env(FLOW_HOOKS)
+    if {[info procs ::options_$name] ne ""} {
+        return [::options_$name]
+    }
+    return {}
+}
+
 proc block {} {
     return [[[ord::get_db] getChip] getBlock]
 }

@@ -46,8 +46,7 @@ set tree_nets [lmap net [concat $sample_taps $fabric_taps $gated] {
 clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list $tree_buffers -root_buf $tap_buffer \
     -sink_clustering_size $tree_fanout -sink_clustering_max_diameter $cluster_diameter \
-    -distance_between_buffers $tree_buffer_distance -max_skew $tree_max_skew \
-    -no_tree_balance
+    -distance_between_buffers $tree_buffer_distance {*}[hook_options trees]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -29,7 +29,7 @@ set_thread_count $thread_count
 run_hook route
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[hook_options extract]
 run_hook report
 set handle [open $reports/leaky_before.rpt w]
 slack_table $handle "setup, extracted"
@@ -574,17 +574,17 @@ proc change_slack {names} {
 # first sizes the free cells alone, and buffers only while a path through
 # them still misses.
 if {$sample_wns < 0 || $fabric_wns < 0} {
-    repair_timing -setup -skip_buffering -skip_last_gasp -skip_cell_moves -skip_gate_cloning -skip_remap
+    repair_timing -setup -skip_buffering -skip_last_gasp -skip_gate_cloning {*}[hook_options eco_setup]
     set slack [change_slack [dict keys $free_insts]]
     puts [format "repair: worst path through the free cells after sizing %.3f ns" $slack]
     if {$slack < 0} {
-        repair_timing -setup -skip_last_gasp -skip_cell_moves -skip_gate_cloning -skip_remap
+        repair_timing -setup -skip_last_gasp -skip_gate_cloning {*}[hook_options eco_setup]
     }
 }
 lassign [group_slack clk_sample min] sample_hold
 lassign [group_slack clk_fabric min] fabric_hold
 if {$sample_hold < 0 || $fabric_hold < 0} {
-    repair_timing -hold -hold_margin $hold_margin -skip_last_gasp -skip_cell_moves -hold_missed_only
+    repair_timing -hold -hold_margin $hold_margin -skip_last_gasp {*}[hook_options eco_hold]
 }
 
 foreach inst [[block] getInsts] {
@@ -676,7 +676,7 @@ report_routed leaky
 
 # The routed report's slack rests on the router's estimates; the table of
 # the ECO's record is taken on extraction, as the one before the ECO was.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[hook_options extract]
 run_hook report
 set handle [open $reports/leaky_after.rpt w]
 slack_table $handle "setup, extracted"

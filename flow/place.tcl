@@ -97,7 +97,7 @@ set room [room_square]
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 run_hook repair
-repair_design -case_ports
+repair_design {*}[hook_options port_repair]
 detailed_placement
 
 # Setup repair on placement estimates
