@@ -109,6 +109,60 @@ foreach round {1 2 3} {
 rehang [concat [taps_of clk_sample] [taps_of clk_fabric]] \
     [concat [kept_branches clk_sample macro] [kept_branches clk_fabric macro]] macro $handle
 update_routes
+
+# ------------------------------------------------------------------------------
+# A leaf for the late change
+# ------------------------------------------------------------------------------
+# The late change clocks a two-flop synchronizer beside the ionogram's
+# read-modify-write stage from an ungated clk_sample leaf with two spare
+# loads. On the gated netlist the registers round the stage sit behind
+# gates, and the nearest such leaf's buffer stood 88 um from the stage's
+# centroid (run r20). The nearest leaf buffer of a clk_sample tap tree with
+# the spare loads moves toward the stage until it stands within reach; its
+# own wires grow by that way, a few ps at its one or two loads.
+proc keep_eco_leaf {handle} {
+    global eco_leaf_flops eco_leaf_reach tree_fanout
+    lassign [stage_centroid] stage_x stage_y
+    set best {}
+    foreach tap [taps_of clk_sample] {
+        foreach item [tree_nets_of $tap] {
+            lassign $item net arrival
+            if {$net eq $tap} continue
+            set registers 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [is_flop [$iterm getInst]]} {
+                    incr registers
+                }
+            }
+            if {!$registers || [net_loads $net] > $tree_fanout - $eco_leaf_flops} continue
+            set driver [net_driver $net]
+            set box [$driver getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set way [expr {hypot($x - $stage_x, $y - $stage_y)}]
+            if {$best eq "" || $way < [lindex $best 1]} {
+                set best [list $driver $way $x $y]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no ungated clk_sample leaf has $eco_leaf_flops spare loads"
+    }
+    lassign $best driver way x y
+    set reach [dbu $eco_leaf_reach]
+    if {$way <= $reach} {
+        puts $handle [format "  leaf for the late change: %s at %.1f um, kept" \
+            [string map {\\ ""} [$driver getName]] [microns $way]]
+        return
+    }
+    set scale [expr {double($reach) / $way}]
+    place_beside $driver [expr {round($stage_x + ($x - $stage_x) * $scale)}] \
+        [expr {round($stage_y + ($y - $stage_y) * $scale)}]
+    puts $handle [format "  leaf for the late change: %s moved from %.1f to %.1f um" \
+        [string map {\\ ""} [$driver getName]] [microns $way] $eco_leaf_reach]
+}
+keep_eco_leaf $handle
+update_routes
 close $handle
 global_route -end_incremental
 write_groups clock_groups_route.rpt

@@ -146,3 +146,23 @@ proc report_routed {stem} {
     slack_table $handle "hold, extracted" min
     close $handle
 }
+
+# Centroid of the ionogram's read-modify-write stage, where the late change goes
+proc stage_centroid {} {
+    global eco_room_registers
+    set stage_x 0.0
+    set stage_y 0.0
+    set stage_flops 0
+    foreach inst [[block] getInsts] {
+        if {[regexp $eco_room_registers [string map {\\ ""} [$inst getName]]]} {
+            set box [$inst getBBox]
+            set stage_x [expr {$stage_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set stage_y [expr {$stage_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr stage_flops
+        }
+    }
+    if {$stage_flops == 0} {
+        error "no flip-flop of the read-modify-write stage matches $eco_room_registers"
+    }
+    return [list [expr {round($stage_x / $stage_flops)}] [expr {round($stage_y / $stage_flops)}]]
+}

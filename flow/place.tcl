@@ -47,31 +47,45 @@ global_placement -density $place_density
 # Room for the late change: a square of the planned area is kept free of cells
 # at the centre of the ionogram's read-modify-write stage until the fillers go
 # in, so that the change's gates find sites beside the stage.
-proc stage_centroid {} {
-    global eco_room_registers
-    set stage_x 0.0
-    set stage_y 0.0
-    set stage_flops 0
-    foreach inst [[block] getInsts] {
-        if {[regexp $eco_room_registers [string map {\\ ""} [$inst getName]]]} {
-            set box [$inst getBBox]
-            set stage_x [expr {$stage_x + ([$box xMin] + [$box xMax]) / 2.0}]
-            set stage_y [expr {$stage_y + ([$box yMin] + [$box yMax]) / 2.0}]
-            incr stage_flops
-        }
-    }
-    if {$stage_flops == 0} {
-        error "no flip-flop of the read-modify-write stage matches $eco_room_registers"
-    }
-    return [list [expr {round($stage_x / $stage_flops)}] [expr {round($stage_y / $stage_flops)}]]
-}
-
 proc room_square {} {
-    global eco_room_cells eco_cell_area
+    global eco_room_cells eco_cell_area eco_room_shift
     lassign [stage_centroid] stage_x stage_y
     set half [dbu [expr {sqrt($eco_room_cells * $eco_cell_area) / 2.0}]]
-    return [odb::dbBlockage_create [block] [expr {$stage_x - $half}] [expr {$stage_y - $half}] \
-        [expr {$stage_x + $half}] [expr {$stage_y + $half}]]
+    set x_low [expr {$stage_x - $half}]
+    set x_high [expr {$stage_x + $half}]
+    # Rows that run across the square's width; bands without rows (a
+    # memory's halo, the pin channels) hold no sites.
+    set spans {}
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $x_low && [$box xMax] >= $x_high} {
+            lappend spans [list [$box yMin] [$box yMax]]
+        }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    set height [[[lindex [[block] getRows] 0] getSite] getHeight]
+    # The square moves row by row, nearest first, until rows cover it whole.
+    for {set step 0} {$step <= $eco_room_shift} {incr step} {
+        foreach sign [expr {$step ? {-1 1} : {1}}] {
+            set y_low [expr {$stage_y - $half + $sign * $step * $height}]
+            set y_high [expr {$y_low + 2 * $half}]
+            set reach $y_low
+            foreach span $spans {
+                lassign $span span_low span_high
+                if {$span_low <= $reach && $span_high > $reach} {
+                    set reach $span_high
+                }
+            }
+            if {$reach >= $y_high} {
+                if {$step} {
+                    puts [format "room square moved %+.2f um off a band without rows" \
+                        [microns [expr {$sign * $step * $height}]]]
+                }
+                return [odb::dbBlockage_create [block] $x_low $y_low $x_high $y_high]
+            }
+        }
+    }
+    error "no rows cover the room square within $eco_room_shift rows of the stage"
 }
 
 set room [room_square]

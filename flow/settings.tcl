@@ -77,6 +77,12 @@ set hold_cell_area      16.3296
 set eco_room_cells      300
 set eco_cell_area       20.0
 set eco_room_registers  {^u_ionogram\.(old_q|power_q|sum_q)\[\d+\]}
+# The room square moves at most this many rows off a band without rows.
+set eco_room_shift      10
+# The late change's synchronizer takes two loads on an ungated clk_sample
+# leaf, whose buffer stands within this reach of the stage.
+set eco_leaf_flops      2
+set eco_leaf_reach      60.0
 
 # Macro column from north to south. The capture memories are split by lane,
 # the first half (rounded up) north of the center band. The first row turns
