@@ -43,6 +43,43 @@ foreach inst [[block] getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+
+# An output port meets logic only through a buffer. The balance stage's scan
+# reorder ties each scan_out port to its chain's new last flip-flop, which
+# drops the port buffer of the placement, and where that flip-flop also
+# drives logic the port shares its net (scan_out[5] to [8] in run r21,
+# failed by sign-off's electrical check). Such a port gets a buffer again,
+# beside its pin.
+set port_buffers 0
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {!$loads} continue
+    set name [$bterm getName]
+    set stem [regsub -all {[^A-Za-z0-9_]} $name _]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_buffer] ${stem}_port_buffer]
+    $buffer setSourceType TIMING
+    set outside [odb::dbNet_create [block] ${stem}_port]
+    $bterm disconnect
+    $bterm connect $outside
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $outside
+    set pin [$bterm getBBox]
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}] \
+        [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "port buffers put back: $port_buffers"
+
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 
 # A slew repair can speed up a flip-flop whose long scan link had met the
