@@ -15,6 +15,7 @@ set slew_margin     15
 set filler_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell    sg13g2_antennanp
 set antenna_margin  10
+set eco_max_slew    0.5
 set leaf_limit      $tree_fanout
 set func_sdc        $::env(LEAKY_SDC)
 
@@ -546,6 +547,13 @@ foreach inst [[block] getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# The change's read-back cells can stand far from their loads (up to 313 um
+# on the base of release 1.1), and their small drivers then ran slews of 0.6
+# to 1.3 ns at the slow corner on the read path from ahb_haddr into
+# u_host.hrdata_q, which sign-off, with its capacitance 12 % up, read 0.65 ns
+# slower than these estimates and 0.11 ns short. The nets that the repair may
+# change are held to the memories' slew limit at the slow corner.
+set_max_transition $eco_max_slew [current_design]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 lassign [group_slack clk_sample] sample_wns
 lassign [group_slack clk_fabric] fabric_wns
