@@ -65,20 +65,20 @@ Signals use Metal1 to Metal5, and the abstract closes Metal1 to TopMetal1 over t
 
 The clock trees delay each clock from its port to the registers, and every memory is clocked about 0.5 ns ahead of the flip-flops that its pins join. Table 3 gives the insertion delay of each clock at each corner. The mean is taken over the registers and is the reference of the port budgets. The earliest arrival is at a memory clock pin with the early derate, the latest at a register with the late derate. The Liberty range is the models' clock tree path at the smallest input slew, without derates.
 
-.. table:: Table 3. Clock insertion delay (ns), views of the run r15 layout
+.. table:: Table 3. Clock insertion delay (ns), views of the run r21 layout
 
    ==============  ================  ======  ========  ======  ==============
    Clock           Corner            Mean    Earliest  Latest  Liberty range
    ==============  ================  ======  ========  ======  ==============
-   ``clk_sample``  slow_1p08V_125C   4.663   3.775     5.306   3.97 to 5.11
-   ``clk_sample``  typ_1p20V_25C     2.940   2.371     3.294   2.50 to 3.23
-   ``clk_sample``  fast_1p32V_m40C   2.010   1.617     2.216   1.70 to 2.17
-   ``clk_fabric``  slow_1p08V_125C   3.182   2.348     3.435   2.47 to 3.38
-   ``clk_fabric``  typ_1p20V_25C     2.017   1.492     2.168   1.57 to 2.17
-   ``clk_fabric``  fast_1p32V_m40C   1.379   1.032     1.487   1.09 to 1.48
+   ``clk_sample``  slow_1p08V_125C   4.215   3.352     4.729   3.53 to 4.58
+   ``clk_sample``  typ_1p20V_25C     2.664   2.124     3.007   2.24 to 2.94
+   ``clk_sample``  fast_1p32V_m40C   1.820   1.438     2.055   1.51 to 1.99
+   ``clk_fabric``  slow_1p08V_125C   3.305   2.597     3.591   2.73 to 3.45
+   ``clk_fabric``  typ_1p20V_25C     2.086   1.636     2.289   1.72 to 2.22
+   ``clk_fabric``  fast_1p32V_m40C   1.413   1.109     1.564   1.17 to 1.51
    ==============  ================  ======  ========  ======  ==============
 
-The figures come from the reports of ``make views`` (``arrival_func.rpt`` and ``latency_<corner>.rpt``) on the routed database of run r15, and the Liberty range from the committed models in ``views/base``. The insertion grew by about 0.27 ns over the run r11 layout, since the tap trees came out deeper (specification section 7.2). The chip's clock tree must balance the registers that talk to the block against the mean of the same corner.
+The figures come from the reports of ``make views`` (``arrival_func.rpt`` and ``latency_<corner>.rpt``) on the routed database of run r21 (release 1.1), and the Liberty range from the committed models in ``views/base``. Against the run r15 layout of release 1.0 (slow corner: ``clk_sample`` mean 4.663 ns, earliest 3.775, latest 5.306; ``clk_fabric`` 3.182, 2.348, 3.435) the ``clk_sample`` mean fell by 0.45 ns, since the trees are evened on the first global route and the delay lines trimmed to the latest group (specification section 7.2), and ``clk_fabric`` rose by 0.12 ns. The chip's clock tree must balance the registers that talk to the block against the mean of the same corner.
 
 5 Port timing
 =============
@@ -99,21 +99,21 @@ The port budgets count from the mean arrival of the port's clock at the block's 
 
 Table 5 gives the windows that the models set at the block's clock pins, at the smallest input slew and a load of 10 fF. Setup and clock to output are the largest values at the slow corner, hold the largest and clock to output the smallest at the fast corner. A negative setup lets the data arrive after the clock edge at the pin, because the clock trees delay the capturing registers.
 
-.. table:: Table 5. Port windows of the timing models (ns), views of the run r15 layout
+.. table:: Table 5. Port windows of the timing models (ns), views of the run r21 layout
 
    =================================  ===========  ===========  ==========  ===============  ===============
    Ports                              Clock        Setup, slow  Hold, fast  Output, slow     Output, fast
    =================================  ===========  ===========  ==========  ===============  ===============
-   ``smp_*``                          clk_sample   -2.56        1.72
-   ``ahb_*`` inputs                   clk_fabric   0.80         1.11
-   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.55             1.96
-   ``scan_in[30:0]``                  clk_sample   -1.74        1.86
-   ``scan_in[31]``                    clk_fabric   -1.71        1.00
-   ``scan_out[30:0]``                 clk_sample                            7.50             2.41
-   ``scan_out[31]``                   clk_fabric                            3.89             1.62
+   ``smp_*``                          clk_sample   -2.34        1.56
+   ``ahb_*`` inputs                   clk_fabric   1.00         1.10
+   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.46             1.87
+   ``scan_in[30:0]``                  clk_sample   -1.12        1.63
+   ``scan_in[31]``                    clk_fabric   -0.63        0.73
+   ``scan_out[30:0]``                 clk_sample                            7.22             1.30
+   ``scan_out[31]``                   clk_fabric                            4.14             1.73
    =================================  ===========  ===========  ==========  ===============  ===============
 
-``python3 scripts/liberty_windows.py views/base`` prints the windows of Table 5 and the Liberty ranges of Table 3 from the committed models; on the models of the run r11 layout it printed the figures that these tables gave then.
+``python3 scripts/liberty_windows.py views/base`` prints the windows of Table 5 and the Liberty ranges of Table 3 from the committed models; it printed the figures of both tables on the models of the run r21 layout.
 
 The resets carry a setup arc only, from the 7.8 ns bound on their spread. ``scan_en`` and ``scan_mode`` carry no arc, because both modes hold them by case analysis, so the chip must change them only while both clocks are stopped. No path from a port crosses to the other clock, so the crossing bounds, which the models leave out, change no arc.
 
@@ -135,25 +135,27 @@ Here k runs from 0 to 14, so a ``VDD`` strap lies 37.8 um east of each ``VSS`` s
 
 Table 7 gives the power of the sustained workload at the typical corner.
 
-.. table:: Table 7. Power at the sustained workload (typical corner, run r15)
+.. table:: Table 7. Power at the sustained workload (typical corner, run r21; run r15 of release 1.0 beside it)
 
-   ==============================  ===========
-   Part                            Power (mW)
-   ==============================  ===========
-   Total                           165.6
-   Clock network                   39.1
-   Memories                        4.1
-   Leakage                         0.04
-   ==============================  ===========
+   ==============================  ============  ============
+   Part                            Run r21 (mW)  Run r15 (mW)
+   ==============================  ============  ============
+   Total                           137.4         165.6
+   Clock network                   33.8          39.1
+   Sequential cells                77.6          98.0
+   Combinational cells             22.0          n/r
+   Memories                        4.1           4.1
+   Leakage                         0.03          0.04
+   ==============================  ============  ============
 
-At 1.2 V the total is 138 mA, about 9 mA for each ``VDD`` strap. With the straps fed along their whole length the static drop is 0.39% (4.7 mV) of the supply (run r15), against a limit of 3% on each rail for the block alone. In a chip the limit is shared between the block and the levels above it, since their drops add, so the chip's TopMetal2 grid decides the real figure.
+At 1.2 V the total is 115 mA, about 8 mA for each ``VDD`` strap. With the straps fed along their whole length the static drop is 0.45% (5.4 mV) of the supply (run r21; 0.39% in run r15), against a limit of 3% on each rail for the block alone. In a chip the limit is shared between the block and the levels above it, since their drops add, so the chip's TopMetal2 grid decides the real figure.
 
 7 Scan
 ======
 
 The block has 32 scan chains of the flow's scan flip-flops, stitched by placement. Chains 0 to 30 shift on ``clk_sample`` and chain 31 on ``clk_fabric``. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. In shift mode ``scan_en`` and ``scan_mode`` are 1, and both clocks run at 25 MHz. ``scan_mode`` opens the clock gates and bypasses the reset synchronizers. Table 8 gives the chain lengths.
 
-.. table:: Table 8. Scan chains (base revision, run r15)
+.. table:: Table 8. Scan chains (base revision, runs r15 and r21)
 
    ========================  ===========  ======================
    Chains                    Clock        Flip-flops per chain

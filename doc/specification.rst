@@ -388,6 +388,8 @@ The trees are therefore built and hung on placement estimates as before, through
 
 A move goes to a net due within half a window of 0.08 ns of the target, or to an earlier one with up to three ``sg13g2_buf_2`` pads, 0.12 ns each in front of a buffer. Half the window is about the estimates' own error, and the pad step is the coarsest that still reaches a target between two nets. ``clock_balance.rpt`` lists the moves, and ``clock_groups_route.rpt`` the groups' arrivals after them with every gate's offset and every memory's lead. The scan chains then take the trees' order, and setup and hold are repaired (section 7.3).
 
+On the gated netlist of run r21 the stage ends with these arrivals at the slow corner (``make check-clocks``, late arrivals): ``clk_sample`` mean 4.337 ns, 0.622 ns across its registers; by tap north 0.146, center 0.622 and south 0.196 ns; ``clk_fabric`` 0.208 ns; memory leads 0.44 to 0.62 ns. At the fast corner ``clk_sample`` spans 0.297 ns and ``clk_fabric`` 0.150 ns. The skew targets of release 1.1 (0.45 ns across ``clk_sample``, 0.35 ns within a tap) are met by the north and south taps and ``clk_fabric`` but not by the center tap, which stays in the pending list with its best figure (0.441 ns, run r20). Its late end is the lock table and lane 2's control near row FIFO bank F0 (4.70 to 4.71 ns against a tap mean of 4.31 ns): the subtree above them (87 registers, 0.385 ns late on the first estimates) was moved to within 0.03 ns of the tap's mean in the first evening round and not flagged in the second, and 28 of the lock table's gates, which ended up to 0.39 ns early, were then hung within the same part of the tree (below ``clknet_13_7_0``). The region is late on the estimates written after the gates and memories are hung (``clock_groups_route.rpt``), so the hanging is the likely cause; it was not taken apart further. A third evening round after the gates and memories took the late end back to the tap on estimates, but the last global route then overflowed by one track west of bank F0's north-west corner, where the gates' branch nets run north, and a keep-out at that corner moved the overflow 22 um west; neither was kept (run r21). ``make check-clocks`` lists 186 of the center tap's registers, which hang behind an evening pad whose net name ends in ``_even_6``, as a tap of their own; their arrivals lie inside the center tap's range.
+
 7.3 Hold delay cells
 --------------------
 
@@ -395,18 +397,20 @@ Hold is repaired after the trees are evened on the first global route (section 7
 
 .. table:: Table 7. Hold delay cells, before and after (fast corner)
 
-   ================================  =====================  =====================  =====================
-   Group                             Run r11                Run r13                Run r15
-   ================================  =====================  =====================  =====================
-   Functional data pins              2,202                  516                    660
-   Memory inputs                     991                    698                    884
-   Scan links (shift)                2,436                  55                     51
-   Ports                             7                      4                      9
-   ``clk_sample`` / ``clk_fabric``   5,176 / 460            1,160 / 113            1,533 / 71
-   Center / south / north band       3,963 / 1,079 / 587    812 / 243 / 214        1,145 / 217 / 233
-   All                               5,636                  1,273                  1,604
-   Worst hold, func / shift          +0.081 / +0.081 ns     +0.027 / +0.027 ns     +0.023 / +0.023 ns
-   ================================  =====================  =====================  =====================
+   ================================  =====================  =====================  =====================  =====================
+   Group                             Run r11                Run r13                Run r15                Run r21
+   ================================  =====================  =====================  =====================  =====================
+   Functional data pins              2,202                  516                    660                    526
+   Memory inputs                     991                    698                    884                    980
+   Scan links (shift)                2,436                  55                     51                     61
+   Ports                             7                      4                      9                      6
+   ``clk_sample`` / ``clk_fabric``   5,176 / 460            1,160 / 113            1,533 / 71             1,477 / 96
+   Center / south / north band       3,963 / 1,079 / 587    812 / 243 / 214        1,145 / 217 / 233      975 / 389 / 203
+   All                               5,636                  1,273                  1,604                  1,573
+   Worst hold, func / shift          +0.081 / +0.081 ns     +0.027 / +0.027 ns     +0.023 / +0.023 ns     +0.091 / +0.091 ns
+   ================================  =====================  =====================  =====================  =====================
+
+Run r21 is release 1.1 (gated netlist, trees evened on the first global route, section 7.2). Its hold repairs put in 9 cells at placement, 14, 1,440 and 11 in the balance stage (the 1,440 after the trees and the scan order), 67 at the route stage and 32 in the ECO stage's repair after its slew and load repair: 1,573 in all, the count of ``make hold-cells`` on the final layout. The memory inputs take 96 cells more than in run r15 and the functional data pins 134 fewer.
 
 The worst hold path of both modes in run r13 runs from the ``scan_in`` ports, whose minimum input delay is 0, to the first flip-flop of a chain in the south band. Scan-in pins are also timed in the functional mode, since ``scan_en`` holds only the multiplexer's select. In run r15 the memory inputs take 186 cells more than in run r13. The launching registers' clock comes about 0.23 ns after the memory's in both runs, but the derate of the launch clock's own path grew from 0.082 to 0.113 ns on average in the center band, since the tap trees are deeper (section 7.2), and 462 of the center band's 608 memory-input cells are set by the memories' hold time (287 of 440 in run r13). The worst end of ``make hold-cells`` in run r15 is a memory input of ``clk_fabric`` in the center band (+0.023 ns).
 
@@ -422,16 +426,21 @@ Runs r11 to r13 still ended with 1 to 3 tracks over at the west corner of a 256x
 
 The leaky accumulation (section 11) adds gates and a synchronizer at the ionogram's read-modify-write stage and one flip-flop beside the control register, with the macros, pins, grid and clock tree frozen. Placement keeps a square of the planned 300 cells of 20 um2 (6,000 um2) free at the stage until the fillers go in. The square is set at the centroid of the stage's flip-flops after the first global placement, and set again at their centroid after the timed placement, which pushes them out of it to one side: in run r13 they ended 80 um east of the first square, which left 3,332 usable sites within 80 um against 3,307 needed, and on the first trial of the gcell-aligned layout only 2,905. ``make check-eco-room`` measures the room on the routed layout (Table 8). The stage's 88 flip-flops lie 134 um from their centroid on average, so sites are counted within 80 um of it.
 
-.. table:: Table 8. Room for the late change (run r15, run r13 in brackets)
+Two causes left the room short on the gated netlist of run r20 (3,298 usable sites for 3,307, and no ungated ``clk_sample`` leaf with two spare loads within 80 um), and the flow now meets both:
+
+- The square lay across the halo of ionogram row memory I0, whose band holds no rows, so that three and a half of its 21 rows held no sites. The square now moves row by row, the nearest offset first, until rows cover it whole (at most 10 rows; in run r21 it moved 11.34 um south).
+- On the gated netlist the registers round the stage sit behind gates, and the nearest ungated ``clk_sample`` leaf with room for the synchronizer's two flip-flops had its buffer 88.1 um from the stage. After the trees are evened (section 7.2), the nearest leaf buffer of a ``clk_sample`` tap tree with two spare loads moves toward the stage until it stands 60 um from the stage's centroid; its own wires grow by that way (run r21: the south tap's leaf that clocks ``u_ionogram.mem_addr_q``, moved from 94.6 um).
+
+.. table:: Table 8. Room for the late change (run r21, run r15 in brackets)
 
    ==========================================  =============================  ===========================
    Figure                                      Read-modify-write stage        Control register
    ==========================================  =============================  ===========================
-   Usable free sites within 80 um              4,205 (3,332); 3,307 needed    1,759 (2,946); 124 needed
-   Nearest leaf with spare loads               47.7 um, 4 of 8 loads          4.5 um, 7 of 8 loads
-   Leaf slew and arrival at the slow corner    0.061 ns, 5.132 ns             0.034 ns, 3.417 ns
+   Usable free sites within 80 um              4,033 (4,205); 3,307 needed    3,629 (1,759); 124 needed
+   Nearest leaf with spare loads               61.1 um, 5 of 8 loads (47.7)   10.4 um, 1 of 8 loads (4.5)
+   Leaf slew and arrival at the slow corner    0.103 ns, 4.249 ns             0.028 ns, 3.379 ns
    Nearest scan chains with the new flops      1 (633), 0 (632)               31 (947)
-   Adder-stage slack (``check-adder-stage``)   4.135 ns (4.249); 3 ns needed  -
+   Adder-stage slack (``check-adder-stage``)   3.871 ns (4.135); 3 ns needed  -
    ==========================================  =============================  ===========================
 
 8 Budgets
@@ -775,4 +784,4 @@ A bank is gated when its enable fraction is at most 0.5, it has at least 8 bits,
 
 The lock unit's context table and the lanes' pending commands change only when a search or track result arrives, a few clocks in a frame period, and no such result fell in the window. The input sample registers load one clock in four. The hold multiplexers of the chosen banks add 0.02 mW to the saving because they hardly switch, and the 40 gates cost 0.08 mW.
 
-The estimated saving is 15.6 mW, which brings the workload from 165.6 mW to about 150.0 mW at the typical corner, below the target of 157 mW. The estimate assumes that each gated bank gets leaves of its own and that the activity of the window holds for the sustained workload.
+The estimated saving is 15.6 mW, which brings the workload from 165.6 mW to about 150.0 mW at the typical corner, below the target of 157 mW. The estimate assumes that each gated bank gets leaves of its own and that the activity of the window holds for the sustained workload. Sign-off of release 1.1 (run r21) read 137.4 mW at the workload, 33.8 mW of it in the clock network and 77.6 mW in the sequential cells (run r15: 165.6, 39.1 and 98.0 mW), so the block saves 28.2 mW, more than the estimate: synthesis gates idle counters beyond the chosen banks, the netlist has 8,888 fewer cells once the hold multiplexers go, and the trees changed too. The shares of these have not been taken apart.
