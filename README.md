@@ -2,53 +2,59 @@
 
 Kilmar-CSS is the chirp sounder scanner of an oblique-sounding network receiver, implemented as one flat block in IHP SG13G2. It takes 16-bit complex baseband samples at 32 MS/s, dechirps them against four hypotheses in each of three lanes, transforms each 256-point frame, averages eight frames of power, reports the four strongest bins of every hypothesis, tracks detections and accumulates ionogram rows that the host reads over AHB-Lite. The specification is `doc/specification.rst`, the ports and registers `doc/interface.rst`.
 
-<img src="runs/r15_route.png" alt="Routed layout, run r15" width="110">
+<img src="runs/r21_route.png" alt="Routed layout, run r21" width="110">
 
-Routed layout of run r15 (signal wires; macros in the east column, lanes north and south of the center band).
+Routed layout of run r21, release 1.1 (signal wires; macros in the east column, lanes north and south of the center band).
 
 ## Status
 
-Release 1.0.1 is commit bb056a9: one `make signoff` on a fresh clone of it, with an empty build folder, rebuilt both revisions to GDS and gave **SIGNOFF PASS** for both, with every own check passing, in 2 h 30 min (run r18, `runs/r18_release.rst`):
+Release 1.1 is commit 7eda4a6: clock gates on the idle enable registers (111 gates over 3,835 registers, specification section 12), the clock trees evened on the first global route (section 7.2), and the room for the late change kept (section 7.5). Both revisions give **SIGNOFF PASS** with every own check passing (run r21, `runs/r21_release11.rst`):
 
 ```
 base: SIGNOFF PASS (kilmar_css: 4 n/a, 30 pass); own checks 15 of 15 passed
 leaky: SIGNOFF PASS (kilmar_css_eco: 3 n/a, 31 pass); own checks 10 of 10 passed
 ```
 
-Both configurations then passed `signoff run --release` on the same build with the lock compared and nothing open (base 31 checks, revision 32 checks, record within 2%). The layout, the views and `runs/signoff.csv` came out equal to those of release 1.0 (commit 38bbfd6, runs r15 to r17), and a stricter copy of the kit's antenna deck marked nothing on either final GDS. Release 1.0.1's layout and views are those of commit bb056a9; the main line has moved on to release 1.1 since, and its layout differs.
+The base half of `make signoff` ran on a fresh clone of commit 4fd8ea4 with an empty build folder (1 h 14 min). The leaky half of that run failed sign-off's slack check by 0.11 ns on the revision's AHB read path, so the ECO stage of the revision was mended (commit 1b10ec6, with the revision's views in 7eda4a6) and `make signoff-eco` ran again in the same clone on commit 7eda4a6; the base's files are the same in both commits. One uninterrupted `make signoff` on a fresh clone of commit 7eda4a6 has not been run. Both configurations then passed `signoff run --release` on that build with the lock compared and nothing open (base 31 checks, revision 32 checks, record within 2%).
+
+At the sustained workload the block draws 137.4 mW at the typical corner (release 1.0: 165.6 mW), 33.8 mW of it in the clock network. Two targets of release 1.1 are missed after three attempts and stand in `signoff/pending` with their best figures: `clk_sample` skew across its registers 0.622 ns (target 0.45 ns; best 0.441 ns in run r20) and within the center tap 0.622 ns (target 0.35 ns); the north and south taps (0.146 and 0.196 ns) and `clk_fabric` (0.208 ns) meet theirs.
 
 - Base revision (tapes out): `signoff/kilmar_css.toml`, both modes, three corners. The hand-off views are built by `make views`; LEF, Liberty and SDC are committed in `views/base`.
-- Leaky-ionogram revision (specification section 11): the scripted ECO `flow/leaky.tcl` on the routed base: 310 cells added, none moved or resized (limit 400), macros, pins, grid and clock tree frozen but for the three new sinks, and one hold delay cell from the committed list `eco/hold_touchups.txt`. Its views are built by `make views-eco` and committed in `views/eco`.
+- Leaky-ionogram revision (specification section 11): the scripted ECO `flow/leaky.tcl` on the routed base: 303 cells added, none moved or resized (limit 400), macros, pins, grid and clock tree frozen but for the three new sinks, and one hold delay cell from the committed list `eco/hold_touchups.txt`. Its views are built by `make views-eco` and committed in `views/eco`.
 
-Release 1.1 (clock gating of the idle enable registers and even clock trees) is in progress on the main line and not signed off. Specification section 12 gives the activity of the enable banks, the banks chosen and the estimated saving (15.6 mW, to about 150.0 mW). Synthesis now infers 111 clock gates over 3,835 registers (cells 111,038 to 102,150), and the clock trees are evened on the first global route. The flow of run r20 (`runs/r20_release11_flow.rst`) routes with no overflow and meets the skew targets across registers (0.441 ns) and for `clk_fabric` (0.120 ns), the insertion (4.12 ns) and the memory leads, but not the center tap's own skew (0.441 ns against 0.35), the hold cell count (1,609 against 1,604) or the room for the late change, A partial sign-off run on its layout (slack, clocks and power) passed with 136.4 mW at the workload (target 157 mW, run r15 165.6 mW), setup +0.457 ns and hold +0.078 ns. The committed views and the figures above are still release 1.0.1's, so `make signoff` on the main line will not pass before release 1.1 is closed.
+Release 1.0.1 is commit bb056a9 (run r18, `runs/r18_release.rst`): one `make signoff` on a fresh clone of it rebuilt both revisions and gave SIGNOFF PASS for both with every own check passing, and both passed `--release`. Its layout and views equal release 1.0's (commit 38bbfd6, runs r15 to r17). The main line's layout differs from it since release 1.1.
 
 The RTL is frozen at commit 5428cda (specification section 10).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained sample rate | at least 32.0 MS/s | 32.0 MS/s, no drops | r18 (bench `workload`) |
-| Outline | at most 5,465,000 um2 (locked at RTL freeze), 4:1 | 5,464,374 um2 (1,168.8 x 4,675.2 um), specification section 7.1 | r18 |
-| Utilization at start of placement | 58% | 58.4% (58.2% before the gcell snap) | r18 |
-| Cells | about 102,000 | 111,025 synthesized, 152,301 placed | r18 |
-| Setup, slow corner, both modes | met | +0.508 ns (func), +3.255 ns (shift) | r18 sign-off |
-| Hold, every corner, both modes | met | +0.034 ns | r18 sign-off |
-| Global-route overflow | 0 | 0 tracks, first and last route, channels and outside | r18 |
-| Static IR drop | at most 3% | 0.39% (4.7 mV), TopMetal1 pins fed along their length | r18 sign-off |
-| DRC and LVS (kit decks) | clean | 0 DRC violations, LVS matched; a stricter copy of the antenna deck marked nothing on either GDS | r18 sign-off |
-| Ionogram adder-stage reserve | at least 3 ns | 4.135 ns (`make check-adder-stage`) | r18 |
-| Room for the late change | 300 cells, leaves, chains | 4,205 sites for 3,307, leaves with 4 spare loads, chains at 633 and 947 (`make check-eco-room`) | r18 |
-| Hold delay cells | none | 1,604 (1,273 in run r13), specification section 7.3 | r18 |
-| Memory clock lead | about 0.5 ns | 0.35 to 0.63 ns at slow (`make check-clocks`) | r18 |
-| Scan chains | 32, at most 1,000 flops | 32, longest 946; shift through all 32 | r18 |
-| Lines and branches covered | 90% | 98.7% and 98.4% | r18 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 in control | r18 |
-| Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed) | r18 (`make equiv`) |
-| Power (workload, typical) | none | 165.6 mW, 39.1 mW of it in clocks | r18 sign-off |
-| ECO cells added or moved | at most 400 | 310 added, 0 moved, 0 resized (`make check-leaky-size`) | r18 |
-| ECO sign-off | SIGNOFF PASS | SIGNOFF PASS in one whole recorded run (31 checks), every own check passing; one hold delay cell from `eco/hold_touchups.txt` since run r16 | r18 |
-| Release bars, both revisions | nothing open | SIGNOFF PASS with `--release` on the build of `make signoff`: base 31 checks, revision 32 checks, lock compared, record within 2% | r18 |
+| Sustained sample rate | at least 32.0 MS/s | 32.0 MS/s, no drops | r21 (bench `workload`) |
+| Outline | at most 5,465,000 um2 (locked at RTL freeze), 4:1 | 5,464,374 um2 (1,168.8 x 4,675.2 um), fixed since release 1.1 (specification section 7.1) | r21 |
+| Utilization at start of placement | below 58% | 56.6% on the gated netlist | r21 |
+| Cells | about 102,000 | 102,137 synthesized (111,025 before gating), 289,582 placed with fillers | r21 sign-off |
+| Power (workload, typical) | at most 157 mW (release 1.1) | 137.4 mW, 33.8 mW of it in clocks (release 1.0: 165.6 and 39.1 mW); section 12 estimated 15.6 mW of saving | r21 sign-off |
+| Setup, slow corner, func | at least +0.40 ns (release 1.1) | +0.625 ns (shift +1.275 ns) | r21 sign-off |
+| Hold, every corner, both modes | at least +0.030 ns (release 1.1) | +0.081 ns (fast corner, a row FIFO memory input) | r21 sign-off |
+| `clk_sample` skew across registers, slow | at most 0.45 ns (release 1.1) | 0.622 ns, **missed**, in `signoff/pending` (best 0.441 ns, run r20) | r21 (`make check-clocks`) |
+| `clk_sample` skew within each tap, slow | at most 0.35 ns (release 1.1) | south 0.196, center 0.622 (**missed**, in `signoff/pending`), north 0.146 ns | r21 |
+| `clk_fabric` skew, slow | at most 0.35 ns (release 1.1) | 0.208 ns | r21 |
+| `clk_sample` mean insertion, slow | at most 4.79 ns (release 1.1) | 4.34 ns | r21 |
+| Hold delay cells | at most 1,604 (release 1.1) | 1,573, specification section 7.3 | r21 (`make hold-cells`) |
+| Memory clock lead | 0.30 to 0.80 ns | 0.44 to 0.62 ns at slow | r21 (`make check-clocks`) |
+| Global-route overflow | 0 | 0 tracks, first and last route, channels and outside | r21 |
+| Static IR drop | at most 3% | 0.45% (5.4 mV), TopMetal1 pins fed along their length | r21 sign-off |
+| DRC and LVS (kit decks) | clean | 0 DRC violations (extra rules included), LVS matched; a stricter copy of the antenna deck marked nothing on either final GDS | r21 sign-off |
+| Ionogram adder-stage reserve | at least 3 ns | 3.871 ns (`make check-adder-stage`) | r21 |
+| Room for the late change | 300 cells, leaves, chains | 4,033 sites for 3,307, a leaf with 3 spare loads at 61.1 um, chains at 633 and 947 (`make check-eco-room`) | r21 |
+| Scan chains | 32, at most 1,000 flops | 32, longest 946; shift through all 32 | r21 |
+| Lines and branches covered | 90% | 98.7% and 98.4% | r21 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 in control | r21 sign-off |
+| Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed) | r21 (`make equiv`) |
+| ECO cells added or moved | at most 400 | 303 added, 0 moved, 0 resized (`make check-leaky-size`) | r21 |
+| ECO sign-off | SIGNOFF PASS | SIGNOFF PASS in one whole recorded run (31 checks), every own check passing; setup +0.222 ns, hold +0.087 ns, 137.5 mW | r21 |
+| Release bars, both revisions | nothing open | SIGNOFF PASS with `--release` on the build of run r21: base 31 checks, revision 32 checks, lock compared, record within 2% | r21 |
 
-What stays open or thin: in run r15 the center tap's clock skew grew to 0.53 ns, with the detector's gated branch 0.2 ns early, and the south tap ended about 0.26 ns after the others; the flow now evens the trees on the first global route (specification section 7.2), which the next sign-off run must confirm; hold at sign-off has 34 ps to spare at a `scan_in` port; the ECO's synchronizer resets join a reset-tree net about 970 um away, and 15 of the ECO's read-back cells were legalized up to 293 um from their loads (timing met); the flow's own hold timing of memory inputs reads about 50 ps more slack than sign-off's, so the ECO's hold touch-up comes from a sign-off run.
+What stays open or thin: the two `clk_sample` skew targets above, whose center tap ends late at the lock table and lane 2's control near row FIFO bank F0 (specification section 7.2); `make check-clocks` lists 186 center-tap registers behind an evening pad as a tap of their own (their arrivals lie inside the center tap's range); the power saving has not been taken apart into the shares of the gates, the removed multiplexers and the trees; the fabric domain's enable banks (`u_host`, `u_row_fifo`, about 165 bits) stay ungated, since synthesis reads `scan_mode` into their enables as a crossing; the ECO's synchronizer resets join a reset-tree net far from the stage, and its read-back cells stand up to about 300 um from their loads, which the ECO now meets with a slew limit of 0.5 ns on the nets it may change; the flow's own hold timing of memory inputs reads more slack than sign-off's, so the ECO's hold touch-up comes from a sign-off run.
 
 The figures come from the commit that adds them. `runs/README.rst` lists every run, and each run's record gives its reports.
 
