@@ -74,11 +74,12 @@ foreach inst [$block getInsts] {
 
 # The tap whose tree clocks a pin: the tree nets carry the tap's name, and a
 # gate's own tree leads back to the tree net at its clock input. A branch
-# that stays on its band's delay line counts with the band's tap.
+# that stays on its band's delay line counts with the band's tap, and the net
+# of an evening pad (the tap's name and _even_N) with the tap it hangs on.
 proc clock_tap {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-        if {[regexp {(clk_\w+_tap_\w+)$} [$net getName] match tap]} {
+        if {[regexp {(clk_[a-z]+_tap_[a-z]+)(?:_even_\d+)?$} [$net getName] match tap]} {
             return $tap
         }
         if {[regexp {^(clk_[a-z]+)_(?:gate|macro)_([a-z]+)_\d+$} [$net getName] match clock band]} {
