@@ -388,7 +388,7 @@ The trees are therefore built and hung on placement estimates as before, through
 
 A move goes to a net due within half a window of 0.08 ns of the target, or to an earlier one with up to three ``sg13g2_buf_2`` pads, 0.12 ns each in front of a buffer. Half the window is about the estimates' own error, and the pad step is the coarsest that still reaches a target between two nets. ``clock_balance.rpt`` lists the moves, and ``clock_groups_route.rpt`` the groups' arrivals after them with every gate's offset and every memory's lead. The scan chains then take the trees' order, and setup and hold are repaired (section 7.3).
 
-On the gated netlist of run r21 the stage ends with these arrivals at the slow corner (``make check-clocks``, late arrivals): ``clk_sample`` mean 4.337 ns, 0.622 ns across its registers; by tap north 0.146, center 0.622 and south 0.196 ns; ``clk_fabric`` 0.208 ns; memory leads 0.44 to 0.62 ns. At the fast corner ``clk_sample`` spans 0.297 ns and ``clk_fabric`` 0.150 ns. The skew targets of release 1.1 (0.45 ns across ``clk_sample``, 0.35 ns within a tap) are met by the north and south taps and ``clk_fabric`` but not by the center tap, which stays in the pending list with its best figure (0.441 ns, run r20). Its late end is the lock table and lane 2's control near row FIFO bank F0 (4.70 to 4.71 ns against a tap mean of 4.31 ns): the subtree above them (87 registers, 0.385 ns late on the first estimates) was moved to within 0.03 ns of the tap's mean in the first evening round and not flagged in the second, and 28 of the lock table's gates, which ended up to 0.39 ns early, were then hung within the same part of the tree (below ``clknet_13_7_0``). The region is late on the estimates written after the gates and memories are hung (``clock_groups_route.rpt``), so the hanging is the likely cause; it was not taken apart further. A third evening round after the gates and memories took the late end back to the tap on estimates, but the last global route then overflowed by one track west of bank F0's north-west corner, where the gates' branch nets run north, and a keep-out at that corner moved the overflow 22 um west; neither was kept (run r21). ``make check-clocks`` lists 186 of the center tap's registers, which hang behind an evening pad whose net name ends in ``_even_6``, as a tap of their own; their arrivals lie inside the center tap's range.
+On the gated netlist of run r21 the stage ends with these arrivals at the slow corner (``make check-clocks``, late arrivals): ``clk_sample`` mean 4.337 ns, 0.622 ns across its registers; by tap north 0.146, center 0.622 and south 0.196 ns; ``clk_fabric`` 0.208 ns; memory leads 0.44 to 0.62 ns. At the fast corner ``clk_sample`` spans 0.297 ns and ``clk_fabric`` 0.150 ns. The skew targets of release 1.1 (0.45 ns across ``clk_sample``, 0.35 ns within a tap) are met by the north and south taps and ``clk_fabric`` but not by the center tap, which stays in the pending list with its best figure (0.441 ns, run r20). Its late end is the lock table and lane 2's control near row FIFO bank F0 (4.70 to 4.71 ns against a tap mean of 4.31 ns): the subtree above them (87 registers, 0.385 ns late on the first estimates) was moved to within 0.03 ns of the tap's mean in the first evening round and not flagged in the second, and 28 of the lock table's gates, which ended up to 0.39 ns early, were then hung within the same part of the tree (below ``clknet_13_7_0``). The region is late on the estimates written after the gates and memories are hung (``clock_groups_route.rpt``), so the hanging is the likely cause; it was not taken apart further. A third evening round after the gates and memories took the late end back to the tap on estimates, but the last global route then overflowed by one track west of bank F0's north-west corner, where the gates' branch nets run north, and a keep-out at that corner moved the overflow 22 um west; neither was kept (run r21). In run r21 ``make check-clocks`` listed 186 of the center tap's registers, which hang behind an evening pad whose net name ends in ``_even_6``, as a tap of their own; the check now counts an evening pad's registers with the tap it hangs on (10,460 registers in the center tap), and no figure changes.
 
 7.3 Hold delay cells
 --------------------
@@ -784,4 +784,21 @@ A bank is gated when its enable fraction is at most 0.5, it has at least 8 bits,
 
 The lock unit's context table and the lanes' pending commands change only when a search or track result arrives, a few clocks in a frame period, and no such result fell in the window. The input sample registers load one clock in four. The hold multiplexers of the chosen banks add 0.02 mW to the saving because they hardly switch, and the 40 gates cost 0.08 mW.
 
-The estimated saving is 15.6 mW, which brings the workload from 165.6 mW to about 150.0 mW at the typical corner, below the target of 157 mW. The estimate assumes that each gated bank gets leaves of its own and that the activity of the window holds for the sustained workload. Sign-off of release 1.1 (run r21) read 137.4 mW at the workload, 33.8 mW of it in the clock network and 77.6 mW in the sequential cells (run r15: 165.6, 39.1 and 98.0 mW), so the block saves 28.2 mW, more than the estimate: synthesis gates idle counters beyond the chosen banks, the netlist has 8,888 fewer cells once the hold multiplexers go, and the trees changed too. The shares of these have not been taken apart.
+The estimated saving is 15.6 mW, which brings the workload from 165.6 mW to about 150.0 mW at the typical corner, below the target of 157 mW. The estimate assumes that each gated bank gets leaves of its own and that the activity of the window holds for the sustained workload. Sign-off of release 1.1 (run r21) read 137.4 mW at the workload, 33.8 mW of it in the clock network and 77.6 mW in the sequential cells (run r15: 165.6, 39.1 and 98.0 mW), so the block saves 28.2 mW, more than the estimate. Table 23 takes the saving apart by class of cell from the per-instance power of both sign-off runs (``scripts/power_split.py``, ``make power-split``), with the registers classed by the clock that reaches them in the gated netlist.
+
+.. table:: Table 23. Shares of the saving, runs r17 (release 1.0 layout) and r21 (release 1.1), typical corner
+
+   =================================================  =========  ===========  ===========  ===========  ============
+   Cells                                              Count r17  Count r21    r17 (mW)     r21 (mW)     Change (mW)
+   =================================================  =========  ===========  ===========  ===========  ============
+   Registers behind the 111 gates of synthesis        3,835      3,835        21.14        0.30         -20.84
+   Registers behind the RTL gates                     7,231      7,231        5.01         5.05         +0.05
+   Registers on the free-running clock                9,434      9,434        71.86        72.20        +0.35
+   Clock tree buffers and inverters                   5,466      6,978        39.06        33.45        -5.61
+   Clock gates                                        32         143          0.06         0.28         +0.23
+   Memories                                           13         13           4.12         4.12         0.00
+   Logic, hold, repair and scan cells                 108,400    92,027       24.31        22.03        -2.29
+   total                                              303,413    289,582      165.56       137.44       -28.12
+   =================================================  =========  ===========  ===========  ===========  ============
+
+Against the estimate of Tables 19 and 22: the gated registers save 20.84 mW, where the estimate gave the chosen banks' clock pins 10.14 mW; sign-off put 5.51 uW on each such register in run r17, twice the 2.71 uW a bit that the estimate took from the clock pin's Liberty energy in the hold state at a slew of 0.05 ns, and the cause of that difference has not been traced. The tree buffers fall by 5.61 mW, close to the 5.58 mW of leaf shares in the estimate. The logic, hold, repair and scan cells fall by 2.29 mW with 16,373 fewer cells (8,888 of them fewer from synthesis), where the estimate counted 0.02 mW for the chosen banks' multiplexers alone; this share has not been split between the multiplexers and the rest of synthesis's changes. Synthesis gates 3,835 registers against the 3,747 bits of the chosen banks (the lock unit 2,253 against 2,155). The clock network of sign-off's own groups (39.12 and 33.76 mW) includes 0.03 mW in run r21 that the table's classes by name put elsewhere.

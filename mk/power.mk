@@ -32,3 +32,35 @@ enable-activity-fails:
 	else \
 	    grep -m1 "FAIL .*no activity line" $(POWER_CHECKS)/lost.log; \
 	fi
+
+# Shares of the power change between an earlier sign-off run and this build's:
+# POWER_BEFORE is the earlier run's sign-off output folder, the registers are
+# classed by this build's synthesis report.
+POWER_BEFORE     ?= build/before/signoff/kilmar_css
+POWER_BEFORE_RUN ?= rMM
+POWER_REGISTERS  ?= build/synth/reports/registers.tsv
+
+.PHONY: power-split power-split-fails
+
+power-split:
+	@mkdir -p $(POWER_CHECKS)
+	python3 scripts/power_split.py $(POWER_BEFORE) $(POWER_SIGNOFF_OUT) $(POWER_REGISTERS) \
+	    --before-run $(POWER_BEFORE_RUN) --after-run $(POWER_RUN) \
+	    --rst $(POWER_CHECKS)/$(POWER_RUN)_power_split.rst
+
+# The later power table without the line of one gated register, lane 0's
+# sample_i_q[0], must fail.
+power-split-fails:
+	@mkdir -p $(POWER_CHECKS)/lost_power/power
+	cp $(POWER_SIGNOFF_OUT)/report.json $(POWER_CHECKS)/lost_power/report.json
+	grep -v -F 'g_lane[0].u_lane.sample_i_q[0]$$_DFFE_PP_	' $(POWER_SIGNOFF_OUT)/power/instances.tsv \
+	    > $(POWER_CHECKS)/lost_power/power/instances.tsv || true
+	@if cmp -s $(POWER_SIGNOFF_OUT)/power/instances.tsv $(POWER_CHECKS)/lost_power/power/instances.tsv; then \
+	    echo "the power table lost no line"; exit 1; fi
+	@if python3 scripts/power_split.py $(POWER_BEFORE) $(POWER_CHECKS)/lost_power $(POWER_REGISTERS) \
+	    --before-run $(POWER_BEFORE_RUN) --after-run $(POWER_RUN) \
+	    --rst $(POWER_CHECKS)/lost_power.rst > $(POWER_CHECKS)/lost_power.log 2>&1; then \
+	    echo "power-split passed a power table without a gated register"; exit 1; \
+	else \
+	    grep -m1 "FAIL register .* has no power line" $(POWER_CHECKS)/lost_power.log; \
+	fi
