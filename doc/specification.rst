@@ -801,4 +801,4 @@ The estimated saving is 15.6 mW, which brings the workload from 165.6 mW to abou
    total                                              303,413    289,582      165.56       137.44       -28.12
    =================================================  =========  ===========  ===========  ===========  ============
 
-Against the estimate of Tables 19 and 22: the gated registers save 20.84 mW, where the estimate gave the chosen banks' clock pins 10.14 mW; sign-off put 5.51 uW on each such register in run r17 (5.50 uW on an idle one such as ``u_lock.search_bin_q[0]``, with no switching power), twice the 2.71 uW a bit that the estimate took from the clock pin's Liberty energy in the hold state at a slew of 0.05 ns. The typical Liberty of ``sg13g2_sdfrbpq_1`` gives the clock pin about 0.021 pJ a clock (rise and fall) and the Q pin, related to the clock with the scan enable low, another 0.021 pJ; both at 128 MHz make 5.4 uW, which matches sign-off's figure, so sign-off charges the Q pin's clock-related energy at every clock even when Q holds, and the estimate counted the clock pin alone. The tree buffers fall by 5.61 mW, close to the 5.58 mW of leaf shares in the estimate. The logic, hold, repair and scan cells fall by 2.29 mW with 16,373 fewer cells (8,888 of them fewer from synthesis), where the estimate counted 0.02 mW for the chosen banks' multiplexers alone; this share has not been split between the multiplexers and the rest of synthesis's changes. Synthesis gates 3,835 registers against the 3,747 bits of the chosen banks (the lock unit 2,253 against 2,155). The clock network of sign-off's own groups (39.12 and 33.76 mW) includes 0.03 mW in run r21 that the table's classes by name put elsewhere.
+Against the estimate of Tables 19 and 22: the gated registers save 20.84 mW, where the estimate gave the chosen banks' clock pins 10.14 mW; sign-off put 5.51 uW on each such register in run r17 (5.50 uW on an idle one such as ``u_lock.search_bin_q[0]``, with no switching power), twice the 2.71 uW a bit that the estimate took from the clock pin's Liberty energy in the hold state at a slew of 0.05 ns. The typical Liberty of ``sg13g2_sdfrbpq_1`` gives the clock pin about 0.021 pJ a clock (rise and fall) and the Q pin, related to the clock with the scan enable low, another 0.021 pJ; both at 128 MHz make 5.4 uW, which matches sign-off's figure, so sign-off charges the Q pin's clock-related energy at every clock even when Q holds, and the estimate counted the clock pin alone. The tree buffers fall by 5.61 mW, close to the 5.58 mW of leaf shares in the estimate. The logic, hold, repair and scan cells fall by 2.29 mW with 16,373 fewer cells (8,888 of them fewer from synthesis), where the estimate counted 0.02 mW for the chosen banks' multiplexers, which hardly switch (all 167 banks' multiplexers drew 3.29 mW in run r17). Nearly all of this share therefore comes from the rest of synthesis's changes and from the repair and hold cells; it has not been split further, since the synthesized cells' names do not carry their unit. Synthesis gates 3,835 registers against the 3,747 bits of the chosen banks (the lock unit 2,253 against 2,155). The clock network of sign-off's own groups (39.12 and 33.76 mW) includes 0.03 mW in run r21 that the table's classes by name put elsewhere.

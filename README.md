@@ -54,7 +54,7 @@ The RTL is frozen at commit 5428cda (specification section 10).
 | ECO sign-off | SIGNOFF PASS | SIGNOFF PASS in one whole recorded run (31 checks), every own check passing; setup +0.222 ns, hold +0.087 ns, 137.5 mW | r21 |
 | Release bars, both revisions | nothing open | SIGNOFF PASS with `--release` on the build of run r21: base 31 checks, revision 32 checks, lock compared, record within 2% | r21 |
 
-What stays open or thin: the two `clk_sample` skew targets above, whose center tap ends late at the lock table and lane 2's control near row FIFO bank F0 (specification section 7.2); the power saving is taken apart by class of cell (specification section 12, Table 23: 20.8 mW in the gated registers, 5.6 mW in the tree buffers, 2.3 mW in the logic; the estimate had counted a register's clock pin alone, where sign-off also charges its Q pin's clock-related energy at every clock), but the logic's share has not been split between the removed multiplexers and the rest of synthesis's changes; the fabric domain's enable banks (`u_host`, `u_row_fifo`, about 165 bits) stay ungated, since synthesis reads `scan_mode` into their enables as a crossing; the ECO's synchronizer resets join a reset-tree net far from the stage, and its read-back cells stand up to about 300 um from their loads, which the ECO now meets with a slew limit of 0.5 ns on the nets it may change; the flow's own hold timing of memory inputs reads more slack than sign-off's, so the ECO's hold touch-up comes from a sign-off run.
+What stays open or thin: the two `clk_sample` skew targets above, whose center tap ends late at the lock table and lane 2's control near row FIFO bank F0 (specification section 7.2); the power saving is taken apart by class of cell (specification section 12, Table 23: 20.8 mW in the gated registers, 5.6 mW in the tree buffers, 2.3 mW in the logic; the estimate had counted a register's clock pin alone, where sign-off also charges its Q pin's clock-related energy at every clock), but the logic's share, of which the removed multiplexers can hold only about 0.02 mW, has not been split further; the fabric domain's enable banks (`u_host`, `u_row_fifo`, about 165 bits) stay ungated, since synthesis reads `scan_mode` into their enables as a crossing; the ECO's synchronizer resets join a reset-tree net far from the stage, and its read-back cells stand up to about 300 um from their loads, which the ECO now meets with a slew limit of 0.5 ns on the nets it may change; the flow's own hold timing of memory inputs reads more slack than sign-off's, so the ECO's hold touch-up comes from a sign-off run.
 
 The figures come from the commit that adds them. `runs/README.rst` lists every run, and each run's record gives its reports.
 
