@@ -8,14 +8,14 @@ Routed layout of run r21, release 1.1 (signal wires; macros in the east column, 
 
 ## Status
 
-Release 1.1 is commit 7eda4a6: clock gates on the idle enable registers (111 gates over 3,835 registers, specification section 12), the clock trees evened on the first global route (section 7.2), and the room for the late change kept (section 7.5). Both revisions give **SIGNOFF PASS** with every own check passing (run r21, `runs/r21_release11.rst`):
+Release 1.1 is commit 7f1c282: clock gates on the idle enable registers (111 gates over 3,835 registers, specification section 12), the clock trees evened on the first global route (section 7.2), and the room for the late change kept (section 7.5). One uninterrupted `make signoff` on a fresh clone of it, with an empty build folder, rebuilt and signed off both revisions in 2 h 12 min, and both configurations then passed `signoff run --release` on that build with the lock compared and nothing open (base 31 checks, revision 32 checks, record within 2%) (run r22, `runs/r22_release11_signoff.rst`):
 
 ```
 base: SIGNOFF PASS (kilmar_css: 4 n/a, 30 pass); own checks 15 of 15 passed
 leaky: SIGNOFF PASS (kilmar_css_eco: 3 n/a, 31 pass); own checks 10 of 10 passed
 ```
 
-The base half of `make signoff` ran on a fresh clone of commit 4fd8ea4 with an empty build folder (1 h 14 min). The leaky half of that run failed sign-off's slack check by 0.11 ns on the revision's AHB read path, so the ECO stage of the revision was mended (commit 1b10ec6, with the revision's views in 7eda4a6) and `make signoff-eco` ran again in the same clone on commit 7eda4a6; the base's files are the same in both commits. One uninterrupted `make signoff` on a fresh clone of commit 7eda4a6 has not been run. Both configurations then passed `signoff run --release` on that build with the lock compared and nothing open (base 31 checks, revision 32 checks, record within 2%).
+Its design, constraint, flow and view files are those of commit 7eda4a6, which run r21 (`runs/r21_release11.rst`) signed off in two halves; both layouts of run r22 are byte for byte those of run r21, so the figures below, taken from run r21, hold for it.
 
 At the sustained workload the block draws 137.4 mW at the typical corner (release 1.0: 165.6 mW), 33.8 mW of it in the clock network. Two targets of release 1.1 are missed after three attempts and stand in `signoff/pending` with their best figures: `clk_sample` skew across its registers 0.622 ns (target 0.45 ns; best 0.441 ns in run r20) and within the center tap 0.622 ns (target 0.35 ns); the north and south taps (0.146 and 0.196 ns) and `clk_fabric` (0.208 ns) meet theirs.
 
@@ -52,7 +52,7 @@ The RTL is frozen at commit 5428cda (specification section 10).
 | Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed) | r21 (`make equiv`) |
 | ECO cells added or moved | at most 400 | 303 added, 0 moved, 0 resized (`make check-leaky-size`) | r21 |
 | ECO sign-off | SIGNOFF PASS | SIGNOFF PASS in one whole recorded run (31 checks), every own check passing; setup +0.222 ns, hold +0.087 ns, 137.5 mW | r21 |
-| Release bars, both revisions | nothing open | SIGNOFF PASS with `--release` on the build of run r21: base 31 checks, revision 32 checks, lock compared, record within 2% | r21 |
+| Release bars, both revisions | nothing open | SIGNOFF PASS with `--release` on the build of one `make signoff` from a fresh clone: base 31 checks, revision 32 checks, lock compared, record within 2% (also on the build of run r21) | r22 |
 
 What stays open or thin: the two `clk_sample` skew targets above, whose center tap ends late at the lock table and lane 2's control near row FIFO bank F0 (specification section 7.2); the power saving is taken apart by class of cell (specification section 12, Table 23: 20.8 mW in the gated registers, 5.6 mW in the tree buffers, 2.3 mW in the logic; the estimate had counted a register's clock pin alone, where sign-off also charges its Q pin's clock-related energy at every clock), but the logic's share, of which the removed multiplexers can hold only about 0.02 mW, has not been split further; the fabric domain's enable banks (`u_host`, `u_row_fifo`, about 165 bits) stay ungated, since synthesis reads `scan_mode` into their enables as a crossing; the ECO's synchronizer resets join a reset-tree net far from the stage, and its read-back cells stand up to about 300 um from their loads, which the ECO now meets with a slew limit of 0.5 ns on the nets it may change; the flow's own hold timing of memory inputs reads more slack than sign-off's, so the ECO's hold touch-up comes from a sign-off run.
 
