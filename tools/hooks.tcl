@@ -40,6 +40,15 @@ proc hook_balance {} {
     set_extraction_rules_file $::platform_dir/rcx_patterns.rules
 }
 
+# Extraction for timing follows the engine that reads capacitance as
+# sign-off's extractor does. The current engine reads the nets of a routed
+# layout about 4 % above it (median over the nets of the leaky revision),
+# which put the leaky select path 85 ps below sign-off's slack; this one
+# reads them within 1 % and that path within 8 ps.
+proc hook_extract {} {
+    set_extraction_version e6c046fa
+}
+
 # Reports of placement give the constraints' own figures, without the aim.
 proc hook_report {} {
     set_signoff_aim -off
