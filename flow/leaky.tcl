@@ -6,18 +6,24 @@
 source flow/common.tcl
 source flow/scan_stitch.tcl
 source flow/leaky_graft.tcl
+source scripts/corner_timing.tcl
 
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-set cap_margin      15
-set slew_margin     15
-set filler_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set antenna_cell    sg13g2_antennanp
-set antenna_margin  10
-set eco_max_slew    0.5
-set leaf_limit      $tree_fanout
-set func_sdc        $::env(LEAKY_SDC)
+set cap_margin          15
+set slew_margin         15
+set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      10
+set eco_max_slew        0.5
+# The routed repair sizes the change's cells until the paths through them
+# keep about the revision's setup slack of release 1.1 (+0.222 ns).
+set routed_setup_margin 0.2
+set routed_rounds       2
+set touch_up_cell       sg13g2_dlygate4sd1_1
+set leaf_limit          $tree_fanout
+set func_sdc            $::env(LEAKY_SDC)
 
 load_views
 read_db $::env(BASE_DB)
@@ -28,14 +34,6 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $thread_count
 run_hook route
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[hook_options extract]
-run_hook report
-set handle [open $reports/leaky_before.rpt w]
-slack_table $handle "setup, extracted"
-slack_table $handle "hold, extracted" min
-close $handle
 run_hook repair
 
 set before [dict create]
@@ -84,37 +82,54 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each new cell goes to the centroid of the placed cells that it shares nets
-# with, supplies and clocks aside. Cells that touch only new cells follow
-# in later rounds.
+# Each new cell goes to the centroid of the placed cells that its outputs
+# drive, so that a cone of new logic gathers at the register that it feeds
+# and its long wires, if any, are its inputs, driven by standing cells. Cells
+# that drive only new cells follow in later rounds. A centroid of all the
+# nets' pins drew the read-back cells of CTRL[1] toward the buffers of the
+# AHB input ports, up to 690 um from u_host.hrdata_q[1], where their small
+# drivers ran slews of 0.7 to 1.4 ns.
+proc load_centroid {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set load [$other getInst]
+            if {![$other isInputSignal] || $load eq $inst || ![$load isPlaced]} continue
+            lassign [center $load] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {![llength $xs]} {
+        return {}
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
 set unplaced $added
-for {set round 0} {[llength $unplaced] && $round < 64} {incr round} {
+while {[llength $unplaced]} {
     set later {}
     set places {}
     foreach inst $unplaced {
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getMTerm] eq "NULL"} continue
-            if {[[$iterm getMTerm] getName] in {CLK RESET_B}} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
-                lassign [center $neighbour] x y
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        if {![llength $xs]} {
+        set place [load_centroid $inst]
+        if {[llength $place]} {
+            lappend places [list $inst {*}$place]
+        } else {
             lappend later $inst
-            continue
         }
-        set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-        set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-        lappend places [list $inst $x $y]
     }
-    if {![llength $places]} break
+    if {![llength $places]} {
+        error "[llength $later] new cells drive no placed cell, such as [[lindex $later 0] getName]"
+    }
     foreach place $places {
         lassign $place inst x y
         set master [$inst getMaster]
@@ -122,26 +137,6 @@ for {set round 0} {[llength $unplaced] && $round < 64} {incr round} {
         $inst setPlacementStatus PLACED
     }
     set unplaced $later
-}
-if {[llength $unplaced]} {
-    error "[llength $unplaced] new cells touch no placed cell"
-}
-
-# A new flip-flop that feeds only another new flip-flop, as a first
-# synchronizer stage does, stands beside it, so that the pair resolves over
-# a short wire.
-foreach inst $added {
-    if {![[$inst getMaster] isSequential]} continue
-    set loads {}
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
-            lappend loads [$iterm getInst]
-        }
-    }
-    if {[llength $loads] == 1 && [lindex $loads 0] in $added && [[[lindex $loads 0] getMaster] isSequential]} {
-        set box [[lindex $loads 0] getBBox]
-        $inst setLocation [$box xMin] [$box yMin]
-    }
 }
 detailed_placement
 
@@ -442,6 +437,105 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 close $handle
 
 # ------------------------------------------------------------------------------
+# Inputs of the new cells
+# ------------------------------------------------------------------------------
+# Each input of a new cell reads the copy of its signal whose driver stands
+# nearest, among the nets that buffers and inverter pairs drive from one
+# source, with room under the fanout limit. The AHB inputs reach the host
+# through buffers from their pins, and the graft takes the net behind the
+# pin's own buffer, about 500 um from the read-back cells at
+# u_host.hrdata_q[1]. Only standing buffers and inverters count, so that no
+# input can move behind its own cell, and nets behind delay cells and the
+# port's own net are left out. Clock, reset and scan pins keep the nets that
+# they joined above.
+proc copy_root {net} {
+    global before
+    while 1 {
+        set driver [graft_driver $net]
+        if {$driver eq "" || ![dict exists $before [$driver getName]]} {
+            return $net
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [[$driver findITerm A] getNet]
+            continue
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            set previous [graft_driver [[$driver findITerm A] getNet]]
+            if {$previous ne "" && [string match sg13g2_inv_* [[$previous getMaster] getName]]} {
+                set net [[$previous findITerm A] getNet]
+                continue
+            }
+        }
+        return $net
+    }
+}
+
+proc signal_copies {net} {
+    global before
+    set copies {}
+    set queue [list [list [copy_root $net] 0]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] current inverted
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        if {!$inverted && ![llength [$current getBTerms]]} {
+            lappend copies $current
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal] || ![dict exists $before [[$iterm getInst] getName]]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set next [[[$iterm getInst] findITerm X] getNet]
+                set flip 0
+            } elseif {[string match sg13g2_inv_* $master]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+                set flip 1
+            } else {
+                continue
+            }
+            if {$next ne "NULL"} {
+                lappend queue [list $next [expr {$inverted ^ $flip}]]
+            }
+        }
+    }
+    return $copies
+}
+
+set handle [open $reports/leaky_inputs.rpt w]
+foreach inst $added {
+    lassign [center $inst] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} continue
+        set driver [graft_driver $net]
+        if {$driver ne "" && ![dict exists $before [$driver getName]]} continue
+        lassign [net_driver_center $net] dx dy
+        set best [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
+        foreach copy [signal_copies $net] {
+            if {$copy eq $net || [load_count $copy] >= $leaf_limit || [graft_driver $copy] eq ""} continue
+            lassign [net_driver_center $copy] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$distance < [lindex $best 0]} {
+                set best [list $distance $copy]
+            }
+        }
+        set copy [lindex $best 1]
+        if {$copy ne $net} {
+            lappend graft_old_nets [$net getName]
+            $iterm disconnect
+            $iterm connect $copy
+            puts $handle [format "%-44s %-6s %-40s for %-40s %8.1f um" [$inst getName] \
+                [[$iterm getMTerm] getName] [$copy getName] [$net getName] [microns [lindex $best 0]]]
+        }
+    }
+}
+close $handle
+
+# ------------------------------------------------------------------------------
 # Global route and repair
 # ------------------------------------------------------------------------------
 # Nets that lost or gained a pin, the graft's own nets among them, are
@@ -529,16 +623,29 @@ foreach name [dict keys $free_insts] {
         }
     }
 }
-foreach inst [[block] getInsts] {
-    if {![dict exists $free_insts [$inst getName]]} {
-        $inst setDoNotTouch 1
+proc hold_outside_change {} {
+    global free_insts free_nets
+    foreach inst [[block] getInsts] {
+        if {![dict exists $free_insts [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    foreach net [[block] getNets] {
+        if {![dict exists $free_nets [$net getName]]} {
+            $net setDoNotTouch 1
+        }
     }
 }
-foreach net [[block] getNets] {
-    if {![dict exists $free_nets [$net getName]]} {
-        $net setDoNotTouch 1
+
+proc release_all {} {
+    foreach inst [[block] getInsts] {
+        $inst setDoNotTouch 0
+    }
+    foreach net [[block] getNets] {
+        $net setDoNotTouch 0
     }
 }
+hold_outside_change
 puts "repair: [dict size $free_insts] cells and [dict size $free_nets] nets free"
 
 global_route -start_incremental
@@ -547,12 +654,10 @@ foreach inst [[block] getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-# The change's read-back cells can stand far from their loads (up to 313 um
-# on the base of release 1.1), and their small drivers then ran slews of 0.6
-# to 1.3 ns at the slow corner on the read path from ahb_haddr into
-# u_host.hrdata_q, which sign-off, with its capacitance 12 % up, read 0.65 ns
-# slower than these estimates and 0.11 ns short. The nets that the repair may
-# change are held to the memories' slew limit at the slow corner.
+# Some inputs of the change still come from far off (the AHB control inputs
+# from their pins, the synchronizer's from the host). The nets that the
+# repair may change are held to the memories' slew limit at the slow corner,
+# so that those wires get buffers.
 set_max_transition $eco_max_slew [current_design]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 lassign [group_slack clk_sample] sample_wns
@@ -572,8 +677,15 @@ proc change_slack {names} {
             }
         }
     }
-    set worst [find_timing_paths -through $pins -path_delay max -group_path_count 1]
-    return [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+    # One path comes back for each path group, in the order of the groups.
+    set slack ""
+    foreach path [find_timing_paths -through $pins -path_delay max -group_path_count 1] {
+        set value [get_property $path slack]
+        if {$slack eq "" || $value < $slack} {
+            set slack $value
+        }
+    }
+    return [expr {$slack eq "" ? 0.0 : $slack}]
 }
 
 # The estimates of the routed nets outside the change read some paths short
@@ -595,41 +707,39 @@ if {$sample_hold < 0 || $fabric_hold < 0} {
     repair_timing -hold -hold_margin $hold_margin -skip_last_gasp {*}[hook_options eco_hold]
 }
 
-foreach inst [[block] getInsts] {
-    $inst setDoNotTouch 0
-}
-foreach net [[block] getNets] {
-    $net setDoNotTouch 0
+release_all
+
+# Hold touch-ups: a delay cell ahead of an input pin, standing at the pin,
+# placed and routed with the change
+proc touch_up {inst_name pin_name cell} {
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst_name [string map {[ \\[ ] \\]} [string map {\\ ""} $inst_name]]
+        set inst [[block] findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+        error "hold touch-up: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "hold touch-up: no connected pin $pin_name on $inst_name"
+    }
+    set box [$iterm getBBox]
+    set place [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell $cell -load_pins [list [get_pins [string map {\\ ""} $inst_name]/$pin_name]] \
+        -location $place -buffer_name leaky_hold_touchup -net_name leaky_hold_touchup
 }
 
-# Hold touch-ups: a delay cell ahead of each input pin that the list names.
-# Sign-off of the revision found hold misses that the flow's own timing of
-# the ECO does not read (eco/hold_touchups.txt gives each with its reason).
-# Each new cell stands at its pin and is placed and routed with the change.
+# The committed list names pins whose misses sign-off found and the flow's
+# timing did not (eco/hold_touchups.txt gives each with its reason).
 if {[info exists ::env(LEAKY_HOLD_TOUCHUPS)] && $::env(LEAKY_HOLD_TOUCHUPS) ne ""} {
     set file [open $::env(LEAKY_HOLD_TOUCHUPS)]
     set count 0
     foreach line [split [read $file] \n] {
         set line [string trim $line]
         if {$line eq "" || [string index $line 0] eq "#"} continue
-        lassign [regexp -all -inline {\S+} $line] inst_name pin_name cell
-        set inst [[block] findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst_name [string map {[ \\[ ] \\]} [string map {\\ ""} $inst_name]]
-            set inst [[block] findInst $inst_name]
-        }
-        if {$inst eq "NULL"} {
-            error "hold touch-up: no instance $inst_name"
-        }
-        set iterm [$inst findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "hold touch-up: no connected pin $pin_name on $inst_name"
-        }
-        set box [$iterm getBBox]
-        set place [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-            [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-        insert_buffer -buffer_cell $cell -load_pins [list [get_pins [string map {\\ ""} $inst_name]/$pin_name]] \
-            -location $place -buffer_name leaky_hold_touchup -net_name leaky_hold_touchup
+        touch_up {*}[regexp -all -inline {\S+} $line]
         incr count
     }
     close $file
@@ -667,6 +777,124 @@ if {[check_antennas -report_file $reports/leaky_antenna.rpt]} {
     global_route -end_incremental
     detailed_route -output_drc $reports/leaky_drc.rpt -verbose 1
 }
+
+# ------------------------------------------------------------------------------
+# Repair on the routed wires
+# ------------------------------------------------------------------------------
+# The repair above reads the new nets on global-route estimates, and the
+# stage's extracted figures of release 1.1 took 2 ohms a via and the nominal
+# capacitance at both corners: they read the read-back path of CTRL[1] at
+# +0.595 ns where sign-off read -0.110 ns, and memory inputs' hold up to
+# 50 ps better. The routed change is timed here as sign-off times it (the
+# kit's via resistance, each corner's capacitance, the port budgets read
+# again on these parasitics). Where a path through the change falls below
+# the margin or an end misses hold, the new cells alone are sized and the
+# misses padded on these parasitics, and the change is placed and routed
+# again.
+set free_insts [dict create]
+set free_nets [dict create]
+foreach inst [[block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        dict set free_insts [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $tree_names [$net getName]]} {
+                dict set free_nets [$net getName] 1
+            }
+        }
+    }
+}
+
+proc hold_misses {} {
+    set ends {}
+    foreach group {clk_sample clk_fabric} {
+        foreach path [find_timing_paths -path_group $group -path_delay min -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max 0.0] {
+            lappend ends [get_full_name [get_property $path endpoint]]
+        }
+    }
+    return [lsort -unique $ends]
+}
+
+proc master_names {} {
+    set names [dict create]
+    foreach inst [[block] getInsts] {
+        dict set names [$inst getName] [[$inst getMaster] getName]
+    }
+    return $names
+}
+
+for {set round 1} {1} {incr round} {
+    corner_parasitics $results/7_leaky {slow fast}
+    read_sdc $func_sdc
+    run_hook report
+    set setup [change_slack [dict keys $free_insts]]
+    set misses [hold_misses]
+    puts [format "routed repair %d: worst path through the change %.3f ns, %d ends miss hold" \
+        $round $setup [llength $misses]]
+    if {($setup >= $routed_setup_margin && ![llength $misses]) || $round > $routed_rounds} break
+
+    set masters [master_names]
+    global_route -start_incremental
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free_insts [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    hold_outside_change
+    if {$setup < $routed_setup_margin} {
+        repair_timing -setup -setup_margin $routed_setup_margin -skip_buffering -skip_last_gasp \
+            -skip_gate_cloning {*}[hook_options eco_setup]
+        if {[change_slack [dict keys $free_insts]] < 0} {
+            repair_timing -setup -skip_last_gasp -skip_gate_cloning {*}[hook_options eco_setup]
+        }
+    }
+    if {[llength $misses]} {
+        repair_timing -hold -hold_margin $hold_margin -skip_last_gasp {*}[hook_options eco_hold]
+    }
+    release_all
+    # A miss at a standing cell's pin, which the repair may not touch, gets a
+    # delay cell ahead of the pin.
+    foreach end [hold_misses] {
+        set inst_name [file dirname $end]
+        if {[string first / $end] < 0} continue
+        if {![dict exists $free_insts [string map {[ \\[ ] \\]} $inst_name]]} {
+            touch_up $inst_name [file tail $end] $touch_up_cell
+            puts "routed repair $round: delay cell ahead of $end"
+        }
+    }
+
+    set resized {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend resized $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    incr rerouted [destroy_wires [cell_nets $resized]]
+    global_route -end_incremental
+    detailed_route -output_drc $reports/leaky_drc.rpt -verbose 1
+    if {[check_antennas -report_file $reports/leaky_antenna.rpt]} {
+        repair_antennas $antenna_cell -ratio_margin $antenna_margin
+        detailed_placement
+        global_route -start_incremental
+        global_route -end_incremental
+        detailed_route -output_drc $reports/leaky_drc.rpt -verbose 1
+    }
+}
+if {$setup < 0 || [llength $misses]} {
+    error [format "routed timing of the change: worst path through it %.3f ns, hold missed at %s" \
+        $setup [expr {[llength $misses] ? [join $misses {, }] : "no end"}]]
+}
+
 filler_placement $filler_cells
 global_connect
 write_outputs 7_leaky
@@ -674,19 +902,57 @@ write_outputs 7_leaky
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
-set handle [open $reports/leaky.rpt w]
+# Fill adds no wire, so the last extraction of the routed repair stands.
+report_routed leaky
+
+set changed {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+set handle [open $reports/leaky.rpt a]
+puts $handle ""
 puts $handle [format "cells grafted        %7d" [llength $added]]
 puts $handle [format "cells removed        %7d" [llength $graft_removed]]
 puts $handle [format "cells changed        %7d" [llength $changed]]
 puts $handle [format "nets rerouted        %7d" $rerouted]
 close $handle
-report_routed leaky
 
-# The routed report's slack rests on the router's estimates; the table of
-# the ECO's record is taken on extraction, as the one before the ECO was.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[hook_options extract]
-run_hook report
 set handle [open $reports/leaky_after.rpt w]
-slack_table $handle "setup, extracted"
-slack_table $handle "hold, extracted" min
+corner_slack_table $handle func slow slow
+puts $handle ""
+corner_slack_table $handle func fast fast
+close $handle
+
+# New cells by the distance to their farthest load, with the worst slew on
+# their output nets
+set rows {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] || [[$inst getMaster] getType] ne "CORE"} continue
+    lassign [center $inst] x y
+    set reach 0
+    set slew 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set slew [expr {max($slew, [get_property [get_pins [plain_name $inst]/[[$iterm getMTerm] getName]] slew_max])}]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [center [$load getInst]] lx ly
+            set reach [expr {max($reach, abs($lx - $x) + abs($ly - $y))}]
+            set pin [get_pins [plain_name [$load getInst]]/[[$load getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+    }
+    lappend rows [list $name [[$inst getMaster] getName] [microns $reach] $slew]
+}
+set handle [open $reports/leaky_places.rpt w]
+puts $handle [format "%-44s %-22s %14s %14s" cell master "farthest (um)" "slew (ns)"]
+foreach row [lsort -real -decreasing -index 2 $rows] {
+    puts $handle [format "%-44s %-22s %14.1f %14.3f" {*}$row]
+}
 close $handle

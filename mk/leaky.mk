@@ -123,7 +123,8 @@ leaky-graft: $(LEAKY_GRAFT)
 $(LEAKY_SDC): $(LEAKY_RTL_LIST)
 
 LEAKY_ECO_IN = $(LEAKY_BASE_DIR)/6_eco.odb $(LEAKY_GRAFT) $(LEAKY_SDC) constraints/kilmar_css_interfaces.sdc \
-               $(FLOW_COMMON) flow/leaky.tcl flow/leaky_graft.tcl flow/scan_stitch.tcl $(VIEW_LIBS) \
+               $(FLOW_COMMON) flow/leaky.tcl flow/leaky_graft.tcl flow/scan_stitch.tcl scripts/corner_timing.tcl \
+               $(VIEW_LIBS) \
                eco/hold_touchups.txt
 
 $(LEAKY_STAMPS)/eco.sha: $(LEAKY_ECO_IN) FORCE
