@@ -64,4 +64,6 @@ The bench reads its cases from ``tests/cases`` under the folder it runs from, or
 5 Hold touch-ups
 ================
 
-``eco/hold_touchups.txt`` names input pins that get a delay cell in the ECO stage, one a line as instance, pin and cell, each with its reason in comments. The stage inserts the cells after its repair, and places and routes them with the change's other cells, so they count towards the limit of 400 cells. The list holds misses that the revision's sign-off found on paths that the change does not touch but whose wires or clock its routes moved; the flow's own timing of the ECO reads memory-input hold about 50 ps more generously than sign-off and does not see them. It holds one pin, row FIFO bank 1's ``A_ADDR[6]`` (run r16).
+``eco/hold_touchups.txt`` names input pins that get a delay cell in the ECO stage, one a line as instance, pin and cell, each with its reason in comments. The stage inserts the cells after its first repair, and places and routes them with the change's other cells, so they count towards the limit of 400 cells. The list is for a hold miss that sign-off finds and the stage's own timing does not.
+
+The stage times the routed change as sign-off does (kit via resistance, 1.12 and 0.88 times the extracted capacitance at the slow and fast corners, port budgets read on those parasitics), and its memory-input hold lies within 10 ps of sign-off's. A hold miss that it reads on a standing cell's pin gets a delay cell there in its routed repair, so the list holds no pin. Row FIFO bank 1's ``A_ADDR[6]`` took a cell on the run-r15 base (run r16), where sign-off read -0.0003 ns and the stage's former timing +0.096 ns; on the base of release 1.1 it reads +0.153 ns at sign-off without the cell.
