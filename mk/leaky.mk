@@ -251,3 +251,70 @@ LEAKY_VERDICT      := $(LEAKY_DIR)/verdict_leaky.txt
 
 signoff-eco: $(LEAKY_GDS)
 	$(call signoff_half,leaky,signoff run $(LEAKY_CFG) -D base_dir=$(LEAKY_BASE_DIR) --out $(LEAKY_SIGNOFF_OUT) $(LEAKY_SIGNOFF_ARGS),$(LEAKY_OWN_CHECKS),$(LEAKY_VERDICT),$(LEAKY_SIGNOFF_OUT)/report.json)
+
+# ------------------------------------------------------------------------------
+# Routed slack against sign-off
+# ------------------------------------------------------------------------------
+# Each layout is timed as sign-off times it, one mode and corner a session,
+# and the worst slack of every path group is set against a sign-off run of
+# the same layout. A revision joins the table by its name in SLACK_REVISIONS
+# with its layout, functional constraints and sign-off folder.
+SLACK_DIR          := build/slack
+SLACK_REVISIONS    ?= base leaky
+SLACK_DB_base      ?= $(RESULTS)/6_eco.odb
+SLACK_DB_leaky     ?= $(LEAKY_DB)
+SLACK_FUNC_base    ?= constraints/kilmar_css_func.sdc
+SLACK_FUNC_leaky   ?= $(LEAKY_SDC)
+SIGNOFF_OUT_base   ?= build/signoff_base_try
+SIGNOFF_OUT_leaky  ?= build/signoff_leaky_try
+SLACK_SCRIPTS      := scripts/routed_slack.tcl scripts/corner_timing.tcl $(FLOW_COMMON)
+SLACK_CORNERS      := slow fast
+SLACK_MODES        := func shift
+SLACK_CAUSES       := scripts/flow_vs_signoff_causes.tsv
+
+slack_sdc = $(if $(filter func,$(2)),$(SLACK_FUNC_$(1)),constraints/kilmar_css_shift.sdc)
+
+# $(call routed_slack,REVISION,MODE,CORNER)
+define routed_slack
+$(SLACK_DIR)/$(1)/$(2)_$(3).rpt: $$(SLACK_DB_$(1)) $$(call slack_sdc,$(1),$(2)) $(SDC_FILES) $(SLACK_SCRIPTS) $(VIEW_LIBS)
+	@mkdir -p $$(@D)/work
+	RESULTS_DIR=$$(@D)/work REPORTS_DIR=$$(@D)/work SLACK_DB=$$(SLACK_DB_$(1)) SLACK_MODE=$(2) \
+	    SLACK_SDC=$$(call slack_sdc,$(1),$(2)) SLACK_CORNER=$(3) SLACK_REPORT=$$@ \
+	    $$(call run_pnr,scripts/routed_slack.tcl) > $$(@D)/$(2)_$(3).log 2>&1 \
+	    || { tail -20 $$(@D)/$(2)_$(3).log; exit 1; }
+endef
+$(foreach revision,$(SLACK_REVISIONS),$(foreach mode,$(SLACK_MODES),$(foreach corner,$(SLACK_CORNERS), \
+    $(eval $(call routed_slack,$(revision),$(mode),$(corner))))))
+
+SLACK_TABLES = $(foreach revision,$(SLACK_REVISIONS),$(foreach mode,$(SLACK_MODES), \
+                   $(foreach corner,$(SLACK_CORNERS),$(SLACK_DIR)/$(revision)/$(mode)_$(corner).rpt)))
+SLACK_ARGS   = $(foreach revision,$(SLACK_REVISIONS),--revision $(revision) $(SLACK_DIR)/$(revision) $(SIGNOFF_OUT_$(revision)))
+
+.PHONY: flow-slack flow-vs-signoff flow-vs-signoff-fails
+flow-slack: $(SLACK_TABLES)
+
+flow-vs-signoff: $(SLACK_TABLES)
+	python3 scripts/flow_vs_signoff.py $(SLACK_ARGS) --causes $(SLACK_CAUSES) --out $(SLACK_DIR)/flow_vs_signoff.rst
+
+# The first revision's tables with a row cut, and its sign-off run with
+# setup.rpt cut inside a path, must each fail.
+SLACK_CASE  = $(SLACK_DIR)/fails
+SLACK_FIRST = $(firstword $(SLACK_REVISIONS))
+flow-vs-signoff-fails: $(SLACK_TABLES)
+	rm -rf $(SLACK_CASE) && mkdir -p $(SLACK_CASE)/flow $(SLACK_CASE)/signoff
+	cp $(SLACK_DIR)/$(SLACK_FIRST)/*.rpt $(SLACK_CASE)/flow/
+	sed -f tests/cases/slack_table_cut.sed $(SLACK_DIR)/$(SLACK_FIRST)/func_fast.rpt > $(SLACK_CASE)/flow/func_fast.rpt
+	@if cmp -s $(SLACK_DIR)/$(SLACK_FIRST)/func_fast.rpt $(SLACK_CASE)/flow/func_fast.rpt; then \
+	    echo "tests/cases/slack_table_cut.sed changed nothing"; exit 1; fi
+	@if python3 scripts/flow_vs_signoff.py --revision $(SLACK_FIRST) $(SLACK_CASE)/flow $(SIGNOFF_OUT_$(SLACK_FIRST)) \
+	    --causes $(SLACK_CAUSES) --out $(SLACK_CASE)/flow.rst > $(SLACK_CASE)/flow.log 2>&1; then \
+	    echo "flow-vs-signoff passed a slack table with a row cut"; exit 1; fi
+	grep -m1 "FAIL flow_vs_signoff: .*no row for" $(SLACK_CASE)/flow.log
+	cp -rs $(abspath $(SIGNOFF_OUT_$(SLACK_FIRST)))/. $(SLACK_CASE)/signoff/
+	rm $(SLACK_CASE)/signoff/timing/func/slow_1p08V_125C/setup.rpt
+	sed -f tests/cases/paths_cut_report.sed $(SIGNOFF_OUT_$(SLACK_FIRST))/timing/func/slow_1p08V_125C/setup.rpt \
+	    > $(SLACK_CASE)/signoff/timing/func/slow_1p08V_125C/setup.rpt
+	@if python3 scripts/flow_vs_signoff.py --revision $(SLACK_FIRST) $(SLACK_DIR)/$(SLACK_FIRST) $(SLACK_CASE)/signoff \
+	    --causes $(SLACK_CAUSES) --out $(SLACK_CASE)/signoff.rst > $(SLACK_CASE)/signoff.log 2>&1; then \
+	    echo "flow-vs-signoff passed a sign-off report cut inside a path"; exit 1; fi
+	grep -m1 "FAIL flow_vs_signoff: .*cut short" $(SLACK_CASE)/signoff.log
