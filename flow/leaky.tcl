@@ -816,6 +816,21 @@ proc hold_misses {} {
     return [lsort -unique $ends]
 }
 
+# Worst slew on the pins of the free nets, both corners
+proc change_slew {} {
+    global free_nets
+    set worst 0.0
+    dict for {name flag} $free_nets {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
 proc master_names {} {
     set names [dict create]
     foreach inst [[block] getInsts] {
@@ -829,10 +844,12 @@ for {set round 1} {1} {incr round} {
     read_sdc $func_sdc
     run_hook report
     set setup [change_slack [dict keys $free_insts]]
+    set slew [change_slew]
     set misses [hold_misses]
-    puts [format "routed repair %d: worst path through the change %.3f ns, %d ends miss hold" \
-        $round $setup [llength $misses]]
-    if {($setup >= $routed_setup_margin && ![llength $misses]) || $round > $routed_rounds} break
+    puts [format "routed repair %d: worst path through the change %.3f ns, worst slew %.3f ns, %d ends miss hold" \
+        $round $setup $slew [llength $misses]]
+    if {($setup >= $routed_setup_margin && $slew <= $eco_max_slew && ![llength $misses]) \
+        || $round > $routed_rounds} break
 
     set masters [master_names]
     global_route -start_incremental
@@ -842,6 +859,9 @@ for {set round 1} {1} {incr round} {
         }
     }
     hold_outside_change
+    if {$slew > $eco_max_slew} {
+        repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+    }
     if {$setup < $routed_setup_margin} {
         repair_timing -setup -setup_margin $routed_setup_margin -skip_buffering -skip_last_gasp \
             -skip_gate_cloning {*}[hook_options eco_setup]
@@ -890,9 +910,9 @@ for {set round 1} {1} {incr round} {
         detailed_route -output_drc $reports/leaky_drc.rpt -verbose 1
     }
 }
-if {$setup < 0 || [llength $misses]} {
-    error [format "routed timing of the change: worst path through it %.3f ns, hold missed at %s" \
-        $setup [expr {[llength $misses] ? [join $misses {, }] : "no end"}]]
+if {$setup < 0 || $slew > $eco_max_slew || [llength $misses]} {
+    error [format "routed timing of the change: worst path through it %.3f ns, worst slew %.3f ns, hold missed at %s" \
+        $setup $slew [expr {[llength $misses] ? [join $misses {, }] : "no end"}]]
 }
 
 filler_placement $filler_cells
