@@ -703,6 +703,18 @@ foreach name [dict keys $cells] {
     }
 }
 
+# A spare that a gate takes is named after that gate, as the all-layer
+# graft names its new cells, so that only free spares keep the spare names.
+foreach name [dict keys $cells] {
+    if {[dict get $cells $name register]} continue
+    set inst [dict get $assigned $name]
+    dict set spare_names $name [$inst getName]
+    if {[[block] findInst $name] ne "NULL"} {
+        error "the base already holds a cell named $name"
+    }
+    $inst rename $name
+}
+
 # Rewires and sinks as the all-layer graft makes them, with the spares as
 # the graft's own cells
 set graft_added [dict values $assigned]
@@ -799,7 +811,7 @@ proc free_spare {master x y {avoid {}}} {
 # Puts SPARE, a buffer or delay cell, between NET and the given loads, and
 # returns what takes it out again.
 proc hang_spare {spare net loads purpose} {
-    global used assigned repair_count repair_lines touched
+    global used assigned repair_count repair_lines touched spare_names
     incr repair_count
     set label "metal_repair_$repair_count"
     dict set used $spare $label
@@ -814,8 +826,10 @@ proc hang_spare {spare net loads purpose} {
         }
     }
     set tie [$input getNet]
+    set spare_name [$spare getName]
+    $spare rename $label
     move_pin $input $net
-    set out_net [odb::dbNet_create [block] $label]
+    set out_net [odb::dbNet_create [block] ${label}_net]
     $output connect $out_net
     touch $out_net
     foreach iterm $loads {
@@ -824,14 +838,15 @@ proc hang_spare {spare net loads purpose} {
     destroy_wires [dict keys $touched]
     global_route -end_incremental
     estimate_parasitics -global_routing
-    lappend repair_lines [format "%-18s %-28s %-22s %3d loads of %s" $label [$spare getName] \
+    dict set spare_names $label $spare_name
+    lappend repair_lines [format "%-18s %-28s %-22s %3d loads of %s" $label $spare_name \
         $purpose [llength $loads] [$net getName]]
-    return [list $label $spare $input $tie $output $out_net $net $loads]
+    return [list $label $spare $input $tie $output $out_net $net $loads $spare_name]
 }
 
 proc unhang_spare {hung} {
-    global used assigned repair_lines touched
-    lassign $hung label spare input tie output out_net net loads
+    global used assigned repair_lines touched spare_names
+    lassign $hung label spare input tie output out_net net loads spare_name
     set touched [dict create]
     global_route -start_incremental
     foreach iterm $loads {
@@ -843,8 +858,10 @@ proc unhang_spare {hung} {
     odb::dbNet_destroy $out_net
     global_route -end_incremental
     estimate_parasitics -global_routing
+    $spare rename $spare_name
     dict unset used $spare
     dict unset assigned $label
+    dict unset spare_names $label
     set repair_lines [lrange $repair_lines 0 end-1]
 }
 
@@ -1044,6 +1061,13 @@ write_db $results/7_metal_global.odb
 detailed_route -output_drc $reports/metal_drc.rpt -verbose 1 {*}[hook_options metal_route]
 set antennas [check_antennas -report_file $reports/metal_antenna.rpt]
 global_connect
+
+# A netlist reader refuses a cell that shares its name with a net.
+foreach inst [dict values $assigned] {
+    if {[[block] findNet [$inst getName]] ne "NULL"} {
+        error "cell [$inst getName] has the name of a net"
+    }
+}
 
 # Nothing but connections and wires may differ from the base.
 set after [cell_snapshot]
