@@ -148,11 +148,25 @@ foreach item $graft_cells {
     lassign $item name cell connections
     dict set cells $name [dict create master $cell register 0 pins $connections]
 }
+# Demand of the change against the free spares, by master
+set demand [dict create]
 foreach name [dict keys $cells] {
-    set master [dict get $cells $name master]
-    if {![dict exists $free $master]} {
-        error "no free spare $master for $name"
+    dict incr demand [dict get $cells $name master]
+}
+set short {}
+set handle [open $reports/metal_inventory.rpt a]
+puts $handle ""
+puts $handle [format "%-24s %6s %6s" master needed free]
+foreach master [lsort [dict keys $demand]] {
+    set count [expr {[dict exists $free $master] ? [llength [dict get $free $master]] : 0}]
+    puts $handle [format "%-24s %6d %6d" $master [dict get $demand $master] $count]
+    if {$count < [dict get $demand $master]} {
+        lappend short "$master ([dict get $demand $master] needed, $count free)"
     }
+}
+close $handle
+if {[llength $short]} {
+    error "too few free spares: [join $short {, }]"
 }
 
 # Readers and drivers of each net that the change makes, by cell
@@ -1150,7 +1164,7 @@ foreach name [lsort [dict keys $assigned]] {
 }
 close $handle
 
-set handle [open $reports/metal.rpt w]
+set handle [open $reports/metal_summary.rpt w]
 puts $handle [format "spares taken         %7d" [dict size $assigned]]
 puts $handle [format "repair spares        %7d" [llength $repair_lines]]
 puts $handle [format "cells added          %7d" $cells_added]

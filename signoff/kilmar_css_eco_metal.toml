@@ -125,10 +125,14 @@ stage  = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan"
 
 # Every cell of the change is a spare of the base, so only metal and via
-# masks change.
+# masks change. The clock tree names its sinks, and the three spare
+# flip-flops that the change takes are renamed after its registers.
 [frozen]
 start  = "$base_dir/6_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+except = ["u_host.leaky$_DFF_PP0_", "u_ionogram.u_leaky_sync.stage1_q$_DFF_PP0_",
+          "u_ionogram.u_leaky_sync.stage2_q$_DFF_PP0_", "spare_*"]
+reason = "u_host.leaky and the two stages of u_ionogram.u_leaky_sync are spare flip-flops of the base (spare_*), renamed after the registers of the resynthesized netlist; each keeps its clock leaf, master and place, so the tree sees a sink leave under the spare's name and come back under the register's. make check-metal-size holds every cell, renamed ones included, to its master and place"
 
 # Hand-off views, committed and rebuilt by make views-eco-metal
 [[rebuilt]]
