@@ -45,7 +45,7 @@ proc cell_snapshot {} {
     }
     return $snapshot
 }
-set before [cell_snapshot]
+set base_cells [cell_snapshot]
 
 # ------------------------------------------------------------------------------
 # Spares
@@ -106,6 +106,21 @@ foreach inst [[block] getInsts] {
     incr spare_count
     if {[spare_free $inst]} {
         dict lappend free $master $inst
+    }
+}
+
+# Tie nets of each free spare's inputs, to which a spare goes back when a
+# cell leaves it
+set spare_ties [dict create]
+dict for {master insts} $free {
+    foreach inst $insts {
+        set ties [dict create]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set ties [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        dict set spare_ties $inst $ties
     }
 }
 if {![dict size $free]} {
@@ -781,6 +796,8 @@ puts "connections: [dict size $touched] nets touched, $rerouted wires removed"
 # and delay cells alone: a buffer takes the far loads of a slow net, a delay
 # cell stands ahead of a pin that misses hold.
 set repair_reach    40.0
+set repair_least_delay 0.3
+set repair_least_gain  0.01
 set max_repairs     40
 set repair_count    0
 set repair_lines    {}
@@ -920,6 +937,91 @@ proc loads_toward {net point driver} {
     return $loads
 }
 
+# Moves a gate of the change from its spare to another free spare of its
+# master: the other spare takes its nets and name, and the first goes back
+# to its own tie nets and spare name.
+proc move_cell {name target} {
+    global assigned used spare_ties spare_names touched kept_flop_pins
+    set source [dict get $assigned $name]
+    set touched [dict create]
+    global_route -start_incremental
+    foreach iterm [$source getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        set other [$target findITerm [$mterm getName]]
+        if {[$iterm isInputSignal]} {
+            move_pin $other $net
+            move_pin $iterm [dict get [dict get $spare_ties $source] [$mterm getName]]
+        } elseif {$net ne "NULL"} {
+            touch $net
+            $iterm disconnect
+            $other connect $net
+        }
+    }
+    set target_name [$target getName]
+    $target rename "${name}_moving"
+    $source rename [dict get $spare_names $name]
+    $target rename $name
+    dict set spare_names $name $target_name
+    dict unset used $source
+    dict set used $target $name
+    dict set assigned $name $target
+    destroy_wires [dict keys $touched]
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    return $source
+}
+
+# Setup by moves: a gate on the worst path through the change goes to the
+# free spare of its master nearest the middle of the cells before and after
+# it on the path, and stays there only where the worst slack gains.
+set max_moves 30
+set move_count 0
+set move_lines {}
+set moved_cells [dict create]
+while {$move_count < $max_moves} {
+    set path [worst_change_path max]
+    if {$path eq "" || [get_property $path slack] >= 0} break
+    set slack [get_property $path slack]
+    set points [get_property $path points]
+    set kept 0
+    for {set index 1} {$index + 1 < [llength $points] && !$kept} {incr index} {
+        set pin [get_property [lindex $points $index] pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || ![dict exists $used $inst]} continue
+        set name [dict get $used $inst]
+        if {![dict exists $cells $name] || [dict get $cells $name register] || [dict exists $moved_cells $name]} continue
+        dict set moved_cells $name 1
+        if {$index < 2} continue
+        set places {}
+        foreach end [list [get_property [lindex $points $index-2] pin] [get_property [lindex $points $index+1] pin]] {
+            if {[get_property $end is_port]} continue
+            set other [[block] findInst [get_full_name [get_property $end instance]]]
+            if {$other ne "NULL" && $other ne $inst} {
+                lappend places [center $other]
+            }
+        }
+        if {[llength $places] < 2} continue
+        lassign [lindex $places 0] x0 y0
+        lassign [lindex $places 1] x1 y1
+        set target [free_spare [dict get $cells $name master] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        if {$target eq "" || [distance [center $target] [center $inst]] < [dbu $repair_reach]} continue
+        incr move_count
+        set source [move_cell $name $target]
+        if {[change_slack max] > $slack + $repair_least_gain} {
+            set kept 1
+            lappend move_lines [format "%-40s %-28s %-14s from %s" $name [dict get $spare_names $name] \
+                "move [format %.3f $slack]" [$source getName]]
+        } else {
+            move_cell $name $source
+        }
+    }
+    if {!$kept} break
+}
+puts "repair: [llength $move_lines] of $move_count moves kept"
+
 # The buffer that lies best between two places, nearer the first
 proc split_spare {from to} {
     global free used split_buffer
@@ -941,8 +1043,6 @@ proc split_spare {from to} {
 # worst slack gains; a short net gains nothing from one, since the buffer's
 # own delay outweighs the load it takes off.
 set tried [dict create]
-set repair_least_delay 0.3
-set repair_least_gain 0.01
 while {$repair_count < $max_repairs} {
     set path [worst_change_path max]
     if {$path eq "" || [get_property $path slack] >= 0} break
@@ -1057,7 +1157,7 @@ for {set round 0} {$repair_count < $max_repairs && $round < $max_repairs} {incr 
 }
 
 set handle [open $reports/metal_repairs.rpt w]
-puts $handle [join $repair_lines \n]
+puts $handle [join [concat $move_lines $repair_lines] \n]
 close $handle
 puts "repair: [llength $repair_lines] spares hung after $repair_count trials"
 
@@ -1084,17 +1184,17 @@ foreach inst [dict values $assigned] {
 }
 
 # Nothing but connections and wires may differ from the base.
-set after [cell_snapshot]
+set final_cells [cell_snapshot]
 set cells_added 0
 set cells_changed 0
-dict for {inst place} $after {
-    if {![dict exists $before $inst]} {
+dict for {inst place} $final_cells {
+    if {![dict exists $base_cells $inst]} {
         incr cells_added
-    } elseif {[dict get $before $inst] ne $place} {
+    } elseif {[dict get $base_cells $inst] ne $place} {
         incr cells_changed
     }
 }
-set cells_removed [expr {[dict size $before] + $cells_added - [dict size $after]}]
+set cells_removed [expr {[dict size $base_cells] + $cells_added - [dict size $final_cells]}]
 write_outputs 7_metal
 
 # ------------------------------------------------------------------------------
