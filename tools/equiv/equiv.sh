@@ -7,8 +7,7 @@
 #        tools/equiv/equiv.sh synth
 #        tools/equiv/equiv.sh fails SED_SCRIPT
 # Reads EQUIV_NETLIST, EQUIV_PLACE_DB (not in synth) and EQUIV_DIR, optionally
-# EQUIV_THREADS, EQUIV_BUDGET and EQUIV_SPARES (a pattern of free spare cells
-# that the functional copy leaves out), and runs from the repository root.
+# EQUIV_THREADS and EQUIV_BUDGET, and runs from the repository root.
 set -euo pipefail
 
 mode=${1:?prove or fails}
@@ -60,7 +59,7 @@ cp -p "$netlist" "$snap/synth.v"
 # eqcheck refuses a path through a symbolic link and inputs in its own folder,
 # so every input is copied to run/in below the real path of the work folder.
 write_netlist() {
-  NETLIST_SOURCE=$1 NETLIST_FULL=$2 NETLIST_FUNC=$3 NETLIST_SPARES=${EQUIV_SPARES:-} \
+  NETLIST_SOURCE=$1 NETLIST_FULL=$2 NETLIST_FUNC=$3 \
     laypnr -exit tools/equiv/write_netlists.tcl > "$4" 2>&1 || { tail -20 "$4"; fail "netlist writer, see $4"; }
 }
 write_netlist "$snap/synth.v" "" "$run/in/synth.v" "$work/write_synth.log"

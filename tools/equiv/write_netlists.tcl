@@ -43,43 +43,4 @@ foreach bterm [$block getBTerms] {
 if {$removed != 32} {
     error "expected 32 scan_out ports, found $removed"
 }
-
-# Free spare cells that NETLIST_SPARES names are taken out too, their tie
-# cells aside, which may still give a used spare a constant. A free spare
-# flip-flop sits in a scan chain, and eqcheck refuses a register pin that
-# rests on a register without a partner, so the scan input that it fed is
-# tied low in the copy; with scan_en held 0 nothing reads it.
-if {[info exists ::env(NETLIST_SPARES)] && $::env(NETLIST_SPARES) ne ""} {
-    lassign $tie_low tie_cell tie_pin
-    set low ""
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $tie_cell} {
-            set low [[$inst findITerm $tie_pin] getNet]
-            break
-        }
-    }
-    set spares 0
-    set orphans {}
-    foreach inst [$block getInsts] {
-        if {![string match $::env(NETLIST_SPARES) [$inst getName]] ||
-            [string match *tie* [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend orphans [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $inst
-        incr spares
-    }
-    foreach net $orphans {
-        foreach iterm [$net getITerms] {
-            if {$low eq "" || $low eq "NULL"} {
-                error "no $tie_cell to tie the loads of [$net getName]"
-            }
-            $iterm disconnect
-            $iterm connect $low
-        }
-    }
-    puts "functional copy: $spares free spare cells taken out, [llength $orphans] of their nets tied low"
-}
 write_verilog $func_file
