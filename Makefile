@@ -50,7 +50,7 @@ FLOOR_IN    = $(NETLIST) $(FLOW_COMMON) $(SDC_FILES) flow/floorplan.tcl \
 SCAN_IN     = $(RESULTS)/2_1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
 GRID_IN     = $(RESULTS)/2_2_scan.odb $(FLOW_COMMON) flow/grid.tcl
 PLACE_IN    = $(RESULTS)/2_3_grid.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl \
-              flow/scan_stitch.tcl flow/interface.tcl flow/trees.tcl
+              flow/scan_stitch.tcl flow/interface.tcl flow/trees.tcl flow/spares.tcl flow/spare_pools.tcl
 ROUTE_IN    = $(RESULTS)/4_balance.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl flow/channels.tcl \
               $(wildcard signoff/pending)
 ECO_IN      = $(RESULTS)/5_route.odb $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl

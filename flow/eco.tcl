@@ -128,6 +128,38 @@ global_route -end_incremental
 detailed_route -output_drc $reports/final_drc.rpt -verbose 1
 filler_placement $filler_cells
 global_connect
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Every spare keeps the master, place and orientation that placement gave
+# it, or the layout is not written.
+set spare_list [odb::dbStringProperty_find [block] spare_cells]
+if {$spare_list eq "NULL"} {
+    error "the layout holds no list of spare cells"
+}
+set spare_faults {}
+set spare_count 0
+foreach line [split [$spare_list getValue] \n] {
+    lassign $line name master x y orient
+    incr spare_count
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        lappend spare_faults "$name is gone"
+        continue
+    }
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] ne $master} {
+        lappend spare_faults "$name is [[$inst getMaster] getName], not $master"
+    }
+    if {[$box xMin] != $x || [$box yMin] != $y || [$inst getOrient] ne $orient} {
+        lappend spare_faults "$name stands at [$box xMin] [$box yMin] [$inst getOrient], not $x $y $orient"
+    }
+}
+if {[llength $spare_faults]} {
+    error "[llength $spare_faults] of $spare_count spare cells changed: [join [lrange $spare_faults 0 4] {; }]"
+}
+puts "spare cells: $spare_count kept their masters and places"
 write_outputs 6_eco
 
 # ------------------------------------------------------------------------------

@@ -7,6 +7,7 @@ source flow/common.tcl
 source flow/scan_stitch.tcl
 source flow/interface.tcl
 source flow/trees.tcl
+source flow/spare_pools.tcl
 
 load_views
 read_db $::env(GRID_DB)
@@ -46,19 +47,44 @@ global_placement -density $place_density
 
 # Room for the late change: a square of the planned area is kept free of cells
 # at the centre of the ionogram's read-modify-write stage until the fillers go
-# in, so that the change's gates find sites beside the stage.
-proc room_square {} {
+# in, so that the change's gates find sites beside the stage. The blockage
+# also holds the ionogram's spare pool on one side of the square, so that
+# the pool does not take the square's sites.
+proc pool_width {height} {
+    global spare_pools spare_pool_slack
+    set width 0
+    dict for {master count} [dict get $spare_pools iono] {
+        incr width [expr {$count * [[[ord::get_db] findMaster $master] getWidth]}]
+    }
+    set site [[lindex [[block] getRows] 0] getSite]
+    set rows [expr {$height / [$site getHeight] - 1}]
+    set width [expr {int(ceil($width * (1.0 + $spare_pool_slack) / $rows))}]
+    return [expr {(($width + [$site getWidth] - 1) / [$site getWidth]) * [$site getWidth]}]
+}
+
+# The square and the pool's part beside it on the side given, as two boxes
+proc room_square {side} {
     global eco_room_cells eco_cell_area eco_room_shift
     lassign [stage_centroid] stage_x stage_y
     set half [dbu [expr {sqrt($eco_room_cells * $eco_cell_area) / 2.0}]]
     set x_low [expr {$stage_x - $half}]
     set x_high [expr {$stage_x + $half}]
-    # Rows that run across the square's width; bands without rows (a
+    set pool [pool_width [expr {2 * $half}]]
+    if {$side eq "west"} {
+        set pool_low [expr {$x_low - $pool}]
+        set pool_high $x_low
+    } else {
+        set pool_low $x_high
+        set pool_high [expr {$x_high + $pool}]
+    }
+    set block_low [expr {min($x_low, $pool_low)}]
+    set block_high [expr {max($x_high, $pool_high)}]
+    # Rows that run across the blockage's width; bands without rows (a
     # memory's halo, the pin channels) hold no sites.
     set spans {}
     foreach row [[block] getRows] {
         set box [$row getBBox]
-        if {[$box xMin] <= $x_low && [$box xMax] >= $x_high} {
+        if {[$box xMin] <= $block_low && [$box xMax] >= $block_high} {
             lappend spans [list [$box yMin] [$box yMax]]
         }
     }
@@ -81,14 +107,32 @@ proc room_square {} {
                     puts [format "room square moved %+.2f um off a band without rows" \
                         [microns [expr {$sign * $step * $height}]]]
                 }
-                return [odb::dbBlockage_create [block] $x_low $y_low $x_high $y_high]
+                return [list [list $x_low $y_low $x_high $y_high] [list $pool_low $y_low $pool_high $y_high]]
             }
         }
     }
     error "no rows cover the room square within $eco_room_shift rows of the stage"
 }
 
-set room [room_square]
+proc keep_room {square pool} {
+    lassign $square x_low y_low x_high y_high
+    lassign $pool pool_low pool_y_low pool_high
+    puts [format "room square at %.2f %.2f, spare pool from %.2f to %.2f" \
+        [microns $x_low] [microns $y_low] [microns $pool_low] [microns $pool_high]]
+    return [odb::dbBlockage_create [block] [expr {min($x_low, $pool_low)}] $y_low \
+        [expr {max($x_high, $pool_high)}] $y_high]
+}
+
+proc overlap_area {first second} {
+    lassign $first a_x_low a_y_low a_x_high a_y_high
+    lassign $second b_x_low b_y_low b_x_high b_y_high
+    set dx [expr {min($a_x_high, $b_x_high) - max($a_x_low, $b_x_low)}]
+    set dy [expr {min($a_y_high, $b_y_high) - max($a_y_low, $b_y_low)}]
+    return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+
+lassign [room_square $spare_pool_side] room_box pool_box
+set room [keep_room $room_box $pool_box]
 
 stitch_scan_chains
 
@@ -102,8 +146,27 @@ release_interface_flops $interface
 # side: in run r13 and on the gcell-aligned layout their centroid ended 80 um
 # east of it, with half of the room farther than 80 um from them. The square
 # moves to where they now stand, and the detailed placement below clears it.
+# The pool goes beside it on the side where the timed placement kept more
+# room free: a pool on logic that the detailed placement had to push away
+# drove the adder stage's sums over 200 um to their flip-flops, 0.27 ns
+# slower.
+set kept [list $room_box $pool_box]
 odb::dbBlockage_destroy $room
-set room [room_square]
+set best {}
+foreach side {west east} {
+    lassign [room_square $side] square pool
+    set free [expr {[overlap_area $pool [lindex $kept 0]] + [overlap_area $pool [lindex $kept 1]]}]
+    if {$best eq "" || $free > [lindex $best 0]} {
+        set best [list $free $square $pool]
+    }
+}
+lassign $best kept_area room_box pool_box
+set room [keep_room $room_box $pool_box]
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+source flow/spares.tcl
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -133,6 +196,8 @@ set handle [open $reports/place.rpt w]
 puts $handle [format "cell area at start    %.0f um2" $cell_area]
 puts $handle [format "free core area        %.0f um2" $free_area]
 puts $handle [format "utilization at start  %.1f %%" [expr {100.0 * $start_utilization}]]
+puts $handle [format "spare cell area       %.0f um2" $spare_total]
+puts $handle [format "with spares           %.1f %%" [expr {100.0 * $spare_utilization}]]
 puts $handle [format "cells placed         %7d" [llength [[block] getInsts]]]
 slack_table $handle "setup, as repaired"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/place_setup_repair.rpt

@@ -215,6 +215,40 @@ set hang_wire_delay      0.00016
 set wire_price           0.0005
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Clusters for a metal-only change stand on a square grid over the rows. A
+# cluster holds one of each logic type and three low ties (20 inputs at a
+# tie fanout of 8); every third cluster, by (i + j) mod 3 == 0, also holds a
+# scan flip-flop with its reset on a high tie, so every cluster is one pitch
+# from a flip-flop. A flip-flop's data input shares a low tie.
+set spare_pitch          120.0
+set spare_cluster_cells  {
+    sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_xnor2_1
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_dlygate4sd3_1
+}
+set spare_flop           sg13g2_sdfrbpq_1
+set spare_flop_ties      {D low RESET_B high}
+set spare_flop_period    3
+set spare_tie_fanout     8
+set spare_cluster_width  20.0
+set spare_move_limit     60.0
+# The pools (flow/spare_pools.tcl) are sized from the leaky revision's cells.
+# The ionogram pool widens the room square on one side by its area and this
+# slack, at global placement on the side to which the stage then moves (80
+# um east in run r13); the host pool stands within the reach of the control
+# register, whose clock gate also clocks the pool's flip-flops.
+set spare_pool_side      east
+set spare_pool_slack     0.1
+set spare_pool_reach     120.0
+set spare_host_register  {^u_host\.run_copy\M}
+# Workload power of run r21 and the release 1.2 cap, with the clock power
+# of one spare flip-flop at 128 MHz, in mW
+set spare_power_base     137.4
+set spare_power_cap      139.0
+set spare_flop_power     0.0065
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # Hold into the SRAMs needs a margin at the fast corner.

@@ -57,12 +57,20 @@ verdict outline [expr {$frozen && [$die xMin] == 0 && [$die yMin] == 0 && $width
         $width $height [expr {$width * $height}] $die_width $die_height $max_die_area]
 
 # Cells that placement added (port and repair buffers) are told apart by
-# their source; tie cells were split before placement and count.
+# their source; tie cells were split before placement and count, and so do
+# the spare cells.
 set start_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst $cells {
     set master [$inst getMaster]
     if {[$inst getSourceType] eq "TIMING" && ![string match sg13g2_tie* [$master getName]]} continue
-    set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set start_area [expr {$start_area + $area}]
+    if {[regexp {^spare_(c\d+_\d+|pool_(iono|host)_\d+)_} [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_count
+    }
 }
 set free_area 0.0
 foreach row [$block getRows] {
@@ -74,6 +82,12 @@ set utilization [expr {$start_area / $free_area}]
 verdict utilization [expr {$utilization <= $target_utilization + 0.01}] \
     [format "%.1f %% at the start of placement, of %.0f um2 outside macros and halos (target %.0f %%, at most %.0f %%)" \
         [expr {100 * $utilization}] $free_area [expr {100 * $target_utilization}] [expr {100 * $target_utilization + 1}]]
+
+# The spares were sized to stay below the target itself.
+verdict spares [expr {$spare_count > 0 && $utilization < $target_utilization}] \
+    [format "%.2f %% at the start of placement with %d spare cells of %.0f um2 counted (%.2f %% without), below %.0f %%" \
+        [expr {100 * $utilization}] $spare_count $spare_area [expr {100 * ($start_area - $spare_area) / $free_area}] \
+        [expr {100 * $target_utilization}]]
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -1,0 +1,46 @@
+# ==============================================================================
+# spares.mk
+# Spare pools and the spare cell check
+# ==============================================================================
+
+SPARE_DIR        ?= build/spares
+SPARE_CELLS      ?= build/leaky/reports/leaky_size.rpt
+SPARE_CELLS_DEF  ?= build/leaky/7_leaky.def
+SPARE_POOLS      := flow/spare_pools.tcl
+SPARE_LEFS        = $(GDS_LEFS)
+
+.PHONY: spare-pools check-spare-pools check-spare-pools-fails
+
+# ------------------------------------------------------------------------------
+# Pools
+# ------------------------------------------------------------------------------
+# The pools are sized from the leaky revision's cell list as it stands in the
+# build; neither target builds that revision.
+spare_pools = python3 scripts/spare_pools.py --cells $(1) --def $(SPARE_CELLS_DEF) \
+    --lef $(SPARE_LEFS) --tcl $(2) --report $(3)
+
+spare-pools:
+	@mkdir -p $(SPARE_DIR)
+	$(call spare_pools,$(SPARE_CELLS),$(SPARE_POOLS),$(SPARE_DIR)/spare_pools.rpt)
+
+check-spare-pools:
+	@mkdir -p $(SPARE_DIR)
+	$(call spare_pools,$(SPARE_CELLS),$(SPARE_DIR)/spare_pools.tcl,$(SPARE_DIR)/spare_pools.rpt)
+	@if ! cmp -s $(SPARE_POOLS) $(SPARE_DIR)/spare_pools.tcl; then \
+	    diff $(SPARE_POOLS) $(SPARE_DIR)/spare_pools.tcl || true; \
+	    echo "FAIL spare_pools: $(SPARE_POOLS) differs from the pools of $(SPARE_CELLS)"; exit 1; \
+	fi
+	@echo "PASS spare_pools: $(SPARE_POOLS) is the generator's output for $(SPARE_CELLS)"
+
+# A cell list with a cell that maps onto no spare type must fail.
+check-spare-pools-fails:
+	@mkdir -p $(SPARE_DIR)
+	sed -f tests/cases/spare_unmapped_cell.sed $(SPARE_CELLS) > $(SPARE_DIR)/unmapped_cells.rpt
+	@if cmp -s $(SPARE_CELLS) $(SPARE_DIR)/unmapped_cells.rpt; then \
+	    echo "tests/cases/spare_unmapped_cell.sed changed nothing in $(SPARE_CELLS)"; exit 1; fi
+	@if $(call spare_pools,$(SPARE_DIR)/unmapped_cells.rpt,$(SPARE_DIR)/unmapped.tcl,$(SPARE_DIR)/unmapped.rpt) \
+	    > $(SPARE_DIR)/unmapped.log 2>&1; then \
+	    echo "spare_pools.py passed a cell that maps onto no spare type"; exit 1; \
+	else \
+	    grep -m1 "FAIL" $(SPARE_DIR)/unmapped.log; \
+	fi
