@@ -13,6 +13,7 @@ EQUIV_BUDGET    ?= 540
 LAYOUT_DB       := $(RESULTS)/6_eco.odb
 SCAN_REPORT     := $(REPORTS)/scan_chains.rpt
 EQUIV_BAD_CASE  := tests/cases/equiv_gate_swap.sed
+EQUIV_SPARE_CASE := tests/cases/equiv_spare_drives_port.sed
 SCAN_BAD_CASE   := tests/cases/scan_cut_link.sed
 XCHECK_BAD_TOP  := tests/cases/xcheck_bad_top.sv
 
@@ -24,7 +25,7 @@ SCAN_ENV = SCAN_PLACE_DB=$(LAYOUT_DB) SCAN_REPORT=$(SCAN_REPORT) SCAN_THREADS=$(
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
-.PHONY: equiv equiv-synth equiv-fails scan-shift scan-shift-fails xcheck xcheck-fails
+.PHONY: equiv equiv-synth equiv-fails equiv-spares-fails scan-shift scan-shift-fails xcheck xcheck-fails
 
 equiv: $(NETLIST) $(LAYOUT_DB)
 	$(EQUIV_ENV) EQUIV_DIR=$(CHECKS_DIR)/equiv tools/equiv/equiv.sh prove
@@ -36,6 +37,11 @@ equiv-synth: $(NETLIST)
 # A routed netlist with one gate changed must be found not equivalent.
 equiv-fails: $(NETLIST) $(LAYOUT_DB)
 	$(EQUIV_ENV) EQUIV_DIR=$(CHECKS_DIR)/equiv_fails tools/equiv/equiv.sh fails $(EQUIV_BAD_CASE)
+
+# A routed netlist whose spare inverter drives the interrupt port must be
+# found not equivalent to the one without spares.
+equiv-spares-fails: $(NETLIST) $(LAYOUT_DB)
+	$(EQUIV_ENV) EQUIV_DIR=$(CHECKS_DIR)/equiv_spares_fails tools/equiv/equiv.sh fails_spares $(EQUIV_SPARE_CASE)
 
 # ------------------------------------------------------------------------------
 # Scan shift

@@ -6,6 +6,7 @@
 # Usage: tools/equiv/equiv.sh prove
 #        tools/equiv/equiv.sh synth
 #        tools/equiv/equiv.sh fails SED_SCRIPT
+#        tools/equiv/equiv.sh fails_spares SED_SCRIPT
 # Reads EQUIV_NETLIST, EQUIV_PLACE_DB (not in synth) and EQUIV_DIR, optionally
 # EQUIV_THREADS and EQUIV_BUDGET, and runs from the repository root.
 set -euo pipefail
@@ -59,11 +60,12 @@ cp -p "$netlist" "$snap/synth.v"
 # eqcheck refuses a path through a symbolic link and inputs in its own folder,
 # so every input is copied to run/in below the real path of the work folder.
 write_netlist() {
-  NETLIST_SOURCE=$1 NETLIST_FULL=$2 NETLIST_FUNC=$3 \
+  NETLIST_SOURCE=$1 NETLIST_FULL=$2 NETLIST_FUNC=$3 NETLIST_SPARES=$5 \
     laypnr -exit tools/equiv/write_netlists.tcl > "$4" 2>&1 || { tail -20 "$4"; fail "netlist writer, see $4"; }
 }
-write_netlist "$snap/synth.v" "" "$run/in/synth.v" "$work/write_synth.log"
-[[ $mode == synth ]] || write_netlist "$snap/place.odb" "$run/in/place_full.v" "$run/in/place.v" "$work/write_place.log"
+write_netlist "$snap/synth.v" "" "$run/in/synth.v" "$work/write_synth.log" ""
+[[ $mode == synth ]] || write_netlist "$snap/place.odb" "$run/in/place_full.v" "$run/in/place.v" \
+  "$work/write_place.log" "$run/in/place_spares.v"
 
 liberty=()
 while read -r lib; do
@@ -80,7 +82,7 @@ liberty_list=${liberty_list//,/, }
 
 make_job() {
   sed -e "s|@LIBERTY@|$liberty_list|" -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" \
-      -e "s|@PLACED@|$2|" "tools/equiv/$1.yaml.in" > "$run/$1.yaml"
+      -e "s|@PLACED@|$2|" -e "s|@SPARES@|${3:-place_spares.v}|" "tools/equiv/$1.yaml.in" > "$run/$1.yaml"
 }
 
 # Runs one job in the real folder and keeps its exit code and time.
@@ -112,6 +114,21 @@ if [[ $mode == fails ]]; then
     exit 0
   fi
   fail "the changed netlist was not found not equivalent (exit $job_code)"
+fi
+if [[ $mode == fails_spares ]]; then
+  [[ -s $mutation ]] || fail "missing sed script $mutation"
+  sed -f "$mutation" "$run/in/place_spares.v" > "$run/in/place_spares_bad.v"
+  if cmp -s "$run/in/place_spares.v" "$run/in/place_spares_bad.v"; then
+    fail "$mutation changed nothing"
+  fi
+  diff "$run/in/place_spares.v" "$run/in/place_spares_bad.v" | sed 's/^/equiv: changed /' || true
+  make_job spares_place place.v place_spares_bad.v
+  run_job spares_place
+  if [[ $job_code -eq 1 && $job_verdict == *"NOT-EQUIVALENT"* ]]; then
+    echo "equiv-spares-fails: PASS, the netlist with a spare that drives a port was found not equivalent"
+    exit 0
+  fi
+  fail "the netlist with a spare that drives a port was not found not equivalent (exit $job_code)"
 fi
 [[ $mode == prove || $mode == synth ]] || fail "unknown mode $mode"
 
@@ -148,7 +165,8 @@ make_job rtl_synth ""
 jobs=(rtl_synth)
 if [[ $mode == prove ]]; then
   make_job synth_place place.v
-  jobs+=(synth_place)
+  make_job spares_place place.v
+  jobs+=(synth_place spares_place)
 fi
 failed=0
 for job in "${jobs[@]}"; do
@@ -159,5 +177,5 @@ done
 if [[ $mode == synth ]]; then
   echo "equiv: PASS, synthesized netlist equivalent to the RTL with scan_en and scan_mode at 0"
 else
-  echo "equiv: PASS, routed netlist equivalent to the RTL with scan_en and scan_mode at 0"
+  echo "equiv: PASS, routed netlist equivalent to the RTL with scan_en and scan_mode at 0, spare cells unread"
 fi
