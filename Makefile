@@ -322,13 +322,17 @@ ci:
 	$(MAKE) check-floorplan-fails
 	$(MAKE) equiv
 	$(MAKE) equiv-fails
+	$(MAKE) equiv-spares-fails
 	$(MAKE) scan-shift
 	$(MAKE) scan-shift-fails
 	$(MAKE) xcheck
 	$(MAKE) xcheck-fails
+	$(MAKE) check-spares
+	$(MAKE) check-spares-fails
 	$(MAKE) leaky-eco
 	$(MAKE) check-leaky-size
 	$(MAKE) check-leaky-size-fails
+	$(MAKE) check-spare-pools-fails
 	$(MAKE) check-leaky-frozen
 	$(MAKE) check-leaky-frozen-fails
 	$(MAKE) signoff-verdict-fails
@@ -340,7 +344,8 @@ ci:
 # line; the target prints both and fails if either half failed.
 SIGNOFF_CHECKS := check-route check-floorplan check-floorplan-fails check-clocks check-clocks-fails \
                   check-adder-stage check-adder-stage-fails equiv scan-shift xcheck \
-                  check-eco-room check-eco-room-fails hold-cells check-views check-views-fails
+                  check-eco-room check-eco-room-fails hold-cells check-views check-views-fails \
+                  check-spares check-spares-fails
 
 # The run's figures are recorded in runs/signoff.csv; SIGNOFF_RECORD= leaves
 # the record as committed.

@@ -44,3 +44,38 @@ check-spare-pools-fails:
 	else \
 	    grep -m1 "FAIL" $(SPARE_DIR)/unmapped.log; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Spare cells of the routed layout
+# ------------------------------------------------------------------------------
+SPARE_DEF        ?= $(RESULTS)/6_eco.def
+SPARE_PLAN       ?= $(REPORTS)/spares.rpt
+SPARE_CLUSTER    ?= c1_20
+
+.PHONY: check-spares check-spares-fails
+
+spare_check = python3 scripts/check_spares.py --def $(1) --lef $(SPARE_LEFS) --settings $(SETTINGS) \
+    --pools $(SPARE_POOLS) --plan $(SPARE_PLAN) --report $(2)
+
+check-spares: eco
+	@mkdir -p $(SPARE_DIR)
+	$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/check_spares.rpt) 2>&1 | tee $(SPARE_DIR)/check_spares.log
+
+# A layout without one cluster and one with a spare's output on a net of the
+# design must fail.
+check-spares-fails: eco
+	@mkdir -p $(SPARE_DIR)
+	python3 tests/cases/spare_bad_layouts.py --def $(SPARE_DEF) --cluster $(SPARE_CLUSTER) \
+	    --removed $(SPARE_DIR)/cluster_removed.def --driven $(SPARE_DIR)/output_driven.def
+	@if $(call spare_check,$(SPARE_DIR)/cluster_removed.def,$(SPARE_DIR)/cluster_removed.rpt) \
+	    > $(SPARE_DIR)/cluster_removed.log 2>&1; then \
+	    echo "check-spares passed a layout without cluster $(SPARE_CLUSTER)"; exit 1; \
+	else \
+	    grep -m1 "FAIL inventory" $(SPARE_DIR)/cluster_removed.log; \
+	fi
+	@if $(call spare_check,$(SPARE_DIR)/output_driven.def,$(SPARE_DIR)/output_driven.rpt) \
+	    > $(SPARE_DIR)/output_driven.log 2>&1; then \
+	    echo "check-spares passed a layout with a spare driving a net"; exit 1; \
+	else \
+	    grep -m1 "FAIL open_outputs" $(SPARE_DIR)/output_driven.log; \
+	fi
