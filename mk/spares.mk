@@ -6,6 +6,7 @@
 SPARE_DIR        ?= build/spares
 SPARE_CELLS      ?= build/leaky/reports/leaky_size.rpt
 SPARE_CELLS_DEF  ?= build/leaky/7_leaky.def
+SPARE_METAL_GRAFT ?= build/eco_metal/graft.tcl
 SPARE_POOLS      := flow/spare_pools.tcl
 SPARE_LEFS        = $(GDS_LEFS)
 
@@ -14,10 +15,11 @@ SPARE_LEFS        = $(GDS_LEFS)
 # ------------------------------------------------------------------------------
 # Pools
 # ------------------------------------------------------------------------------
-# The pools are sized from the leaky revision's cell list as it stands in the
-# build; neither target builds that revision.
+# The pools are sized from the leaky revision's cell list and the metal-only
+# graft as they stand in the build; neither target builds them. The committed
+# pools come from the leaky revision on the release-1.1 base (303 cells).
 spare_pools = python3 scripts/spare_pools.py --cells $(1) --def $(SPARE_CELLS_DEF) \
-    --lef $(SPARE_LEFS) --tcl $(2) --report $(3)
+    --lef $(SPARE_LEFS) --metal-graft $(SPARE_METAL_GRAFT) --tcl $(2) --report $(3)
 
 spare-pools:
 	@mkdir -p $(SPARE_DIR)
