@@ -20,6 +20,16 @@ set func_sdc        $::env(LEAKY_SDC)
 load_views
 read_db $::env(BASE_DB)
 load_timing
+
+# The base keeps its logic spares from every change. The revision frees them
+# here and keeps again, before it writes, those that it left free.
+set kept_spares {}
+foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend kept_spares $inst
+    }
+}
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -1195,6 +1205,11 @@ dict for {inst place} $final_cells {
     }
 }
 set cells_removed [expr {[dict size $base_cells] + $cells_added - [dict size $final_cells]}]
+foreach inst $kept_spares {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 write_outputs 7_metal
 
 # ------------------------------------------------------------------------------
