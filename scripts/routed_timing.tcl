@@ -109,12 +109,31 @@ proc load_routed {libs threads} {
         set_propagated_clock [all_clocks]
     }
 
-    with_output_to_variable text report_parasitic_annotation
+    # The timer lists an output on no net, such as a spare cell's, as a driver
+    # without parasitics, so those are counted apart.
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
     set net_count [llength [$block getNets]]
     if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $text -> unannotated partial]} {
         lassign [list $net_count $net_count] unannotated partial
     }
+    set open 0
+    set listing 0
+    foreach line [split $text \n] {
+        if {[regexp {^Found \d+ (\S+)} $line -> kind]} {
+            set listing [expr {$kind eq "unannotated"}]
+            continue
+        }
+        set pin [string trim $line]
+        if {!$listing || $pin eq "" || [string first / $pin] < 0} continue
+        set pins [get_pins -quiet $pin]
+        if {![llength $pins]} continue
+        set nets [get_nets -quiet -of_objects $pins]
+        if {![llength $nets] || $nets eq "NULL"} {
+            incr open
+        }
+    }
+    set unannotated [expr {$unannotated - $open}]
     verdict parasitics [expr {$unannotated < 0.01 * $net_count && $partial == 0}] \
-        "$unannotated of $net_count nets without parasitics, $partial in part ($renamed nets renamed)"
+        "$unannotated of $net_count nets without parasitics, $partial in part ($renamed nets renamed, $open open outputs)"
     return $block
 }
