@@ -11,6 +11,7 @@ source flow/common.tcl
 # Sign-off's slow corner takes the extracted capacitance 12 % up, so loads
 # are repaired with that much and a little more in hand.
 set cap_margin      15
+set setup_margin    0.45
 set slew_margin     15
 set filler_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -44,24 +45,40 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# An output port meets logic only through a buffer. The balance stage's scan
+# A port meets logic only through a buffer. The balance stage's scan
 # reorder ties each scan_out port to its chain's new last flip-flop, which
 # drops the port buffer of the placement, and where that flip-flop also
 # drives logic the port shares its net (scan_out[5] to [8] in run r21,
-# failed by sign-off's electrical check). Such a port gets a buffer again,
-# beside its pin.
+# failed by sign-off's electrical check). Setup repair can also take the
+# buffer of an input port into its own rebuffering (ahb_hwdata[0] once the
+# spares were in). Such a port gets a buffer again. An output's buffer
+# stands beside the net's driver, so that the long way to the south edge
+# lies behind the buffer, where repair can cut it: a buffer beside the pin
+# of scan_out[28] left 4.1 mm of the chain's last net in front of it, which
+# sign-off read at 3.09 ns of slew.
+proc is_repeater_pin {iterm} {
+    return [regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]
+}
+
 set port_buffers 0
 foreach bterm [[block] getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    set loads 0
+    set loads {}
+    set driver NULL
+    set logic 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            incr loads
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            lappend loads $iterm
+            if {![is_repeater_pin $iterm]} {
+                set logic 1
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            set driver $iterm
         }
     }
-    if {!$loads} continue
+    if {[$bterm getIoType] eq "OUTPUT" ? ![llength $loads] : !$logic} continue
     set name [$bterm getName]
     set stem [regsub -all {[^A-Za-z0-9_]} $name _]
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_buffer] ${stem}_port_buffer]
@@ -69,18 +86,37 @@ foreach bterm [[block] getBTerms] {
     set outside [odb::dbNet_create [block] ${stem}_port]
     $bterm disconnect
     $bterm connect $outside
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $outside
-    set pin [$bterm getBBox]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $outside
+        set place [expr {$driver ne "NULL" ? [$driver getBBox] : [$bterm getBBox]}]
+    } else {
+        [$buffer findITerm A] connect $outside
+        [$buffer findITerm X] connect $net
+        set place [$bterm getBBox]
+    }
     set master [$buffer getMaster]
-    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}] \
-        [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+    $buffer setLocation [expr {([$place xMin] + [$place xMax]) / 2 - [$master getWidth] / 2}] \
+        [expr {([$place yMin] + [$place yMax]) / 2 - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     incr port_buffers
 }
 puts "port buffers put back: $port_buffers"
 
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+
+# Setup is repaired once more on the routed wires where the worst path
+# misses a margin. Only misses were repaired after the balance stage, and
+# with the spare cells in the routed layout read 0.18 ns on the adder stage
+# and a transform path that the earlier estimates had put above 0.4 ns; the
+# repair brought it to 0.48 ns, 0.48 ns at sign-off too.
+run_hook report
+set setup_slack [worst_slack -max]
+puts [format "setup slack before the repair %.3f ns" $setup_slack]
+run_hook repair
+if {$setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 
 # A slew repair can speed up a flip-flop whose long scan link had met the
 # hold of a memory input on its own (u_detector.word[14] into a detector
