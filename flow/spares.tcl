@@ -183,8 +183,8 @@ proc tied_pins {master} {
     return $pins
 }
 
-# Items in order, each {master tie_index_or_-1}, with every tie ahead of the
-# first cell that it holds, and the links {item pin tie_item}.
+# The masters of a group with their ties, each tie ahead of the first cell
+# that it holds, and the links {item pin tie_item} between them.
 proc plan_ties {masters} {
     global spare_tie_fanout tie_low tie_high
     set items {}
@@ -723,6 +723,8 @@ puts $handle [format "  free row area                %10.0f um2" $free_area]
 puts $handle [format "  cell area at start           %10.0f um2  %5.2f %%" $cell_area [expr {100 * $cell_area / $free_area}]]
 puts $handle [format "  cap                          %10.0f um2  %5.2f %% (below)" \
     [expr {$target_utilization * $free_area}] [expr {100 * $target_utilization}]]
+puts $handle [format "  grid points the rows hold    %10.0f      free row area over the pitch squared" \
+    [expr {$free_area / ($spare_pitch * $spare_pitch)}]]
 puts $handle [format "  clusters                     %10.0f um2  %d clusters, %d cells, mean %.1f um2" \
     $cluster_area [llength $cluster_report] [llength $cluster_insts] [expr {$cluster_area / max(1, [llength $cluster_report])}]]
 puts $handle [format "  ionogram pool                %10.0f um2  %d cells" $iono_area [llength $iono_insts]]

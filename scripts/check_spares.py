@@ -501,15 +501,15 @@ def main():
             detail = f"{name} hangs on no tree leaf"
         if not ok:
             clock_faults.append(detail)
-        kind = "the ionogram pool, ungated clk_sample" if match.group(4) == "iono" else \
-            "the host pool, control register's gate" if match.group(4) == "host" else \
-            f"clusters, {port}{' gated' if gates else ''}"
+        kind = "of the ionogram pool on ungated clk_sample" if match.group(4) == "iono" else \
+            "of the host pool on the control register's gate" if match.group(4) == "host" else \
+            f"of clusters on {'gated ' if gates else ''}{port}"
         leaves[kind] += 1
         if netlist.root_port(name, "SCE") != "scan_en":
             enable_faults.append(f"{name}/SCE reaches no scan_en")
     checks.verdict("flop_clocks", not clock_faults,
                    "; ".join(clock_faults[:3]) if clock_faults else
-                   f"{len(flops)} flip-flops on tree leaves: " + ", ".join(f"{k} {v}" for k, v in sorted(leaves.items())))
+                   f"{len(flops)} flip-flops on tree leaves: " + ", ".join(f"{v} {k}" for k, v in sorted(leaves.items())))
     checks.verdict("scan_enable", not enable_faults,
                    "; ".join(enable_faults[:3]) if enable_faults else f"{len(flops)} flip-flops on the scan enable tree")
 
