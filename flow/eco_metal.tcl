@@ -15,7 +15,15 @@ set split_buffer    sg13g2_buf_4
 set hold_cell       sg13g2_dlygate4sd3_1
 set kept_flop_pins  {CLK SCD SCE}
 set leaf_limit      $tree_fanout
+set fanout_limit    $::env(MAX_FANOUT)
 set func_sdc        $::env(LEAKY_SDC)
+
+# Sign-off's slow corner reads a load about 15 % above this extraction (323 fF
+# for 282 fF on u_detector.pw_power[5] of the spare base), so a load is held
+# to 85 % of its limit here. Only nets that span more than load_span can come
+# near a limit.
+set load_margin     15
+set load_span       400.0
 
 load_views
 read_db $::env(BASE_DB)
@@ -37,6 +45,102 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $thread_count
 run_hook route
 
+# ------------------------------------------------------------------------------
+# Electrical limits
+# ------------------------------------------------------------------------------
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Driver pins of long nets whose load passes the margin, as
+# {name iterm limit_pf load_pf}, with no iterm for a port
+proc heavy_loads {} {
+    global load_margin load_span reports
+    set file $reports/metal_load_net.rpt
+    set heavy {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [net_span $net] < [dbu $load_span]} continue
+        report_check_types -max_capacitance -net [string map {\\ ""} [$net getName]] -digits 4 > $file
+        set handle [open $file]
+        set text [read $handle]
+        close $handle
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+\s+\((MET|VIOLATED)\)} $line -> pin limit load]} continue
+            if {$load > $limit * (100 - $load_margin) / 100.0} {
+                set iterm [expr {[string first / $pin] < 0 ? "" : [sta::sta_to_db_pin [get_pins $pin]]}]
+                lappend heavy [list $pin $iterm $limit $load]
+            }
+        }
+    }
+    file delete $file
+    return $heavy
+}
+
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc fanout_faults {} {
+    global fanout_limit
+    set nets {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [load_count $net] > $fanout_limit} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# A port's net reaches logic only through a buffer, inverter or delay cell;
+# antenna diodes may share it. Returns {bterm pins} for each port that does
+# not, with the logic pins of an input or the driver of an output.
+proc port_faults {} {
+    set faults {}
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_antenna* $master]} continue
+            set buffer [regexp {^sg13g2_(buf|inv|dlygate)} $master]
+            if {[$bterm getIoType] eq "INPUT"} {
+                if {[$iterm isInputSignal] && !$buffer} {
+                    lappend pins $iterm
+                }
+            } elseif {[$iterm isInputSignal] || ([$iterm isOutputSignal] && !$buffer)} {
+                lappend pins $iterm
+            }
+        }
+        if {[llength $pins]} {
+            lappend faults [list $bterm $pins]
+        }
+    }
+    return $faults
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[hook_options extract]
 run_hook report
@@ -44,6 +148,7 @@ set handle [open $reports/metal_before.rpt w]
 slack_table $handle "setup, extracted"
 slack_table $handle "hold, extracted" min
 close $handle
+set heavy_base [heavy_loads]
 run_hook repair
 
 # Every cell keeps its master, place and orientation. The object handles
@@ -625,8 +730,10 @@ proc metal_net {reference} {
 }
 
 # A constant input stays on the spare's own tie net where that gives the
-# value, and otherwise takes the tie net of that value nearest the spare.
+# value, and otherwise takes the tie net of that value with room nearest the
+# spare.
 proc constant_net {inst value} {
+    global fanout_limit
     set wanted [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
     lassign [center $inst] x y
     set best ""
@@ -634,6 +741,7 @@ proc constant_net {inst value} {
         if {[[$tie getMaster] getName] ne $wanted} continue
         foreach iterm [$tie getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[load_count [$iterm getNet]] >= $fanout_limit} continue
             lassign [center $tie] tx ty
             set distance [expr {abs($tx - $x) + abs($ty - $y)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
@@ -647,24 +755,15 @@ proc constant_net {inst value} {
     return [lindex $best 1]
 }
 
-proc load_count {net} {
-    set count [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr count
-        }
-    }
-    return $count
-}
-
 # A reset pin joins the net of its tree with room that lies nearest,
-# measured from the net's driver.
+# measured from the net's driver. The port's own net is never taken, since
+# its logic must stand behind the port buffer.
 proc join_tree {iterm root} {
     global leaf_limit
     lassign [center [$iterm getInst]] x y
     set best ""
     foreach net [tree_nets $root] {
-        if {[load_count $net] >= $leaf_limit} continue
+        if {[load_count $net] >= $leaf_limit || [llength [$net getBTerms]]} continue
         set driver [net_driver $net]
         if {$driver eq ""} continue
         lassign [center $driver] dx dy
@@ -983,6 +1082,114 @@ proc move_cell {name target} {
     return $source
 }
 
+# The buffer that lies best between two places, nearer the first
+proc split_spare {from to} {
+    global free used split_buffer
+    set best ""
+    foreach inst [dict get $free $split_buffer] {
+        if {[dict exists $used $inst]} continue
+        set place [center $inst]
+        set cost [expr {2 * [distance $from $place] + [distance $place $to]}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $inst]
+        }
+    }
+    return [lindex $best 1]
+}
+
+# ------------------------------------------------------------------------------
+# Electrical repairs
+# ------------------------------------------------------------------------------
+proc bterm_center {bterm} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroid {iterms} {
+    set points [lmap iterm $iterms {center [$iterm getInst]}]
+    return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+}
+
+proc pin_name {iterm} {
+    return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+proc setup_slack {iterm} {
+    set slack [get_property [get_pins [pin_name $iterm]] slack_max]
+    return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+# Logic on an input port's net goes behind a free buffer between the pin and
+# that logic.
+foreach fault [port_faults] {
+    lassign $fault bterm pins
+    if {[$bterm getIoType] ne "INPUT"} {
+        error "output port [$bterm getName] shares its net with [join [lmap pin $pins {pin_name $pin}] {, }]"
+    }
+    set spare [split_spare [bterm_center $bterm] [centroid $pins]]
+    if {$spare eq ""} {
+        error "no free $split_buffer left for the port [$bterm getName]"
+    }
+    hang_spare $spare [$bterm getNet] $pins "port [$bterm getName]"
+}
+
+# A net over the fanout limit hands the change's loads, then the base loads
+# with the most setup slack, to a free buffer: as many as bring both nets
+# within the limit.
+foreach net [fanout_faults] {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        error "net [$net getName] has [load_count $net] loads and no driver"
+    }
+    set own {}
+    set base {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[dict exists $used [$iterm getInst]]} {
+            lappend own $iterm
+        } else {
+            lappend base [list [setup_slack $iterm] $iterm]
+        }
+    }
+    set order [concat $own [lmap item [lsort -real -decreasing -index 0 $base] {lindex $item 1}]]
+    set loads [lrange $order 0 [expr {[load_count $net] - $fanout_limit}]]
+    set spare [split_spare [center $driver] [centroid $loads]]
+    if {$spare eq ""} {
+        error "no free $split_buffer left for net [$net getName]"
+    }
+    hang_spare $spare $net $loads "fanout [load_count $net]"
+}
+
+# A long wire of a base driver is cut by the free buffer nearest the driver,
+# which takes the loads beyond it.
+foreach item $heavy_base {
+    lassign $item name iterm limit load
+    if {$iterm eq ""} {
+        puts "load: the port $name drives [format %.0f [expr {1000 * $load}]] fF"
+        continue
+    }
+    set net [$iterm getNet]
+    set from [center [$iterm getInst]]
+    set spare [free_spare $split_buffer {*}$from]
+    if {$spare eq ""} {
+        error "no free $split_buffer left for net [$net getName]"
+    }
+    set reach [expr {max([dbu $repair_reach], [distance $from [center $spare]])}]
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [distance $from [center [$pin getInst]]] > $reach} {
+            lappend loads $pin
+        }
+    }
+    if {![llength $loads]} {
+        puts "load: $name drives [format %.0f [expr {1000 * $load}]] fF and no load beyond its nearest buffer"
+        continue
+    }
+    hang_spare $spare $net $loads [format "load %.0f fF" [expr {1000 * $load}]]
+}
+puts "electrical: [llength $repair_lines] spares hung for ports, fanout and long wires"
+
 # Setup by moves: a gate on the worst path through the change goes to the
 # free spare of its master nearest the middle of the cells before and after
 # it on the path, and stays there only where the worst slack gains.
@@ -1031,21 +1238,6 @@ while {$move_count < $max_moves} {
     if {!$kept} break
 }
 puts "repair: [llength $move_lines] of $move_count moves kept"
-
-# The buffer that lies best between two places, nearer the first
-proc split_spare {from to} {
-    global free used split_buffer
-    set best ""
-    foreach inst [dict get $free $split_buffer] {
-        if {[dict exists $used $inst]} continue
-        set place [center $inst]
-        set cost [expr {2 * [distance $from $place] + [distance $place $to]}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $inst]
-        }
-    }
-    return [lindex $best 1]
-}
 
 # Setup: the slow long stages of the worst path through the change, slowest
 # first, each get the free buffer that lies best between driver and load,
@@ -1296,9 +1488,35 @@ slack_table $handle "setup, extracted"
 slack_table $handle "hold, extracted" min
 close $handle
 
+# Ports, fanout and loads on the extraction, as sign-off judges them
+set faults {}
+foreach fault [port_faults] {
+    lassign $fault bterm pins
+    lappend faults "port [$bterm getName] meets [join [lmap pin $pins {pin_name $pin}] {, }] with no buffer between"
+}
+foreach net [fanout_faults] {
+    lappend faults "net [plain_name $net] has [load_count $net] loads, over $fanout_limit"
+}
+foreach item [heavy_loads] {
+    lassign $item name iterm limit load
+    lappend faults [format "pin %s drives %.1f fF, over %d %% of its limit of %.0f fF" $name \
+        [expr {1000 * $load}] [expr {100 - $load_margin}] [expr {1000 * $limit}]]
+}
+set handle [open $reports/metal_electrical.rpt w]
+puts $handle [format "%-24s %5d" "ports meeting logic" [llength [lsearch -all -glob $faults "port *"]]]
+puts $handle [format "%-24s %5d" "nets over fanout $fanout_limit" [llength [lsearch -all -glob $faults "net *"]]]
+puts $handle [format "%-24s %5d" "loads over [expr {100 - $load_margin}] % of limit" [llength [lsearch -all -glob $faults "pin *"]]]
+foreach fault $faults {
+    puts $handle "  $fault"
+}
+close $handle
+
 if {$cells_added || $cells_changed || $cells_removed} {
     error "the metal-only change added $cells_added, changed $cells_changed and removed $cells_removed cells"
 }
 if {$antennas} {
     error "$antennas antenna violations are left after the bridges (reports/metal_antenna.rpt)"
+}
+if {[llength $faults]} {
+    error "[llength $faults] electrical faults are left (reports/metal_electrical.rpt), first: [lindex $faults 0]"
 }

@@ -80,12 +80,13 @@ METAL_ECO_IN = $(METAL_BASE_DIR)/6_eco.odb $(METAL_GRAFT) $(METAL_SDC) $(FLOW_CO
                flow/eco_metal.tcl flow/leaky_graft.tcl flow/scan_stitch.tcl $(VIEW_LIBS)
 
 $(METAL_STAMPS)/eco.sha: $(METAL_ECO_IN) FORCE
-	$(call metal_stamp)
+	$(call metal_stamp,$(METAL_MAX_FANOUT))
 
 $(METAL_DB): $(METAL_STAMPS)/eco.sha
 	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
+	@[ -n "$(METAL_MAX_FANOUT)" ] || { echo "no default_max_fanout in $(METAL_LIBERTY)"; exit 1; }
 	WRITE_DEF=1 RESULTS_DIR=$(METAL_DIR) REPORTS_DIR=$(METAL_REPORTS) BASE_DB=$(METAL_BASE_DIR)/6_eco.odb \
-	    GRAFT_TCL=$(METAL_GRAFT) LEAKY_SDC=$(METAL_SDC) \
+	    GRAFT_TCL=$(METAL_GRAFT) LEAKY_SDC=$(METAL_SDC) MAX_FANOUT=$(METAL_MAX_FANOUT) \
 	    $(call run_metal_pnr,flow/eco_metal.tcl) 2>&1 | tee $(METAL_LOGS)/7_metal.log \
 	    || { rm -f $@ $(METAL_DEF); exit 1; }
 
