@@ -107,7 +107,8 @@ eco-metal-gds: $(METAL_GDS)
 # ------------------------------------------------------------------------------
 .PHONY: check-metal-size check-metal-size-fails check-metal-masks check-metal-masks-fails \
         check-metal-equiv check-metal-equiv-fails check-metal-scan check-metal-scan-fails \
-        check-metal-xcheck check-metal-xcheck-fails signoff-eco-metal
+        check-metal-xcheck check-metal-xcheck-fails check-metal-electrical check-metal-electrical-fails \
+        signoff-eco-metal
 
 # Spares used and their distance to their loads; no cell added, removed,
 # moved or resized, fillers included
@@ -126,6 +127,28 @@ check-metal-size-fails: $(METAL_DEF)
 	    echo "check-metal-size passed a layout with a spare moved"; exit 1; \
 	else \
 	    grep -m1 "FAIL metal_size" $(METAL_CHECKS)/metal_size_fails.log; \
+	fi
+
+# Input ports reach logic through a buffer, output ports are driven by one,
+# and no net drives more loads than the Liberty's fanout limit.
+metal_electrical = python3 scripts/eco_metal_electrical.py --def $(1) --lef $(GDS_LEFS) \
+    --max-fanout $(METAL_MAX_FANOUT) --report $(2)
+
+check-metal-electrical: $(METAL_DEF)
+	$(call metal_electrical,$(METAL_DEF),$(METAL_REPORTS)/metal_electrical_def.rpt)
+
+# The revision's layout with the reset synchronizer's first stage back on the
+# rst_fabric_n port net must fail.
+check-metal-electrical-fails: $(METAL_DEF)
+	@mkdir -p $(METAL_CHECKS)
+	sed -f tests/cases/metal_port_unbuffered.sed $(METAL_DEF) > $(METAL_CHECKS)/port_unbuffered.def
+	@if cmp -s $(METAL_DEF) $(METAL_CHECKS)/port_unbuffered.def; then \
+	    echo "tests/cases/metal_port_unbuffered.sed changed nothing"; exit 1; fi
+	@if $(call metal_electrical,$(METAL_CHECKS)/port_unbuffered.def,$(METAL_CHECKS)/electrical_fails.rpt) \
+	    > $(METAL_CHECKS)/electrical_fails.log 2>&1; then \
+	    echo "check-metal-electrical passed a layout with a port net on logic"; exit 1; \
+	else \
+	    grep -m1 "FAIL metal_electrical" $(METAL_CHECKS)/electrical_fails.log; \
 	fi
 
 # Every layer below Metal1 of the revision's GDS equals the base's.
@@ -216,7 +239,8 @@ METAL_SIGNOFF_OUT  ?= $(METAL_DIR)/signoff
 METAL_SIGNOFF_ARGS ?= --record
 METAL_OWN_CHECKS   := check-metal-size check-metal-size-fails check-metal-masks check-metal-masks-fails \
                       check-metal-equiv check-metal-equiv-fails check-metal-scan check-metal-scan-fails \
-                      check-metal-xcheck check-metal-xcheck-fails
+                      check-metal-xcheck check-metal-xcheck-fails check-metal-electrical \
+                      check-metal-electrical-fails
 METAL_VERDICT      := $(METAL_DIR)/verdict.txt
 
 signoff-eco-metal: $(METAL_GDS) views-eco-metal
