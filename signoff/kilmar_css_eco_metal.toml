@@ -130,9 +130,10 @@ reason = "scan flip-flops and chains are inserted after the floorplan"
 [frozen]
 start  = "$base_dir/6_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-except = ["u_host.leaky$_DFF_PP0_", "u_ionogram.u_leaky_sync.stage1_q$_DFF_PP0_",
-          "u_ionogram.u_leaky_sync.stage2_q$_DFF_PP0_", "spare_*"]
-reason = "u_host.leaky and the two stages of u_ionogram.u_leaky_sync are spare flip-flops of the base (spare_*), renamed after the registers of the resynthesized netlist; each keeps its clock leaf, master and place, so the tree sees a sink leave under the spare's name and come back under the register's. make check-metal-size holds every cell, renamed ones included, to its master and place"
+except = ["spare_pool_host_8_sdfrbpq_1", "u_host.leaky$_DFF_PP0_",
+          "spare_pool_iono_28_sdfrbpq_1", "u_ionogram.u_leaky_sync.stage1_q$_DFF_PP0_",
+          "spare_pool_iono_14_sdfrbpq_1", "u_ionogram.u_leaky_sync.stage2_q$_DFF_PP0_"]
+reason = "spare_pool_host_8_sdfrbpq_1 on the control register's clock gate becomes u_host.leaky, and spare_pool_iono_28_sdfrbpq_1 and spare_pool_iono_14_sdfrbpq_1 on clk_sample become the first and second stage of u_ionogram.u_leaky_sync, each renamed after the register of the resynthesized netlist. Each keeps its clock leaf, master and place, so the tree sees a sink leave under the spare's name and come back under the register's. make check-metal-size holds every cell, renamed ones included, to its master and place"
 
 # Hand-off views, committed and rebuilt by make views-eco-metal
 [[rebuilt]]
