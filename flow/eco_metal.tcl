@@ -1120,74 +1120,79 @@ proc setup_slack {iterm} {
     return [expr {[string is double -strict $slack] ? $slack : 1e9}]
 }
 
-# Logic on an input port's net goes behind a free buffer between the pin and
-# that logic.
-foreach fault [port_faults] {
-    lassign $fault bterm pins
-    if {[$bterm getIoType] ne "INPUT"} {
-        error "output port [$bterm getName] shares its net with [join [lmap pin $pins {pin_name $pin}] {, }]"
+# make eco-metal-fails runs the stage without these repairs, so that its
+# own check at the end meets the base's faults and the change's.
+if {![info exists ::env(METAL_ELECTRICAL_REPAIR)] || $::env(METAL_ELECTRICAL_REPAIR)} {
+    # Logic on an input port's net goes behind a free buffer between the pin
+    # and that logic.
+    foreach fault [port_faults] {
+        lassign $fault bterm pins
+        if {[$bterm getIoType] ne "INPUT"} {
+            error "output port [$bterm getName] shares its net with [join [lmap pin $pins {pin_name $pin}] {, }]"
+        }
+        set spare [split_spare [bterm_center $bterm] [centroid $pins]]
+        if {$spare eq ""} {
+            error "no free $split_buffer left for the port [$bterm getName]"
+        }
+        hang_spare $spare [$bterm getNet] $pins "port [$bterm getName]"
     }
-    set spare [split_spare [bterm_center $bterm] [centroid $pins]]
-    if {$spare eq ""} {
-        error "no free $split_buffer left for the port [$bterm getName]"
+
+    # A net over the fanout limit hands the change's loads, then the base
+    # loads with the most setup slack, to a free buffer: as many as bring both
+    # nets within the limit.
+    foreach net [fanout_faults] {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            error "net [$net getName] has [load_count $net] loads and no driver"
+        }
+        set own {}
+        set base {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[dict exists $used [$iterm getInst]]} {
+                lappend own $iterm
+            } else {
+                lappend base [list [setup_slack $iterm] $iterm]
+            }
+        }
+        set order [concat $own [lmap item [lsort -real -decreasing -index 0 $base] {lindex $item 1}]]
+        set loads [lrange $order 0 [expr {[load_count $net] - $fanout_limit}]]
+        set spare [split_spare [center $driver] [centroid $loads]]
+        if {$spare eq ""} {
+            error "no free $split_buffer left for net [$net getName]"
+        }
+        hang_spare $spare $net $loads "fanout [load_count $net]"
     }
-    hang_spare $spare [$bterm getNet] $pins "port [$bterm getName]"
+
+    # A long wire of a base driver is cut by the free buffer nearest the
+    # driver, which takes the loads beyond it.
+    foreach item $heavy_base {
+        lassign $item name iterm limit load
+        if {$iterm eq ""} {
+            puts "load: the port $name drives [format %.0f [expr {1000 * $load}]] fF"
+            continue
+        }
+        set net [$iterm getNet]
+        set from [center [$iterm getInst]]
+        set spare [free_spare $split_buffer {*}$from]
+        if {$spare eq ""} {
+            error "no free $split_buffer left for net [$net getName]"
+        }
+        set reach [expr {max([dbu $repair_reach], [distance $from [center $spare]])}]
+        set loads {}
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal] && [distance $from [center [$pin getInst]]] > $reach} {
+                lappend loads $pin
+            }
+        }
+        if {![llength $loads]} {
+            puts "load: $name drives [format %.0f [expr {1000 * $load}]] fF and no load beyond its nearest buffer"
+            continue
+        }
+        hang_spare $spare $net $loads [format "load %.0f fF" [expr {1000 * $load}]]
+    }
 }
 
-# A net over the fanout limit hands the change's loads, then the base loads
-# with the most setup slack, to a free buffer: as many as bring both nets
-# within the limit.
-foreach net [fanout_faults] {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-        error "net [$net getName] has [load_count $net] loads and no driver"
-    }
-    set own {}
-    set base {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[dict exists $used [$iterm getInst]]} {
-            lappend own $iterm
-        } else {
-            lappend base [list [setup_slack $iterm] $iterm]
-        }
-    }
-    set order [concat $own [lmap item [lsort -real -decreasing -index 0 $base] {lindex $item 1}]]
-    set loads [lrange $order 0 [expr {[load_count $net] - $fanout_limit}]]
-    set spare [split_spare [center $driver] [centroid $loads]]
-    if {$spare eq ""} {
-        error "no free $split_buffer left for net [$net getName]"
-    }
-    hang_spare $spare $net $loads "fanout [load_count $net]"
-}
-
-# A long wire of a base driver is cut by the free buffer nearest the driver,
-# which takes the loads beyond it.
-foreach item $heavy_base {
-    lassign $item name iterm limit load
-    if {$iterm eq ""} {
-        puts "load: the port $name drives [format %.0f [expr {1000 * $load}]] fF"
-        continue
-    }
-    set net [$iterm getNet]
-    set from [center [$iterm getInst]]
-    set spare [free_spare $split_buffer {*}$from]
-    if {$spare eq ""} {
-        error "no free $split_buffer left for net [$net getName]"
-    }
-    set reach [expr {max([dbu $repair_reach], [distance $from [center $spare]])}]
-    set loads {}
-    foreach pin [$net getITerms] {
-        if {[$pin isInputSignal] && [distance $from [center [$pin getInst]]] > $reach} {
-            lappend loads $pin
-        }
-    }
-    if {![llength $loads]} {
-        puts "load: $name drives [format %.0f [expr {1000 * $load}]] fF and no load beyond its nearest buffer"
-        continue
-    }
-    hang_spare $spare $net $loads [format "load %.0f fF" [expr {1000 * $load}]]
-}
 puts "electrical: [llength $repair_lines] spares hung for ports, fanout and long wires"
 
 # Setup by moves: a gate on the worst path through the change goes to the

@@ -92,6 +92,24 @@ $(METAL_DB): $(METAL_STAMPS)/eco.sha
 
 $(METAL_DEF): $(METAL_DB)
 
+# The stage without its port, fanout and load repairs must fail its own
+# check at the end on all three kinds of fault.
+METAL_FAILS_DIR := $(METAL_DIR)/checks/stage_fails
+
+.PHONY: eco-metal-fails
+eco-metal-fails: $(METAL_STAMPS)/eco.sha
+	@mkdir -p $(METAL_FAILS_DIR)
+	@if RESULTS_DIR=$(METAL_FAILS_DIR) REPORTS_DIR=$(METAL_FAILS_DIR) BASE_DB=$(METAL_BASE_DIR)/6_eco.odb \
+	    GRAFT_TCL=$(METAL_GRAFT) LEAKY_SDC=$(METAL_SDC) MAX_FANOUT=$(METAL_MAX_FANOUT) METAL_ELECTRICAL_REPAIR=0 \
+	    $(call run_metal_pnr,flow/eco_metal.tcl) > $(METAL_FAILS_DIR)/7_metal.log 2>&1; then \
+	    echo "the metal-only stage passed without its electrical repairs"; exit 1; fi
+	@grep -m1 "electrical faults are left" $(METAL_FAILS_DIR)/7_metal.log || \
+	    { tail -5 $(METAL_FAILS_DIR)/7_metal.log; echo "the stage failed before its electrical check"; exit 1; }
+	@for kind in "ports meeting logic" "nets over fanout" "loads over"; do \
+	    grep -q "^$$kind.* [1-9][0-9]*$$" $(METAL_FAILS_DIR)/metal_electrical.rpt || \
+	    { echo "the stage's check found no fault of the kind '$$kind'"; exit 1; }; done
+	@cat $(METAL_FAILS_DIR)/metal_electrical.rpt
+
 $(METAL_GDS): $(METAL_DB) scripts/def_to_gds.py
 	python3 scripts/def_to_gds.py --def $(METAL_DEF) --top $(DESIGN) \
 	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
@@ -240,7 +258,7 @@ METAL_SIGNOFF_ARGS ?= --record
 METAL_OWN_CHECKS   := check-metal-size check-metal-size-fails check-metal-masks check-metal-masks-fails \
                       check-metal-equiv check-metal-equiv-fails check-metal-scan check-metal-scan-fails \
                       check-metal-xcheck check-metal-xcheck-fails check-metal-electrical \
-                      check-metal-electrical-fails
+                      check-metal-electrical-fails eco-metal-fails
 METAL_VERDICT      := $(METAL_DIR)/verdict.txt
 
 signoff-eco-metal: $(METAL_GDS) views-eco-metal
