@@ -83,16 +83,24 @@ foreach bterm [[block] getBTerms] {
     set stem [regsub -all {[^A-Za-z0-9_]} $name _]
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_buffer] ${stem}_port_buffer]
     $buffer setSourceType TIMING
-    set outside [odb::dbNet_create [block] ${stem}_port]
-    $bterm disconnect
-    $bterm connect $outside
     if {[$bterm getIoType] eq "OUTPUT"} {
+        set outside [odb::dbNet_create [block] ${stem}_port]
+        $bterm disconnect
+        $bterm connect $outside
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $outside
         set place [expr {$driver ne "NULL" ? [$driver getBBox] : [$bterm getBBox]}]
     } else {
-        [$buffer findITerm A] connect $outside
-        [$buffer findITerm X] connect $net
+        # An input keeps its net, which bears the port's name in the netlist,
+        # and its loads move behind the buffer; a new net on the port would
+        # leave two nets of that name, one undriven.
+        set inside [odb::dbNet_create [block] ${stem}_buffered]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $inside
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inside
         set place [$bterm getBBox]
     }
     set master [$buffer getMaster]
