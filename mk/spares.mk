@@ -53,6 +53,7 @@ check-spare-pools-fails:
 SPARE_DEF        ?= $(RESULTS)/6_eco.def
 SPARE_PLAN       ?= $(REPORTS)/spares.rpt
 SPARE_CLUSTER    ?= c1_20
+SPARE_PICTURE_RESOLUTION ?= 3.0
 
 .PHONY: check-spares check-spares-fails
 
@@ -81,3 +82,24 @@ check-spares-fails: eco
 	else \
 	    grep -m1 "FAIL open_outputs" $(SPARE_DIR)/output_driven.log; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+# The routed base with every spare cell marked, signal wires left out. The
+# GUI's session writes no picture of the whole layout unless it is given the
+# die as the area.
+SPARE_PICTURE_AREA ?= 0 0 1168.8 4675.2
+
+.PHONY: spare-picture
+spare-picture: eco
+	@mkdir -p $(SPARE_DIR)
+	sed -n 's/^ *- \(spare_[^ ]*\) sg13g2_.*/\1/p' $(SPARE_DEF) | sed 's/\\//g' > $(SPARE_DIR)/spare_cells.txt
+	@[ -s $(SPARE_DIR)/spare_cells.txt ] || { echo "no spare cell in $(SPARE_DEF)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_CELLS_ONLY=1 PICTURE_DEF=$(SPARE_DEF) \
+	    PICTURE_PNG=$(SPARE_DIR)/spares.png PICTURE_HIGHLIGHT=$(SPARE_DIR)/spare_cells.txt \
+	    PICTURE_RESOLUTION=$(SPARE_PICTURE_RESOLUTION) PICTURE_AREA="$(SPARE_PICTURE_AREA)" \
+	    $(OPENROAD) -gui -no_init flow/picture_gui.tcl 2>&1 | tee $(SPARE_DIR)/picture.log
+	@if grep -q "Failed to write image" $(SPARE_DIR)/picture.log || [ ! -s $(SPARE_DIR)/spares.png ]; then \
+	    echo "spare-picture: no picture written"; exit 1; fi
+	@echo "spare-picture: $(SPARE_DIR)/spares.png"
