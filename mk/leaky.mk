@@ -260,13 +260,16 @@ signoff-eco: $(LEAKY_GDS)
 # the same layout. A revision joins the table by its name in SLACK_REVISIONS
 # with its layout, functional constraints and sign-off folder.
 SLACK_DIR          := build/slack
-SLACK_REVISIONS    ?= base leaky
+SLACK_REVISIONS    ?= base leaky metal
 SLACK_DB_base      ?= $(RESULTS)/6_eco.odb
 SLACK_DB_leaky     ?= $(LEAKY_DB)
+SLACK_DB_metal     ?= build/eco_metal/7_metal.odb
 SLACK_FUNC_base    ?= constraints/kilmar_css_func.sdc
 SLACK_FUNC_leaky   ?= $(LEAKY_SDC)
-SIGNOFF_OUT_base   ?= build/signoff_base_try
-SIGNOFF_OUT_leaky  ?= build/signoff_leaky_try
+SLACK_FUNC_metal   ?= $(LEAKY_SDC)
+SIGNOFF_OUT_base   ?= build/signoff/kilmar_css
+SIGNOFF_OUT_leaky  ?= $(LEAKY_DIR)/signoff
+SIGNOFF_OUT_metal  ?= build/eco_metal/signoff
 SLACK_SCRIPTS      := scripts/routed_slack.tcl scripts/corner_timing.tcl $(FLOW_COMMON)
 SLACK_CORNERS      := slow fast
 SLACK_MODES        := func shift
