@@ -21,11 +21,11 @@ SPARE_LEFS        = $(GDS_LEFS)
 spare_pools = python3 scripts/spare_pools.py --cells $(1) --def $(SPARE_CELLS_DEF) \
     --lef $(SPARE_LEFS) --metal-graft $(SPARE_METAL_GRAFT) --tcl $(2) --report $(3)
 
-spare-pools:
+spare-pools: $(SPARE_METAL_GRAFT)
 	@mkdir -p $(SPARE_DIR)
 	$(call spare_pools,$(SPARE_CELLS),$(SPARE_POOLS),$(SPARE_DIR)/spare_pools.rpt)
 
-check-spare-pools:
+check-spare-pools: $(SPARE_METAL_GRAFT)
 	@mkdir -p $(SPARE_DIR)
 	$(call spare_pools,$(SPARE_CELLS),$(SPARE_DIR)/spare_pools.tcl,$(SPARE_DIR)/spare_pools.rpt)
 	@if ! cmp -s $(SPARE_POOLS) $(SPARE_DIR)/spare_pools.tcl; then \
@@ -35,7 +35,7 @@ check-spare-pools:
 	@echo "PASS spare_pools: $(SPARE_POOLS) is the generator's output for $(SPARE_CELLS)"
 
 # A cell list with a cell that maps onto no spare type must fail.
-check-spare-pools-fails:
+check-spare-pools-fails: $(SPARE_METAL_GRAFT)
 	@mkdir -p $(SPARE_DIR)
 	sed -f tests/cases/spare_unmapped_cell.sed $(SPARE_CELLS) > $(SPARE_DIR)/unmapped_cells.rpt
 	@if cmp -s $(SPARE_CELLS) $(SPARE_DIR)/unmapped_cells.rpt; then \
