@@ -5,7 +5,7 @@ Kilmar-CSS design review
 1 Method
 ========
 
-The plan was reviewed against the requirements by reviewers who had no part in it. Each worked concrete cases through the plan and reported only faults that it could show with a failing case. The plan was then fixed. Later work that changes the architecture gets the same review. A second reading of the plan added the cases S1 to S6. The cases E1 to E4 belong to the leaky-ionogram revision (specification section 11), and G1 to G5 to release 1.1, which gates the idle enable registers and evens the clock trees (specification section 12). Release 1.1 was signed off in run r21, and the covers of G1 to G5 give its figures.
+The plan was reviewed against the requirements by reviewers who had no part in it. Each worked concrete cases through the plan and reported only faults that it could show with a failing case. The plan was then fixed. Later work that changes the architecture gets the same review. A second reading of the plan added the cases S1 to S6. The cases E1 to E4 belong to the leaky-ionogram revision (specification section 11), and G1 to G5 to release 1.1, which gates the idle enable registers and evens the clock trees (specification section 12). Release 1.1 was signed off in run r21, and the covers of G1 to G5 give its figures. The cases H1 to H5 belong to release 1.2, which puts spare cells into the base and lays the leaky change a second time as a metal-only revision (specification sections 13 and 14); their covers give the figures of runs r23 to r25.
 
 2 Findings
 ==========
@@ -171,3 +171,28 @@ Table 1 gives each finding, its fix and the test or run that covers it. Bench ru
      - moderate
      - The chains take the trees' depth-first order again after the moves, before hold repair
      - even-tree trial of run r19: shift-mode hold +0.027 ns in ``make hold-cells``, 1,721 hold cells in all; run r20: +0.093 ns in both modes, 1,609 cells; run r21: +0.091 ns in both modes, 61 scan-link cells, 1,573 cells in all (target 1,604), and sign-off's shift-mode hold +0.081 ns
+   * - H1
+     - A metal-only ``LEAKY`` flip-flop on an ungated ``clk_fabric`` leaf would load on every data phase, so a later write with bit 1 low clears ``LEAKY``; moving its clock pin to the ``CTRL`` gate's leaf in the ECO would fail the frozen clock tree
+     - serious
+     - The host pool's flip-flop hangs on the ``CTRL`` copy's gate in the base
+     - ``make check-spares`` on the routed base of run r23: the host pool's two flip-flops on ``u_host.g_copy_gate[18]``; the metal-only netlist proved equal to the leaky RTL (``make check-metal-equiv``, three proofs, in CI on the same commit); the bench's ``registers`` run on that netlist (sign-off's gatesim) has not run, since the revision's whole sign-off run was stopped
+   * - H2
+     - With one buffer and one delay cell a cluster, the change's 19 to 51 repair buffers would come from spread cells 350 to 490 um away, and no spare can be resized
+     - serious
+     - Pools at the stage and beside ``u_host``, sized by type from the all-layer revision's cell list with its repair cells, the change's gates counted as the spare-type synthesis gives them, and a quarter more
+     - specification section 13.3 (Table 25); run r25: 288 spares taken, 8 of them repair buffers, the size report's distances to loads (``make check-metal-size``: worst gate 596 um, worst repair buffer 1,005 um) and sign-off's slack and electrical checks; its partial sign-off run passed the slack (setup +0.205 ns, hold +0.065 ns), electrical and frozen checks
+   * - H3
+     - Inserted after placement, the ionogram pool (about 1,265 sites) would take sites of the room square or push the stage's logic away
+     - moderate
+     - The blockage at global placement is the room square plus the pool's part beside it, and the room check counts spare sites as occupied
+     - ``make check-eco-room`` on run r23: 4,308 free sites within 80 um of the stage for 3,307 needed (run r21: 4,033), the nearest leaf with room 64.8 um away; the all-layer revision of run r24 adds 310 cells (limit 400)
+   * - H4
+     - A 100 um grid takes about 380 clusters, 139.9 mW and 58.5% with a flip-flop in each, over both caps
+     - moderate
+     - Pitch and flip-flop count derived from both caps: 120 um, a flip-flop in every third cluster
+     - specification section 13.2; run r23: 271 clusters and 97 spare flip-flops, 57.94% at the start of placement by the placement report and 57.64% by ``make check-floorplan``, which counts the synthesized netlist's cells, 139.06 (the spares 0.57 mW of it; the cap of 139 mW is missed by 0.06 mW and stands in ``signoff/pending``) mW at the workload (sign-off)
+   * - H5
+     - A spare flip-flop kept from every change stops the tree builder from hanging it
+     - moderate
+     - Only the logic spares and ties are kept; the flip-flops get fixed places, and the base flow checks every spare's master and place at its end
+     - the ECO stage's spare check and ``make check-spares`` on the routed base of run r23: 4,242 spares fixed in place, 97 flip-flops on leaves of their domains

@@ -671,6 +671,13 @@ Table 18 gives the changed units. The input logic of only two existing registers
 
 The leak is taken off in the adder stage itself, ``sum_q <= old_q + pi - (LEAKY ? old_q >> 3 : 0)``, and no pipeline stage is added. Synthesis builds it as one three-input sum, a gate level for the selection and a carry-save level ahead of the adder, so the stage keeps most of the reserve of section 8.4. The ``LEAKY`` flip-flop takes the write data directly, so neither the configuration request nor the reload changes. It hangs on the clock gate of the fabric copy of ``CTRL``, which opens only in reset and for a ``CTRL`` write that the sample copy has taken, so it needs no enable logic of its own.
 
+11.7 Laying the change
+----------------------
+
+``flow/leaky.tcl`` lays the all-layer revision on the routed base. Each new cell is placed at the centroid of its own loads, in rounds working back from the registers, and after placement each input of a new cell reads the nearest logically equal copy of its signal through the base's buffers and inverter pairs. In run r21 each cell stood at the centroid of every pin of its nets, so that the read-back cells followed the AHB inputs' buffers at the east edge, up to 690 um from ``u_host.hrdata_q[1]``, with slews up to 1.44 ns. Placed by their loads they stand 16 to 37 um from it.
+
+The routed change is timed as sign-off times it: one mode and corner a session, the kit's via resistance of 20 ohm (the flow's RC settings leave 2 ohm in the database), an extraction engine whose net capacitance lies within 1% of sign-off's, and the capacitance taken 1.12 times at the slow corner and 0.88 times at the fast one, with the constraints read after the parasitics. On run r21's layout this moves the read-back path from the stage's old figure of +0.596 ns to -0.127 ns, where sign-off read -0.110 ns, and memory-input hold at the fast corner to within 10 ps of sign-off, where the old figure was up to 50 ps better. Where a path through the change falls below 0.2 ns, a slew exceeds 0.5 ns or an end misses hold, the stage repairs the new cells alone and routes again, for at most two rounds, and it stops with an error if a miss remains. The hold touch-up list (``eco/hold_touchups.txt``) is empty, since the stage now reads and pads its own hold misses. ``make flow-vs-signoff`` compares the flow's worst slack of every group with sign-off's, for the base and both revisions.
+
 12 Clock power
 ==============
 
@@ -802,3 +809,122 @@ The estimated saving is 15.6 mW, which brings the workload from 165.6 mW to abou
    =================================================  =========  ===========  ===========  ===========  ============
 
 Against the estimate of Tables 19 and 22: the gated registers save 20.84 mW, where the estimate gave the chosen banks' clock pins 10.14 mW; sign-off put 5.51 uW on each such register in run r17 (5.50 uW on an idle one such as ``u_lock.search_bin_q[0]``, with no switching power), twice the 2.71 uW a bit that the estimate took from the clock pin's Liberty energy in the hold state at a slew of 0.05 ns. The typical Liberty of ``sg13g2_sdfrbpq_1`` gives the clock pin about 0.021 pJ a clock (rise and fall) and the Q pin, related to the clock with the scan enable low, another 0.021 pJ; both at 128 MHz make 5.4 uW, which matches sign-off's figure, so sign-off charges the Q pin's clock-related energy at every clock even when Q holds, and the estimate counted the clock pin alone. The tree buffers fall by 5.61 mW, close to the 5.58 mW of leaf shares in the estimate. The logic, hold, repair and scan cells fall by 2.29 mW with 16,373 fewer cells (8,888 of them fewer from synthesis), where the estimate counted 0.02 mW for the chosen banks' multiplexers, which hardly switch (all 167 banks' multiplexers drew 3.29 mW in run r17). Nearly all of this share therefore comes from the rest of synthesis's changes and from the repair and hold cells; it has not been split further, since the synthesized cells' names do not carry their unit. Synthesis gates 3,835 registers against the 3,747 bits of the chosen banks (the lock unit 2,253 against 2,155). The clock network of sign-off's own groups (39.12 and 33.76 mW) includes 0.03 mW in run r21 that the table's classes by name put elsewhere.
+
+13 Spare cells
+==============
+
+Release 1.2 makes the base ready for a metal-only change. Spare cells are placed in the base after global placement and before the clock trees, with fixed places, and a later change of function can then be made in the metal and via layers alone. The spares are found by their names (``spare_c<i>_<j>_<type>`` in the spread, ``spare_pool_iono_*`` and ``spare_pool_host_*`` in the pools). The RTL, outline, pins, macros and power grid are those of release 1.1.
+
+13.1 Cluster
+------------
+
+Table 24 gives the cells of a spare cluster. The mix covers the gates that synthesis needs to build any small function from two-input gates, a buffer and an inverter for slew and fanout repair, and a delay cell for hold repair. The strongest cell that a repair may need is the buffer, so it is taken at drive 4, since a spare cannot be resized later.
+
+.. table:: Table 24. Cells of a spare cluster
+
+   ====================  ======  ==========  ====================================
+   Cell                  Inputs  Area (um2)  Use
+   ====================  ======  ==========  ====================================
+   sg13g2_inv_2          1       7.26        inversion, small loads
+   sg13g2_buf_4          1       14.52       slew and fanout repair, long wires
+   sg13g2_nand2_1        2       7.26        logic
+   sg13g2_nor2_1         2       7.26        logic
+   sg13g2_xor2_1         2       14.52       parity, adders
+   sg13g2_xnor2_1        2       14.52       parity, adders
+   sg13g2_a21oi_1        3       9.07        and-or logic, carries
+   sg13g2_o21ai_1        3       9.07        or-and logic, carries
+   sg13g2_mux2_1         3       18.14       selection
+   sg13g2_dlygate4sd3_1  1       16.33       hold repair (the flow's hold cell)
+   sg13g2_tielo (3)      -       21.77       input ties, 8 loads each
+   sg13g2_sdfrbpq_1      3       63.50       a register, every third cluster
+   sg13g2_tiehi          -       7.26        its reset tie
+   ====================  ======  ==========  ====================================
+
+A cluster without a flip-flop takes 139.7 um2, one with a flip-flop 210.5 um2, 163.7 um2 on average. The 20 logic inputs of a cluster are tied to its three low ties, within the Liberty fanout limit of 8, and every logic output is left open. A spare flip-flop has its data input on a low tie and its reset on a high tie, takes its clock from the nearest leaf of its domain, and sits in a scan chain, so it is clocked, timed and tested by the scan shift in the base, and a metal-only change never adds a clock sink.
+
+13.2 Grid pitch and flip-flops
+------------------------------
+
+Two caps set the grid. Utilization at the start of placement must stay below 58% of the free row area of 3,771,029 um2, which leaves 51,743 um2 over the 2,135,454 um2 of release 1.1 (56.6%). The power at the workload must stay at most 139 mW, 1.6 mW over release 1.1, and a spare flip-flop costs about 6.5 uW on a free-running leaf. A grid of pitch p over the rows holds about 3,771,029 / p\ :sup:`2` clusters: 377 at 100 um, which at 163.7 um2 a cluster take 61,700 um2 (58.3% before the pools), 262 at 120 um (42,900 um2) and 193 at 140 um. With a flip-flop in every cluster the 100 um grid would also cost 2.5 mW. A pitch of 120 um and a flip-flop wherever the grid indices give ``(i + j) mod 3 = 0`` meet both caps, and every cluster then lies one pitch from a flip-flop. Grid points that fall on a memory, its halo, the room square or a pool move to the nearest free rows within 60 um or are dropped where other clusters stand within a pitch of their rows.
+
+13.3 Pools
+----------
+
+The spread serves fixes that are not yet known. The leaky change (section 11) is known, and its cells are too many to take from the spread: its synchronizer output alone drives 32 selects, and the nineteenth nearest spread buffer lies 350 um or more from the stage. Two pools therefore stand at the change's two sites, one at the ionogram's read-modify-write stage and one beside ``u_host``. They are sized by type from the all-layer revision's cell list on the release-1.1 base (303 cells, 56 of them buffers and delay cells of its repairs), with the change's gates counted as the metal-only revision's synthesis onto the spare types gives them (277 gates) and the repair cells mapped by type, and a quarter more (Table 25, ``scripts/spare_pools.py``, ``make spare-pools``). The read-back cells and the ``LEAKY`` flip-flop go to the host pool and the rest to the ionogram pool. The host pool's two flip-flops hang on the leaf of the clock gate of the ``CTRL`` copy (``u_host.g_copy_gate[18]``), which clocks ``u_host.leaky`` in the leaky RTL, since that register has no enable of its own and a flip-flop on a free-running leaf would load on every data phase.
+
+.. table:: Table 25. Pools by type
+
+   ====================  =============  ===============  =========  ==========
+   Cell                  Ionogram need  Ionogram pool    Host need  Host pool
+   ====================  =============  ===============  =========  ==========
+   sg13g2_inv_2          35             44               7          9
+   sg13g2_buf_4          42             53               8          10
+   sg13g2_nand2_1        45             57               8          10
+   sg13g2_nor2_1         61             77               14         18
+   sg13g2_xor2_1         19             24               0          0
+   sg13g2_xnor2_1        19             24               0          0
+   sg13g2_a21oi_1        25             32               1          2
+   sg13g2_o21ai_1        45             57               0          0
+   sg13g2_mux2_1         3              4                0          0
+   sg13g2_dlygate4sd3_1  1              2                0          0
+   sg13g2_sdfrbpq_1      2              3                1          2
+   sg13g2_tielo          -              94               -          11
+   sg13g2_tiehi          -              1                -          1
+   total                 297            472              39         63
+   ====================  =============  ===============  =========  ==========
+
+At global placement the blockage kept at the stage is the room square of section 7.5 widened east by the ionogram pool's area (70.1 by 77.5 um), and the pool is placed in its own part, so the room for the all-layer revision stays whole. ``make check-eco-room`` counts spare sites as occupied.
+
+13.4 Insertion
+--------------
+
+The placement stage places the spares after the last global placement on legal sites, fixed. The logic spares and the ties are kept from every later change of size or connection. The spare flip-flops are left free of that, since a kept flip-flop cannot be hung on a leaf by the tree builder, and they join the clock net of their domain before the trees: ``clk_fabric`` in the clusters beside the AHB slave, ``clk_sample`` elsewhere, and the gate's output net in the host pool. The scan stitch takes them into the chains by place. At its end the base flow checks that every spare still has its master and its place.
+
+13.5 Counts and reach
+---------------------
+
+Table 26 gives the spares of the base as run r23 placed them (``flow/spares.tcl``, its report ``spares.rpt``). Of the 390 grid points, 271 hold a cluster: one moved onto free rows beside a memory and 119 were dropped, most of them on the memories of the east column.
+
+.. table:: Table 26. Spare cells of the base, run r23
+
+   ================  =====  ==========  =========================================
+   Part              Cells  Area (um2)  Flip-flops
+   ================  =====  ==========  =========================================
+   Spread            3,707  44,371      92 (88 ``clk_sample``, 4 ``clk_fabric``)
+   Ionogram pool     472    4,551       3 ``clk_sample``, ungated
+   Host pool         63     646         2 on the ``CTRL`` copy's gate
+   total             4,242  49,568      97
+   ================  =====  ==========  =========================================
+
+With the spares the cells fill 57.94% of the free rows at the start of placement by the placement report (56.63% without them), and 57.64% by ``make check-floorplan`` (56.32% without them), which counts the synthesized netlist's cells. Sign-off of run r23 reads 139.06 mW at the workload, against 137.4 mW for release 1.1, the estimate of 138.0 mW (97 flip-flops of 6.5 uW) and the cap of 139 mW. The spares draw 0.57 mW of it in sign-off's per-instance table: 0.569 mW in the 97 flip-flops (5.9 uW each) and under 1 uW of leakage in the 4,145 other spare cells. The other 1.05 mW of the rise over release 1.1 has not been taken apart, and the cap is missed by 0.06 mW.
+
+``make check-spares`` holds every point of every row to a reach from the nearest spare of each type, sampled every site: one pitch plus 20 um for the cluster's own width for the logic spares (140 um, Manhattan), and for the flip-flops, whose lattice reaches one and a half pitches inside the grid and two at the core's edges, 260 um. Within a pitch of a memory the bounds are half a pitch wider (200 and 320 um), since the grid points on the memory were dropped. Run r23 gives at most 130 um to a logic spare (169 um beside a memory) and 240 um to a flip-flop (305 um). The check also holds each spare to its master and place as planned, each logic input to a tie of its own cluster within 8 loads, each logic output open, each flip-flop to its clock, reset, data and scan enable as above and to a chain, and it fails on a layout without one cluster and on one in which a spare drives a net (``make check-spares-fails``).
+
+Equivalence and the four-state check see the spares as unread. The routed netlist is proved against the RTL in two steps, the second on a copy without the spares with each chain joined across its spare flip-flops, and a further proof shows that the netlist with the spares acts as the copy without them, with the spares' states free; it fails on a netlist in which a spare inverter drives ``irq`` (``make equiv-spares-fails``).
+
+14 Metal-only revision
+======================
+
+The leaky change of section 11 is also laid as a metal-only revision (``kilmar_css_eco_metal``), which changes no cell of the base: every base cell, filler and tie keeps its master and place, and only the metal and via layers differ. ``flow/eco_metal.tcl`` works on the routed base database with the same patches as the all-layer revision.
+
+1. The changed logic is synthesized with the spare types alone (no tie cells, the Liberty fanout limit of 8 on every net). The all-layer graft's lists are restated in those types: 275 gates stay as synthesized, and one gate that the graft copies from the resynthesized netlist (an ``sg13g2_nor2b_1`` on the ``LEAKY`` flip-flop's data) is rebuilt from its Liberty function as an inverter and a NOR, 277 gates in all.
+2. Each gate takes a free spare of its master, those whose pins touch base cells first, then the rest in rounds, each at the centroid of its connected pins, and swaps that shorten the nets follow. The three registers take spare flip-flops on their own trees: ``u_host.leaky`` the host pool's flip-flop on the ``CTRL`` copy's gate, and the synchronizer's two stages the ionogram pool's ungated ``clk_sample`` flip-flops. Their reset leaves its tie for the nearest net of the right reset tree behind the port buffer. Clock and scan links stay as they are.
+3. A taken spare leaves its ties, takes the change's connections and the name of the cell it stands for, and the free spares keep their names and stay kept from change. Every net that gained or lost a pin, the tie nets included, loses its wires and is routed again incrementally; the router cures antenna faults with metal jumpers only.
+4. Timing and electrical limits are repaired with free spare buffers and delay cells alone: a spare moves the change's gate nearer its loads, a spare buffer splits a net over 8 loads or cuts a long base wire near its driver, a delay cell pads a hold miss. The stage then checks that no port meets logic without a buffer, no net exceeds 8 loads and no driver's load exceeds 85% of its limit (sign-off reads capacitance about 15% above the flow's extraction at the slow corner).
+
+Table 27 gives the revision as run r25 laid it.
+
+.. table:: Table 27. Metal-only revision, run r25
+
+   ==========================================  ==================================================
+   Figure                                      Value
+   ==========================================  ==================================================
+   Cells added, moved, resized or removed      0 (288 spares renamed after the cells they became)
+   Spares taken for the change's gates         277 gates and 3 flip-flops
+   Spares taken for repair                     8 buffers
+   Front-end layers against the base           equal (``make check-metal-masks``)
+   Setup, slow corner (sign-off)               +0.205 ns (partial run)
+   Hold, every corner (sign-off)               +0.065 ns at the fast corner (partial run)
+   ==========================================  ==================================================
+
+Some read-back gates of the change take spares of the spread up to 596 um from their loads, although the host pool has room. The assignment places each gate at the centroid of all its connected pins, the AHB inputs at the east edge among them, which is the likely cause; it has not been confirmed. ``make check-metal-size`` lists each spare's distance to its loads.
