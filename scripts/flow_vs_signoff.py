@@ -188,7 +188,7 @@ def main():
                                 uncaused.append(key)
                             rows.append((name, mode, corner, check, group.replace("_", " "), ns(ours),
                                          ns(theirs), "-" if apart is None else f"{apart * 1000:+.0f}",
-                                         note or "within tolerance"))
+                                         note or ("within tolerance" if within else "no cause found")))
     except (Unreadable, OSError) as error:
         print(f"FAIL flow_vs_signoff: {error}")
         return 1
