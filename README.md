@@ -8,6 +8,12 @@ Routed layout of run r21, release 1.1 (signal wires; macros in the east column, 
 
 ## Status
 
+Release 1.2 is in progress on the main line and is not yet released. It puts spare cells into the base so that a late change can be made in the metal and via layers alone (specification section 13), and it lays the leaky change a second time as a metal-only revision (`kilmar_css_eco_metal`, section 14). The RTL, outline, pins, macros and power grid are those of release 1.1. Release 1.1 (commit 7f1c282, below) stays the signed-off release until one `make signoff` on a fresh clone signs off all three configurations and `make signoff-release` passes on them.
+
+- Base with spares: 271 clusters on a 120 um grid and two pools at the change's two sites, 4,242 spare cells (97 of them scan flip-flops) in 49,568 um2, 57.94% utilization at the start of placement with the spares counted (`runs/r23_spares.png`). Run r23, one whole recorded sign-off run with the base's own checks: SIGNOFF PASS (30 checks; frozen, levels, faults and record not applicable), its own checks passed one by one on this build or in continuous integration of the same commit (routing, floorplan, clocks, adder stage, equivalence, scan shift, four-state, room, hold cells, views and spares, with their failing cases), while the make target's own pass over all 17 was still running at the time of this record. Setup +0.582 ns and hold +0.065 ns at sign-off, `clk_sample` skew 0.483 ns (run r21: 0.622 ns), room for the late change 4,308 sites for 3,307. Two release-1.2 targets are missed and stand in `signoff/pending`: power at the workload 139.06 mW (at most 139 mW; the spares draw 0.57 mW of it) and 1,793 hold delay cells (at most 1,604).
+- Leaky revision (all-layer, `kilmar_css_eco`): laid again on the new base by `flow/leaky.tcl`, with its new cells placed by their loads and the routed change timed as sign-off times it (section 11.7): 310 cells added, none moved or resized (limit 400), and the hold touch-up list is empty. A partial sign-off run (structure, frozen, electrical, slack) passed with setup +0.498 ns and hold +0.066 ns; its whole run has not been made on this base.
+- Metal-only revision (`kilmar_css_eco_metal`): `flow/eco_metal.tcl` on the routed base takes 288 spares (277 gates, 3 flip-flops, 8 repair buffers), with no cell added, moved or resized and every front-end layer of its GDS equal to the base's (`make check-metal-masks`), and its routed netlist proved equal to the leaky RTL. A partial sign-off run (structure, frozen, electrical, slack) passed with setup +0.205 ns and hold +0.065 ns. Sign-off's frozen figures count the 288 renamed spares as 288 cells added and 288 removed, while its base-layer check, which compares masters and places, passes. Its whole sign-off run was stopped when the machine ran short of memory and has not been made.
+
 Release 1.1 is commit 7f1c282: clock gates on the idle enable registers (111 gates over 3,835 registers, specification section 12), the clock trees evened on the first global route (section 7.2), and the room for the late change kept (section 7.5). One uninterrupted `make signoff` on a fresh clone of it, with an empty build folder, rebuilt and signed off both revisions in 2 h 12 min, and both configurations then passed `signoff run --release` on that build with the lock compared and nothing open (base 31 checks, revision 32 checks, record within 2%) (run r22, `runs/r22_release11_signoff.rst`):
 
 ```
@@ -64,14 +70,19 @@ Tools needed: the `signoff` sign-off command, the synthesis, layout, simulation 
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off's lock, design, bench, mutant and coverage checks, the flow through detailed routing and the ECO, the early sign-off on the placed DEF, the placement, routing and floorplan checks, equivalence, scan shift and the four-state check, each check with its failing case |
+| `bash .ci/run` | the test command: `make ci` (32 minutes on a fresh clone) |
+| `make ci` | sign-off's lock, design, bench, mutant and coverage checks, the flow through detailed routing and the ECO, the early sign-off on the placed DEF, the placement, routing and floorplan checks, equivalence (spares included), scan shift, the four-state check and the spare check, the leaky revision through its ECO with its size and frozen checks, and the metal-only revision through its route with its size check and equivalence, each check with its failing case |
 | `make flow` | synthesis, floorplan, scan swap, power grid, placement, clock trees, their evening on the first global route with timing repair, routing and the ECO, each stage redone only when its inputs change |
 | `make gds` | the GDS of the routed layout, streamed by KLayout |
-| `make signoff` | both revisions from a clean checkout, one after the other: the base to GDS and its views, `signoff run signoff/kilmar_css.toml --record` and the base's own checks (`make signoff-base`), then the leaky revision (`make signoff-eco`); ends with one verdict line a revision and fails if either half fails |
+| `make signoff` | the three configurations from a clean checkout, one after the other: the base to GDS and its views, `signoff run signoff/kilmar_css.toml --record` and the base's own checks (`make signoff-base`), then the leaky revision (`make signoff-eco`), then the metal-only revision (`make signoff-eco-metal`); ends with one verdict line a configuration and fails if any part fails |
 | `make views` | the base's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC by mode); `make views-update` refreshes `views/base` |
 | `make signoff-eco` | the leaky revision's half of `make signoff`: patched RTL, its synthesis, the ECO stage on the routed base, GDS, views, one whole `signoff run signoff/kilmar_css_eco.toml --record`, and its own checks |
-| `signoff run signoff/kilmar_css.toml --release` | the release bars on the base, after `make signoff`; `signoff run signoff/kilmar_css_eco.toml -D base_dir=build/flow --release` on the revision, after the same `make signoff` |
+| `make signoff-eco-metal` | the metal-only revision's part of `make signoff`: its pieces synthesized onto the spare types, the ECO stage on the routed base, GDS, views, one whole `signoff run signoff/kilmar_css_eco_metal.toml --record`, and its own checks (size, electrical, masks, equivalence, scan shift, four-state) |
+| `make signoff-release` | `signoff run --release` on all three configurations of the build that `make signoff` left, each in its own folder under `build/release` |
+| `make check-spares` | the spare cells of the routed base by type and cluster, their ties, open outputs, clocks, chains and reach from every row |
+| `make spare-picture` | the routed base with every spare cell marked |
+| `make check-metal-masks` | every front-end layer of the metal-only revision's GDS against the base's |
+| `make flow-vs-signoff` | the flow's worst slack of every path group, each layout timed as sign-off times it, against the configurations' sign-off runs |
 | `make leaky-picture` | the ECO region with the cells that the ECO added marked |
 | `make check-eco-room` | free sites, clock leaves and scan chains for the late change |
 | `make hold-cells` | hold delay cells by mode, clock, band and cause |
@@ -89,7 +100,7 @@ Tools needed: the `signoff` sign-off command, the synthesis, layout, simulation 
 | `make picture` | the layout picture |
 | `tests/bench/run.sh` | the twelve bench runs in Verilator |
 
-Only SIGNOFF PASS from `signoff run signoff/kilmar_css.toml` signs the base off, and from `signoff run signoff/kilmar_css_eco.toml` the leaky revision.
+Only SIGNOFF PASS from `signoff run signoff/kilmar_css.toml` signs the base off, from `signoff run signoff/kilmar_css_eco.toml` the leaky revision and from `signoff run signoff/kilmar_css_eco_metal.toml` the metal-only revision.
 
 ## Layout of the repository
 
