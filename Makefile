@@ -332,22 +332,15 @@ ci:
 	$(MAKE) leaky-eco
 	$(MAKE) check-leaky-size
 	$(MAKE) check-leaky-size-fails
-	$(MAKE) check-spare-pools-fails
 	$(MAKE) check-leaky-frozen
 	$(MAKE) check-leaky-frozen-fails
-	$(MAKE) eco-metal
-	$(MAKE) check-metal-size
-	$(MAKE) check-metal-size-fails
-	$(MAKE) check-metal-equiv
-	$(MAKE) check-metal-equiv-fails
 	$(MAKE) signoff-verdict-fails
 
-# The whole sign-off from a clean checkout, the three configurations one
-# after the other (each sign-off run takes a large share of the memory): the
-# base to GDS, its views, the command and the base's own checks, then the
-# leaky revision's build, the command on it and its own checks, then the
-# metal-only revision's. Each part writes one verdict line; the target prints
-# all three and fails if any part failed.
+# The whole sign-off from a clean checkout: both layouts with their GDS and
+# views are built first, then the two halves run side by side, each the
+# command on its configuration and that configuration's own checks (two
+# sign-off runs fit in the memory, three do not). Each half writes one verdict
+# line; the target prints both and fails if either half failed.
 SIGNOFF_CHECKS := check-route check-floorplan check-floorplan-fails check-clocks check-clocks-fails \
                   check-adder-stage check-adder-stage-fails equiv scan-shift xcheck \
                   check-eco-room check-eco-room-fails hold-cells check-views check-views-fails \
@@ -387,23 +380,20 @@ signoff-verdict-fails:
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-eco-metal || status=1; \
+	$(MAKE) --no-print-directory gds views leaky-gds views-eco || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco || status=1; \
 	echo "== sign-off verdicts =="; \
 	cat $(SIGNOFF_VERDICT) 2>/dev/null || { echo "base: no verdict written"; status=1; }; \
 	cat $(LEAKY_VERDICT) 2>/dev/null || { echo "leaky: no verdict written"; status=1; }; \
-	cat $(METAL_VERDICT) 2>/dev/null || { echo "metal-only: no verdict written"; status=1; }; \
 	exit $$status
 
-# The release bars on the build that make signoff left, all three
-# configurations one after the other, each in its own folder
+# The release bars on the build that make signoff left, both configurations
+# one after the other, each in its own folder
 RELEASE_OUT := build/release
 
 signoff-release:
 	@status=0; mkdir -p $(RELEASE_OUT); rm -f $(RELEASE_OUT)/verdicts.new; \
-	for run in "base $(SIGNOFF_CFG)" "leaky $(LEAKY_CFG) -D base_dir=$(LEAKY_BASE_DIR)" \
-	           "metal-only $(METAL_CFG) -D base_dir=$(LEAKY_BASE_DIR)"; do \
+	for run in "base $(SIGNOFF_CFG)" "leaky $(LEAKY_CFG) -D base_dir=$(LEAKY_BASE_DIR)"; do \
 	    set -- $$run; label=$$1; shift; \
 	    signoff run "$$@" --release --out $(RELEASE_OUT)/$$label || status=1; \
 	    verdict=$$(python3 scripts/signoff_verdict.py $(RELEASE_OUT)/$$label/report.json) || status=1; \

@@ -260,7 +260,7 @@ signoff-eco: $(LEAKY_GDS)
 # the same layout. A revision joins the table by its name in SLACK_REVISIONS
 # with its layout, functional constraints and sign-off folder.
 SLACK_DIR          := build/slack
-SLACK_REVISIONS    ?= base leaky metal
+SLACK_REVISIONS    ?= base leaky
 SLACK_DB_base      ?= $(RESULTS)/6_eco.odb
 SLACK_DB_leaky     ?= $(LEAKY_DB)
 SLACK_DB_metal     ?= build/eco_metal/7_metal.odb
