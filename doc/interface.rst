@@ -49,7 +49,7 @@ Every data port is registered at the boundary. Table 1 gives the ports.
 
 The slave serves single word transfers (``ahb_hsize = 2``) at word-aligned addresses. Bursts are served as a sequence of single transfers. An IDLE or BUSY transfer gets a zero-wait OKAY response. Every other access ends with the two-cycle ERROR response: a size other than a word, an unaligned address, an address not in Table 2, and any access that needs the sample domain while that domain or its crossing is in reset or while the configuration reload runs.
 
-Fabric registers answer with no wait state, except ``ROW_DATA``, whose reads take up to two wait states while the next word is fetched from the bank. A read of a sample-domain register crosses to the sample domain and back and takes 6 to 12 wait states. A write of a configuration register updates the fabric copy and ends when the sample copy has taken it, after 6 to 12 wait states. A configuration write that ends with ERROR changes neither copy.
+Fabric registers answer with no wait state, except ``ROW_DATA``, whose reads take up to two wait states while the next word is fetched from the bank. A read of a sample-domain register crosses to the sample domain and back and takes 6 to 12 wait states. A write of a configuration register updates the fabric copy and ends when the sample copy has taken it, after 6 to 12 wait states. A configuration write that ends with ERROR changes neither copy. A write that clears a counter takes 6 to 12 wait states like a read. A write to ``TIME_*`` or a ``CTX_*`` register is ignored with no wait state, also while the sample domain is in reset.
 
 3.1 Register map
 ----------------
@@ -63,7 +63,8 @@ Table 2 gives the registers. Bits not named read 0, and writes to them are ignor
    ===============  ==================  ======  ====  =========================  ======================================================================
    0x000            ID                  RO      F     0x4B435301                 identification
    0x004            CTRL                RW      C     0                          [0] RUN; [1] LEAKY (ECO revision, section 3.3), base reads 0
-   0x008            STATUS              RO/W1C  F     0                          [0] SAMPLE_RESET (W1C); [1] RELOAD_BUSY; [2] SAMPLE_READY; [15:8] LANES
+   0x008            STATUS              RO/W1C  F     ``LANES`` in [15:8],       [0] SAMPLE_RESET (W1C); [1] RELOAD_BUSY; [2] SAMPLE_READY; [15:8] LANES
+                                                      0 elsewhere
    0x00C            IRQ_STATUS          RO/W1C  F     0                          [0] ROW (RO); [1] DETECT; [2] LOST; [3] NO_LINK; [4] OVERRUN;
                                                                                  [5] FRAME_DROP; [6] ROW_SKIP
    0x010            IRQ_ENABLE          RW      F     0                          [6:0] enables of the IRQ_STATUS bits
@@ -88,9 +89,10 @@ Table 2 gives the registers. Bits not named read 0, and writes to them are ignor
    0x118            FRAMES_DONE         RO/WC   S     0                          [31:0], wrapping; any write clears
    0x400 + 32k      CTX_STATE[k]        RO      S     0                          [1:0] mode (0 idle, 1 search, 2 track); [2] link valid; [5:3] link;
                                                                                  [10:8] rate index; [31:16] offset index
-   0x404 + 32k      CTX_PEAK0..3[k]     RO      S     0                          four words: [7:0] bin; [23:8] sum (0 beyond the count)
+   0x404 + 32k      CTX_PEAK0..3[k]     RO      S     0                          four words: [7:0] bin; [23:8] sum; a word beyond the count reads 0
    0x414 + 32k      CTX_FLOOR[k]        RO      S     0                          [15:0] floor; [18:16] count of the last search result
-   0x418 + 32k      CTX_TRACK[k]        RO      S     0                          [7:0] offset; [16:8] frac; [31:24] miss count (last track result)
+   0x418 + 32k      CTX_TRACK[k]        RO      S     0                          [7:0] offset and [16:8] frac of the last track result; [31:24] miss
+                                                                                 count, 0 from a link assignment until the first track result
    0x41C + 32k      CTX_CORR[k]         RO      S     0                          [15:0] last correction, signed, in 1/256 bin
    0x800            ROW_HEADER          RO      F     0                          [31] valid; [15:8] frames; [7:3] context; [2:0] link; all 0 with no row
    0x804            ROW_DATA            RO      F     0                          next bin of the current row; 0 after 256 reads or with no row
@@ -123,6 +125,7 @@ Table 3 gives the outcome where two requests meet on one register or resource in
    frame boundary
    Link freed and a detection in one clock         the freed link is free from the next clock
    Two events of one kind in one clock             counted once per source (frame drops of several lanes add)
+   Frames of several contexts ready in one clock   transformed in an order that is not specified
    ==============================================  ====================================================================
 
 3.3 CTRL in the ECO revision
@@ -144,9 +147,9 @@ The ECO revision adds the leaky ionogram accumulation (specification section 11)
 4 Resets
 ========
 
-Both resets are asynchronous, active low, and must be held for at least 32 cycles of the slower running clock (320 ns in ``func``). Table 2 of the specification gives what each reset alone does. After ``rst_sample_n`` rises, ``STATUS.RELOAD_BUSY`` is set while the configuration is reloaded, and ``STATUS.SAMPLE_READY`` rises when sample accesses are served again; the reload takes at most 200 ``clk_fabric`` cycles. The fabric domain serves accesses from the third ``clk_fabric`` cycle after ``rst_fabric_n`` rises, because the reset is released through a two-flop synchronizer; ``ahb_hreadyout`` is high during its reset. After ``rst_sample_n`` rises, a fabric access is served in the first cycle, and a sample access ends with ERROR until ``SAMPLE_READY`` is set.
+Both resets are asynchronous, active low, and must be held for at least 32 cycles of the slower running clock (320 ns in ``func``). Table 2 of the specification gives what each reset alone does. After ``rst_sample_n`` rises, ``STATUS.RELOAD_BUSY`` is set while the configuration is reloaded, and ``STATUS.SAMPLE_READY`` rises when sample accesses are served again; the reload takes at most 200 ``clk_fabric`` cycles. ``RELOAD_BUSY`` reads 0 while the crossing is in reset. ``STATUS.SAMPLE_RESET`` is set within four ``clk_fabric`` cycles of ``rst_sample_n`` falling and held while the sample domain is in reset, so after a reset of both domains it reads 1 when ``rst_sample_n`` rises last (either value when both rise within two ``clk_fabric`` cycles). The fabric domain serves accesses from the third ``clk_fabric`` cycle after ``rst_fabric_n`` rises, because the reset is released through a two-flop synchronizer: the first address phase served is the one sampled at the third rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises (the fourth where the rise falls within the synchronizer's setup time of the first edge); ``ahb_hreadyout`` is high during its reset. After ``rst_sample_n`` rises, a fabric access is served in the first cycle, and a sample access ends with ERROR until ``SAMPLE_READY`` is set.
 
 5 Interrupt
 ===========
 
-``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. It is registered in the fabric domain and rises within 8 ``clk_fabric`` cycles of the event in the sample domain.
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. It is registered in the fabric domain and rises within 8 ``clk_fabric`` cycles of the event, counted from the ``clk_sample`` edge at which the sample domain raises the event (for ``OVERRUN``, the edge that samples the overrunning ``smp_valid``).
