@@ -81,9 +81,11 @@ module css_lane #(
   logic        head_any;
   logic [7:0]  head_point;
   logic [4:0]  head_shift;
+  logic [1:0]  drop_slot_q;
 
   css_lane_control #(
-    .LANE (LANE)
+    .LANES (LANES),
+    .LANE  (LANE)
   ) u_control (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -98,6 +100,8 @@ module css_lane #(
     .cmd_track    (cmd_track),
     .cmd_f        (cmd_f),
     .cmd_r        (cmd_r),
+    .lost         (drop),
+    .lost_slot    (drop_slot_q),
     .head_active  (head_active),
     .head_start   (head_start),
     .head_reload  (head_reload),
@@ -171,6 +175,11 @@ module css_lane #(
       stage_any_q   <= {stage_any_q[4:1], slot_on_q && head_any};
       stage_dump_q  <= {stage_dump_q[8:1], slot_on_q && head_dump};
     end
+  end
+
+  // Slot of the capture write, aligned with the registered drop pulse
+  always_ff @(posedge clk) begin
+    drop_slot_q <= stage_slot_q[9];
   end
 
   always_ff @(posedge clk) begin

@@ -4,7 +4,8 @@
 // =============================================================================
 
 module css_lane_control #(
-  parameter int LANE = 0
+  parameter int LANES = 6,
+  parameter int LANE  = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,6 +20,8 @@ module css_lane_control #(
   input  logic        cmd_track,
   input  logic [47:0] cmd_f,
   input  logic [47:0] cmd_r,
+  input  logic        lost,
+  input  logic [1:0]  lost_slot,
   output logic        head_active,
   output logic        head_start,
   output logic        head_reload,
@@ -51,8 +54,12 @@ module css_lane_control #(
     return 5'(3 * length - 14);
   endfunction
 
+  // Up to 24 contexts the slots are 32 / 3 points apart, beyond that the
+  // contexts share the 256 points evenly
+  localparam int SPREAD = (4 * LANES > 24) ? 4 * LANES : 24;
+
   function automatic logic [7:0] stagger(input logic [1:0] slot_index);
-    return 8'((32 * (4 * LANE + int'(slot_index))) / 3);
+    return 8'((256 * (4 * LANE + int'(slot_index))) / SPREAD);
   endfunction
 
   logic [13:0] search_limit_q;
@@ -71,6 +78,78 @@ module css_lane_control #(
       track_limit_q  <= ratio_track - 14'd1;
       search_shift_q <= rounding_shift(ratio_search - 14'd1);
       track_shift_q  <= rounding_shift(ratio_track - 14'd1);
+    end
+  end
+
+  // ===========================================================================
+  // Stagger reference
+  // ===========================================================================
+
+  // A context of slot 0 at each ratio, started on the first sample after
+  // RUN. Like every context it takes a new ratio only at its own frame
+  // boundary, so the contexts that keep their ratio stay in its slots.
+  logic [13:0] search_index_q;
+  logic [13:0] track_index_q;
+  logic [7:0]  search_point_q;
+  logic [7:0]  track_point_q;
+  logic [13:0] search_reference_q;
+  logic [13:0] track_reference_q;
+  logic        search_wrap;
+  logic        track_wrap;
+
+  assign search_wrap = search_index_q >= search_reference_q;
+  assign track_wrap  = track_index_q >= track_reference_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_index_q     <= 14'd0;
+      track_index_q      <= 14'd0;
+      search_point_q     <= 8'd0;
+      track_point_q      <= 8'd0;
+      search_reference_q <= 14'd0;
+      track_reference_q  <= 14'd0;
+    end else if (!run) begin
+      search_index_q     <= 14'd0;
+      track_index_q      <= 14'd0;
+      search_point_q     <= 8'd0;
+      track_point_q      <= 8'd0;
+      search_reference_q <= search_limit_q;
+      track_reference_q  <= track_limit_q;
+    end else if (slot_on && slot == 2'd3) begin
+      search_index_q <= search_wrap ? 14'd0 : search_index_q + 14'd1;
+      track_index_q  <= track_wrap ? 14'd0 : track_index_q + 14'd1;
+      search_point_q <= search_point_q + 8'(search_wrap);
+      track_point_q  <= track_point_q + 8'(track_wrap);
+      if (search_wrap && search_point_q == 8'd255) begin
+        search_reference_q <= search_limit_q;
+      end
+      if (track_wrap && track_point_q == 8'd255) begin
+        track_reference_q <= track_limit_q;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Lost frames
+  // ===========================================================================
+
+  // A lost frame ends the dwell. The frame of that context now in capture
+  // gets num 0 at its next slot, so no result takes sums of two dwells.
+  logic [3:0] lost_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_q <= 4'd0;
+    end else begin
+      for (int context_index = 0; context_index < 4; context_index++) begin
+        if (!run) begin
+          lost_q[context_index] <= 1'b0;
+        end else if (lost && lost_slot == 2'(context_index)) begin
+          lost_q[context_index] <= 1'b1;
+        end else if (slot_on && slot == 2'(context_index)) begin
+          lost_q[context_index] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -133,6 +212,7 @@ module css_lane_control #(
   logic [3:0][3:0]  num_q;
   logic [3:0]       first_q;
   logic [3:0]       fresh_q;
+  logic [3:0]       wait_q;
   logic [3:0][5:0]  tag_q;
   logic             any_q;
 
@@ -149,6 +229,10 @@ module css_lane_control #(
   logic [13:0] limit_after;
   logic        clear;
   logic        any_now;
+  logic [7:0]  slot_point;
+  logic        slot_reached;
+  logic        waiting;
+  logic        restart;
 
   logic        dump_next;
   logic [13:0] count_next;
@@ -160,6 +244,7 @@ module css_lane_control #(
   logic [3:0]  num_next;
   logic        first_next;
   logic        fresh_next;
+  logic        wait_next;
 
   always_comb begin
     pending        = pending_valid_q[slot];
@@ -201,9 +286,29 @@ module css_lane_control #(
     shift_next     = head_shift;
     track_next     = mode_now;
     tag_valid_next = !head_start && tag_valid_q[3];
-    num_next       = head_start ? 4'd0 : num_q[3];
+    restart        = lost_q[slot];
+    num_next       = (head_start || restart) ? 4'd0 : num_q[3];
     first_next     = 1'b0;
     fresh_next     = head_fresh && !head_dump;
+    wait_next      = 1'b0;
+
+    // Waiting for the stagger slot
+    slot_point   = 8'd0 - stagger(slot);
+    slot_reached = track_q[3] ? track_index_q == 14'd0 && track_point_q == slot_point
+                                && track_reference_q == limit_q[3]
+                              : search_index_q == 14'd0 && search_point_q == slot_point
+                                && search_reference_q == limit_q[3];
+    waiting      = running && wait_q[3] && !slot_reached;
+    if (waiting) begin
+      count_next = 14'd0;
+      dump_next  = 1'b0;
+      point_next = 8'd0;
+      limit_next = track_q[3] ? track_limit_q : search_limit_q;
+      shift_next = track_q[3] ? track_shift_q : search_shift_q;
+      first_next = 1'b1;
+      fresh_next = 1'b1;
+      wait_next  = 1'b1;
+    end
 
     // Frame boundary
     mode_after  = take ? pending_track : track_q[3];
@@ -216,7 +321,8 @@ module css_lane_control #(
       tag_valid_next = 1'b1;
       first_next     = clear;
       fresh_next     = clear;
-      if (take) begin
+      wait_next      = limit_after != limit_q[3];
+      if (take || restart) begin
         num_next = 4'd0;
       end else if (tag_valid_q[3] && num_q[3] != 4'd15) begin
         num_next = num_q[3] + 4'd1;
@@ -252,6 +358,7 @@ module css_lane_control #(
       num_q       <= {num_q[2:0], num_next};
       first_q     <= {first_q[2:0], first_next};
       fresh_q     <= {fresh_q[2:0], fresh_next};
+      wait_q      <= {wait_q[2:0], wait_next};
     end
   end
 

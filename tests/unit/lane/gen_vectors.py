@@ -89,6 +89,10 @@ def cos_lut(phase):
     return sin_lut((phase + (1 << 30)) & 0xFFFFFFFF)
 
 
+def stagger(number):
+    return 256 * number // max(4 * LANES, 24)
+
+
 def round_shift_of(ratio):
     return 3 * math.ceil(math.log2(ratio)) - 13
 
@@ -102,6 +106,7 @@ class Context:
         self.slot = slot
         self.number = 4 * LANE + slot
         self.active = False
+        self.waiting = False
         self.pending = None
         self.frames = []
 
@@ -119,11 +124,14 @@ class Context:
         self.track = track
         self.ratio = RATIO_TRACK if track else RATIO_SEARCH
         self.clear_decimator()
-        self.point = (32 * self.number // 3) % 256
+        self.point = stagger(self.number)
         self.valid_frames = 0
         self.open_frame(valid=False)
 
     def open_frame(self, valid):
+        # The frame after a lost one starts a new dwell
+        if (self.slot, len(self.frames)) == (SKIPPED[0], SKIPPED[1] + 1):
+            self.valid_frames = 0
         num = min(self.valid_frames, 15)
         if valid:
             self.valid_frames += 1
@@ -133,12 +141,19 @@ class Context:
             "points": [None] * 256,
         }
 
-    def sample(self, sample_i, sample_q):
+    def sample(self, index, sample_i, sample_q):
         if not self.active:
             if self.pending is None:
                 return
             self.start(self.pending)
             self.pending = None
+
+        # After a change of ratio the context waits for its stagger slot
+        if self.waiting:
+            if index % self.ratio != 0 or (index // self.ratio + self.point_of_slot()) % 256 != 0:
+                self.advance_oscillator(0)
+                return
+            self.waiting = False
 
         lo_cos = cos_lut(self.phase)
         lo_sin = sin_lut(self.phase)
@@ -179,6 +194,9 @@ class Context:
         else:
             self.advance_oscillator(0)
 
+    def point_of_slot(self):
+        return stagger(self.number)
+
     def advance_oscillator(self, correction):
         self.phase = (self.phase + (self.frequency >> 16)) & 0xFFFFFFFF
         self.frequency = (self.frequency + self.rate + correction) & MASK48
@@ -205,6 +223,7 @@ class Context:
         self.ratio = RATIO_TRACK if self.track else RATIO_SEARCH
         if clear or self.track != track_before or self.ratio != ratio_before:
             self.clear_decimator()
+        self.waiting = self.ratio != ratio_before
         self.open_frame(valid=True)
 
 
@@ -219,6 +238,7 @@ def simulate():
 
     later = {entry[0]: entry[1:] for entry in LATER_COMMANDS}
     holdoff = 0
+    accepted = 0
     time_sec = 0
     time_smp = 0
     overruns = 0
@@ -226,7 +246,8 @@ def simulate():
         if holdoff == 0:
             sample_i, sample_q = port_value(index)
             for context in contexts:
-                context.sample(sample_i, sample_q)
+                context.sample(accepted, sample_i, sample_q)
+            accepted += 1
             if index in PPS_SAMPLES:
                 time_sec += 1
                 time_smp = 0
