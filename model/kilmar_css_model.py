@@ -310,6 +310,10 @@ def track_window(p13, thresh_factor, window):
     return offset, pm, p0, pp, p0 > threshold
 
 
+def stagger(k, contexts):
+    return 256 * k // max(contexts, 24)
+
+
 def interpolate(pm, p0, pp):
     den = 2 * p0 - pm - pp
     if den <= 0:
@@ -326,6 +330,7 @@ def interpolate(pm, p0, pp):
 
 @dataclass
 class LaneContext:
+    lead:      int = 0
     start:     int = 0
     end:       int = 0
     valid:     bool = False
@@ -410,14 +415,15 @@ class Scanner:
         ctx.valid = False
         ctx.num = 0
         ctx.since = 0
+        ctx.lead = 0
         ctx.start = 0
-        preset = ((32 * k) // 3) % 256
-        ctx.end = (256 - preset) * self.cfg.ratio_search - 1
+        ctx.end = (256 - stagger(k, self.contexts)) * self.cfg.ratio_search - 1
 
     def take_boundary(self, k):
         ctx = self.lane[k]
         command = ctx.pending
         ctx.pending = None
+        ratio_before = self.ratio(ctx.track)
         clear = False
         if command is not None:
             ctx.since = 0
@@ -436,14 +442,21 @@ class Scanner:
             ctx.cic_q = CicState()
         ctx.valid = True
         ctx.num = min(ctx.since, 15)
-        ctx.start = ctx.end + 1
-        ctx.end = ctx.start + 256 * self.ratio(ctx.track) - 1
+        ctx.lead = ctx.end + 1
+        ctx.start = ctx.lead
+        ratio = self.ratio(ctx.track)
+        if ratio != ratio_before:
+            # The frame waits for the stagger slot, the NCO runs meanwhile
+            slot = (256 - stagger(k, self.contexts)) % 256 * ratio
+            ctx.start += (slot - ctx.lead) % (256 * ratio)
+        ctx.end = ctx.start + 256 * ratio - 1
 
     def capture(self, k, xi, xq):
         ctx = self.lane[k]
         ratio = self.ratio(ctx.track)
-        count = ctx.end - ctx.start + 1
+        count = ctx.end - ctx.lead + 1
         phases, ctx.freq, ctx.phase = nco(ctx.freq, ctx.phase, ctx.rate, count)
+        phases = phases[ctx.start - ctx.lead:]
         yi, yq = mix(xi[ctx.start:ctx.end + 1], xq[ctx.start:ctx.end + 1], phases)
         return cic(yi, ratio, ctx.cic_i), cic(yq, ratio, ctx.cic_q)
 

@@ -57,12 +57,19 @@ MARGIN    = 64
 
 
 def preset(k):
-    return ((32 * k) // 3) % 256
+    return 256 * k // max(CONTEXTS, 24)
 
 
 def dwell_end(k, ratio=64):
     # Sample after the decision frame of the first dwell
     return (256 - preset(k) + 9 * 256) * ratio
+
+
+def slot_after(k, sample, ratio):
+    # First sample from the given one on which context k starts a frame
+    # after a change to the given ratio
+    slot = (256 - preset(k)) % 256 * ratio
+    return sample + (slot - sample) % (256 * ratio)
 
 
 # Contexts in the order in which their first dwell ends
@@ -256,7 +263,8 @@ def ratio_change():
                  track_window=8, lock_loss_frames=4, row_frames=1, offset_count=32,
                  offset_base=NULL_BASE, offset_step=NULL_STEP)
     target = FIRST
-    count = dwell_end(target) + 2 * 256 * 128 + MARGIN
+    track_start = slot_after(target, dwell_end(target), 128)
+    count = track_start + 2 * 256 * 128 + MARGIN
     tone_i, tone_q = tone(count, hypothesis(cfg, target) - 21 * (1 << 31))
     noise_i, noise_q = lfsr_noise(count, 0x51E2D0B3)
     samples_i, samples_q = tone_i + noise_i, tone_q + noise_q
@@ -268,8 +276,10 @@ def ratio_change():
             f"context {target} does not detect alone at bin 253")
     require(name, len(frames) == 2 and all(frame[6] == 128 for frame in frames),
             "not two track frames at a ratio of 128")
-    require(name, frames[0][0] == dwell_end(target),
-            "the first track frame does not start at the dwell's last boundary")
+    require(name, dwell_end(target) < track_start,
+            "the first track frame follows the dwell without a wait for the stagger slot")
+    require(name, frames[0][0] == track_start,
+            "the first track frame does not start in the stagger slot at a ratio of 128")
     require(name, len(rows) == 2, "not one row for each track frame")
     write_case(name, cfg, samples_i, samples_q, scanner, registers, rows)
 

@@ -245,12 +245,41 @@ class Schedule(unittest.TestCase):
             self.assertEqual(states[0x400 + 32 * (contexts - 1)] >> 8, last_state)
             self.assertEqual(scanner.frames_done, len(scanner.frame_log))
 
-    def test_preset_wraps(self):
-        scanner = Scanner(Config(ratio_search=64), lanes=7)
-        scanner.start_context(24)
-        self.assertEqual(scanner.lane[24].end, 256 * 64 - 1)
-        scanner.start_context(27)
-        self.assertEqual(scanner.lane[27].end, (256 - 32) * 64 - 1)
+    def test_preset_spread(self):
+        # Up to six lanes the slots are those of 32 * k / 3, at seven the
+        # 28 contexts share the frame evenly
+        for lanes in range(3, 8):
+            contexts = 4 * lanes
+            scanner = Scanner(Config(ratio_search=64), lanes=lanes)
+            ends = []
+            for k in range(contexts):
+                scanner.start_context(k)
+                ends.append(scanner.lane[k].end)
+                if lanes <= 6:
+                    self.assertEqual(ends[-1], (256 - (32 * k) // 3) * 64 - 1)
+            gaps = np.diff(sorted(ends + [ends[0] - 256 * 64]))
+            self.assertGreaterEqual(int(gaps.min()), (10 if lanes <= 6 else 9) * 64)
+        self.assertEqual(scanner.lane[24].end, (256 - 219) * 64 - 1)
+
+    def test_ratio_change_waits_for_slot(self):
+        # A context that turns to track at another ratio starts its first
+        # track frame in its stagger slot at that ratio
+        scanner = Scanner(Config(ratio_search=64, ratio_track=100), lanes=3)
+        scanner.start_context(5)
+        context = scanner.lane[5]
+        boundary = context.end
+        context.pending = ("adjust", 0, True)
+        scanner.take_boundary(5)
+        self.assertEqual(context.lead, boundary + 1)
+        self.assertEqual(context.start % 100, 0)
+        self.assertEqual((context.start // 100 + 53) % 256, 0)
+        self.assertLess(context.start - context.lead, 256 * 100)
+        self.assertEqual(context.end - context.start, 256 * 100 - 1)
+
+        # Back to search at 64, again in its slot
+        context.pending = ("adjust", 0, False)
+        scanner.take_boundary(5)
+        self.assertEqual((context.end + 1) % (256 * 64), (256 - 53) * 64)
 
     def test_loss_of_lock(self):
         scanner = Scanner(Config(ratio_search=64, ratio_track=64, lock_loss_frames=2))
