@@ -147,9 +147,15 @@ When a context starts a frame whose ratio or mode differs from its previous fram
 3.5 Frames, stagger and tags
 ----------------------------
 
-A frame is 256 consecutive output points of one context. When a context is started, its point counter is preset to ``floor(32 * k / 3) mod 256``, so its first frame is short and, while every context runs at one ratio, the frames of the contexts end at least ten output periods apart. After a change of ratio the spacing follows from the frame lengths (for example 192 samples, three output periods, in the bench run ``ratio_clamp``). The first frame after a start is marked invalid in every context, context 0 included. Invalid frames are still transformed and counted in ``FRAMES_DONE``. Frames of a running context then follow each other without gaps, and its ratio and NCO parameters change only at its own frame boundary, so the context keeps its stagger slot.
+A frame is 256 consecutive output points of one context. Frames of a running context follow each other without gaps unless its ratio changes, and its ratio and NCO parameters change only at its own frame boundary.
 
-Every frame carries a tag from its first sample: ``valid`` (0 for a short first frame), ``track`` (the mode the frame was captured in) and ``num``, the number of valid frames since the last command taken by the context (0 for the first valid frame after it, saturating at 15). The detector, lock unit and ionogram use only valid frames, and act on a frame according to its tag, never according to the context's present mode.
+Context ``k`` has the stagger slot ``p_k = floor(256 * k / max(C, 24))``, which is ``floor(32 * k / 3)`` up to ``LANES = 6``. When a context is started, its point counter is preset to ``p_k``, so its first frame is short. The first frame after a start is marked invalid in every context, context 0 included. Invalid frames are still transformed and counted in ``FRAMES_DONE``.
+
+Each lane keeps a reference for each of the two ratios: the decimation count and point count of a context of slot 0 that starts on the first sample after ``RUN`` rising and, like every context, takes a new ratio only at its own frame boundary. When the ratio of a context changes at a frame boundary, by a write of its ratio register or by a change of mode between two different ratios, the context waits at that boundary. It starts its next frame at point 0 on the first sample on which the reference of its mode runs at the new ratio with decimation count 0 and point count ``(256 - p_k) mod 256``. Its NCO keeps running while it waits. The frame after the wait has its decimator cleared and is valid.
+
+While every context runs at one ratio, the frames of the contexts therefore end at least ``floor(256 / max(C, 24))`` output periods apart, that is ten up to ``LANES = 6`` and nine at ``LANES = 7``. This holds after a start with every context on one sample (section 3.9), and after a change of ratio once every context has taken it.
+
+Every frame carries a tag from its first sample: ``valid`` (0 for a short first frame), ``track`` (the mode the frame was captured in) and ``num``, the number of valid frames since the last command taken by the context or since its last dropped frame (0 for the first valid frame after either, saturating at 15). The detector, lock unit and ionogram use only valid frames, and act on a frame according to its tag, never according to the context's present mode.
 
 3.6 Capture memory
 ------------------
@@ -195,6 +201,8 @@ The detector forms the power of each bin and passes it to the ionogram:
 
 Search frames are averaged in the lane-pair memory (one 512 x 64 for lanes ``2j`` and ``2j + 1``) at address ``{lane[0], c, n[7:2]}``, four 16-bit sums a word, bin ``n[1:0]`` in bits ``16 * n[1:0] + 15 : 16 * n[1:0]``. A frame with ``num = 0`` writes ``p13``; frames with ``num`` 1 to 7 add it. Frames with ``num`` 8 or more are not used.
 
+A dropped frame (section 3.6) ends the dwell of its context without a result. The lane tags the frame of that context that follows it with ``num = 0``, so that frame starts a new dwell and overwrites the sums. A result therefore never uses sums of two dwells, and no context waits for a frame that will not come.
+
 After the frame with ``num = 7`` the detector forms the noise floor and the peak list:
 
 .. code-block:: text
@@ -216,7 +224,9 @@ The lock unit keeps the table of the contexts: mode (idle, search, track), rate 
 
 At ``RUN`` rising, context ``k`` gets hypothesis ``o = k``, ``r = 0`` and a reload. The reloads of all contexts are issued within 64 clocks of ``RUN`` rising in the sample domain. Samples accepted in that time start the contexts in an order that is not specified, so a host that needs every context to start on one sample sets ``RUN`` while no samples flow. Hypotheses are stepped so: ``o = o + C``; if ``o >= OFFSET_COUNT``, then ``o = o - OFFSET_COUNT`` and ``r = (r + 1) mod 8``. ``OFFSET_COUNT`` is at least 32, which is more than ``C``.
 
-A search result without a detection steps the context and reloads it. A detection looks for a free link, lowest number first. With a free link the context becomes a track context: it takes the link, its miss count and last correction become 0, and it gets an adjust command with mode track and
+A search result without a detection steps the context and reloads it. A context that had a frame of its dwell dropped gets no result for that dwell. It is neither stepped nor reloaded and repeats its hypothesis in the new dwell that starts with its next frame (section 3.8). A dropped track frame gives no track result and no command, and leaves the miss count unchanged.
+
+A detection looks for a free link, lowest number first. With a free link the context becomes a track context: it takes the link, its miss count and last correction become 0, and it gets an adjust command with mode track and
 
 .. code-block:: text
 
@@ -264,13 +274,13 @@ The row FIFO holds two rows in two single-port 256 x 32 banks, F0 and F1, with a
 3.12 Sustained workload
 -----------------------
 
-With every context active at a ratio of ``D`` the input samples of one frame are ``256 * D``. Over a window of whole frame periods starting one frame period after reset,
+With every context active at a ratio of ``D`` the input samples of one frame are ``256 * D``. Over a window of whole frame periods starting one frame period after reset, or one frame period after the last context has started its first frame at a new ratio,
 
 .. code-block:: text
 
    sample_rate_msps = (frames transformed in the window / C) * 256 * D / window_us
 
-A design that loses no frame gives exactly 32.0. Every drop counter must then read zero.
+A design that loses no frame gives exactly 32.0. Every drop counter must then read zero, at every ``LANES`` from 3 to 7 and every ``D`` from 64.
 
 4 Units
 =======
@@ -469,7 +479,7 @@ Table 9 gives the latency from the sample port to the capture write.
 8.2 Transform throughput
 ------------------------
 
-A frame takes 8 stages of 128 butterflies at two clocks each, plus the pipeline drain between stages, about 2,100 clocks (16.4 us). At the lowest ratio of 64 a frame period is ``256 * 64 / 32 MS/s = 512 us``, in which 12 frames need 197 us of the engine, and 24 (at six lanes) would need 394 us. Below a ratio of 49 the engine cannot keep up, so the ratio registers clamp at 64.
+A frame takes 8 stages of 128 butterflies at two clocks each, plus the pipeline drain between stages, about 2,100 clocks (16.4 us). At the lowest ratio of 64 a frame period is ``256 * 64 / 32 MS/s = 512 us``, in which 12 frames need 197 us of the engine, 24 (at six lanes) would need 394 us and 28 (at seven lanes) 459 us. A ready frame must be granted before point 0 of the context's next frame is written (section 3.6), so the engine keeps up only if frames end at least one engine frame apart. At a ratio of 64 an output period is 256 clocks, and the stagger spacing of section 3.5 gives 2,560 clocks (ten periods) up to six lanes and 2,304 clocks (nine periods) at seven, against the 2,100 clocks of a frame. Below a ratio of 49 the engine cannot keep up, so the ratio registers clamp at 64.
 
 8.3 Size and the number of lanes
 --------------------------------
