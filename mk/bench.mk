@@ -1,13 +1,13 @@
 # ==============================================================================
 # bench.mk
-# Bench runs with bound probes and from random starts
+# Bench runs: all, with bound probes and from random starts
 # ==============================================================================
 
 BENCH_CHECKS ?= build/bench_checks
 BENCH_JOBS   ?= 12
 RANDOM_SEEDS ?= 7 12345
 
-.PHONY: bench-probes bench-probes-fails bench-random-start bench-random-start-fails leaky-bench-fails
+.PHONY: bench bench-probes bench-probes-fails bench-random-start bench-random-start-fails leaky-bench-fails
 
 # $(call bad_rtl,FOLDER,FILE,SED): the RTL with one file edited by a sed script
 define bad_rtl
@@ -17,6 +17,10 @@ define bad_rtl
 	@if cmp -s rtl/$(2) $(1)/rtl/$(2); then echo "$(3) changed nothing in rtl/$(2)"; exit 1; fi
 	sed 's|^rtl/|$(1)/rtl/|' rtl/files.f > $(1)/files.f
 endef
+
+# Every run, those outside sign-off included
+bench:
+	BENCH_OUT=build/bench tests/bench/run.sh -j 8
 
 # Every run with the probes bound into the design and its assertions on
 bench-probes:

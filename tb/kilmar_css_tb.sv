@@ -35,6 +35,7 @@ module kilmar_css_tb;
   localparam logic [47:0] NULL_STEP        = 48'h0400_0000_0000;
   localparam logic [47:0] SEARCH_BIN       = 48'h0004_0000_0000;
   localparam int          TONES            = 2;
+  localparam int          TONE_SLOTS       = 9;
   localparam int          TONE_CONTEXT [2] = '{3, 1};
   localparam int          TONE_BIN [2]     = '{6, -5};
   localparam real         TONE_AMPLITUDE   = 2000.0;
@@ -153,6 +154,7 @@ module kilmar_css_tb;
   // ==========================================================================
 
   string test_name   = "";
+  string first_error = "";
   int    errors      = 0;
   int    lanes       = 3;
   int    contexts    = 12;
@@ -160,6 +162,8 @@ module kilmar_css_tb;
 
   function automatic void fail(string text);
     errors++;
+    if (errors == 1)
+      first_error = text;
     if (errors <= 24)
       $display("ERROR %0t ns %s: %s", $realtime, test_name, text);
   endfunction
@@ -170,6 +174,8 @@ module kilmar_css_tb;
     $display("%s: %0d AHB transfers, %0d errors", test_name, monitor_transfers, total);
     if (total == 0)
       $display("BENCH PASS");
+    else if (first_error != "")
+      $display("BENCH FAIL (%0d errors): %s", total, first_error);
     else
       $display("BENCH FAIL (%0d errors)", total);
     $finish;
@@ -202,8 +208,11 @@ module kilmar_css_tb;
   int          smp_total   = 0;
   longint      smp_sent    = 0;
   logic [31:0] noise_state = 32'h1357_9BDF;
-  logic [47:0] tone_freq  [TONES];
-  logic [31:0] tone_phase [TONES];
+  logic [47:0] tone_freq  [TONE_SLOTS];
+  logic [31:0] tone_phase [TONE_SLOTS];
+  real         tone_level [TONE_SLOTS] = '{default: TONE_AMPLITUDE};
+  int          tone_count  = TONES;
+  int          noise_shift = 1;
   logic [31:0] smp_words [SMP_WORDS];
 
   function automatic logic [31:0] xorshift(logic [31:0] value);
@@ -214,17 +223,18 @@ module kilmar_css_tb;
     return next;
   endfunction
 
-  // Half-scale noise plus weak tones at the phases of their NCOs
+  // Noise (half scale unless noise_shift says otherwise) plus weak tones at
+  // the phases of their NCOs
   function automatic logic [31:0] tone_sample(logic [31:0] noise);
     real         angle;
     logic [15:0] sum_i;
     logic [15:0] sum_q;
-    sum_i = 16'($signed(noise[15:0]) >>> 1);
-    sum_q = 16'($signed(noise[31:16]) >>> 1);
-    for (int t = 0; t < TONES; t++) begin
+    sum_i = 16'($signed(noise[15:0]) >>> noise_shift);
+    sum_q = 16'($signed(noise[31:16]) >>> noise_shift);
+    for (int t = 0; t < tone_count; t++) begin
       angle = 2.0 * 3.14159265358979 * real'(tone_phase[t]) / 4294967296.0;
-      sum_i += 16'(int'(TONE_AMPLITUDE * $cos(angle)));
-      sum_q += 16'(int'(TONE_AMPLITUDE * $sin(angle)));
+      sum_i += 16'(int'(tone_level[t] * $cos(angle)));
+      sum_q += 16'(int'(tone_level[t] * $sin(angle)));
     end
     return {sum_q, sum_i};
   endfunction
@@ -248,7 +258,7 @@ module kilmar_css_tb;
         end else if (smp_mode == SMP_TONE) begin
           noise_state = xorshift(noise_state);
           {smp_q, smp_i} <= tone_sample(noise_state);
-          for (int t = 0; t < TONES; t++) begin
+          for (int t = 0; t < tone_count; t++) begin
             tone_phase[t] = tone_phase[t] + tone_freq[t][47:16];
             tone_freq[t]  = tone_freq[t] + SCAN_RATE;
           end
@@ -1896,6 +1906,569 @@ module kilmar_css_tb;
   endtask
 
   // ==========================================================================
+  // Runs: frame spacing and dwells after changes of ratio
+  // ==========================================================================
+
+  localparam int RESPACE_RATIO = 96;
+  localparam int RESPACE_WRITE = 96 * 1024 + 60285;
+  localparam int BACK_WRITE    = 360448;
+  localparam int SETTLE_WRITE  = 557056;
+  localparam int SETTLE_RATIO  = 128;
+  localparam int STEP_PERIODS  = 22;
+
+  function automatic longint period_cycles(input int ratio);
+    return longint'(256 * SAMPLE_SPACING) * ratio;
+  endfunction
+
+  task automatic write_ratios(input int ratio);
+    reg_write(REG_RATIO_SEARCH, ratio);
+    reg_write(REG_RATIO_TRACK, ratio);
+  endtask
+
+  // Every context searches noise at RESPACE_RATIO. Both ratios are written to
+  // 64 after the second frame boundary of context 10 and before that of
+  // context 9, so contexts 10 and 11 take the new ratio one frame after the
+  // others.
+  task automatic start_respace(output longint origin);
+    bring_up();
+    configure_scan(RESPACE_RATIO);
+    reg_write(REG_DET_SHIFT, 32'd0);
+    reg_write(REG_OFFSET_COUNT, 32'hFFFF);
+    reg_write(REG_CTRL, 32'd1);
+    wait_sample(START_GAP);
+    start_samples(SMP_NOISE);
+    origin = sample_cycles;
+    wait_until_cycle(origin + RESPACE_WRITE);
+    write_ratios(64);
+  endtask
+
+  task automatic run_ratio_respace();
+    logic [31:0] frames_first;
+    logic [31:0] frames_last;
+    logic [31:0] drops_first;
+    logic [31:0] drops_last;
+    longint      origin;
+    longint      window;
+    int          frames;
+    int          drops;
+
+    arm_watchdog(real'(RESPACE_WRITE + period_cycles(RESPACE_RATIO) + 5 * FRAME_CYCLES) * sample_period_ns
+                 + 4.0e5);
+    start_respace(origin);
+
+    // Three frame periods once every context runs at 64
+    window = origin + RESPACE_WRITE + period_cycles(RESPACE_RATIO) + 2 * FRAME_CYCLES;
+    wait_until_cycle(window);
+    read_frames(frames_first);
+    reg_read(REG_FRAME_DROP_COUNT, drops_first);
+    wait_until_cycle(window + 3 * FRAME_CYCLES);
+    read_frames(frames_last);
+    reg_read(REG_FRAME_DROP_COUNT, drops_last);
+    frames = int'(frames_last - frames_first);
+    drops  = int'(drops_last - drops_first);
+    $display("ratio_respace: %0d frames and %0d drops in 3 frame periods at a ratio of 64 (%0d contexts)",
+             frames, drops, contexts);
+    $display("ratio_respace: FRAME_DROP_COUNT %0d since the start", drops_last);
+
+    if (drops != 0)
+      fail($sformatf("%0d frames dropped in 3 frame periods with every context at a ratio of 64", drops));
+    if (frames < 3 * contexts - 1 || frames > 3 * contexts + 1)
+      fail($sformatf("%0d frames in 3 frame periods at a ratio of 64, expected %0d", frames, 3 * contexts));
+    check_modes(1, "ratio_respace");
+    stop_samples();
+  endtask
+
+  // Frames drop at 64 and at 96 after the changes, and a dwell of context 10
+  // loses its frame with num = 7. At SETTLE_RATIO no frame drops, and every
+  // search context must then step within about two dwells, whether a dwell
+  // that lost a frame is repeated or stepped.
+  task automatic run_dwell_lost_frame();
+    logic [31:0] state;
+    logic [31:0] drops_first;
+    logic [31:0] drops_last;
+    logic [15:0] offset [];
+    int          steps [];
+    longint      origin;
+    longint      settle;
+    string       counts;
+
+    arm_watchdog(real'(RESPACE_WRITE + BACK_WRITE + SETTLE_WRITE + period_cycles(SETTLE_RATIO) * STEP_PERIODS)
+                 * sample_period_ns + 1.0e6);
+    start_respace(origin);
+    wait_until_cycle(origin + RESPACE_WRITE + BACK_WRITE);
+    write_ratios(RESPACE_RATIO);
+    wait_until_cycle(origin + RESPACE_WRITE + BACK_WRITE + SETTLE_WRITE);
+    write_ratios(SETTLE_RATIO);
+    settle = sample_cycles;
+
+    // Offset index of every context once a frame period
+    offset = new[contexts];
+    steps  = new[contexts];
+    for (int k = 0; k < contexts; k++) begin
+      reg_read(ctx_reg(k, CTX_STATE), state);
+      offset[k] = state[31:16];
+      steps[k]  = 0;
+    end
+    wait_until_cycle(settle + period_cycles(RESPACE_RATIO));
+    reg_read(REG_FRAME_DROP_COUNT, drops_first);
+    for (int period = 1; period <= STEP_PERIODS; period++) begin
+      wait_until_cycle(settle + period_cycles(SETTLE_RATIO) * period);
+      for (int k = 0; k < contexts; k++) begin
+        reg_read(ctx_reg(k, CTX_STATE), state);
+        if (state[1:0] != 2'd1)
+          fail($sformatf("context %0d left search (CTX_STATE 0x%08x)", k, state));
+        if (state[31:16] != offset[k]) begin
+          offset[k] = state[31:16];
+          steps[k]++;
+        end
+      end
+    end
+    reg_read(REG_FRAME_DROP_COUNT, drops_last);
+
+    counts = "";
+    for (int k = 0; k < contexts; k++)
+      counts = {counts, $sformatf(" %0d", steps[k])};
+    $display("dwell_lost_frame: steps of contexts 0 to %0d in %0d frame periods at a ratio of %0d:%s",
+             contexts - 1, STEP_PERIODS, SETTLE_RATIO, counts);
+    $display("dwell_lost_frame: %0d frames dropped at a ratio of %0d", drops_last - drops_first, SETTLE_RATIO);
+
+    for (int k = 0; k < contexts; k++)
+      if (steps[k] == 0)
+        fail($sformatf("context %0d kept offset index %0d through %0d frame periods at a ratio of %0d",
+                       k, offset[k], STEP_PERIODS, SETTLE_RATIO));
+    if (drops_last != drops_first)
+      fail($sformatf("%0d frames dropped at a ratio of %0d", drops_last - drops_first, SETTLE_RATIO));
+    stop_samples();
+  endtask
+
+  // ==========================================================================
+  // Run: workload at seven lanes
+  // ==========================================================================
+
+  localparam int WORKLOAD_PERIODS = 3;
+
+  // A frame that ends on an edge of the window may be counted on either
+  // side of it, so one frame less still passes.
+  task automatic run_lanes7_workload();
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] drops;
+    real         start_ns;
+    real         end_ns;
+    real         rate;
+    longint      origin;
+    int          frames;
+
+    arm_watchdog(real'((WORKLOAD_PERIODS + 2) * FRAME_CYCLES) * sample_period_ns + 4.0e5);
+    bring_up();
+    if (lanes != 7)
+      fail($sformatf("bench built with LANES = %0d, expected 7", lanes));
+    configure_scan(64);
+    reg_write(REG_DET_SHIFT, 32'd0);
+    reg_write(REG_CTRL, 32'd1);
+    wait_sample(START_GAP);
+    start_samples(SMP_NOISE);
+    origin = sample_cycles;
+
+    wait_until_cycle(origin + FRAME_CYCLES);
+    start_ns = $realtime;
+    read_frames(first);
+    wait_until_cycle(origin + (1 + WORKLOAD_PERIODS) * FRAME_CYCLES);
+    end_ns = $realtime;
+    read_frames(last);
+    reg_read(REG_FRAME_DROP_COUNT, drops);
+
+    frames = int'(last - first);
+    rate   = real'(frames) / real'(contexts) * 256.0 * 64.0 / ((end_ns - start_ns) / 1000.0);
+    $display("lanes7_workload: %0d frames of %0d contexts in %0d frame periods, %0.2f MS/s, FRAME_DROP_COUNT %0d",
+             frames, contexts, WORKLOAD_PERIODS, rate, drops);
+
+    if (drops != 0)
+      fail($sformatf("FRAME_DROP_COUNT reads %0d with every context at a ratio of 64", drops));
+    if (frames < WORKLOAD_PERIODS * contexts - 1)
+      fail($sformatf("%0d frames in %0d frame periods, expected %0d (%0.2f MS/s)", frames, WORKLOAD_PERIODS,
+                     WORKLOAD_PERIODS * contexts, rate));
+    expect_reg(REG_OVERRUN_COUNT, 32'd0, '1, "lanes7_workload");
+    check_modes(1, "lanes7_workload");
+    stop_samples();
+  endtask
+
+  // ==========================================================================
+  // Runs with tracked tones
+  // ==========================================================================
+
+  localparam int FRAME_SAMPLES   = 256 * 64;
+  localparam int ROW_QUIET       = 4000;
+  localparam int DRAIN_LEAD      = 165;
+  localparam int RESET_LENGTH_NS = 330;
+
+  // Sample at which frame i of context k ends at a ratio of 64, counted from
+  // the first sample after RUN. Frame 0 is the short first frame, frames 1
+  // to 9 are the first dwell and frame 10 is the first track frame.
+  function automatic longint frame_end(input int k, input int frame);
+    return longint'(64 * (256 - stagger_points(k))) + longint'(frame) * FRAME_SAMPLES;
+  endfunction
+
+  // Tone on search bin 0 of offset index o at rate index 0
+  task automatic add_tone(input int offset);
+    tone_freq[tone_count]  = SCAN_BASE + 48'(offset) * NULL_STEP;
+    tone_phase[tone_count] = '0;
+    tone_level[tone_count] = TONE_AMPLITUDE;
+    tone_count++;
+  endtask
+
+  // Quiet noise, so that a power shift of 12 sees nothing but the tones
+  task automatic configure_tracking(input int lock_loss);
+    configure_scan(64, 1'b1);
+    reg_write(REG_DET_SHIFT, 32'd12);
+    reg_write(REG_THRESH_FACTOR, 32'd8);
+    reg_write(REG_LOCK_LOSS_FRAMES, lock_loss);
+    reg_write(REG_ROW_FRAMES, 32'd1);
+    tone_count  = 0;
+    noise_shift = 4;
+  endtask
+
+  // Reads the oldest row whole and releases it; the header reads 0 with no row
+  task automatic read_row(output logic [31:0] header, output int peak_bin);
+    logic [31:0] data;
+    logic [31:0] largest;
+    peak_bin = -1;
+    reg_read(REG_ROW_HEADER, header);
+    if (!header[31])
+      return;
+    largest = '0;
+    for (int bin = 0; bin < 256; bin++) begin
+      reg_read(REG_ROW_DATA, data);
+      if (bin == 0 || data > largest) begin
+        largest  = data;
+        peak_bin = bin;
+      end
+    end
+    expect_reg(REG_ROW_DATA, 32'd0, '1, "ROW_DATA after 256 reads");
+    reg_write(REG_ROW_POP, 32'd1);
+  endtask
+
+  logic [31:0] headers_read [$];
+  longint      headers_at [$];
+  bit          reader_on = 1'b0;
+
+  // Host that reads and releases at most one row every half frame period
+  task automatic row_reader();
+    logic [31:0] header;
+    int          peak_bin;
+    while (reader_on) begin
+      wait_sample(FRAME_CYCLES / 2);
+      read_row(header, peak_bin);
+      if (header[31]) begin
+        headers_read.push_back(header);
+        headers_at.push_back(smp_sent);
+      end
+    end
+  endtask
+
+  function automatic string header_text(input logic [31:0] header);
+    return $sformatf("link %0d context %0d frames %0d", header[2:0], header[7:3], header[15:8]);
+  endfunction
+
+  // Contexts 4 to 11 track the tones at their first hypotheses. Context 11
+  // ends its dwell first and context 4 last, so context 4 takes link 7. A
+  // ninth tone sits at the second hypothesis of context 0 (o = C), which it
+  // detects at the end of its second dwell, about four frame periods after
+  // link 7 has lost lock and been drained.
+  task automatic run_closed_row_drain();
+    logic [31:0] state;
+    longint      base;
+    longint      lost_at;
+    int          lost;
+    int          tracking;
+    int          closed_rows;
+    logic [31:0] no_link;
+
+    arm_watchdog(real'(4 * frame_end(0, 21)) * sample_period_ns + 1.0e6);
+    bring_up();
+    configure_tracking(2);
+    for (int k = 4; k < 12; k++)
+      add_tone(k);
+    add_tone(contexts);
+    reg_write(REG_CTRL, 32'd1);
+    wait_sample(START_GAP);
+    start_samples(SMP_TONE);
+    base      = smp_sent;
+    reader_on = 1'b1;
+    fork
+      row_reader();
+    join_none
+
+    // Eight links tracking
+    wait_samples_sent(base + frame_end(4, 11));
+    lost     = -1;
+    tracking = 0;
+    for (int k = 0; k < contexts; k++) begin
+      reg_read(ctx_reg(k, CTX_STATE), state);
+      if (state[1:0] == 2'd2 && state[2]) begin
+        tracking++;
+        if (state[5:3] == 3'd7)
+          lost = k;
+      end
+    end
+    $display("closed_row_drain: %0d contexts tracking, context %0d on link 7", tracking, lost);
+    if (tracking != 8 || lost < 4) begin
+      fail($sformatf("%0d contexts tracking before the tone stops, expected 8 with link 7 held", tracking));
+      return;
+    end
+
+    // Tone of link 7 stopped, lock lost after two misses
+    tone_level[lost - 4] = 0.0;
+    lost_at = -1;
+    while (smp_sent < base + frame_end(lost, 15)) begin
+      wait_sample(2000);
+      reg_read(ctx_reg(lost, CTX_STATE), state);
+      if (state[1:0] == 2'd1 && !state[2]) begin
+        lost_at = smp_sent;
+        break;
+      end
+    end
+    if (lost_at < 0) begin
+      fail($sformatf("context %0d kept lock without its tone (CTX_STATE 0x%08x)", lost, state));
+      return;
+    end
+    $display("closed_row_drain: context %0d lost lock by sample %0d", lost, lost_at - base);
+
+    // Detection of context 0 after its second dwell
+    wait_samples_sent(base + frame_end(0, 20));
+    reader_on = 1'b0;
+    reg_read(REG_NO_LINK_COUNT, no_link);
+    reg_read(ctx_reg(0, CTX_STATE), state);
+    closed_rows = 0;
+    foreach (headers_read[i]) begin
+      if (headers_at[i] < lost_at - FRAME_SAMPLES || headers_read[i][2:0] != 3'd7)
+        continue;
+      $display("closed_row_drain: row of %s read at sample %0d", header_text(headers_read[i]),
+               headers_at[i] - base);
+      if (headers_read[i][7:3] == 5'(lost))
+        closed_rows++;
+    end
+    $display("closed_row_drain: %0d rows read, %0d of link 7 after the loss, NO_LINK_COUNT %0d, context 0 CTX_STATE 0x%08x",
+             headers_read.size(), closed_rows, no_link, state);
+
+    if (closed_rows == 0)
+      fail($sformatf("no row of link 7 in %0d frame periods after context %0d lost lock", 
+                     (smp_sent - lost_at) / FRAME_SAMPLES, lost));
+    if (no_link != 0)
+      fail($sformatf("NO_LINK_COUNT reads %0d with link 7 closed", no_link));
+    if (state[2:0] != 3'b110 || state[5:3] != 3'd7)
+      fail($sformatf("context 0 CTX_STATE 0x%08x after its detection, expected track on link 7", state));
+    stop_samples();
+  endtask
+
+  // Three tones are tracked while the host reads nothing, so the row FIFO
+  // holds two rows through a sample reset. The reload restarts the scanner.
+  // The samples stop half a frame period after a frame end, and every linked
+  // frame before that must then be in a row that the host reads, or skipped
+  // and counted.
+  task automatic run_reset_kept_rows();
+    int          tone_context [3];
+    logic [31:0] kept_header;
+    logic [31:0] header;
+    logic [31:0] skipped;
+    longint      base;
+    longint      restart;
+    longint      cut;
+    real         asserted_ns;
+    real         released_ns;
+    int          peak_bin;
+    int          linked;
+    int          in_rows;
+    int          kept;
+    longint      quiet_from;
+
+    tone_context = '{3, 7, 11};
+    arm_watchdog(real'(4 * (frame_end(3, 13) + frame_end(3, 14))) * sample_period_ns + 2.0e6);
+    bring_up();
+    configure_tracking(8);
+    foreach (tone_context[t])
+      add_tone(tone_context[t]);
+    reg_write(REG_CTRL, 32'd1);
+    wait_sample(START_GAP);
+    start_samples(SMP_TONE);
+    base = smp_sent;
+
+    // Sample reset with two rows in the row FIFO
+    wait_samples_sent(base + frame_end(3, 12));
+    reg_read(REG_ROW_HEADER, kept_header);
+    if (!kept_header[31])
+      fail("no row in the row FIFO before the sample reset");
+    wait_sample(3000);
+    rst_sample_n = 1'b0;
+    asserted_ns  = $realtime;
+    hold_reset(asserted_ns, real'(RESET_LENGTH_NS) - reset_min_ns());
+    rst_sample_n = 1'b1;
+    released_ns  = $realtime;
+    wait_sample_ready(released_ns, 1'b1, "sample reset");
+    restart = smp_sent;
+
+    // Samples stop between frame ends of the tone contexts
+    cut = restart + frame_end(3, 13) + FRAME_SAMPLES / 2;
+    wait_samples_sent(cut);
+    stop_samples();
+    wait_sample(SETTLE_CYCLES);
+    linked = 0;
+    foreach (tone_context[t])
+      linked += int'((cut - restart - frame_end(tone_context[t], 10)) / FRAME_SAMPLES) + 1;
+
+    // Kept rows, then every row made after the reset
+    kept = 0;
+    for (int row = 0; row < 2; row++) begin
+      read_row(header, peak_bin);
+      if (row == 0 && header !== kept_header)
+        fail($sformatf("first row after the reset has header 0x%08x, expected the kept 0x%08x",
+                       header, kept_header));
+      if (header[31] && header[15:8] == 8'd1 && peak_bin == 0)
+        kept++;
+    end
+    in_rows    = 0;
+    quiet_from = sample_cycles;
+    while (sample_cycles < quiet_from + ROW_QUIET) begin
+      read_row(header, peak_bin);
+      if (header[31]) begin
+        $display("reset_kept_rows: row of %s", header_text(header));
+        in_rows   += int'(header[15:8]);
+        quiet_from = sample_cycles;
+      end
+    end
+    reg_read(REG_ROW_SKIP_COUNT, skipped);
+    $display("reset_kept_rows: %0d of 2 kept rows whole, %0d linked frames after the reset, %0d in rows read, ROW_SKIP_COUNT %0d, %0d in no row",
+             kept, linked, in_rows, skipped, linked - in_rows - int'(skipped));
+
+    if (kept != 2)
+      fail($sformatf("%0d of the 2 kept rows read back whole", kept));
+    if (in_rows + int'(skipped) != linked)
+      fail($sformatf("%0d of %0d linked frames after the reset in no row read and not counted in ROW_SKIP_COUNT",
+                     linked - in_rows - int'(skipped), linked));
+  endtask
+
+  // Every context has stepped once and no result is due for two dwells when
+  // the fabric reset comes.
+  task automatic run_reset_fabric_stop();
+    logic [31:0] held [][8];
+    logic [31:0] data;
+    logic [31:0] frames;
+    longint      base;
+    real         asserted_ns;
+    real         released_ns;
+    bit          now;
+
+    arm_watchdog(real'(4 * frame_end(0, 11)) * sample_period_ns + 1.0e6);
+    bring_up();
+    configure_scan(64);
+    reg_write(REG_DET_SHIFT, 32'd0);
+    reg_write(REG_CTRL, 32'd1);
+    wait_sample(START_GAP);
+    start_samples(SMP_NOISE);
+    base = smp_sent;
+    wait_samples_sent(base + frame_end(0, 10) + FRAME_SAMPLES / 2);
+
+    held = new[contexts];
+    for (int k = 0; k < contexts; k++)
+      for (int word = 0; word < 8; word++)
+        reg_read(ctx_reg(k, word), held[k][word]);
+    for (int k = 0; k < contexts; k++)
+      if (held[k][0] !== ((32'(k + contexts) << 16) | 32'd1))
+        fail($sformatf("context %0d CTX_STATE 0x%08x before the reset, expected one step", k, held[k][0]));
+
+    rst_fabric_n = 1'b0;
+    asserted_ns  = $realtime;
+    hold_reset(asserted_ns, real'(RESET_LENGTH_NS) - reset_min_ns());
+    rst_fabric_n = 1'b1;
+    released_ns  = $realtime;
+    wait_cycle_after_reset(3, now);
+    wait_sample_ready(released_ns, 1'b1, "fabric reset");
+    reg_read(ctx_reg(0, CTX_STATE), data);
+    $display("reset_fabric_stop: context 0 CTX_STATE 0x%08x before the reset, 0x%08x after, expected 0x%08x",
+             held[0][0], data, held[0][0] & 32'hFFFF_0700);
+
+    // Idle with hypotheses and results kept, and no frame after the reset
+    reg_read(REG_FRAMES_DONE, frames);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < contexts; k++) begin
+        expect_reg(ctx_reg(k, CTX_STATE), held[k][0] & 32'hFFFF_0700, '1,
+                   $sformatf("context %0d idle with its hypothesis after the fabric reset", k));
+        for (int word = 1; word < 8; word++)
+          expect_reg(ctx_reg(k, word), held[k][word], '1,
+                     $sformatf("context %0d result kept through the fabric reset", k));
+      end
+      if (pass == 0)
+        wait_sample(12000);
+    end
+    expect_reg(REG_FRAMES_DONE, frames, '1, "FRAMES_DONE with the scanner stopped");
+    expect_reg(REG_CTRL, 32'd0, '1, "CTRL after the fabric reset");
+    stop_samples();
+  endtask
+
+  // The first track row of a single tracked context dates the drain. The
+  // fabric reset comes DRAIN_LEAD cycles before the next row would appear,
+  // with its drain in flight.
+  task automatic run_reset_fabric_drain();
+    logic [31:0] header;
+    longint      base;
+    longint      frame_cycle;
+    longint      delay;
+    real         asserted_ns;
+    real         released_ns;
+    int          peak_bin;
+    bit          now;
+
+    arm_watchdog(real'(4 * frame_end(3, 12) + 40000) * sample_period_ns + 1.0e6);
+    bring_up();
+    configure_tracking(4);
+    add_tone(3);
+    reg_write(REG_CTRL, 32'd1);
+    wait_sample(START_GAP);
+    start_samples(SMP_TONE);
+    base = smp_sent;
+
+    // Delay from the frame end to the row in ROW_HEADER
+    wait_samples_sent(base + frame_end(3, 10));
+    frame_cycle = sample_cycles;
+    do
+      reg_read(REG_ROW_HEADER, header);
+    while (!header[31] && sample_cycles < frame_cycle + 20000);
+    delay = sample_cycles - frame_cycle;
+    $display("reset_fabric_drain: first row (%s) %0d clk_sample cycles after its frame end",
+             header_text(header), delay);
+    if (!header[31]) begin
+      fail("no row within 20,000 clk_sample cycles of the first track frame");
+      return;
+    end
+    read_row(header, peak_bin);
+
+    // Fabric reset during the drain of the second row
+    wait_samples_sent(base + frame_end(3, 11));
+    wait_until_cycle(sample_cycles + delay - DRAIN_LEAD);
+    rst_fabric_n = 1'b0;
+    asserted_ns  = $realtime;
+    hold_reset(asserted_ns, real'(RESET_LENGTH_NS) - reset_min_ns());
+    rst_fabric_n = 1'b1;
+    released_ns  = $realtime;
+    wait_cycle_after_reset(3, now);
+    wait_sample_ready(released_ns, 1'b1, "fabric reset");
+    wait_sample(25000);
+
+    // The abandoned row whole, and once
+    read_row(header, peak_bin);
+    $display("reset_fabric_drain: ROW_HEADER 0x%08x 25,000 clk_sample cycles after SAMPLE_READY, peak in bin %0d",
+             header, peak_bin);
+    if (!header[31])
+      fail("row drained during the fabric reset never reaches ROW_HEADER");
+    else if (header !== ((32'd1 << 31) | (32'd1 << 8) | (32'd3 << 3)) || peak_bin != 0)
+      fail($sformatf("row after the fabric reset has header 0x%08x and peak bin %0d, expected one frame of context 3 on link 0 peaking in bin 0",
+                     header, peak_bin));
+    wait_sample(ROW_QUIET);
+    expect_reg(REG_ROW_HEADER, 32'd0, '1, "ROW_HEADER after the row");
+    stop_samples();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1906,19 +2479,26 @@ module kilmar_css_tb;
     void'($value$plusargs("period_ns=%f", sample_period_ns));
     #1;
     case (test_name)
-      "workload":        run_workload();
+      "workload":           run_workload();
       "detect_track",
       "chirp_dwell",
       "links_loss",
-      "ratio_change":    run_case(test_name);
-      "ratio_clamp":     run_ratio_clamp();
-      "registers":       run_registers();
-      "overrun":         run_overrun();
-      "reset_sample":    run_reset_sample();
-      "reset_fabric":    run_reset_fabric();
-      "reset_both":      run_reset_both();
-      "reset_sweep":     run_reset_sweep();
-      default:           fail($sformatf("unknown run %s", test_name));
+      "ratio_change":       run_case(test_name);
+      "ratio_clamp":        run_ratio_clamp();
+      "registers":          run_registers();
+      "overrun":            run_overrun();
+      "reset_sample":       run_reset_sample();
+      "reset_fabric":       run_reset_fabric();
+      "reset_both":         run_reset_both();
+      "reset_sweep":        run_reset_sweep();
+      "ratio_respace":      run_ratio_respace();
+      "dwell_lost_frame":   run_dwell_lost_frame();
+      "lanes7_workload":    run_lanes7_workload();
+      "closed_row_drain":   run_closed_row_drain();
+      "reset_kept_rows":    run_reset_kept_rows();
+      "reset_fabric_stop":  run_reset_fabric_stop();
+      "reset_fabric_drain": run_reset_fabric_drain();
+      default:              fail($sformatf("unknown run %s", test_name));
     endcase
     wait_fabric(4);
     finish_run();

@@ -20,7 +20,9 @@ while [ $# -gt 0 ]; do
 done
 
 all_runs="workload detect_track chirp_dwell links_loss ratio_change ratio_clamp
-          registers overrun reset_sample reset_fabric reset_both reset_sweep"
+          registers overrun reset_sample reset_fabric reset_both reset_sweep
+          ratio_respace dwell_lost_frame lanes7_workload closed_row_drain
+          reset_kept_rows reset_fabric_stop reset_fabric_drain"
 runs=${*:-$all_runs}
 
 out=${BENCH_OUT:-build/bench}
@@ -71,15 +73,37 @@ fi
 # Build
 # ----------------------------------------------------------------------------
 
-start=$(date +%s)
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL --x-initial unique --x-assign unique \
-  -j 4 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' --top-module kilmar_css_tb --Mdir "$out/obj" -o kilmar_css_tb \
-  "${extra[@]}" "${models[@]}" "${design[@]}" "${bench[@]}" > "$out/build.log" 2>&1 || {
-    grep -m 20 '%Error' "$out/build.log" || tail -20 "$out/build.log"
+build() {
+  local obj=$1 log=$2
+  shift 2
+  local start
+  start=$(date +%s)
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL --x-initial unique --x-assign unique \
+    -j 4 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' --top-module kilmar_css_tb --Mdir "$obj" -o kilmar_css_tb \
+    "${extra[@]}" "${models[@]}" "${design[@]}" "$@" > "$log" 2>&1 || {
+      grep -m 20 '%Error' "$log" || tail -20 "$log"
+      exit 1
+    }
+  echo "build $(basename "$obj"): $(( $(date +%s) - start )) s"
+}
+
+build "$out/obj" "$out/build.log" "${bench[@]}"
+
+# lanes7_workload needs the design at LANES = 7, while the sign-off bench
+# keeps one plain instance. Its binary is built from a copy of the bench
+# whose instance line sets the parameter.
+if [[ " $(echo $runs) " == *" lanes7_workload "* ]]; then
+  mkdir -p "$out/lanes7"
+  sed 's/^\( *\)kilmar_css dut (/\1kilmar_css #(.LANES(7)) dut (/' tb/kilmar_css_tb.sv \
+    > "$out/lanes7/kilmar_css_tb.sv"
+  if cmp -s tb/kilmar_css_tb.sv "$out/lanes7/kilmar_css_tb.sv"; then
+    echo "instance line 'kilmar_css dut (' not found in tb/kilmar_css_tb.sv"
     exit 1
-  }
-echo "build: $(( $(date +%s) - start )) s"
+  fi
+  build "$out/obj_lanes7" "$out/build_lanes7.log" \
+    tb/kilmar_css_tb_pkg.sv tb/kilmar_css_ahb_monitor.sv "$out/lanes7/kilmar_css_tb.sv"
+fi
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -89,14 +113,18 @@ one_run() {
   local name=$1
   local log=$out/run.$name.log
   local begin end verdict
+  local binary=$out/obj/kilmar_css_tb
+  if [ "$name" = lanes7_workload ]; then
+    binary=$out/obj_lanes7/kilmar_css_tb
+  fi
   begin=$(date +%s.%N)
-  "$out/obj/kilmar_css_tb" $start_args "+test=$name" +period_ns=7.8125 > "$log" 2>&1 || true
+  "$binary" $start_args "+test=$name" +period_ns=7.8125 > "$log" 2>&1 || true
   end=$(date +%s.%N)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   if grep -q '^%Error' "$log"; then
     verdict="FAIL (assertion)"
   fi
-  printf '%-14s %6.1f s  %s\n' "$name" "$(echo "$end - $begin" | bc)" "${verdict:-NO VERDICT}"
+  printf '%-18s %6.1f s  %s\n' "$name" "$(echo "$end - $begin" | bc)" "${verdict:-NO VERDICT}"
 }
 export -f one_run
 export out start_args
