@@ -80,6 +80,7 @@ module css_sample_regs #(
   logic                  config_clk;
   logic                  reset_hold;
   logic                  run_copy;
+  logic                  run_hold;
 
   logic                  overrun_q;
   logic [LANES-1:0]      drop_q;
@@ -181,12 +182,24 @@ module css_sample_regs #(
     end
   end
 
-  // Held stopped while the crossing is in reset
+  // Held stopped from a crossing reset until the reload's CTRL write is
+  // taken. run_copy keeps the value written before a fabric reset, and CTRL
+  // is the last register of the reload.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_hold <= 1'b1;
+    end else if (crossing_reset) begin
+      run_hold <= 1'b1;
+    end else if (write_taken && request_word == WORD_CTRL) begin
+      run_hold <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
     end else begin
-      run <= run_copy && !crossing_reset;
+      run <= run_copy && !crossing_reset && !run_hold;
     end
   end
 

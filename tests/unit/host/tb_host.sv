@@ -689,6 +689,44 @@ module tb_host;
   endtask
 
   // ===========================================================================
+  // Scanner stop at a fabric reset
+  // ===========================================================================
+
+  bit watch_run;
+  bit run_seen;
+
+  always @(posedge clk_sample) begin
+    if (watch_run && dut.u_sample_regs.run) begin
+      run_seen = 1'b1;
+    end
+  end
+
+  // The sample copy of RUN falls with the crossing reset and stays 0 through
+  // the reload, which brings the reset value of CTRL
+  task automatic test_fabric_stop();
+    write_register(ADDR_CTRL, 1);
+    sample_cycles(4);
+    expect_equal("sample RUN before the reset", dut.u_sample_regs.run, 1);
+    rst_fabric_n = 1'b0;
+    while (!dut.sample_crossing_reset) begin
+      @(posedge clk_sample);
+    end
+    sample_cycles(2);
+    run_seen  = 1'b0;
+    watch_run = 1'b1;
+    #(RESET_LENGTH);
+    @(posedge clk_fabric);
+    #1;
+    rst_fabric_n = 1'b1;
+    wait_sample_ready(1'b0);
+    sample_cycles(50);
+    watch_run = 1'b0;
+    expect_equal("sample RUN seen from the fabric reset to the reload's end", run_seen, 0);
+    expect_register(ADDR_CTRL, 0);
+    write_register(ADDR_STATUS, 1);
+  endtask
+
+  // ===========================================================================
   // Resets in each cycle of a transfer
   // ===========================================================================
 
@@ -815,6 +853,7 @@ module tb_host;
     test_interrupt();
     test_row_fifo();
     test_row_reset();
+    test_fabric_stop();
     test_reset_sweep();
 
     $display("wait states: configuration writes %0d to %0d, counter clears %0d to %0d, status reads %0d to %0d",
