@@ -374,11 +374,13 @@ module css_ionogram #(
   // One read in flight at a time, issued once the previous word is taken
   assign drain_want = drain_active_q & ~drain_bin_q[8] & ~wf_valid & ~drain_read_q & (drain_read_pipe_q == 2'd0);
 
+  // Credits come from the row FIFO, one for each free bank once the crossing
+  // leaves reset and one for each bank released after that
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits_q <= 2'd2;
+      credits_q <= 2'd0;
     end else if (xrst) begin
-      credits_q <= 2'd2;
+      credits_q <= 2'd0;
     end else begin
       credits_q <= credits_q + {1'b0, credit} - {1'b0, drain_begin};
     end

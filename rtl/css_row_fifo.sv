@@ -32,10 +32,12 @@ module css_row_fifo (
   logic             header_accepted;
   logic             write_now;
 
-  // Credits that the sample side already counts as free banks
-  logic [1:0]       excess;
+  // Credits
   logic [1:0]       complete_count;
-  logic             row_dropped;
+  logic [1:0]       free_banks;
+  logic [1:0]       credits_owed;
+  logic [1:0]       credit_wait;
+  logic             credit_send;
 
   // Read side
   logic             read_bank;
@@ -59,10 +61,9 @@ module css_row_fifo (
   // ===========================================================================
 
   // A header takes the write bank when it is free. A row cut short by a
-  // header, or with no free bank, is dropped whole.
+  // header is dropped whole.
   assign header_word     = word_data[32];
   assign header_accepted = word_valid && header_word && !complete[write_bank];
-  assign row_dropped     = word_valid && header_word && complete[write_bank];
   assign write_now       = word_valid && !header_word && filling;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -104,7 +105,6 @@ module css_row_fifo (
     if (!rst_n) begin
       complete  <= '0;
       read_bank <= 1'b0;
-      released  <= 1'b0;
     end else begin
       if (write_now && !crossing_reset && fill_address == 8'd255) begin
         complete[write_bank] <= 1'b1;
@@ -113,22 +113,39 @@ module css_row_fifo (
         complete[read_bank] <= 1'b0;
         read_bank           <= !read_bank;
       end
-      released <= pop_now && excess == 2'd0;
     end
   end
 
-  // After a crossing reset the sample side starts again with two credits,
-  // while complete rows stay here. The difference is paid back by the pops
-  // of those rows and by rows dropped for want of a bank, not by credits.
+  // ===========================================================================
+  // Credits
+  // ===========================================================================
+
+  // The ionogram holds no credit while the crossing is in reset. Rows kept
+  // here through the reset hold their banks, so the credits owed when it
+  // ends are those of the free banks, and each release adds one.
   assign complete_count = {1'b0, complete[0]} + {1'b0, complete[1]};
+  assign free_banks     = 2'd2 - complete_count + {1'b0, pop_now};
+
+  // The first credit waits three clocks after the reset, so the sample half
+  // of the credit crossing is out of reset before the toggle reaches it.
+  // Two toggles that arrived while it was still in reset would cancel.
+  assign credit_send = credit_wait == 2'd3 && (credits_owed != 2'd0 || pop_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      excess <= '0;
+      credits_owed <= 2'd2;
+      credit_wait  <= '0;
+      released     <= 1'b0;
     end else if (crossing_reset) begin
-      excess <= complete_count - {1'b0, pop_now};
-    end else if ((pop_now || row_dropped) && excess != 2'd0) begin
-      excess <= excess - 1'b1;
+      credits_owed <= free_banks;
+      credit_wait  <= '0;
+      released     <= 1'b0;
+    end else begin
+      credits_owed <= credits_owed + {1'b0, pop_now} - {1'b0, credit_send};
+      if (credit_wait != 2'd3) begin
+        credit_wait <= credit_wait + 1'b1;
+      end
+      released <= credit_send;
     end
   end
 
@@ -237,8 +254,13 @@ module css_row_fifo (
   // Checks
   // ===========================================================================
 
-  // The write bank and the read bank differ
+  // The write bank and the read bank differ, and a header always finds its
+  // write bank free
   always_ff @(posedge clk) begin
+    if (word_valid && header_word && !crossing_reset) begin
+      assert (!complete[write_bank])
+        else $error("row header with no free bank");
+    end
     if (ram_enable[0] && ram_enable[1]) begin
       assert (ram_write[0] != ram_write[1])
         else $error("both row banks in the same operation");

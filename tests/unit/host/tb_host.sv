@@ -685,6 +685,29 @@ module tb_host;
     read_row(8, 1'b1, waits);
     write_register(ADDR_ROW_POP, 0);
     expect_register(ADDR_ROW_HEADER, 0);
+
+    // With both banks kept through the reset, the next row waits for the
+    // first release, and every row arrives whole
+    queue_row(9, 256);
+    queue_row(10, 256);
+    wait_rows_sent();
+    queue_row(11, 256);
+    sample_cycles(100);
+    rst_sample_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_sample_n = 1'b1;
+    wait_sample_ready(1'b1);
+    sample_cycles(200);
+    expect_equal("row held back with both banks kept", stub_control::row_words_sent,
+                 stub_control::row_word_count - 257);
+    read_row(9, 1'b1, waits);
+    write_register(ADDR_ROW_POP, 0);
+    wait_rows_sent();
+    read_row(10, 1'b1, waits);
+    write_register(ADDR_ROW_POP, 0);
+    read_row(11, 1'b1, waits);
+    write_register(ADDR_ROW_POP, 0);
+    expect_register(ADDR_ROW_HEADER, 0);
     write_register(ADDR_STATUS, 1);
   endtask
 

@@ -35,7 +35,7 @@ class Model:
         self.row_frames = 16
         self.links = {}
         self.rows = {l: dict(frames=0, total=[0] * 256, complete=False, closing=False, ctx=0) for l in range(8)}
-        self.credits = 2
+        self.credits = 0
         self.skips = 0
         self.freed = []
         self.dropped = 0
@@ -112,18 +112,23 @@ class Model:
     def credit(self):
         self.emit("C")
         self.credits += 1
+        if self.credits > 2:
+            sys.exit("more credits than banks")
 
     def crossing_reset(self, after_words, clocks):
         # The drain in flight restarts from its header, so its row is expected
-        # again and the partial copy is dropped
+        # again and the partial copy is dropped. Credits come back for the two
+        # free banks only.
         self.emit("W", after_words)
         self.emit("R", clocks)
-        self.credits = 2
+        self.credits = 0
         link = self.expected[-1][0] & 7
         row = self.rows[link]
         head = self.expected.pop()
         row.update(complete=True, frames=(head[0] >> 8) & 0xFF, ctx=(head[0] >> 3) & 0x1F, total=head[1:])
         self.dropped += 1
+        self.credit()
+        self.credit()
         self.credits -= 1
         self.drain(link)
 
@@ -134,6 +139,8 @@ class Model:
 
 def main():
     m = Model()
+    m.credit()
+    m.credit()
     m.set_frames(2)
     m.link(5, 6)
     m.link(9, 1)

@@ -38,8 +38,9 @@ module css_ionogram #(
   assign freed_valid = 1'b0;
   assign freed_link  = '0;
 
-  // A header leaves only with a credit. A reset of the crossing rewinds the
-  // row in flight to its header, as the real drain restarts.
+  // A header leaves only with a credit, and the credits are cleared while the
+  // crossing is in reset. A reset of the crossing rewinds the row in flight
+  // to its header, as the real drain restarts.
   always_comb begin
     wf_valid = 1'b0;
     wf_data  = '0;
@@ -59,7 +60,7 @@ module css_ionogram #(
 
   always @(posedge clk) begin
     if (!rst_n || xrst) begin
-      stub_control::credits = 2;
+      stub_control::credits = 0;
       if (row_open) begin
         stub_control::row_words_sent = row_start;
         row_open = 1'b0;

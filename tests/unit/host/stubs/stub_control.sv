@@ -22,7 +22,7 @@ package stub_control;
   logic [32:0] row_words [0:4095];
   int          row_word_count = 0;
   int          row_words_sent = 0;
-  int          credits        = 2;
+  int          credits        = 0;
   int          credit_pulses  = 0;
 
 endpackage
