@@ -350,6 +350,10 @@ module css_ionogram #(
   logic       pick_any;
   logic [1:0] credits_q;
   logic [1:0] drain_read_pipe_q;
+  logic       drain_restart_q;
+  logic       drain_resume;
+  logic       header_send;
+  logic [2:0] header_link;
   logic       wf_last_q;
   logic       word_taken;
 
@@ -368,11 +372,19 @@ module css_ionogram #(
   assign drain_begin   = run & ~xrst & ~drain_active_q & pick_any & (credits_q != 2'd0) & (frames_q[pick_link] != 8'd0);
   assign release_empty = run & ~drain_active_q & pick_any & (frames_q[pick_link] == 8'd0);
 
+  // A drain cut by a crossing reset starts again from its header with a new
+  // credit, whatever run holds, since the stop that follows the reset keeps
+  // only the row being drained
+  assign drain_resume = drain_restart_q & ~xrst & (credits_q != 2'd0);
+  assign header_send  = drain_begin | drain_resume;
+  assign header_link  = drain_restart_q ? drain_link_q : pick_link;
+
   assign word_taken = wf_valid & wf_ready;
   assign row_done   = drain_active_q & word_taken & wf_last_q;
 
   // One read in flight at a time, issued once the previous word is taken
-  assign drain_want = drain_active_q & ~drain_bin_q[8] & ~wf_valid & ~drain_read_q & (drain_read_pipe_q == 2'd0);
+  assign drain_want = drain_active_q & ~drain_restart_q & ~xrst & ~drain_bin_q[8] & ~wf_valid
+                      & ~drain_read_q & (drain_read_pipe_q == 2'd0);
 
   // Credits come from the row FIFO, one for each free bank once the crossing
   // leaves reset and one for each bank released after that
@@ -382,13 +394,14 @@ module css_ionogram #(
     end else if (xrst) begin
       credits_q <= 2'd0;
     end else begin
-      credits_q <= credits_q + {1'b0, credit} - {1'b0, drain_begin};
+      credits_q <= credits_q + {1'b0, credit} - {1'b0, header_send};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_active_q    <= 1'b0;
+      drain_restart_q   <= 1'b0;
       drain_link_q      <= '0;
       drain_bin_q       <= '0;
       drain_read_q      <= 1'b0;
@@ -396,19 +409,20 @@ module css_ionogram #(
       wf_valid          <= 1'b0;
       wf_last_q         <= 1'b0;
     end else if (xrst) begin
-      drain_active_q    <= 1'b0;
+      drain_restart_q   <= drain_active_q;
       drain_read_q      <= 1'b0;
       drain_read_pipe_q <= '0;
       wf_valid          <= 1'b0;
     end else begin
       drain_read_q      <= |drain_now;
       drain_read_pipe_q <= {drain_read_pipe_q[0], drain_read_q};
-      if (drain_begin) begin
-        drain_active_q <= 1'b1;
-        drain_link_q   <= pick_link;
-        drain_bin_q    <= '0;
-        wf_valid       <= 1'b1;
-        wf_last_q      <= 1'b0;
+      if (header_send) begin
+        drain_active_q  <= 1'b1;
+        drain_restart_q <= 1'b0;
+        drain_link_q    <= header_link;
+        drain_bin_q     <= '0;
+        wf_valid        <= 1'b1;
+        wf_last_q       <= 1'b0;
       end else if (drain_read_pipe_q[1]) begin
         wf_valid    <= 1'b1;
         wf_last_q   <= (drain_bin_q == 9'd255);
@@ -427,8 +441,8 @@ module css_ionogram #(
   assign drain_word = rdata_q[drain_link_q[2]];
 
   always_ff @(posedge clk) begin
-    if (drain_begin) begin
-      wf_data <= {1'b1, 16'd0, frames_q[pick_link], row_ctx_q[pick_link], pick_link};
+    if (header_send) begin
+      wf_data <= {1'b1, 16'd0, frames_q[header_link], row_ctx_q[header_link], header_link};
     end else if (drain_read_pipe_q[1]) begin
       wf_data <= {1'b0, drain_bin_q[0] ? drain_word[63:32] : drain_word[31:0]};
     end
@@ -466,7 +480,7 @@ module css_ionogram #(
   assert property (@(posedge clk) !(run && close_valid && frame_active_q && close_link == frame_link_q))
     else $error("close of link %0d during its frame", close_link);
 
-  assert property (@(posedge clk) !(credit && !xrst && credits_q == 2'd2 && !drain_begin))
+  assert property (@(posedge clk) !(credit && !xrst && credits_q == 2'd2 && !header_send))
     else $error("credit returned with both banks free");
 
 endmodule

@@ -13,6 +13,7 @@ Line kinds (fields in hex):
   G clocks                 idle
   X link                   close a row
   C                        credit pulse
+  S run                    run on or off
   W words                  wait until the row being received has this many words
   R clocks                 crossing reset for this many clocks
   Q rows                   wait until this many complete rows were received
@@ -115,17 +116,22 @@ class Model:
         if self.credits > 2:
             sys.exit("more credits than banks")
 
-    def crossing_reset(self, after_words, clocks):
+    def crossing_reset(self, after_words, clocks, stop=False):
         # The drain in flight restarts from its header, so its row is expected
-        # again and the partial copy is dropped. Credits come back for the two
-        # free banks only.
+        # again and the partial copy is dropped. A stop discards every other
+        # row. Credits come back for the two free banks only.
         self.emit("W", after_words)
+        if stop:
+            self.emit("S", 0)
         self.emit("R", clocks)
         self.credits = 0
         link = self.expected[-1][0] & 7
-        row = self.rows[link]
         head = self.expected.pop()
-        row.update(complete=True, frames=(head[0] >> 8) & 0xFF, ctx=(head[0] >> 3) & 0x1F, total=head[1:])
+        if stop:
+            for row in self.rows.values():
+                row.update(frames=0, complete=False, closing=False)
+        self.rows[link].update(complete=True, frames=(head[0] >> 8) & 0xFF, ctx=(head[0] >> 3) & 0x1F,
+                               total=head[1:])
         self.dropped += 1
         self.credit()
         self.credit()
@@ -194,11 +200,26 @@ def main():
     m.frame(4, TRACK)
     m.settle()
 
+    # A crossing reset that stops the scanner in mid-drain keeps the row being
+    # drained and sends it again while run is 0, and the stop discards the
+    # partial row of link 3
+    m.set_frames(2)
+    m.link(10, 0)
+    m.link(11, 3)
+    m.frame(11, TRACK)
+    m.frame(10, TRACK)
+    m.frame(10, TRACK)
+    m.credit()
+    m.try_drain()
+    m.crossing_reset(40, 20, stop=True)
+    m.settle()
+    m.emit("S", 1)
+
     # A row of 255 frames of the largest power reaches 255 * (2^24 - 1), the
     # largest bin, 16,777,471 below 2^32
     m.settle()
-    m.credit()
-    m.credit()
+    while m.credits < 2:
+        m.credit()
     m.set_frames(255)
     m.link(8, 5)
     m.flat_frames(8, TRACK, (1 << 24) - 1, 255)

@@ -229,6 +229,11 @@ module tb_ionogram;
           @(negedge clk);
           credit = 1'b0;
         end
+        "S": begin
+          read_fields(1);
+          @(negedge clk);
+          run = field[0][0];
+        end
         "W": begin
           read_fields(1);
           while (current.size() < int'(field[0])) begin
