@@ -560,7 +560,9 @@ class Scanner:
 
     def drain(self):
         while self.credits > 0:
-            waiting = [link for link in range(8) if self.rows[link].complete]
+            # Closed rows first, then lowest link first
+            waiting = [link for link in range(8) if self.rows[link].closing]
+            waiting = waiting or [link for link in range(8) if self.rows[link].complete]
             if not waiting:
                 return
             link = waiting[0]

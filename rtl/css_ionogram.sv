@@ -348,6 +348,7 @@ module css_ionogram #(
   // ---------------------------------------------------------------------------
 
   logic       pick_any;
+  logic [7:0] pick_rows;
   logic [1:0] credits_q;
   logic [1:0] drain_read_pipe_q;
   logic       drain_restart_q;
@@ -357,12 +358,15 @@ module css_ionogram #(
   logic       wf_last_q;
   logic       word_taken;
 
+  // Closed rows drain first, so running links that complete a row at every
+  // release cannot keep a closed link busy
+  assign pick_rows = (|closing_q) ? closing_q : complete_q;
+  assign pick_any  = |pick_rows;
+
   always_comb begin
-    pick_any  = 1'b0;
     pick_link = '0;
     for (int l = 7; l >= 0; l--) begin
-      if (complete_q[l]) begin
-        pick_any  = 1'b1;
+      if (pick_rows[l]) begin
         pick_link = 3'(l);
       end
     end

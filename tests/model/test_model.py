@@ -303,6 +303,23 @@ class Schedule(unittest.TestCase):
         scanner.track_result(7, 3, 10, 20, 10, True)
         self.assertEqual(scanner.context_words(7)[-2] >> 24, 2)
 
+    def test_closed_row_first(self):
+        # A closed row drains ahead of the complete rows of lower, running links
+        scanner = Scanner(Config(ratio_search=64, ratio_track=64))
+        scanner.credits = 0
+        for link, frames in ((0, 16), (1, 16), (6, 3)):
+            row = scanner.rows[link]
+            row.frames, row.complete, row.context = frames, True, link
+        scanner.rows[6].closing = True
+        scanner.link_busy[6] = True
+        scanner.credits = 1
+        scanner.drain()
+        self.assertEqual([row[0] & 7 for row in scanner.row_fifo], [6])
+        self.assertFalse(scanner.link_busy[6])
+        scanner.credits = 2
+        scanner.drain()
+        self.assertEqual([row[0] & 7 for row in scanner.row_fifo], [6, 0, 1])
+
     def test_correction_wraps(self):
         scanner = Scanner(Config(ratio_search=64, ratio_track=64))
         entry = scanner.table[2]

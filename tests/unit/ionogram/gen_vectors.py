@@ -65,11 +65,11 @@ class Model:
         row.update(frames=0, complete=False, closing=False)
 
     def try_drain(self):
-        # Rows wait for a credit, lowest link first
-        for link in range(8):
+        # Rows wait for a credit, closed rows first, then lowest link first
+        closed = [link for link in range(8) if self.rows[link]["closing"]]
+        waiting = [link for link in range(8) if self.rows[link]["complete"] and link not in closed]
+        for link in closed + waiting:
             row = self.rows[link]
-            if not row["complete"]:
-                continue
             if row["frames"] == 0:
                 self.freed.append(link)
                 row.update(complete=False, closing=False)
@@ -214,6 +214,26 @@ def main():
     m.crossing_reset(40, 20, stop=True)
     m.settle()
     m.emit("S", 1)
+
+    # A closed row drains ahead of the complete rows of lower, running links
+    m.link(12, 7)
+    m.frame(10, TRACK)
+    m.frame(10, TRACK)
+    m.settle()
+    m.frame(11, TRACK)
+    m.frame(11, TRACK)
+    m.frame(10, TRACK)
+    m.frame(10, TRACK)
+    m.frame(12, TRACK)
+    m.link(12, 7, 0)
+    m.close(7)
+    m.emit("G", 200)
+    m.emit("Q", len(m.expected))
+    m.credit()
+    m.settle()
+    m.credit()
+    m.credit()
+    m.settle()
 
     # A row of 255 frames of the largest power reaches 255 * (2^24 - 1), the
     # largest bin, 16,777,471 below 2^32
