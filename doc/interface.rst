@@ -120,7 +120,7 @@ Table 3 gives the outcome where two requests meet on one register or resource in
    Row FIFO write and host read                    never on one bank: the write bank and the read bank differ
    ROW_POP with no row                             ignored
    Row cut short by a header                       dropped, and no credit is returned for it
-   Rows kept through a sample reset                the row FIFO returns no credit for them until they are released
+   Rows kept through a sample reset                their banks stay taken until the host releases them
    Command to a context in the clock of its        the command is held and taken at the following boundary
    frame boundary
    Link freed and a detection in one clock         the freed link is free from the next clock

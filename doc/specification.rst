@@ -46,16 +46,18 @@ Table 2 gives what each reset alone does.
    ===========================  ==============================================================================================================
    ``rst_sample_n`` alone       Clears the whole sample domain: lanes, transform, detector, lock table, ionogram, time base and counters.
                                 AHB accesses that need the sample domain end with ERROR until the reload below has finished.
-                                A row that was crossing is dropped whole by the row FIFO. Complete rows in the row FIFO stay readable.
-                                After release the fabric side reloads the sample copy of every configuration register, then serves
-                                sample accesses again. ``STATUS.SAMPLE_RESET`` is set.
+                                A row that was crossing is dropped whole by the row FIFO. Complete rows in the row FIFO stay readable
+                                and hold their banks until the host releases them (section 3.10). After release the fabric side
+                                reloads the sample copy of every configuration register, then serves sample accesses again.
+                                ``STATUS.SAMPLE_RESET`` is set.
    ``rst_fabric_n`` alone       Clears the fabric domain: AHB slave, fabric copy of the configuration (to its reset values), row FIFO and
-                                interrupt. The sample copy of ``CTRL.RUN`` is forced to 0 while the crossing is in reset, so the scanner
-                                stops. An ionogram drain in flight is abandoned and restarts from the row's first word. After release the
-                                reset values are reloaded into the sample copy, so the scanner stays stopped until the host sets ``RUN``.
+                                interrupt. The sample copy of ``CTRL.RUN`` falls to 0 when the crossing enters reset and stays 0 until
+                                the ``CTRL`` write of the reload is taken, so the scanner stops at the reset and stays stopped
+                                until the host sets ``RUN``. An ionogram drain in flight is abandoned. After the crossing leaves reset
+                                the row is drained again from its header, whatever ``RUN`` holds, and the stop keeps that row.
    ===========================  ==============================================================================================================
 
-A scanner stop (``RUN`` cleared) returns every context to idle, frees every link and discards partial rows and averages, and every row that is not being drained. A drain in flight completes, so the credits stay correct. The hypotheses, miss counts, corrections and last results of the contexts are kept. Counters and the time base keep running.
+A scanner stop (``RUN`` cleared) returns every context to idle, frees every link and discards partial rows and averages, and every row that is not being drained. A drain in flight completes, so the credits stay correct. A drain abandoned at a reset of the crossing counts as being drained. The hypotheses, miss counts, corrections and last results of the contexts are kept. Counters and the time base keep running.
 
 2.2 Modes
 ---------
@@ -260,14 +262,16 @@ The ionogram keeps eight link rows of 256 bins of 32 bits in two 512 x 64 memori
 
 The read-modify-write path is read data flip-flop, old-value flip-flop, adder, write-data flip-flop, so the adder stage is a bare flip-flop to flip-flop path. In the base revision control bit ``CTRL.LEAKY`` reads 0 and writes to it are ignored. The ECO revision adds the leaky accumulation of section 11 to this path.
 
-After ``ROW_FRAMES`` frames (1 to 255), or when the lock unit closes the row, the row is complete. A complete row is drained when the row FIFO has a free bank: a header word, then the 256 bins in order, each word with a start-of-row bit that is set only on the header. The header holds the link, the context and the number of frames. The row's frame count then returns to 0, and a closed row frees its link. While a complete row waits for a free bank, frames of its link are skipped and counted in ``ROW_SKIP_COUNT`` (the ``ROW_SKIP`` event). When a bank is freed and several complete rows wait, the row of the lowest link drains first. A row closed with no frames frees its link without a drain. The ionogram knows the free banks from credits: two after the crossing leaves reset, one taken for each drain, one returned when the host releases a bank.
+After ``ROW_FRAMES`` frames (1 to 255), or when the lock unit closes the row, the row is complete. A complete row is drained when the row FIFO has a free bank: a header word, then the 256 bins in order, each word with a start-of-row bit that is set only on the header. The header holds the link, the context and the number of frames. The row's frame count then returns to 0, and a closed row frees its link. While a complete row waits for a free bank, frames of its link are skipped and counted in ``ROW_SKIP_COUNT`` (the ``ROW_SKIP`` event). When a bank is freed and several complete rows wait, the closed rows drain ahead of the rows of running links, and among each the row of the lowest link drains first. A row closed with no frames frees its link without a drain.
+
+The ionogram knows the free banks from credits. It holds none while the crossing is in reset. When the crossing leaves reset the row FIFO returns one credit for each bank that holds no complete row, so rows kept through a sample reset keep their banks, and after that one credit for each bank that the host releases. Each drain takes one credit, and so does a drain that starts again after a reset of the crossing.
 
 Because ``pi < 2^24`` and a row has at most 255 frames, no bin overflows 32 bits.
 
 3.11 Row FIFO and interrupt
 ---------------------------
 
-The row FIFO holds two rows in two single-port 256 x 32 banks, F0 and F1, with a header register each. It writes one bank while the host reads the other. A header word starts a row in a free bank. A row is complete after 256 bins. A row cut short by a new header or by a reset of the crossing is dropped whole. The host reads the oldest complete row through ``ROW_HEADER`` and ``ROW_DATA`` and releases it through ``ROW_POP``.
+The row FIFO holds two rows in two single-port 256 x 32 banks, F0 and F1, with a header register each. It writes one bank while the host reads the other. A header word starts a row in a free bank. A row is complete after 256 bins. A row cut short by a new header or by a reset of the crossing is dropped whole. The host reads the oldest complete row through ``ROW_HEADER`` and ``ROW_DATA`` and releases it through ``ROW_POP``. The credits of section 3.10 leave the row FIFO one a ``clk_fabric`` cycle, the first in the fourth cycle after its half of the crossing leaves reset, so that the sample half is out of reset when they arrive.
 
 ``irq`` is registered in the fabric domain and is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``IRQ_STATUS.ROW`` is high while a complete row is available. The event bits are set by the events of the sample domain, which cross as toggles, and are cleared by writing 1.
 
@@ -580,8 +584,8 @@ A command to an idle context starts it as a reload at the next sample, with its 
    ``pw_*``                                             in     the detector's power stream
    ``link_valid, link_id``                              in     from the lock unit
    ``close_valid, close_link``, ``freed_*``             both   row close and link release
-   ``xrst``                                             in     the crossing's sample half is in reset: abandon a drain, credits to 2
-   ``credit``                                           in     pulse: the host released a row FIFO bank
+   ``xrst``                                             in     the crossing's sample half is in reset: credits to 0, a drain restarts
+   ``credit``                                           in     pulse: a row FIFO bank is free (section 3.10)
    ``wf_valid, wf_data[32:0], wf_ready``                out    row words to the word FIFO, ``wf_data[32]`` is start of row
    ``ev_skip``                                          out    pulse: a frame was skipped
    ===================================================  =====  =============================================================
