@@ -1,14 +1,12 @@
 Leaky ionogram accumulation of the ECO revision
 
 CTRL.LEAKY in the host register file, a two-flop synchronizer in the
-ionogram and the leak term in its adder stage. Written by git diff
---no-index --no-prefix from the frozen rtl/ to the changed copy.
+ionogram and the leak term in its adder stage. Written by diff -u from
+rtl/ to the changed copy.
 
-diff --git a/rtl/css_host.sv b/rtl/css_host.sv
-index 5dbf912..7b7f388 100644
 --- a/rtl/css_host.sv
 +++ b/rtl/css_host.sv
-@@ -26,6 +26,7 @@ module css_host #(
+@@ -26,6 +26,7 @@
  
    input  logic        crossing_reset,
    input  logic        sample_running,
@@ -16,7 +14,7 @@ index 5dbf912..7b7f388 100644
  
    output logic        request_start,
    output logic [57:0] request,
-@@ -224,6 +225,11 @@ module css_host #(
+@@ -224,6 +225,11 @@
          end
        end
      endcase
@@ -28,7 +26,7 @@ index 5dbf912..7b7f388 100644
    end
  
    // ===========================================================================
-@@ -556,6 +562,17 @@ module css_host #(
+@@ -556,6 +562,17 @@
      end
    end
  
@@ -46,11 +44,9 @@ index 5dbf912..7b7f388 100644
    always_comb begin
      slot_value                        = '0;
      slot_value[SLOT_RATIO_SEARCH]     = {34'd0, ratio_search};
-diff --git a/rtl/css_ionogram.sv b/rtl/css_ionogram.sv
-index 086cad3..91ddfef 100644
 --- a/rtl/css_ionogram.sv
 +++ b/rtl/css_ionogram.sv
-@@ -11,6 +11,8 @@ module css_ionogram #(
+@@ -11,6 +11,8 @@
    input  logic                test_en,
    input  logic                run,
    input  logic [7:0]          row_frames,
@@ -59,7 +55,7 @@ index 086cad3..91ddfef 100644
  
    // Power stream
    input  logic                pw_valid,
-@@ -218,9 +220,23 @@ module css_ionogram #(
+@@ -218,9 +220,23 @@
      end
    end
  
@@ -85,11 +81,9 @@ index 086cad3..91ddfef 100644
    end
  
    // ---------------------------------------------------------------------------
-diff --git a/rtl/kilmar_css.sv b/rtl/kilmar_css.sv
-index 84f75a6..5078692 100644
 --- a/rtl/kilmar_css.sv
 +++ b/rtl/kilmar_css.sv
-@@ -169,6 +169,7 @@ module kilmar_css #(
+@@ -169,6 +169,7 @@
    logic [5:0]            fabric_events;
    logic                  word_valid;
    logic [32:0]           word_data;
@@ -97,7 +91,7 @@ index 84f75a6..5078692 100644
  
    // Row FIFO
    logic                  row_valid;
-@@ -453,6 +454,7 @@ module kilmar_css #(
+@@ -453,6 +454,7 @@
      .test_en     (scan_mode),
      .run         (run),
      .row_frames  (row_frames),
@@ -105,7 +99,7 @@ index 84f75a6..5078692 100644
      .pw_valid    (pw_valid),
      .pw_ctx      (pw_ctx),
      .pw_tag      (pw_tag),
-@@ -627,6 +629,7 @@ module kilmar_css #(
+@@ -627,6 +629,7 @@
      .irq            (irq),
      .crossing_reset (fabric_crossing_reset),
      .sample_running (sample_running),
