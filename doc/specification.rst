@@ -153,7 +153,7 @@ A frame is 256 consecutive output points of one context. Frames of a running con
 
 Context ``k`` has the stagger slot ``p_k = floor(256 * k / max(C, 24))``, which is ``floor(32 * k / 3)`` up to ``LANES = 6``. When a context is started, its point counter is preset to ``p_k``, so its first frame is short. The first frame after a start is marked invalid in every context, context 0 included. Invalid frames are still transformed and counted in ``FRAMES_DONE``.
 
-Each lane keeps a reference for each of the two ratios: the decimation count and point count of a context of slot 0 that starts on the first sample after ``RUN`` rising and, like every context, takes a new ratio only at its own frame boundary. When the ratio of a context changes at a frame boundary, by a write of its ratio register or by a change of mode between two different ratios, the context waits at that boundary. It starts its next frame at point 0 on the first sample on which the reference of its mode runs at the new ratio with decimation count 0 and point count ``(256 - p_k) mod 256``. Its NCO keeps running while it waits. The frame after the wait has its decimator cleared and is valid.
+Each lane keeps a reference for each of the two ratios: the decimation count and point count of a context of slot 0 that starts on the first sample after ``RUN`` rising and, like every context, takes a new ratio only at its own frame boundary. When the ratio of a context changes at a frame boundary, by a write of its ratio register or by a change of mode between two different ratios, the context waits at that boundary. It starts its next frame at point 0 on the first sample on which the reference of its mode runs at the ratio that the register of that mode then holds, with decimation count 0 and point count ``(256 - p_k) mod 256``. Its NCO keeps running while it waits. The frame after the wait has its decimator cleared and is valid.
 
 While every context runs at one ratio, the frames of the contexts therefore end at least ``floor(256 / max(C, 24))`` output periods apart, that is ten up to ``LANES = 6`` and nine at ``LANES = 7``. This holds after a start with every context on one sample (section 3.9), and after a change of ratio once every context has taken it.
 

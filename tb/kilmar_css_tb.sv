@@ -1164,9 +1164,9 @@ module kilmar_css_tb;
 
   // The engine is idle whenever the last context ends a frame here, so the
   // frame is counted a fixed time after its end. That time is taken from the
-  // first step, the short first frame of the last context. Its second frame
-  // is the first to end after every first frame, and its third the first
-  // after every second frame of the others.
+  // first step, the short first frame of the last context. After its wait for
+  // the slot, its next frame is the first to end after every second frame of
+  // the others.
   task automatic check_slot(input longint base, input int context_index);
     longint first_end;
     longint latency;
@@ -1175,27 +1175,23 @@ module kilmar_css_tb;
     string  what;
     first_end = 64 * (256 - stagger_points(context_index));
     latency   = done_at[0] - base - first_end;
-    for (int frame = 2; frame <= 3; frame++) begin
-      expected = first_end + 256 * SHIFT_RATIO + 256 * 64 * (frame - 2);
-      seen     = first_done_after(base + 256 * 64 * (frame - 1) + latency + SLOT_WINDOW);
-      what     = $sformatf("frame %0d of context %0d", frame, context_index);
-      if (seen < 0)
-        fail($sformatf("%s never counted in FRAMES_DONE", what));
-      else if (seen - base - latency < expected - SLOT_WINDOW || seen - base - latency > expected + SLOT_WINDOW)
-        fail($sformatf("%s ends near sample %0d, expected %0d after a frame at ratio %0d",
-                       what, seen - base - latency, expected, SHIFT_RATIO));
-      else
-        $display("%s ends near sample %0d, expected %0d", what, seen - base - latency, expected);
-    end
+    expected  = first_end + 2 * 256 * 64;
+    seen      = first_done_after(base + 2 * 256 * 64 + latency + SLOT_WINDOW);
+    what      = $sformatf("first frame of context %0d after its wait for the slot", context_index);
+    if (seen < 0)
+      fail($sformatf("%s never counted in FRAMES_DONE", what));
+    else if (seen - base - latency < expected - SLOT_WINDOW || seen - base - latency > expected + SLOT_WINDOW)
+      fail($sformatf("%s ends near sample %0d, expected %0d at its stagger slot", what, seen - base - latency,
+                     expected));
+    else
+      $display("%s ends near sample %0d, expected %0d", what, seen - base - latency, expected);
   endtask
 
-  // The last context runs one frame at SHIFT_RATIO, so its frame ends move
-  // 512 samples later, 192 samples before those of context 10 (at 12
-  // contexts). Three frames then end within 3,328 clocks. The pair of the
-  // first is free again about 2,750 clocks after its grant (load, transform
-  // and unload), before the third frame ends, so no frame may be dropped.
-  // Its frame at SHIFT_RATIO follows its short first frame without a gap,
-  // and the next one lasts 256 points at 64, so it keeps its point count.
+  // The last context takes SHIFT_RATIO at the end of its short first frame
+  // and waits there for its stagger slot. The ratio is 64 again before the
+  // reference reaches the slot, so the context starts its next frame at 64 on
+  // the slot, one frame period after its first frame end, and no frame of
+  // another context is dropped meanwhile.
   task automatic run_ratio_clamp();
     logic [31:0] first;
     logic [31:0] last;
@@ -1219,10 +1215,10 @@ module kilmar_css_tb;
     origin = sample_cycles;
     base   = smp_sent;
     fork
-      watch_frames(base + 64 * (256 - stagger_points(contexts - 1)) + 256 * (SHIFT_RATIO + 64) + 2048);
+      watch_frames(base + 64 * (256 - stagger_points(contexts - 1)) + 2 * 256 * 64 + 2048);
     join_none
 
-    // One frame of the last context at SHIFT_RATIO
+    // The last context alone takes SHIFT_RATIO
     shifted_end = base + 64 * (256 - stagger_points(contexts - 1));
     next_end    = base + 64 * (256 - stagger_points(contexts - 2));
     third_end   = base + 64 * (256 - stagger_points(contexts - 3)) + 256 * 64;
@@ -1248,7 +1244,7 @@ module kilmar_css_tb;
     wait_samples_sent(third_end + 80);
     expect_reg(REG_FRAME_DROP_COUNT, 32'd0, '1, "frames of three contexts within 3,328 clocks");
 
-    // Frame ends of the last context across the change
+    // Frame end of the last context after the wait
     wait (watch_done);
     check_slot(base, contexts - 1);
     stop_samples();
