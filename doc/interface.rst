@@ -73,8 +73,10 @@ Table 2 gives the registers. Bits not named read 0, and writes to them are ignor
    0x028            DET_SHIFT           RW      C     12                         [4:0] power shift of the detector (0 .. 31)
    0x02C            THRESH_FACTOR       RW      C     8                          [7:0] threshold factor
    0x030            TRACK_WINDOW        RW      C     8                          [4:0] track window W, clamped to 1 .. 16 on write
-   0x034            LOCK_LOSS_FRAMES    RW      C     4                          [7:0] misses to lose lock, 0 is written as 1
-   0x038            ROW_FRAMES          RW      C     16                         [7:0] frames in a row, 0 is written as 1
+   0x034            LOCK_LOSS_FRAMES    RW      C     4                          [7:0] misses to lose lock (a count that reaches or exceeds it), 0 is
+                                                                                 written as 1
+   0x038            ROW_FRAMES          RW      C     16                         [7:0] frames in a row (a row that holds as many or more is complete),
+                                                                                 0 is written as 1
    0x03C            OFFSET_COUNT        RW      C     32                         [15:0] start offsets, clamped to at least 32 on write
    0x040, 0x044     OFFSET_BASE         RW      C     0                          [47:0], low word first
    0x048, 0x04C     OFFSET_STEP         RW      C     0                          [47:0], low word first

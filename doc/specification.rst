@@ -237,7 +237,7 @@ A detection looks for a free link, lowest number first. With a free link the con
 
 With no free link the detection is counted in ``NO_LINK_COUNT``, the ``NO_LINK`` event is raised and the context steps as if nothing had been found. Each detection with a link raises the ``DETECT`` event.
 
-The result of a frame reaches the lock unit well within the next frame, so a command made from the result of frame ``m`` is taken at the end of frame ``m + 1``. Each track result gives one adjust command. The peak is interpolated from its neighbours, in 1/256 of a bin:
+While every context runs at one ratio, each frame finds the transform engine free, and its result reaches the lock unit 2,758 to 3,017 ``clk_sample`` cycles after the frame's last capture write, well within the next frame. A command made from the result of frame ``m`` is therefore taken at the end of frame ``m + 1``. The last ionogram update of a track frame is written 2,759 cycles after that capture write, and a row that finds a free bank shows its header in ``ROW_HEADER`` 4,046 to 4,049 cycles after it (run r26, bench runs with the latency probes of ``tests/bench/run.sh -l``). A frame that waits for the engine behind other frames comes later by up to about 2,100 cycles for each frame ahead of it. Each track result gives one adjust command. The peak is interpolated from its neighbours, in 1/256 of a bin:
 
 .. code-block:: text
 
@@ -248,7 +248,7 @@ The result of a frame reaches the lock unit well within the next frame, so a com
    dF   = (c * floor(2^40 / RATIO_TRACK)) >>> 8
    last_correction = c                (c and last_correction are 16 bits, wrapping)
 
-``trunc`` rounds toward zero. A context that leaves track reads link valid 0 and link 0, and keeps its miss count until its next link assignment. With ``above = 0`` the miss count is incremented, otherwise it is cleared. When the miss count reaches ``LOCK_LOSS_FRAMES`` the context has lost lock: the ``LOST`` event is raised, the ionogram is told to close the link's row, and the context steps to its next hypothesis and is reloaded. The context's link is taken from it with that decision, so the row holds the frames up to and including the deciding frame, and a later frame of the context that is still tagged track is neither added nor counted as skipped. The link stays busy until the ionogram reports the row drained. A track result of a context that is no longer in track is ignored. The result that loses lock updates ``CTX_TRACK`` and ``CTX_CORR`` like any other.
+``trunc`` rounds toward zero. A context that leaves track reads link valid 0 and link 0, and keeps its miss count until its next link assignment. With ``above = 0`` the miss count is incremented, otherwise it is cleared. When a missed result brings the miss count to ``LOCK_LOSS_FRAMES`` or more (also after ``LOCK_LOSS_FRAMES`` was written below the count), the context has lost lock: the ``LOST`` event is raised, the ionogram is told to close the link's row, and the context steps to its next hypothesis and is reloaded. The context's link is taken from it with that decision, so the row holds the frames up to and including the deciding frame, and a later frame of the context that is still tagged track is neither added nor counted as skipped. The link stays busy until the ionogram reports the row drained. A track result of a context that is no longer in track is ignored. The result that loses lock updates ``CTX_TRACK`` and ``CTX_CORR`` like any other.
 
 3.10 Ionogram
 -------------
@@ -262,7 +262,7 @@ The ionogram keeps eight link rows of 256 bins of 32 bits in two 512 x 64 memori
 
 The read-modify-write path is read data flip-flop, old-value flip-flop, adder, write-data flip-flop, so the adder stage is a bare flip-flop to flip-flop path. In the base revision control bit ``CTRL.LEAKY`` reads 0 and writes to it are ignored. The ECO revision adds the leaky accumulation of section 11 to this path.
 
-After ``ROW_FRAMES`` frames (1 to 255), or when the lock unit closes the row, the row is complete. A complete row is drained when the row FIFO has a free bank: a header word, then the 256 bins in order, each word with a start-of-row bit that is set only on the header. The header holds the link, the context and the number of frames. The row's frame count then returns to 0, and a closed row frees its link. While a complete row waits for a free bank, frames of its link are skipped and counted in ``ROW_SKIP_COUNT`` (the ``ROW_SKIP`` event). When a bank is freed and several complete rows wait, the closed rows drain ahead of the rows of running links, and among each the row of the lowest link drains first. A row closed with no frames frees its link without a drain.
+When a frame brings a row to ``ROW_FRAMES`` frames or more (1 to 255, also after ``ROW_FRAMES`` was written below the row's count), or when the lock unit closes the row, the row is complete. A complete row is drained when the row FIFO has a free bank: a header word, then the 256 bins in order, each word with a start-of-row bit that is set only on the header. The header holds the link, the context and the number of frames. The row's frame count then returns to 0, and a closed row frees its link. While a complete row waits for a free bank, frames of its link are skipped and counted in ``ROW_SKIP_COUNT`` (the ``ROW_SKIP`` event). When a bank is freed and several complete rows wait, the closed rows drain ahead of the rows of running links, and among each the row of the lowest link drains first. A row closed with no frames frees its link without a drain.
 
 The ionogram knows the free banks from credits. It holds none while the crossing is in reset. When the crossing leaves reset the row FIFO returns one credit for each bank that holds no complete row, so rows kept through a sample reset keep their banks, and after that one credit for each bank that the host releases. Each drain takes one credit, and so does a drain that starts again after a reset of the crossing.
 
@@ -595,7 +595,15 @@ The header word holds the link in bits 2:0, the context in bits 7:3 and the fram
 10 RTL freeze
 =============
 
-The RTL was frozen at commit 5428cda (the lock unit's fix of ``CTX_CORR``), with ``LANES = 3``. The routed timing, the sign-off reports, the design reviews and the tests called for no later RTL change: the adder-stage reserve of section 8.4 is met by a constraint. Any later change to ``rtl/`` must name the report, review finding or failing test that calls for it.
+The RTL was frozen at commit 5428cda (the lock unit's fix of ``CTX_CORR``), with ``LANES = 3``. Any later change to ``rtl/`` must name the report, review finding or failing test that calls for it. The adder-stage reserve of section 8.4 is met by a constraint. The RTL has since changed for seven faults, each named by the bench run that failed on the frozen RTL and passes on the changed one (runs outside sign-off, ``tests/bench/run.sh``):
+
+- ``css_lane_control`` and ``css_lane``: a context whose ratio changes waits for its stagger slot, timed by one reference for each ratio (section 3.5). Run ``ratio_respace``.
+- ``css_lane_control``: stagger slots for up to seven lanes, ``floor(256 * k / max(C, 24))`` (section 3.5). Run ``lanes7_workload``.
+- ``css_lane_control`` and ``css_lane``: a dropped frame ends its dwell without a result, and the context repeats its hypothesis in a new dwell (sections 3.8 and 3.9). Run ``dwell_lost_frame``.
+- ``css_ionogram``: closed rows drain ahead of the rows of running links (section 3.10). Run ``closed_row_drain``.
+- ``css_ionogram`` and ``css_row_fifo``: after a reset of the crossing the credits count only the banks that hold no complete row (section 3.10). Run ``reset_kept_rows``.
+- ``css_sample_regs``: the sample copy of ``RUN`` stays 0 from a reset of the crossing until the reload's ``CTRL`` write (section 2.1). Run ``reset_fabric_stop``.
+- ``css_ionogram``: a drain cut by a reset of the crossing keeps its row and starts again from the header (section 2.1). Run ``reset_fabric_drain``.
 
 11 Leaky accumulation (ECO revision)
 ====================================

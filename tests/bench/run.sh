@@ -11,10 +11,12 @@ cd "$root"
 
 jobs=1
 probes=0
+latency=0
 while [ $# -gt 0 ]; do
   case $1 in
     -j) jobs=$2; shift 2 ;;
     -p) probes=1; shift ;;
+    -l) latency=1; shift ;;
     *)  break ;;
   esac
 done
@@ -67,6 +69,11 @@ bench=(tb/kilmar_css_tb_pkg.sv tb/kilmar_css_ahb_monitor.sv tb/kilmar_css_tb.sv)
 extra=()
 if [ "$probes" -eq 1 ]; then
   extra=(tests/bench/kilmar_css_probes.sv)
+fi
+
+# The latency probes print the times from a frame's end at the end of a run
+if [ "$latency" -eq 1 ]; then
+  extra+=(tests/bench/kilmar_css_latency.sv)
 fi
 
 # ----------------------------------------------------------------------------
