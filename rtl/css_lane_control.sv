@@ -14,6 +14,12 @@ module css_lane_control #(
   input  logic [1:0]  slot,
   input  logic [13:0] ratio_search,
   input  logic [13:0] ratio_track,
+  input  logic [13:0] shared_search_index,
+  input  logic [7:0]  shared_search_point,
+  input  logic [13:0] shared_search_limit,
+  input  logic [13:0] shared_track_index,
+  input  logic [7:0]  shared_track_point,
+  input  logic [13:0] shared_track_limit,
   input  logic        cmd_valid,
   input  logic [4:0]  cmd_ctx,
   input  logic        cmd_reload,
@@ -34,7 +40,13 @@ module css_lane_control #(
   output logic        head_any,
   output logic [7:0]  head_point,
   output logic [4:0]  head_shift,
-  output logic [23:0] tags
+  output logic [23:0] tags,
+  output logic [13:0] reference_search_index,
+  output logic [7:0]  reference_search_point,
+  output logic [13:0] reference_search_limit,
+  output logic [13:0] reference_track_index,
+  output logic [7:0]  reference_track_point,
+  output logic [13:0] reference_track_limit
 );
 
   // ===========================================================================
@@ -88,45 +100,65 @@ module css_lane_control #(
   // A context of slot 0 at each ratio, started on the first sample after
   // RUN. Like every context it takes a new ratio only at its own frame
   // boundary, so the contexts that keep their ratio stay in its slots.
-  logic [13:0] search_index_q;
-  logic [13:0] track_index_q;
-  logic [7:0]  search_point_q;
-  logic [7:0]  track_point_q;
-  logic [13:0] search_reference_q;
-  logic [13:0] track_reference_q;
-  logic        search_wrap;
-  logic        track_wrap;
+  // Every lane's ring turns in step, so lane 0 holds the only copy and every
+  // lane, lane 0 included, reads it through the shared ports. These run
+  // across the die and must feed nothing but the slot compare and the ring's
+  // multiplexer.
+  if (LANE == 0) begin : g_reference
+    logic [13:0] search_index_q;
+    logic [13:0] track_index_q;
+    logic [7:0]  search_point_q;
+    logic [7:0]  track_point_q;
+    logic [13:0] search_reference_q;
+    logic [13:0] track_reference_q;
+    logic        search_wrap;
+    logic        track_wrap;
 
-  assign search_wrap = search_index_q >= search_reference_q;
-  assign track_wrap  = track_index_q >= track_reference_q;
+    assign search_wrap = search_index_q >= search_reference_q;
+    assign track_wrap  = track_index_q >= track_reference_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      search_index_q     <= 14'd0;
-      track_index_q      <= 14'd0;
-      search_point_q     <= 8'd0;
-      track_point_q      <= 8'd0;
-      search_reference_q <= 14'd0;
-      track_reference_q  <= 14'd0;
-    end else if (!run) begin
-      search_index_q     <= 14'd0;
-      track_index_q      <= 14'd0;
-      search_point_q     <= 8'd0;
-      track_point_q      <= 8'd0;
-      search_reference_q <= search_limit_q;
-      track_reference_q  <= track_limit_q;
-    end else if (slot_on && slot == 2'd3) begin
-      search_index_q <= search_wrap ? 14'd0 : search_index_q + 14'd1;
-      track_index_q  <= track_wrap ? 14'd0 : track_index_q + 14'd1;
-      search_point_q <= search_point_q + 8'(search_wrap);
-      track_point_q  <= track_point_q + 8'(track_wrap);
-      if (search_wrap && search_point_q == 8'd255) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        search_index_q     <= 14'd0;
+        track_index_q      <= 14'd0;
+        search_point_q     <= 8'd0;
+        track_point_q      <= 8'd0;
+        search_reference_q <= 14'd0;
+        track_reference_q  <= 14'd0;
+      end else if (!run) begin
+        search_index_q     <= 14'd0;
+        track_index_q      <= 14'd0;
+        search_point_q     <= 8'd0;
+        track_point_q      <= 8'd0;
         search_reference_q <= search_limit_q;
-      end
-      if (track_wrap && track_point_q == 8'd255) begin
-        track_reference_q <= track_limit_q;
+        track_reference_q  <= track_limit_q;
+      end else if (slot_on && slot == 2'd3) begin
+        search_index_q <= search_wrap ? 14'd0 : search_index_q + 14'd1;
+        track_index_q  <= track_wrap ? 14'd0 : track_index_q + 14'd1;
+        search_point_q <= search_point_q + 8'(search_wrap);
+        track_point_q  <= track_point_q + 8'(track_wrap);
+        if (search_wrap && search_point_q == 8'd255) begin
+          search_reference_q <= search_limit_q;
+        end
+        if (track_wrap && track_point_q == 8'd255) begin
+          track_reference_q <= track_limit_q;
+        end
       end
     end
+
+    assign reference_search_index = search_index_q;
+    assign reference_search_point = search_point_q;
+    assign reference_search_limit = search_reference_q;
+    assign reference_track_index  = track_index_q;
+    assign reference_track_point  = track_point_q;
+    assign reference_track_limit  = track_reference_q;
+  end else begin : g_no_reference
+    assign reference_search_index = 14'd0;
+    assign reference_search_point = 8'd0;
+    assign reference_search_limit = 14'd0;
+    assign reference_track_index  = 14'd0;
+    assign reference_track_point  = 8'd0;
+    assign reference_track_limit  = 14'd0;
   end
 
   // ===========================================================================
@@ -294,10 +326,10 @@ module css_lane_control #(
 
     // Waiting for the stagger slot
     slot_point   = 8'd0 - stagger(slot);
-    slot_reached = track_q[3] ? track_index_q == 14'd0 && track_point_q == slot_point
-                                && track_reference_q == limit_q[3]
-                              : search_index_q == 14'd0 && search_point_q == slot_point
-                                && search_reference_q == limit_q[3];
+    slot_reached = track_q[3] ? shared_track_index == 14'd0 && shared_track_point == slot_point
+                                && shared_track_limit == limit_q[3]
+                              : shared_search_index == 14'd0 && shared_search_point == slot_point
+                                && shared_search_limit == limit_q[3];
     waiting      = running && wait_q[3] && !slot_reached;
     if (waiting) begin
       count_next = 14'd0;

@@ -74,6 +74,17 @@ module kilmar_css #(
   logic [LANES-1:0]      lane_rd_valid;
   logic [LANES-1:0][63:0] lane_rd_data;
   logic [LANES-1:0]      lane_drop;
+
+  // Stagger reference, driven by lane 0 alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LANES-1:0][13:0] lane_search_index;
+  logic [LANES-1:0][7:0]  lane_search_point;
+  logic [LANES-1:0][13:0] lane_search_limit;
+  logic [LANES-1:0][13:0] lane_track_index;
+  logic [LANES-1:0][7:0]  lane_track_point;
+  logic [LANES-1:0][13:0] lane_track_limit;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   logic [63:0]           north_bus;
   logic [63:0]           south_bus;
   logic                  north_rd_valid;
@@ -276,28 +287,40 @@ module kilmar_css #(
       .LANES (LANES),
       .LANE  (L)
     ) u_lane (
-      .clk          (clk_sample),
-      .rst_n        (sample_rst_n),
-      .test_en      (scan_mode),
-      .run          (run),
-      .in_valid     (L < NORTH ? north_valid : south_valid),
-      .in_i         (L < NORTH ? north_i : south_i),
-      .in_q         (L < NORTH ? north_q : south_q),
-      .ratio_search (ratio_search),
-      .ratio_track  (ratio_track),
-      .cmd_valid    (cmd_valid),
-      .cmd_ctx      (cmd_ctx),
-      .cmd_reload   (cmd_reload),
-      .cmd_track    (cmd_track),
-      .cmd_f        (cmd_f),
-      .cmd_r        (cmd_r),
-      .req          (lane_req[4*L +: 4]),
-      .tags         (lane_tags[24*L +: 24]),
-      .grant_valid  (grant_valid),
-      .grant_ctx    (grant_ctx),
-      .rd_valid     (lane_rd_valid[L]),
-      .rd_data      (lane_rd_data[L]),
-      .drop         (lane_drop[L])
+      .clk                    (clk_sample),
+      .rst_n                  (sample_rst_n),
+      .test_en                (scan_mode),
+      .run                    (run),
+      .in_valid               (L < NORTH ? north_valid : south_valid),
+      .in_i                   (L < NORTH ? north_i : south_i),
+      .in_q                   (L < NORTH ? north_q : south_q),
+      .ratio_search           (ratio_search),
+      .ratio_track            (ratio_track),
+      .shared_search_index    (lane_search_index[0]),
+      .shared_search_point    (lane_search_point[0]),
+      .shared_search_limit    (lane_search_limit[0]),
+      .shared_track_index     (lane_track_index[0]),
+      .shared_track_point     (lane_track_point[0]),
+      .shared_track_limit     (lane_track_limit[0]),
+      .cmd_valid              (cmd_valid),
+      .cmd_ctx                (cmd_ctx),
+      .cmd_reload             (cmd_reload),
+      .cmd_track              (cmd_track),
+      .cmd_f                  (cmd_f),
+      .cmd_r                  (cmd_r),
+      .req                    (lane_req[4*L +: 4]),
+      .tags                   (lane_tags[24*L +: 24]),
+      .grant_valid            (grant_valid),
+      .grant_ctx              (grant_ctx),
+      .rd_valid               (lane_rd_valid[L]),
+      .rd_data                (lane_rd_data[L]),
+      .drop                   (lane_drop[L]),
+      .reference_search_index (lane_search_index[L]),
+      .reference_search_point (lane_search_point[L]),
+      .reference_search_limit (lane_search_limit[L]),
+      .reference_track_index  (lane_track_index[L]),
+      .reference_track_point  (lane_track_point[L]),
+      .reference_track_limit  (lane_track_limit[L])
     );
   end
 

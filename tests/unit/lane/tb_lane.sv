@@ -82,32 +82,99 @@ module tb_lane;
   logic [63:0] rd_data;
   logic        drop;
 
+  logic [13:0] search_index;
+  logic [7:0]  search_point;
+  logic [13:0] search_limit;
+  logic [13:0] track_index;
+  logic [7:0]  track_point;
+  logic [13:0] track_limit;
+
   css_lane #(
     .LANES (LANES),
     .LANE  (LANE)
   ) dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_en      (1'b0),
-    .run          (run),
-    .in_valid     (broadcast_valid),
-    .in_i         (broadcast_i),
-    .in_q         (broadcast_q),
-    .ratio_search (14'd64),
-    .ratio_track  (14'd100),
-    .cmd_valid    (cmd_valid),
-    .cmd_ctx      (cmd_ctx),
-    .cmd_reload   (cmd_reload),
-    .cmd_track    (cmd_track),
-    .cmd_f        (cmd_f),
-    .cmd_r        (cmd_r),
-    .req          (req),
-    .tags         (tags),
-    .grant_valid  (grant_valid),
-    .grant_ctx    (grant_ctx),
-    .rd_valid     (rd_valid),
-    .rd_data      (rd_data),
-    .drop         (drop)
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .test_en                (1'b0),
+    .run                    (run),
+    .in_valid               (broadcast_valid),
+    .in_i                   (broadcast_i),
+    .in_q                   (broadcast_q),
+    .ratio_search           (14'd64),
+    .ratio_track            (14'd100),
+    .shared_search_index    (search_index),
+    .shared_search_point    (search_point),
+    .shared_search_limit    (search_limit),
+    .shared_track_index     (track_index),
+    .shared_track_point     (track_point),
+    .shared_track_limit     (track_limit),
+    .cmd_valid              (cmd_valid),
+    .cmd_ctx                (cmd_ctx),
+    .cmd_reload             (cmd_reload),
+    .cmd_track              (cmd_track),
+    .cmd_f                  (cmd_f),
+    .cmd_r                  (cmd_r),
+    .req                    (req),
+    .tags                   (tags),
+    .grant_valid            (grant_valid),
+    .grant_ctx              (grant_ctx),
+    .rd_valid               (rd_valid),
+    .rd_data                (rd_data),
+    .drop                   (drop),
+    .reference_search_index (),
+    .reference_search_point (),
+    .reference_search_limit (),
+    .reference_track_index  (),
+    .reference_track_point  (),
+    .reference_track_limit  ()
+  );
+
+  // Stagger reference of the block, which lane 0's control holds. It runs on
+  // the lane's own slot counter, as lane 0 does beside it in the block.
+  css_lane_control #(
+    .LANES (LANES),
+    .LANE  (0)
+  ) u_reference (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .run                    (run),
+    .slot_on                (dut.slot_on_q),
+    .slot                   (dut.slot_q),
+    .ratio_search           (14'd64),
+    .ratio_track            (14'd100),
+    .shared_search_index    (search_index),
+    .shared_search_point    (search_point),
+    .shared_search_limit    (search_limit),
+    .shared_track_index     (track_index),
+    .shared_track_point     (track_point),
+    .shared_track_limit     (track_limit),
+    .cmd_valid              (1'b0),
+    .cmd_ctx                (5'd0),
+    .cmd_reload             (1'b0),
+    .cmd_track              (1'b0),
+    .cmd_f                  (48'd0),
+    .cmd_r                  (48'd0),
+    .lost                   (1'b0),
+    .lost_slot              (2'd0),
+    .head_active            (),
+    .head_start             (),
+    .head_reload            (),
+    .head_adjust            (),
+    .head_f                 (),
+    .head_r                 (),
+    .head_dump              (),
+    .head_first             (),
+    .head_fresh             (),
+    .head_any               (),
+    .head_point             (),
+    .head_shift             (),
+    .tags                   (),
+    .reference_search_index (search_index),
+    .reference_search_point (search_point),
+    .reference_search_limit (search_limit),
+    .reference_track_index  (track_index),
+    .reference_track_point  (track_point),
+    .reference_track_limit  (track_limit)
   );
 
   // ===========================================================================

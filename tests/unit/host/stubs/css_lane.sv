@@ -18,6 +18,12 @@ module css_lane #(
   input  logic [15:0] in_q,
   input  logic [13:0] ratio_search,
   input  logic [13:0] ratio_track,
+  input  logic [13:0] shared_search_index,
+  input  logic [7:0]  shared_search_point,
+  input  logic [13:0] shared_search_limit,
+  input  logic [13:0] shared_track_index,
+  input  logic [7:0]  shared_track_point,
+  input  logic [13:0] shared_track_limit,
   input  logic        cmd_valid,
   input  logic [4:0]  cmd_ctx,
   input  logic        cmd_reload,
@@ -30,7 +36,13 @@ module css_lane #(
   input  logic [4:0]  grant_ctx,
   output logic        rd_valid,
   output logic [63:0] rd_data,
-  output logic        drop
+  output logic        drop,
+  output logic [13:0] reference_search_index,
+  output logic [7:0]  reference_search_point,
+  output logic [13:0] reference_search_limit,
+  output logic [13:0] reference_track_index,
+  output logic [7:0]  reference_track_point,
+  output logic [13:0] reference_track_limit
 );
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNUSEDSIGNAL */
@@ -39,6 +51,13 @@ module css_lane #(
   assign tags     = '0;
   assign rd_valid = 1'b0;
   assign rd_data  = '0;
+
+  assign reference_search_index = '0;
+  assign reference_search_point = '0;
+  assign reference_search_limit = '0;
+  assign reference_track_index  = '0;
+  assign reference_track_point  = '0;
+  assign reference_track_limit  = '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
