@@ -153,7 +153,7 @@ A frame is 256 consecutive output points of one context. Frames of a running con
 
 Context ``k`` has the stagger slot ``p_k = floor(256 * k / max(C, 24))``, which is ``floor(32 * k / 3)`` up to ``LANES = 6``. When a context is started, its point counter is preset to ``p_k``, so its first frame is short. The first frame after a start is marked invalid in every context, context 0 included. Invalid frames are still transformed and counted in ``FRAMES_DONE``.
 
-Each lane keeps a reference for each of the two ratios: the decimation count and point count of a context of slot 0 that starts on the first sample after ``RUN`` rising and, like every context, takes a new ratio only at its own frame boundary. When the ratio of a context changes at a frame boundary, by a write of its ratio register or by a change of mode between two different ratios, the context waits at that boundary. It starts its next frame at point 0 on the first sample on which the reference of its mode runs at the ratio that the register of that mode then holds, with decimation count 0 and point count ``(256 - p_k) mod 256``. Its NCO keeps running while it waits. The frame after the wait has its decimator cleared and is valid.
+The block keeps one reference for each of the two ratios, which every lane reads. A reference holds the decimation count and point count of a context of slot 0 that starts on the first sample after ``RUN`` rising and, like every context, takes a new ratio only at its own frame boundary. When the ratio of a context changes at a frame boundary, by a write of its ratio register or by a change of mode between two different ratios, the context waits at that boundary. It starts its next frame at point 0 on the first sample on which the reference of its mode runs at the ratio that the register of that mode then holds, with decimation count 0 and point count ``(256 - p_k) mod 256``. Its NCO keeps running while it waits. The frame after the wait has its decimator cleared and is valid.
 
 While every context runs at one ratio, the frames of the contexts therefore end at least ``floor(256 / max(C, 24))`` output periods apart, that is ten up to ``LANES = 6`` and nine at ``LANES = 7``. This holds after a start with every context on one sample (section 3.9), and after a change of ratio once every context has taken it.
 
@@ -514,20 +514,27 @@ All unit ports are synchronous to the unit's clock. ``rst_n`` is the unit's sync
 
 .. table:: Table 11. Lane (``css_lane #(LANES, LANE)``)
 
-   ===============================  =====  ===========================================================================
-   Port                             Dir    Meaning
-   ===============================  =====  ===========================================================================
-   ``in_valid, in_i[15:0], in_q``   in     accepted sample from the broadcast register (one clock after the port register)
-   ``ratio_search[13:0]``           in     search ratio (64 to 16,000)
-   ``ratio_track[13:0]``            in     track ratio (64 to 16,000)
-   ``cmd_valid, cmd_ctx[4:0]``      in     command to context ``cmd_ctx`` (taken by the lane whose contexts include it)
-   ``cmd_reload, cmd_track``        in     reload (else adjust), and the mode of the frames that follow
-   ``cmd_f[47:0], cmd_r[47:0]``     in     reload: ``F`` and ``R``; adjust: ``dF`` in ``cmd_f``, ``cmd_r`` ignored
-   ``req[3:0], tags[23:0]``         out    per slot: a frame is ready, and its tag (slot ``c`` in ``tags[6c+5:6c]``)
-   ``grant_valid, grant_ctx[4:0]``  in     the engine takes the ready frame of ``grant_ctx``
-   ``rd_valid, rd_data[63:0]``      out    capture words of the granted frame in address order, zero when idle
-   ``drop``                         out    pulse: a ready frame was overwritten
-   ===============================  =====  ===========================================================================
+   =========================================  ===  ===============================================================================
+   Port                                       Dir  Meaning
+   =========================================  ===  ===============================================================================
+   ``in_valid, in_i[15:0], in_q``             in   accepted sample from the broadcast register (one clock after the port register)
+   ``ratio_search[13:0]``                     in   search ratio (64 to 16,000)
+   ``ratio_track[13:0]``                      in   track ratio (64 to 16,000)
+   ``shared_search_index[13:0]``              in   decimation count of the block's search reference (section 3.5)
+   ``shared_search_point[7:0]``               in   point count of the search reference
+   ``shared_search_limit[13:0]``              in   ratio of the search reference, less 1
+   ``shared_track_*``                         in   the same for the track reference
+   ``cmd_valid, cmd_ctx[4:0]``                in   command to context ``cmd_ctx`` (taken by the lane whose contexts include it)
+   ``cmd_reload, cmd_track``                  in   reload (else adjust), and the mode of the frames that follow
+   ``cmd_f[47:0], cmd_r[47:0]``               in   reload: ``F`` and ``R``; adjust: ``dF`` in ``cmd_f``, ``cmd_r`` ignored
+   ``req[3:0], tags[23:0]``                   out  per slot: a frame is ready, and its tag (slot ``c`` in ``tags[6c+5:6c]``)
+   ``grant_valid, grant_ctx[4:0]``            in   the engine takes the ready frame of ``grant_ctx``
+   ``rd_valid, rd_data[63:0]``                out  capture words of the granted frame in address order, zero when idle
+   ``drop``                                   out  pulse: a ready frame was overwritten
+   ``reference_search_*, reference_track_*``  out  the block's reference, held in lane 0 and zero in the other lanes
+   =========================================  ===  ===============================================================================
+
+The ``shared_*`` inputs of every lane, lane 0 included, are connected to the ``reference_*`` outputs of lane 0. The slot counters of all lanes run in step, so the reference advances on the same clock relative to every lane's context ring.
 
 A command to an idle context starts it as a reload at the next sample, with its point counter preset for the stagger and its first frame marked invalid. A command to a running context is held and taken at its next frame boundary; a later command before that replaces it. The capture write of slot ``c`` is exactly ``11 + c`` clocks after ``in_valid`` is seen at the lane's input.
 
