@@ -211,12 +211,17 @@ clock-gates-fails:
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(RESULTS)/3_place.def
 
+PLACED_DEF ?= $(RESULTS)/3_place.def
+
 check-floorplan: place
-	CHECK_SETTINGS=$(SETTINGS) PLACED_DEF=$(RESULTS)/3_place.def \
+	CHECK_SETTINGS=$(SETTINGS) PLACED_DEF=$(PLACED_DEF) \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # A settings file that puts the sample port on the wrong edge must fail, one
-# whose gcell grid misses the macros' west edges, and one with another outline.
+# whose gcell grid misses the macros' west edges, one with another outline,
+# and a placement whose chain 0 ends on the request synchronizer's first stage.
+SCAN_END_DEF := $(RESULTS)/cases/scan_end_sync.def
+
 check-floorplan-fails: place
 	@if $(MAKE) --no-print-directory check-floorplan SETTINGS=tests/cases/pin_wrong_side.tcl \
 	    > $(LOGS)/check_floorplan_fails.log 2>&1; then \
@@ -235,6 +240,16 @@ check-floorplan-fails: place
 	    echo "check-floorplan passed an outline other than the frozen one"; exit 1; \
 	else \
 	    grep -m1 "FAIL outline" $(LOGS)/check_floorplan_outline_fails.log; \
+	fi
+	@mkdir -p $(dir $(SCAN_END_DEF))
+	python3 tests/cases/scan_end_sync.py --def $(RESULTS)/3_place.def --chain 0 \
+	    --stage u_config_cdc.u_request_sync.stage1_q --out $(SCAN_END_DEF)
+	@if $(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(SCAN_END_DEF) \
+	    > $(LOGS)/check_floorplan_scan_end_fails.log 2>&1; then \
+	    echo "check-floorplan passed a chain that ends on a synchronizer's first stage"; exit 1; \
+	else \
+	    grep -m1 "FAIL scan_chains.*ends on u_config_cdc.u_request_sync.stage1_q" \
+	        $(LOGS)/check_floorplan_scan_end_fails.log; \
 	fi
 
 # Unconstrained ends, constraints that match nothing, and setup misses that

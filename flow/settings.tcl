@@ -146,7 +146,9 @@ set scan_flops {
     sg13g2_dfrbp_1      sg13g2_sdfrbp_1
     sg13g2_dfrbp_2      sg13g2_sdfrbp_2
 }
-set sync_first_stage    {u_sync.*stage1_q}
+# Every synchronizer is a css_sync_ff, and only its first register is named
+# stage1_q, so the pattern takes that leaf name wherever the instance stands.
+set sync_first_stage    {(^|\.)stage1_q(\$|$)}
 
 # ------------------------------------------------------------------------------
 # Power grid

@@ -324,6 +324,7 @@ proc scan_successor {net} {
 
 set plain_left 0
 set all_scan 0
+set first_stages 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[lsearch -exact $plain_flops $master] >= 0} {
@@ -331,6 +332,9 @@ foreach inst $cells {
     }
     if {[lsearch -exact $twins $master] >= 0} {
         incr all_scan
+        if {[regexp $sync_first_stage [plain [$inst getName]]]} {
+            incr first_stages
+        }
     }
 }
 verdict scan_swap [expr {$plain_left == 0}] "$all_scan scan flops, $plain_left plain flops left"
@@ -372,9 +376,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 if {$chained != $all_scan} {
     lappend chain_faults "$chained of $all_scan scan flops are on chains"
 }
+# A pattern that matches no flop would pass every chain end unseen.
+if {$first_stages == 0} {
+    lappend chain_faults "no scan flop matches the synchronizer pattern $sync_first_stage"
+}
 verdict scan_chains [expr {[llength $chain_faults] == 0}] \
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] "; "] :
-        "$scan_chain_count chains, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, each in one domain"}]
+        "$scan_chain_count chains, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, each in one domain, none ending on one of $first_stages synchronizer first stages"}]
 
 # ------------------------------------------------------------------------------
 # Verdict
