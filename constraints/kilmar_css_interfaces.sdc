@@ -19,6 +19,12 @@ set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# The Liberty's slew limits end at the pins of the driving cells and never
+# reach a port, so the outputs carry a limit of their own. At 0.75 ns with
+# the load of 10 fF, the chip's wire from the edge keeps most of the cells'
+# 2.5 ns at the slow corner.
+set_max_transition 0.75 [all_outputs]
+
 source /opt/signoff/sdc.tcl
 set sample_clock [at_mean_arrival clk_sample]
 set fabric_clock [at_mean_arrival clk_fabric]

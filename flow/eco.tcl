@@ -111,6 +111,45 @@ foreach bterm [[block] getBTerms] {
 }
 puts "port buffers put back: $port_buffers"
 
+# An output whose driver stands beyond the reach of its pin gets a second
+# buffer at the pin. The long wire then lies between two buffers, where
+# repair can cut it, and the port sees a short wire only. With the buffer
+# beside the driver alone, scan_out[30] carried 4 mm of wire to the south
+# edge and left the block with 2.56 ns of slew at the slow corner.
+set pin_reach [dbu 100.0]
+set pin_buffers 0
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || [regexp {^sg13g2_tie} [[$driver getMaster] getName]]} continue
+    set pin [$bterm getBBox]
+    set from [$driver getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set way [expr {abs(([$from xMin] + [$from xMax]) / 2 - $x) + abs(([$from yMin] + [$from yMax]) / 2 - $y)}]
+    if {$way <= $pin_reach} continue
+
+    set stem [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_buffer] ${stem}_pin_buffer]
+    $buffer setSourceType TIMING
+    set outside [odb::dbNet_create [block] ${stem}_pin]
+    $bterm disconnect
+    $bterm connect $outside
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $outside
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr pin_buffers
+}
+puts "pin buffers of long outputs: $pin_buffers"
+
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 
 # Setup is repaired once more on the routed wires where the worst path
