@@ -97,23 +97,25 @@ The port budgets count from the mean arrival of the port's clock at the block's 
    ``scan_in``, ``out``   chain clock  2.0 ns each way   ``sg13g2_buf_4``, 10 fF
    =====================  ===========  ================  ============================
 
-Table 5 gives the windows that the models set at the block's clock pins, at the smallest input slew and a load of 10 fF. Setup and clock to output are the largest values at the slow corner, hold the largest and clock to output the smallest at the fast corner. A negative setup lets the data arrive after the clock edge at the pin, because the clock trees delay the capturing registers.
+Every output leaves the block through a buffer, and an output whose driver stands more than 100 um from its pin has a second buffer at the pin, so the long wire of a scan chain's last net lies inside the block between two buffers. The constraints hold every output to a transition of 0.75 ns at the load of 10 fF in both modes, and sign-off checks that limit.
 
-.. table:: Table 5. Port windows of the timing models (ns), views of the run r21 layout
+Table 5 gives the windows that the models set at the block's clock pins, at the smallest input slew and a load of 10 fF, and the largest output transition of the slow model at its smallest load. Setup and clock to output are the largest values at the slow corner, hold the largest and clock to output the smallest at the fast corner. A negative setup lets the data arrive after the clock edge at the pin, because the clock trees delay the capturing registers. Every output pin of the models has a ``max_transition`` of 2.507 ns at the slow corner.
 
-   =================================  ===========  ===========  ==========  ===============  ===============
-   Ports                              Clock        Setup, slow  Hold, fast  Output, slow     Output, fast
-   =================================  ===========  ===========  ==========  ===============  ===============
-   ``smp_*``                          clk_sample   -2.34        1.56
-   ``ahb_*`` inputs                   clk_fabric   1.00         1.10
-   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.46             1.87
-   ``scan_in[30:0]``                  clk_sample   -1.12        1.63
-   ``scan_in[31]``                    clk_fabric   -0.63        0.73
-   ``scan_out[30:0]``                 clk_sample                            7.22             1.30
-   ``scan_out[31]``                   clk_fabric                            4.14             1.73
-   =================================  ===========  ===========  ==========  ===============  ===============
+.. table:: Table 5. Port windows of the timing models (ns), committed base views
 
-``python3 scripts/liberty_windows.py views/base`` prints the windows of Table 5 and the Liberty ranges of Table 3 from the committed models; it printed the figures of both tables on the models of the run r21 layout.
+   =================================  ===========  ===========  ==========  ============  ============  ==================
+   Ports                              Clock        Setup, slow  Hold, fast  Output, slow  Output, fast  Transition, slow
+   =================================  ===========  ===========  ==========  ============  ============  ==================
+   ``smp_*``                          clk_sample   -2.28        1.63
+   ``ahb_*`` inputs                   clk_fabric   1.21         1.06
+   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.34          1.82          0.124
+   ``scan_in[30:0]``                  clk_sample   -1.27        1.66
+   ``scan_in[31]``                    clk_fabric   -1.56        0.94
+   ``scan_out[30:0]``                 clk_sample                            7.90          2.22          0.152
+   ``scan_out[31]``                   clk_fabric                            4.48          1.97          0.081
+   =================================  ===========  ===========  ==========  ============  ============  ==================
+
+``python3 scripts/liberty_windows.py views/base`` prints the figures of Table 5 from the committed models, with the pin of the largest transition, and the models' clock tree path ranges. The Liberty range of Table 3 was printed by it on the models of the run r21 layout.
 
 The resets carry a setup arc only, from the 7.8 ns bound on their spread. ``scan_en`` and ``scan_mode`` carry no arc, because both modes hold them by case analysis, so the chip must change them only while both clocks are stopped. No path from a port crosses to the other clock, so the crossing bounds, which the models leave out, change no arc.
 

@@ -6,7 +6,9 @@ group, the largest setup constraint at the slow corner, the largest hold
 constraint at the fast corner, and the clock-to-output delay at a 10 fF load
 (largest at slow, smallest at fast), each at the smallest input slew; then
 the clock tree path range of each clock at each corner. These are the
-figures of tables 3 and 5 of the integration notes.
+figures of tables 3 and 5 of the integration notes. For the outputs it also
+prints the largest transition at the slow corner, at the smallest load and
+input slew, beside the max_transition of the same pin.
 
     python3 scripts/liberty_windows.py views/base
 """
@@ -50,8 +52,12 @@ def parse(path):
                    if (found := re.search(rf'index_{key}\("([^"]*)"\)', body))}
         templates[match.group(1)] = (variable, indices)
     pins = {}
+    limits = {}
     for match in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
         body = block_body(text, match.end())
+        limit = re.search(r"^\s*max_transition\s*:\s*([0-9.]+)", body, re.M)
+        if limit:
+            limits[match.group(1)] = float(limit.group(1))
         arcs = []
         for timing in re.finditer(r"timing\(\)\s*\{", body):
             arc = block_body(body, timing.end())
@@ -65,7 +71,7 @@ def parse(path):
         pins[match.group(1)] = arcs
     if not pins:
         raise SystemExit(f"liberty_windows: no pin in {path}")
-    return templates, pins
+    return templates, pins, limits
 
 
 def at_load(templates, template, rows):
@@ -79,7 +85,7 @@ def at_load(templates, template, rows):
 
 
 def windows(path, kind):
-    templates, pins = parse(path)
+    templates, pins, _ = parse(path)
     found = {}
     for name, pattern in GROUPS:
         values = []
@@ -98,7 +104,7 @@ def windows(path, kind):
 
 
 def clock_ranges(path):
-    _, pins = parse(path)
+    _, pins, _ = parse(path)
     ranges = {}
     for clock in ("clk_sample", "clk_fabric"):
         if clock not in pins:
@@ -111,6 +117,23 @@ def clock_ranges(path):
             raise SystemExit(f"liberty_windows: {clock} has no clock tree path in {path}")
         ranges[clock] = (min(low), max(high))
     return ranges
+
+
+def transitions(path):
+    """Largest output transition of each output group, with its pin's limit."""
+    _, pins, limits = parse(path)
+    found = {}
+    for name, pattern in GROUPS:
+        for pin, arcs in pins.items():
+            if not re.search(pattern, pin):
+                continue
+            for _, timing_type, tables in arcs:
+                if timing_type not in ("rising_edge", "falling_edge"):
+                    continue
+                for table, _, rows in tables:
+                    if table.endswith("_transition") and (name not in found or rows[0][0] > found[name][1]):
+                        found[name] = (pin, rows[0][0], limits.get(pin))
+    return found
 
 
 def main():
@@ -131,6 +154,11 @@ def main():
         if not any(name in table for table in (setup, hold, out_slow, out_fast)):
             raise SystemExit(f"liberty_windows: no arc for the ports {name}")
         print(f"{name:22s} {cell(setup, name)} {cell(hold, name)} {cell(out_slow, name)} {cell(out_fast, name)}")
+    print()
+    print(f"{'outputs':22s} {'worst pin':16s} {'transition':>10s} {'max_transition':>15s}")
+    for name, (pin, value, limit) in transitions(libs["slow_1p08V_125C"]).items():
+        limit_text = f"{limit:15.3f}" if limit is not None else f"{'none':>15s}"
+        print(f"{name:22s} {pin:16s} {value:10.3f} {limit_text}")
     print()
     print(f"{'clock':12s} {'corner':16s} {'tree path range (ns)':>22s}")
     for corner, path in libs.items():
