@@ -29,7 +29,8 @@ run_hook route
 # Repair
 # ------------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+run_hook extract
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[hook_options extract]
 
 set before [dict create]
 foreach inst [[block] getInsts] {
@@ -152,11 +153,16 @@ puts "pin buffers of long outputs: $pin_buffers"
 
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 
-# Setup is repaired once more on the routed wires where the worst path
-# misses a margin. Only misses were repaired after the balance stage, and
-# with the spare cells in the routed layout read 0.18 ns on the adder stage
-# and a transform path that the earlier estimates had put above 0.4 ns; the
-# repair brought it to 0.48 ns, 0.48 ns at sign-off too.
+# The slew and load repair reads the extracted wires, and setup and hold
+# are repaired on placement estimates. Hold repaired on the extracted wires
+# put in 712 delay cells where the estimates need about 30.
+estimate_parasitics -placement
+
+# Setup is repaired once more where the worst path misses a margin. Only
+# misses were repaired after the balance stage, and with the spare cells in
+# the routed layout read 0.18 ns on the adder stage and a transform path
+# that the earlier estimates had put above 0.4 ns; the repair brought it to
+# 0.48 ns, 0.48 ns at sign-off too.
 run_hook report
 set setup_slack [worst_slack -max]
 puts [format "setup slack before the repair %.3f ns" $setup_slack]
