@@ -70,7 +70,8 @@ proc options_port_repair {} {
     return [list -case_ports]
 }
 
-# Extraction for timing on the late change's layout.
+# Extraction for timing: the last slew and load repair of the base and
+# the late change's layout.
 proc options_extract {} {
     return [list -for_timing]
 }
