@@ -106,13 +106,13 @@ Table 5 gives the windows that the models set at the block's clock pins, at the 
    =================================  ===========  ===========  ==========  ============  ============  ==================
    Ports                              Clock        Setup, slow  Hold, fast  Output, slow  Output, fast  Transition, slow
    =================================  ===========  ===========  ==========  ============  ============  ==================
-   ``smp_*``                          clk_sample   -2.28        1.63
-   ``ahb_*`` inputs                   clk_fabric   1.21         1.06
-   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.34          1.82          0.124
-   ``scan_in[30:0]``                  clk_sample   -1.27        1.66
+   ``smp_*``                          clk_sample   -2.29        1.62
+   ``ahb_*`` inputs                   clk_fabric   1.24         1.06
+   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.35          1.82          0.124
+   ``scan_in[30:0]``                  clk_sample   -1.28        1.66
    ``scan_in[31]``                    clk_fabric   -1.56        0.94
-   ``scan_out[30:0]``                 clk_sample                            7.90          2.22          0.152
-   ``scan_out[31]``                   clk_fabric                            4.48          1.97          0.081
+   ``scan_out[30:0]``                 clk_sample                            7.93          2.22          0.155
+   ``scan_out[31]``                   clk_fabric                            4.49          1.98          0.082
    =================================  ===========  ===========  ==========  ============  ============  ==================
 
 ``python3 scripts/liberty_windows.py views/base`` prints the figures of Table 5 from the committed models, with the pin of the largest transition, and the models' clock tree path ranges. The Liberty range of Table 3 was printed by it on the models of the run r21 layout.
