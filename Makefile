@@ -327,6 +327,7 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff run $(SIGNOFF_CFG) --only $(CI_SIGNOFF_ONLY)
+	$(MAKE) bench
 	$(MAKE) flow
 	$(MAKE) clock-gates-fails
 	$(MAKE) early
