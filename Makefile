@@ -51,8 +51,7 @@ SCAN_IN     = $(RESULTS)/2_1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
 GRID_IN     = $(RESULTS)/2_2_scan.odb $(FLOW_COMMON) flow/grid.tcl
 PLACE_IN    = $(RESULTS)/2_3_grid.odb $(FLOW_COMMON) $(SDC_FILES) flow/place.tcl \
               flow/scan_stitch.tcl flow/interface.tcl flow/trees.tcl flow/spares.tcl flow/spare_pools.tcl
-ROUTE_IN    = $(RESULTS)/4_balance.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl flow/channels.tcl \
-              $(wildcard signoff/pending)
+ROUTE_IN    = $(RESULTS)/4_balance.odb $(FLOW_COMMON) $(SDC_FILES) flow/route.tcl flow/channels.tcl
 ECO_IN      = $(RESULTS)/5_route.odb $(FLOW_COMMON) $(SDC_FILES) flow/eco.tcl
 CTS_IN      = $(RESULTS)/3_place.odb $(FLOW_COMMON) $(SDC_FILES) flow/cts.tcl flow/trunk.tcl \
               flow/macros.tcl flow/interface.tcl
@@ -94,8 +93,10 @@ $(STAMPS)/cts.sha: $(CTS_IN) FORCE
 $(STAMPS)/balance.sha: $(BALANCE_IN) FORCE
 	$(call stamp)
 
+# Routing reads only whether signoff/pending lists an overflow, so other
+# rows of that file leave the stage alone.
 $(STAMPS)/route.sha: $(ROUTE_IN) FORCE
-	$(call stamp)
+	$(call stamp,overflow_listed=$(shell grep -c '^flow:route_overflow' signoff/pending 2>/dev/null))
 
 $(STAMPS)/eco.sha: $(ECO_IN) FORCE
 	$(call stamp)
