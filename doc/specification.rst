@@ -842,7 +842,7 @@ Against the estimate of Tables 19 and 22: the gated registers save 20.84 mW, whe
 13 Spare cells
 ==============
 
-Release 1.2 makes the base ready for a metal-only change. Spare cells are placed in the base after global placement and before the clock trees, with fixed places, and a later change of function can then be made in the metal and via layers alone. The spares are found by their names (``spare_c<i>_<j>_<type>`` in the spread, ``spare_pool_iono_*`` and ``spare_pool_host_*`` in the pools). The RTL, outline, pins, macros and power grid are those of release 1.1.
+Release 1.2 makes the base ready for a metal-only change. Spare cells are placed in the base after global placement and before the clock trees, with fixed places, and a later change of function can then be made in the metal and via layers alone. The spares are found by their names (``spare_c<i>_<j>_<type>`` in the spread, ``spare_pool_iono_*`` and ``spare_pool_host_*`` in the pools). The outline, pins, macros and power grid are those of release 1.1.
 
 13.1 Cluster
 ------------
@@ -874,12 +874,12 @@ A cluster without a flip-flop takes 139.7 um2, one with a flip-flop 210.5 um2, 1
 13.2 Grid pitch and flip-flops
 ------------------------------
 
-Two caps set the grid. Utilization at the start of placement must stay below 58% of the free row area of 3,771,029 um2, which leaves 51,743 um2 over the 2,135,454 um2 of release 1.1 (56.6%). The power at the workload must stay at most 139 mW, 1.6 mW over release 1.1, and a spare flip-flop costs about 6.5 uW on a free-running leaf. A grid of pitch p over the rows holds about 3,771,029 / p\ :sup:`2` clusters: 377 at 100 um, which at 163.7 um2 a cluster take 61,700 um2 (58.3% before the pools), 262 at 120 um (42,900 um2) and 193 at 140 um. With a flip-flop in every cluster the 100 um grid would also cost 2.5 mW. A pitch of 120 um and a flip-flop wherever the grid indices give ``(i + j) mod 3 = 0`` meet both caps, and every cluster then lies one pitch from a flip-flop. Grid points that fall on a memory, its halo, the room square or a pool move to the nearest free rows within 60 um or are dropped where other clusters stand within a pitch of their rows.
+Two caps set the grid. Utilization at the start of placement must stay below 58% of the free row area of 3,771,029 um2, which is 2,187,197 um2. The cells of the RTL of section 10 take 2,152,022 um2 (57.07%) by the placement report, which leaves 35,175 um2, and the pools of section 13.3 take 5,197 um2 of it. The power at the workload must stay at most 139 mW, and a spare flip-flop costs about 6.5 uW on a free-running leaf. A grid of pitch p over the rows holds about 3,771,029 / p\ :sup:`2` clusters, fewer where memories stand: 262 at 120 um, which at 163.8 um2 a cluster would take 42,900 um2 (58.34% with the pools), 192 at 140 um (31,500 um2, 58.04%) and 147 at 160 um (24,100 um2, 57.84%). A pitch of 160 um and a flip-flop wherever the grid indices give ``(i + j) mod 3 = 0`` meet both caps, and every cluster then lies one pitch from a flip-flop. Grid points that fall on a memory, its halo, the room square or a pool move to the nearest free rows within 60 um or are dropped where other clusters stand within a pitch of their rows.
 
 13.3 Pools
 ----------
 
-The spread serves fixes that are not yet known. The leaky change (section 11) is known, and its cells are too many to take from the spread: its synchronizer output alone drives 32 selects, and the nineteenth nearest spread buffer lies 350 um or more from the stage. Two pools therefore stand at the change's two sites, one at the ionogram's read-modify-write stage and one beside ``u_host``. They are sized by type from the all-layer revision's cell list on the release-1.1 base (303 cells, 56 of them buffers and delay cells of its repairs), with the change's gates counted as the metal-only revision's synthesis onto the spare types gives them (277 gates) and the repair cells mapped by type, and a quarter more (Table 25, ``scripts/spare_pools.py``, ``make spare-pools``). The read-back cells and the ``LEAKY`` flip-flop go to the host pool and the rest to the ionogram pool. The host pool's two flip-flops hang on the leaf of the clock gate of the ``CTRL`` copy (``u_host.g_copy_gate[18]``), which clocks ``u_host.leaky`` in the leaky RTL, since that register has no enable of its own and a flip-flop on a free-running leaf would load on every data phase.
+The spread serves fixes that are not yet known. The leaky change (section 11) is known, and its cells are too many to take from the spread: its synchronizer output alone drives 32 selects, and the nineteenth nearest spread buffer lies 350 um or more from the stage. Two pools therefore stand at the change's two sites, one at the ionogram's read-modify-write stage and one beside ``u_host``. They are sized by type from the all-layer revision's cell list on the release-1.1 base (303 cells, 56 of them buffers and delay cells of its repairs), with the change's gates counted as the metal-only revision's synthesis onto the spare types gives them (277 gates) and the repair cells mapped by type, and a quarter more (Table 25, ``scripts/spare_pools.py``, ``make spare-pools``). The generator reads the metal-only revision's synthesis, so it runs at commit 84226d8 (section 14), and its output ``flow/spare_pools.tcl`` is kept as generated there. The read-back cells and the ``LEAKY`` flip-flop go to the host pool and the rest to the ionogram pool. The host pool's two flip-flops hang on the leaf of the clock gate of the ``CTRL`` copy (``u_host.g_copy_gate[18]``), which clocks ``u_host.leaky`` in the leaky RTL, since that register has no enable of its own and a flip-flop on a free-running leaf would load on every data phase.
 
 .. table:: Table 25. Pools by type
 
@@ -934,7 +934,7 @@ Equivalence and the four-state check see the spares as unread. The routed netlis
 14 Metal-only revision
 ======================
 
-The leaky change of section 11 is also laid as a metal-only revision (``kilmar_css_eco_metal``), which changes no cell of the base: every base cell, filler and tie keeps its master and place, and only the metal and via layers differ. ``flow/eco_metal.tcl`` works on the routed base database with the same patches as the all-layer revision.
+The leaky change of section 11 was also laid as a metal-only revision (``kilmar_css_eco_metal``) on the base of commit 84226d8, which changes no cell of the base: every base cell, filler and tie keeps its master and place, and only the metal and via layers differ. ``flow/eco_metal.tcl`` works on the routed base database with the same patches as the all-layer revision. Its scripts, make rules (``mk/eco_metal.mk``), sign-off configuration and views stay in the tree and run at that commit. The present base, with the RTL changes of section 10 and the spare grid of section 13.2, is laid without it, and neither its build nor continuous integration makes it.
 
 1. The changed logic is synthesized with the spare types alone (no tie cells, the Liberty fanout limit of 8 on every net). The all-layer graft's lists are restated in those types: 275 gates stay as synthesized, and one gate that the graft copies from the resynthesized netlist (an ``sg13g2_nor2b_1`` on the ``LEAKY`` flip-flop's data) is rebuilt from its Liberty function as an inverter and a NOR, 277 gates in all.
 2. Each gate takes a free spare of its master, those whose pins touch base cells first, then the rest in rounds, each at the centroid of its connected pins, and swaps that shorten the nets follow. The three registers take spare flip-flops on their own trees: ``u_host.leaky`` the host pool's flip-flop on the ``CTRL`` copy's gate, and the synchronizer's two stages the ionogram pool's ungated ``clk_sample`` flip-flops. Their reset leaves its tie for the nearest net of the right reset tree behind the port buffer. Clock and scan links stay as they are.
