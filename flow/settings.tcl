@@ -235,6 +235,7 @@ set spare_flop_period    3
 set spare_tie_fanout     8
 set spare_cluster_width  20.0
 set spare_move_limit     60.0
+set spare_pin_band       30.0
 # The pools (flow/spare_pools.tcl) are sized from the leaky revision's cells.
 # The ionogram pool widens the room square on one side by its area and this
 # slack, at global placement on the side to which the stage then moves (80

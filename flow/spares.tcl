@@ -442,10 +442,38 @@ set host_insts [place_group [pool_names spare_pool_host $host_items] $host_items
 # Clusters
 # ------------------------------------------------------------------------------
 # Clusters stand on a square grid over the rows. A point off the rows (on a
-# memory, its halo, the room square or a pool) moves to the nearest free
-# rows within the move limit only where no cluster on the rows stands within
-# a pitch of that place; elsewhere it is dropped, since its rows are in reach
-# already and every cluster costs area under the utilization cap.
+# memory, its halo, the room square, a pool or a pin band) moves to the
+# nearest free rows within the move limit only where no cluster on the rows
+# stands within a pitch of that place; elsewhere it is dropped, since its
+# rows are in reach already and every cluster costs area under the
+# utilization cap.
+
+# A cluster in front of a memory's pin edge takes the sites of its interface
+# cells and the escapes of its pins: at the north-west corner of row FIFO
+# bank F0 one overflowed the last global route by a track. The band runs
+# along the pin edge and round both corners.
+set pin_band [dbu $spare_pin_band]
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pin_y 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        lassign [box_center [$iterm getBBox]] pin_x y
+        set pin_y [expr {$pin_y + $y}]
+        incr pins
+    }
+    if {$pins == 0} continue
+    if {$pin_y / $pins > ([$box yMin] + [$box yMax]) / 2} {
+        take_box [expr {[$box xMin] - $pin_band}] [$box yMax] [expr {[$box xMax] + $pin_band}] \
+            [expr {[$box yMax] + $pin_band}]
+    } else {
+        take_box [expr {[$box xMin] - $pin_band}] [expr {[$box yMin] - $pin_band}] \
+            [expr {[$box xMax] + $pin_band}] [$box yMin]
+    }
+}
+
 # Grid points stand half a pitch in from the core's south-west corner.
 set pitch [dbu $spare_pitch]
 set core [[block] getCoreArea]
