@@ -1187,6 +1187,27 @@ module kilmar_css_tb;
       $display("%s ends near sample %0d, expected %0d", what, seen - base - latency, expected);
   endtask
 
+  // Context 0 ends its first frame 10 output periods after context 1, about
+  // 2,560 clocks, while the pair that took the frame of context 1 is still
+  // busy (about 2,750 clocks from its grant), so its frame is counted at the
+  // same latency only if the other pair takes it.
+  task automatic check_second_pair(input longint base);
+    longint latency;
+    longint expected;
+    longint seen;
+    latency  = done_at[0] - base - 64 * (256 - stagger_points(contexts - 1));
+    expected = 64 * 256;
+    seen     = first_done_after(base + expected + latency - SLOT_WINDOW);
+    if (seen < 0)
+      fail("first frame of context 0 never counted in FRAMES_DONE");
+    else if (seen - base - latency > expected + SLOT_WINDOW)
+      fail($sformatf("first frame of context 0 counted as ending near sample %0d, expected %0d with a free pair",
+                     seen - base - latency, expected));
+    else
+      $display("first frame of context 0 counted as ending near sample %0d, expected %0d",
+               seen - base - latency, expected);
+  endtask
+
   // The last context takes SHIFT_RATIO at the end of its short first frame
   // and waits there for its stagger slot. The ratio is 64 again before the
   // reference reaches the slot, so the context starts its next frame at 64 on
@@ -1247,6 +1268,7 @@ module kilmar_css_tb;
     // Frame end of the last context after the wait
     wait (watch_done);
     check_slot(base, contexts - 1);
+    check_second_pair(base);
     stop_samples();
   endtask
 
