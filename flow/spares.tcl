@@ -474,13 +474,14 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# Grid points stand half a pitch in from the core's south-west corner.
+# The grid is centred on the core, with as many points a line as pitches
+# fit, so that its outer points stand about half a pitch from the edges.
 set pitch [dbu $spare_pitch]
 set core [[block] getCoreArea]
-set grid_x [expr {[$core xMin] + $pitch / 2}]
-set grid_y [expr {[$core yMin] + $pitch / 2}]
-set columns [expr {([$core xMax] - $grid_x + $pitch - 1) / $pitch}]
-set lines [expr {([$core yMax] - $grid_y + $pitch - 1) / $pitch}]
+set columns [expr {max(1, round(double([$core dx]) / $pitch))}]
+set lines [expr {max(1, round(double([$core dy]) / $pitch))}]
+set grid_x [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
+set grid_y [expr {[$core yMin] + ([$core dy] - ($lines - 1) * $pitch) / 2}]
 set grid {}
 for {set j 0} {$j < $lines} {incr j} {
     for {set i 0} {$i < $columns} {incr i} {

@@ -464,9 +464,17 @@ def main():
                    f"{len(host)} registers match {args.host_register}, or their clock passes no single gate")
 
     # Registers by grid square and clock, for the domain of each cluster's flop
-    core_x = min(r[1] for r in layout["rows"])
-    core_y = min(r[0] for r in layout["rows"])
+    # The grid as the placement stage centres it on the rows
     pitch = args.pitch * units
+    heights = sorted({r[0] for r in layout["rows"]})
+    core_x = min(r[1] for r in layout["rows"])
+    core_y = heights[0]
+    core_dx = max(r[2] for r in layout["rows"]) - core_x
+    core_dy = heights[-1] + (heights[1] - heights[0]) - core_y
+    columns = max(1, round(core_dx / pitch))
+    lines = max(1, round(core_dy / pitch))
+    core_x += (core_dx - (columns - 1) * pitch) / 2 - pitch / 2
+    core_y += (core_dy - (lines - 1) * pitch) / 2 - pitch / 2
     squares = Counter()
     for name, cell in components.items():
         if not SCAN_FLOP.match(cell["master"]) or name in spares:
