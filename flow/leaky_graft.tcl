@@ -39,6 +39,19 @@ proc graft_tie {value} {
 # Logic meets an input port behind its port buffer, so that the port keeps
 # its single load. Repairs may have made that buffer an inverter pair, so
 # the first net behind an even number of inverters is taken.
+# A new inverter on a base net, for a value that the layout's repairs left
+# only in its complement
+proc graft_inverter {net} {
+    global graft_added
+    set name "leaky_inv_[string map {\\ {} [ _ ] _} [$net getName]]"
+    set inst [odb::dbInst_create [block] [graft_master sg13g2_inv_1] $name]
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create [block] $name]
+    [$inst findITerm Y] connect $output
+    lappend graft_added $inst
+    return $output
+}
+
 proc port_side_net {bterm} {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT"} {
@@ -108,6 +121,11 @@ proc graft_net {reference} {
         base {
             foreach choice [lrange $reference 1 end] {
                 lassign $choice name pin up
+                if {$pin in {net net_inverted}} {
+                    set net [[block] findNet $name]
+                    if {$net eq "NULL" || [graft_driver $net] eq ""} continue
+                    return [expr {$pin eq "net" ? $net : [graft_inverter $net]}]
+                }
                 set inst [[block] findInst $name]
                 if {$inst eq "NULL"} continue
                 set iterm [$inst findITerm $pin]

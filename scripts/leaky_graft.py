@@ -562,6 +562,20 @@ def main():
             return by_value[value]
         return None
 
+    def input_choices(name):
+        """The input net of a buffer or inverter among the choices, by its name,
+        for a layout whose repairs rebuilt every gate on the net itself: the
+        graft then takes that net, through a new inverter for an inverter."""
+        cell = base.cells[name]
+        net = base.pins[name].get("A")
+        if net is None:
+            return ""
+        if cell.startswith("sg13g2_buf_"):
+            return f" {{{{{net}}} net}}"
+        if cell.startswith("sg13g2_inv_"):
+            return f" {{{{{net}}} net_inverted}}"
+        return ""
+
     def reference(net):
         if net in new.inputs:
             return f"{{port {{{net}}}}}"
@@ -581,7 +595,8 @@ def main():
             if ports:
                 return f"{{port {{{ports[0]}}}}}"
             return ("{base " + " ".join(f"{{{{{n}}} {p}}}" for _, n, p in choices[:4])
-                    + "".join(load_choices(n, p) for _, n, p in choices[:4]) + "}")
+                    + "".join(load_choices(n, p) for _, n, p in choices[:4])
+                    + "".join(input_choices(n) for _, n, p in choices[:4]) + "}")
         copy(name)
         return f"{{new {{{args.prefix}{net}}}}}"
 
