@@ -15,390 +15,390 @@ create_clock -name clk_fabric -period 10.000000 [get_ports {clk_fabric}]
 set_clock_uncertainty -setup 0.300000 clk_fabric
 set_clock_uncertainty -hold 0.050000 clk_fabric
 set_propagated_clock [get_clocks {clk_fabric}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[0]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[10]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[10]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[11]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[11]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[1]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[2]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[3]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[4]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[5]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[6]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[6]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[7]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[7]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[8]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[8]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[9]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[9]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hburst[0]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hburst[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hburst[1]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hburst[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hburst[2]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hburst[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[0]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[1]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[2]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[3]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hready}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hready}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hsel}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hsel}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hsize[0]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hsize[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hsize[1]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hsize[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hsize[2]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hsize[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_htrans[0]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_htrans[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_htrans[1]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_htrans[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[0]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[10]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[10]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[11]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[11]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[12]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[12]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[13]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[13]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[14]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[14]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[15]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[15]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[16]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[16]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[17]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[17]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[18]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[18]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[19]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[19]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[1]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[20]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[20]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[21]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[21]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[22]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[22]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[23]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[23]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[24]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[24]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[25]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[25]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[26]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[26]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[27]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[27]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[28]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[28]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[29]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[29]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[2]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[30]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[30]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[31]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[31]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[3]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[4]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[5]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[6]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[6]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[7]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[7]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[8]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[8]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[9]}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[9]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwrite}]
-set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hwrite}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[16]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[16]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[17]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[17]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[18]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[18]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[19]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[19]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[20]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[20]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[21]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[21]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[22]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[22]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[23]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[23]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[24]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[24]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[25]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[25]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[26]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[26]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[27]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[27]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[28]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[28]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[29]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[29]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[30]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[30]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {scan_in[31]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {scan_in[31]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[0]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[10]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[10]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[11]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[11]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[12]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[12]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[13]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[13]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[14]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[14]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[15]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[15]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[1]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[2]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[3]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[4]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[5]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[6]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[6]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[7]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[7]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[8]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[8]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[9]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[9]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_pps}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_pps}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[0]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[0]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[10]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[10]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[11]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[11]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[12]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[12]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[13]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[13]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[14]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[14]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[15]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[15]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[1]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[1]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[2]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[2]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[3]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[3]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[4]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[4]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[5]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[5]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[6]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[6]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[7]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[7]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[8]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[8]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[9]}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[9]}]
-set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_valid}]
-set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {smp_valid}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[0]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[0]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[10]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[10]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[11]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[11]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[12]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[12]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[13]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[13]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[14]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[14]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[15]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[15]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[16]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[16]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[17]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[17]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[18]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[18]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[19]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[19]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[1]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[1]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[20]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[20]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[21]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[21]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[22]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[22]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[23]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[23]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[24]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[24]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[25]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[25]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[26]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[26]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[27]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[27]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[28]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[28]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[29]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[29]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[2]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[2]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[30]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[30]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[31]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[31]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[3]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[3]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[4]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[4]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[5]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[5]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[6]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[6]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[7]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[7]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[8]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[8]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[9]}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[9]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hreadyout}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hreadyout}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hresp}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {ahb_hresp}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {irq}]
-set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {irq}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[16]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[16]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[17]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[17]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[18]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[18]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[19]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[19]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[20]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[20]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[21]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[21]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[22]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[22]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[23]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[23]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[24]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[24]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[25]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[25]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[26]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[26]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[27]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[27]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[28]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[28]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[29]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[29]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[30]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[30]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {scan_out[31]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[5].rate[24]$_DFF_PP0_/CLK}] [get_ports {scan_out[31]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_sample_regs.track_window[2]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[9]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[0]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[10]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[10]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[11]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[11]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[1]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[2]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[3]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[4]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[5]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[6]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[6]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[7]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[7]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[8]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[8]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[9]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_haddr[9]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hburst[0]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hburst[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hburst[1]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hburst[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hburst[2]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hburst[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[0]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[1]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[2]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[3]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hprot[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hready}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hready}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hsel}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hsel}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hsize[0]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hsize[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hsize[1]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hsize[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hsize[2]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hsize[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_htrans[0]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_htrans[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_htrans[1]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_htrans[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[0]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[10]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[10]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[11]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[11]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[12]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[12]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[13]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[13]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[14]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[14]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[15]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[15]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[16]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[16]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[17]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[17]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[18]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[18]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[19]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[19]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[1]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[20]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[20]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[21]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[21]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[22]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[22]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[23]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[23]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[24]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[24]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[25]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[25]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[26]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[26]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[27]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[27]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[28]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[28]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[29]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[29]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[2]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[30]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[30]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[31]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[31]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[3]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[4]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[5]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[6]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[6]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[7]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[7]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[8]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[8]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[9]}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwdata[9]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwrite}]
+set_input_delay 4.500000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hwrite}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[16]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[16]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[17]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[17]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[18]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[18]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[19]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[19]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[20]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[20]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[21]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[21]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[22]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[22]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[23]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[23]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[24]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[24]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[25]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[25]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[26]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[26]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[27]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[27]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[28]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[28]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[29]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[29]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[30]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[30]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {scan_in[31]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {scan_in[31]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[0]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[10]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[10]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[11]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[11]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[12]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[12]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[13]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[13]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[14]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[14]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[15]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[15]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[1]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[2]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[3]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[4]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[5]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[6]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[6]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[7]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[7]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[8]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[8]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[9]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_i[9]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_pps}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_pps}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[0]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[0]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[10]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[10]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[11]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[11]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[12]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[12]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[13]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[13]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[14]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[14]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[15]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[15]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[1]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[1]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[2]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[2]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[3]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[3]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[4]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[4]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[5]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[5]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[6]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[6]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[7]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[7]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[8]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[8]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[9]}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_q[9]}]
+set_input_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_valid}]
+set_input_delay 3.100000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {smp_valid}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[0]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[0]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[10]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[10]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[11]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[11]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[12]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[12]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[13]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[13]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[14]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[14]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[15]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[15]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[16]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[16]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[17]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[17]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[18]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[18]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[19]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[19]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[1]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[1]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[20]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[20]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[21]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[21]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[22]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[22]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[23]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[23]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[24]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[24]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[25]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[25]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[26]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[26]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[27]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[27]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[28]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[28]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[29]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[29]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[2]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[2]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[30]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[30]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[31]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[31]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[3]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[3]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[4]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[4]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[5]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[5]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[6]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[6]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[7]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[7]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[8]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[8]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[9]}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hrdata[9]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hreadyout}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hreadyout}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hresp}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {ahb_hresp}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {irq}]
+set_output_delay 5.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {irq}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[16]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[16]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[17]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[17]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[18]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[18]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[19]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[19]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[20]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[20]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[21]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[21]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[22]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[22]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[23]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[23]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[24]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[24]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[25]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[25]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[26]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[26]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[27]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[27]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[28]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[28]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[29]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[29]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[30]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[30]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_fabric}] -min -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {scan_out[31]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_fabric}] -max -add_delay -reference_pin [get_pins {u_host.g_rate[3].rate[16]$_DFF_PP0_/CLK}] [get_ports {scan_out[31]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.000000 -clock [get_clocks {clk_sample}] -min -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 2.000000 -clock [get_clocks {clk_sample}] -max -add_delay -reference_pin [get_pins {u_lock.u_table.correction_q[120]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[9]}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_fabric}]\
     -to [get_clocks {clk_sample}] 7.800000
@@ -407,181 +407,181 @@ set_max_delay -ignore_clock_latency\
     -to [get_clocks {clk_fabric}] 7.800000
 set_max_delay\
     -from [list [get_cells {u_ionogram.old_q[0]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[0]$_DFFE_PP__15733}]\
+           [get_cells {u_ionogram.old_q[0]$_DFFE_PP__15751}]\
            [get_cells {u_ionogram.old_q[10]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[10]$_DFFE_PP__15734}]\
+           [get_cells {u_ionogram.old_q[10]$_DFFE_PP__15752}]\
            [get_cells {u_ionogram.old_q[11]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[11]$_DFFE_PP__15735}]\
+           [get_cells {u_ionogram.old_q[11]$_DFFE_PP__15753}]\
            [get_cells {u_ionogram.old_q[12]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[12]$_DFFE_PP__15736}]\
+           [get_cells {u_ionogram.old_q[12]$_DFFE_PP__15754}]\
            [get_cells {u_ionogram.old_q[13]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[13]$_DFFE_PP__15737}]\
+           [get_cells {u_ionogram.old_q[13]$_DFFE_PP__15755}]\
            [get_cells {u_ionogram.old_q[14]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[14]$_DFFE_PP__15738}]\
+           [get_cells {u_ionogram.old_q[14]$_DFFE_PP__15756}]\
            [get_cells {u_ionogram.old_q[15]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[15]$_DFFE_PP__15739}]\
+           [get_cells {u_ionogram.old_q[15]$_DFFE_PP__15757}]\
            [get_cells {u_ionogram.old_q[16]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[16]$_DFFE_PP__15740}]\
+           [get_cells {u_ionogram.old_q[16]$_DFFE_PP__15758}]\
            [get_cells {u_ionogram.old_q[17]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[17]$_DFFE_PP__15741}]\
+           [get_cells {u_ionogram.old_q[17]$_DFFE_PP__15759}]\
            [get_cells {u_ionogram.old_q[18]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[18]$_DFFE_PP__15742}]\
+           [get_cells {u_ionogram.old_q[18]$_DFFE_PP__15760}]\
            [get_cells {u_ionogram.old_q[19]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[19]$_DFFE_PP__15743}]\
+           [get_cells {u_ionogram.old_q[19]$_DFFE_PP__15761}]\
            [get_cells {u_ionogram.old_q[1]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[1]$_DFFE_PP__15744}]\
+           [get_cells {u_ionogram.old_q[1]$_DFFE_PP__15762}]\
            [get_cells {u_ionogram.old_q[20]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[20]$_DFFE_PP__15745}]\
+           [get_cells {u_ionogram.old_q[20]$_DFFE_PP__15763}]\
            [get_cells {u_ionogram.old_q[21]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[21]$_DFFE_PP__15746}]\
+           [get_cells {u_ionogram.old_q[21]$_DFFE_PP__15764}]\
            [get_cells {u_ionogram.old_q[22]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[22]$_DFFE_PP__15747}]\
+           [get_cells {u_ionogram.old_q[22]$_DFFE_PP__15765}]\
            [get_cells {u_ionogram.old_q[23]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[23]$_DFFE_PP__15748}]\
+           [get_cells {u_ionogram.old_q[23]$_DFFE_PP__15766}]\
            [get_cells {u_ionogram.old_q[24]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[24]$_DFFE_PP__15749}]\
+           [get_cells {u_ionogram.old_q[24]$_DFFE_PP__15767}]\
            [get_cells {u_ionogram.old_q[25]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[25]$_DFFE_PP__15750}]\
+           [get_cells {u_ionogram.old_q[25]$_DFFE_PP__15768}]\
            [get_cells {u_ionogram.old_q[26]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[26]$_DFFE_PP__15751}]\
+           [get_cells {u_ionogram.old_q[26]$_DFFE_PP__15769}]\
            [get_cells {u_ionogram.old_q[27]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[27]$_DFFE_PP__15752}]\
+           [get_cells {u_ionogram.old_q[27]$_DFFE_PP__15770}]\
            [get_cells {u_ionogram.old_q[28]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[28]$_DFFE_PP__15753}]\
+           [get_cells {u_ionogram.old_q[28]$_DFFE_PP__15771}]\
            [get_cells {u_ionogram.old_q[29]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[29]$_DFFE_PP__15754}]\
+           [get_cells {u_ionogram.old_q[29]$_DFFE_PP__15772}]\
            [get_cells {u_ionogram.old_q[2]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[2]$_DFFE_PP__15755}]\
+           [get_cells {u_ionogram.old_q[2]$_DFFE_PP__15773}]\
            [get_cells {u_ionogram.old_q[30]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[30]$_DFFE_PP__15756}]\
+           [get_cells {u_ionogram.old_q[30]$_DFFE_PP__15774}]\
            [get_cells {u_ionogram.old_q[31]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[31]$_DFFE_PP__15757}]\
+           [get_cells {u_ionogram.old_q[31]$_DFFE_PP__15775}]\
            [get_cells {u_ionogram.old_q[3]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[3]$_DFFE_PP__15758}]\
+           [get_cells {u_ionogram.old_q[3]$_DFFE_PP__15776}]\
            [get_cells {u_ionogram.old_q[4]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[4]$_DFFE_PP__15759}]\
+           [get_cells {u_ionogram.old_q[4]$_DFFE_PP__15777}]\
            [get_cells {u_ionogram.old_q[5]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[5]$_DFFE_PP__15760}]\
+           [get_cells {u_ionogram.old_q[5]$_DFFE_PP__15778}]\
            [get_cells {u_ionogram.old_q[6]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[6]$_DFFE_PP__15761}]\
+           [get_cells {u_ionogram.old_q[6]$_DFFE_PP__15779}]\
            [get_cells {u_ionogram.old_q[7]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[7]$_DFFE_PP__15762}]\
+           [get_cells {u_ionogram.old_q[7]$_DFFE_PP__15780}]\
            [get_cells {u_ionogram.old_q[8]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[8]$_DFFE_PP__15763}]\
+           [get_cells {u_ionogram.old_q[8]$_DFFE_PP__15781}]\
            [get_cells {u_ionogram.old_q[9]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.old_q[9]$_DFFE_PP__15764}]\
+           [get_cells {u_ionogram.old_q[9]$_DFFE_PP__15782}]\
            [get_cells {u_ionogram.power_q[0]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[0]$_DFFE_PP__15765}]\
+           [get_cells {u_ionogram.power_q[0]$_DFFE_PP__15783}]\
            [get_cells {u_ionogram.power_q[10]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[10]$_DFFE_PP__15766}]\
+           [get_cells {u_ionogram.power_q[10]$_DFFE_PP__15784}]\
            [get_cells {u_ionogram.power_q[11]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[11]$_DFFE_PP__15767}]\
+           [get_cells {u_ionogram.power_q[11]$_DFFE_PP__15785}]\
            [get_cells {u_ionogram.power_q[12]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[12]$_DFFE_PP__15768}]\
+           [get_cells {u_ionogram.power_q[12]$_DFFE_PP__15786}]\
            [get_cells {u_ionogram.power_q[13]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[13]$_DFFE_PP__15769}]\
+           [get_cells {u_ionogram.power_q[13]$_DFFE_PP__15787}]\
            [get_cells {u_ionogram.power_q[14]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[14]$_DFFE_PP__15770}]\
+           [get_cells {u_ionogram.power_q[14]$_DFFE_PP__15788}]\
            [get_cells {u_ionogram.power_q[15]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[15]$_DFFE_PP__15771}]\
+           [get_cells {u_ionogram.power_q[15]$_DFFE_PP__15789}]\
            [get_cells {u_ionogram.power_q[16]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[16]$_DFFE_PP__15772}]\
+           [get_cells {u_ionogram.power_q[16]$_DFFE_PP__15790}]\
            [get_cells {u_ionogram.power_q[17]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[17]$_DFFE_PP__15773}]\
+           [get_cells {u_ionogram.power_q[17]$_DFFE_PP__15791}]\
            [get_cells {u_ionogram.power_q[18]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[18]$_DFFE_PP__15774}]\
+           [get_cells {u_ionogram.power_q[18]$_DFFE_PP__15792}]\
            [get_cells {u_ionogram.power_q[19]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[19]$_DFFE_PP__15775}]\
+           [get_cells {u_ionogram.power_q[19]$_DFFE_PP__15793}]\
            [get_cells {u_ionogram.power_q[1]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[1]$_DFFE_PP__15776}]\
+           [get_cells {u_ionogram.power_q[1]$_DFFE_PP__15794}]\
            [get_cells {u_ionogram.power_q[20]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[20]$_DFFE_PP__15777}]\
+           [get_cells {u_ionogram.power_q[20]$_DFFE_PP__15795}]\
            [get_cells {u_ionogram.power_q[21]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[21]$_DFFE_PP__15778}]\
+           [get_cells {u_ionogram.power_q[21]$_DFFE_PP__15796}]\
            [get_cells {u_ionogram.power_q[22]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[22]$_DFFE_PP__15779}]\
+           [get_cells {u_ionogram.power_q[22]$_DFFE_PP__15797}]\
            [get_cells {u_ionogram.power_q[23]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[23]$_DFFE_PP__15780}]\
+           [get_cells {u_ionogram.power_q[23]$_DFFE_PP__15798}]\
            [get_cells {u_ionogram.power_q[2]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[2]$_DFFE_PP__15781}]\
+           [get_cells {u_ionogram.power_q[2]$_DFFE_PP__15799}]\
            [get_cells {u_ionogram.power_q[3]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[3]$_DFFE_PP__15782}]\
+           [get_cells {u_ionogram.power_q[3]$_DFFE_PP__15800}]\
            [get_cells {u_ionogram.power_q[4]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[4]$_DFFE_PP__15783}]\
+           [get_cells {u_ionogram.power_q[4]$_DFFE_PP__15801}]\
            [get_cells {u_ionogram.power_q[5]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[5]$_DFFE_PP__15784}]\
+           [get_cells {u_ionogram.power_q[5]$_DFFE_PP__15802}]\
            [get_cells {u_ionogram.power_q[6]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[6]$_DFFE_PP__15785}]\
+           [get_cells {u_ionogram.power_q[6]$_DFFE_PP__15803}]\
            [get_cells {u_ionogram.power_q[7]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[7]$_DFFE_PP__15786}]\
+           [get_cells {u_ionogram.power_q[7]$_DFFE_PP__15804}]\
            [get_cells {u_ionogram.power_q[8]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[8]$_DFFE_PP__15787}]\
+           [get_cells {u_ionogram.power_q[8]$_DFFE_PP__15805}]\
            [get_cells {u_ionogram.power_q[9]$_DFFE_PP_}]\
-           [get_cells {u_ionogram.power_q[9]$_DFFE_PP__15788}]]\
+           [get_cells {u_ionogram.power_q[9]$_DFFE_PP__15806}]]\
     -to [list [get_cells {u_ionogram.sum_q[0]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[0]$_DFF_P__16003}]\
+           [get_cells {u_ionogram.sum_q[0]$_DFF_P__16021}]\
            [get_cells {u_ionogram.sum_q[10]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[10]$_DFF_P__16004}]\
+           [get_cells {u_ionogram.sum_q[10]$_DFF_P__16022}]\
            [get_cells {u_ionogram.sum_q[11]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[11]$_DFF_P__16005}]\
+           [get_cells {u_ionogram.sum_q[11]$_DFF_P__16023}]\
            [get_cells {u_ionogram.sum_q[12]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[12]$_DFF_P__16006}]\
+           [get_cells {u_ionogram.sum_q[12]$_DFF_P__16024}]\
            [get_cells {u_ionogram.sum_q[13]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[13]$_DFF_P__16007}]\
+           [get_cells {u_ionogram.sum_q[13]$_DFF_P__16025}]\
            [get_cells {u_ionogram.sum_q[14]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[14]$_DFF_P__16008}]\
+           [get_cells {u_ionogram.sum_q[14]$_DFF_P__16026}]\
            [get_cells {u_ionogram.sum_q[15]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[15]$_DFF_P__16009}]\
+           [get_cells {u_ionogram.sum_q[15]$_DFF_P__16027}]\
            [get_cells {u_ionogram.sum_q[16]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[16]$_DFF_P__16010}]\
+           [get_cells {u_ionogram.sum_q[16]$_DFF_P__16028}]\
            [get_cells {u_ionogram.sum_q[17]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[17]$_DFF_P__16011}]\
+           [get_cells {u_ionogram.sum_q[17]$_DFF_P__16029}]\
            [get_cells {u_ionogram.sum_q[18]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[18]$_DFF_P__16012}]\
+           [get_cells {u_ionogram.sum_q[18]$_DFF_P__16030}]\
            [get_cells {u_ionogram.sum_q[19]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[19]$_DFF_P__16013}]\
+           [get_cells {u_ionogram.sum_q[19]$_DFF_P__16031}]\
            [get_cells {u_ionogram.sum_q[1]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[1]$_DFF_P__16014}]\
+           [get_cells {u_ionogram.sum_q[1]$_DFF_P__16032}]\
            [get_cells {u_ionogram.sum_q[20]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[20]$_DFF_P__16015}]\
+           [get_cells {u_ionogram.sum_q[20]$_DFF_P__16033}]\
            [get_cells {u_ionogram.sum_q[21]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[21]$_DFF_P__16016}]\
+           [get_cells {u_ionogram.sum_q[21]$_DFF_P__16034}]\
            [get_cells {u_ionogram.sum_q[22]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[22]$_DFF_P__16017}]\
+           [get_cells {u_ionogram.sum_q[22]$_DFF_P__16035}]\
            [get_cells {u_ionogram.sum_q[23]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[23]$_DFF_P__16018}]\
+           [get_cells {u_ionogram.sum_q[23]$_DFF_P__16036}]\
            [get_cells {u_ionogram.sum_q[24]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[24]$_DFF_P__16019}]\
+           [get_cells {u_ionogram.sum_q[24]$_DFF_P__16037}]\
            [get_cells {u_ionogram.sum_q[25]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[25]$_DFF_P__16020}]\
+           [get_cells {u_ionogram.sum_q[25]$_DFF_P__16038}]\
            [get_cells {u_ionogram.sum_q[26]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[26]$_DFF_P__16021}]\
+           [get_cells {u_ionogram.sum_q[26]$_DFF_P__16039}]\
            [get_cells {u_ionogram.sum_q[27]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[27]$_DFF_P__16022}]\
+           [get_cells {u_ionogram.sum_q[27]$_DFF_P__16040}]\
            [get_cells {u_ionogram.sum_q[28]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[28]$_DFF_P__16023}]\
+           [get_cells {u_ionogram.sum_q[28]$_DFF_P__16041}]\
            [get_cells {u_ionogram.sum_q[29]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[29]$_DFF_P__16024}]\
+           [get_cells {u_ionogram.sum_q[29]$_DFF_P__16042}]\
            [get_cells {u_ionogram.sum_q[2]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[2]$_DFF_P__16025}]\
+           [get_cells {u_ionogram.sum_q[2]$_DFF_P__16043}]\
            [get_cells {u_ionogram.sum_q[30]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[30]$_DFF_P__16026}]\
+           [get_cells {u_ionogram.sum_q[30]$_DFF_P__16044}]\
            [get_cells {u_ionogram.sum_q[31]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[31]$_DFF_P__16027}]\
+           [get_cells {u_ionogram.sum_q[31]$_DFF_P__16045}]\
            [get_cells {u_ionogram.sum_q[3]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[3]$_DFF_P__16028}]\
+           [get_cells {u_ionogram.sum_q[3]$_DFF_P__16046}]\
            [get_cells {u_ionogram.sum_q[4]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[4]$_DFF_P__16029}]\
+           [get_cells {u_ionogram.sum_q[4]$_DFF_P__16047}]\
            [get_cells {u_ionogram.sum_q[5]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[5]$_DFF_P__16030}]\
+           [get_cells {u_ionogram.sum_q[5]$_DFF_P__16048}]\
            [get_cells {u_ionogram.sum_q[6]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[6]$_DFF_P__16031}]\
+           [get_cells {u_ionogram.sum_q[6]$_DFF_P__16049}]\
            [get_cells {u_ionogram.sum_q[7]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[7]$_DFF_P__16032}]\
+           [get_cells {u_ionogram.sum_q[7]$_DFF_P__16050}]\
            [get_cells {u_ionogram.sum_q[8]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[8]$_DFF_P__16033}]\
+           [get_cells {u_ionogram.sum_q[8]$_DFF_P__16051}]\
            [get_cells {u_ionogram.sum_q[9]$_DFF_P_}]\
-           [get_cells {u_ionogram.sum_q[9]$_DFF_P__16034}]] 4.800000
+           [get_cells {u_ionogram.sum_q[9]$_DFF_P__16052}]] 4.800000
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {rst_fabric_n}]\
            [get_ports {rst_sample_n}]] 7.800000
@@ -802,4 +802,71 @@ set_timing_derate -late 1.050000
 ###############################################################################
 # Design Rules
 ###############################################################################
+set_max_transition 0.750000 [get_ports {ahb_hrdata[0]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[10]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[11]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[12]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[13]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[14]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[15]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[16]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[17]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[18]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[19]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[1]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[20]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[21]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[22]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[23]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[24]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[25]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[26]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[27]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[28]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[29]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[2]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[30]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[31]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[3]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[4]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[5]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[6]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[7]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[8]}]
+set_max_transition 0.750000 [get_ports {ahb_hrdata[9]}]
+set_max_transition 0.750000 [get_ports {ahb_hreadyout}]
+set_max_transition 0.750000 [get_ports {ahb_hresp}]
+set_max_transition 0.750000 [get_ports {irq}]
+set_max_transition 0.750000 [get_ports {scan_out[0]}]
+set_max_transition 0.750000 [get_ports {scan_out[10]}]
+set_max_transition 0.750000 [get_ports {scan_out[11]}]
+set_max_transition 0.750000 [get_ports {scan_out[12]}]
+set_max_transition 0.750000 [get_ports {scan_out[13]}]
+set_max_transition 0.750000 [get_ports {scan_out[14]}]
+set_max_transition 0.750000 [get_ports {scan_out[15]}]
+set_max_transition 0.750000 [get_ports {scan_out[16]}]
+set_max_transition 0.750000 [get_ports {scan_out[17]}]
+set_max_transition 0.750000 [get_ports {scan_out[18]}]
+set_max_transition 0.750000 [get_ports {scan_out[19]}]
+set_max_transition 0.750000 [get_ports {scan_out[1]}]
+set_max_transition 0.750000 [get_ports {scan_out[20]}]
+set_max_transition 0.750000 [get_ports {scan_out[21]}]
+set_max_transition 0.750000 [get_ports {scan_out[22]}]
+set_max_transition 0.750000 [get_ports {scan_out[23]}]
+set_max_transition 0.750000 [get_ports {scan_out[24]}]
+set_max_transition 0.750000 [get_ports {scan_out[25]}]
+set_max_transition 0.750000 [get_ports {scan_out[26]}]
+set_max_transition 0.750000 [get_ports {scan_out[27]}]
+set_max_transition 0.750000 [get_ports {scan_out[28]}]
+set_max_transition 0.750000 [get_ports {scan_out[29]}]
+set_max_transition 0.750000 [get_ports {scan_out[2]}]
+set_max_transition 0.750000 [get_ports {scan_out[30]}]
+set_max_transition 0.750000 [get_ports {scan_out[31]}]
+set_max_transition 0.750000 [get_ports {scan_out[3]}]
+set_max_transition 0.750000 [get_ports {scan_out[4]}]
+set_max_transition 0.750000 [get_ports {scan_out[5]}]
+set_max_transition 0.750000 [get_ports {scan_out[6]}]
+set_max_transition 0.750000 [get_ports {scan_out[7]}]
+set_max_transition 0.750000 [get_ports {scan_out[8]}]
+set_max_transition 0.750000 [get_ports {scan_out[9]}]
 set_max_fanout 8.000000 [current_design]
