@@ -212,6 +212,11 @@ set macro_lead           0.5
 set macro_lead_flops     8
 set hang_window          0.08
 set hang_reach           60.0
+# A memory's clock pin is wired straight to a tree net up to this far: the
+# detector's memories hang straight on the center tap's tree, and after the
+# taps were moved along their lines no net within 60 um came early enough
+# for their lead (0.6 ns late, run r26).
+set hang_macro_reach     200.0
 set hang_pads            3
 set hang_wire_delay      0.00016
 set wire_price           0.0005

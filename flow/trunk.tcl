@@ -662,7 +662,7 @@ proc hung_sinks {tap_net} {
 # in front of the point go first. Returns the arrival due, or {} where it
 # stays.
 proc move_hang {point pin candidates target kind} {
-    global hang_reach hang_wire_delay hang_pad_step hang_pads
+    global hang_reach hang_macro_reach hang_wire_delay hang_pad_step hang_pads
     set inner [behind_pads $point]
     set pads 0
     for {set cell $point} {$cell ne $inner} {set cell [behind_pads_once $cell]} {
@@ -676,7 +676,7 @@ proc move_hang {point pin candidates target kind} {
         set slope $hang_wire_delay
         set base [expr {$base - $slope * [way_between [sink_point $inner] [sink_point $pin]]}]
     } elseif {$kind in {pin tree}} {
-        set reach $hang_reach
+        set reach [expr {[[[$pin getInst] getMaster] isBlock] ? $hang_macro_reach : $hang_reach}]
     }
     set point [strip_pads $point]
     set current [$point getNet]
