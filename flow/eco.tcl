@@ -153,16 +153,10 @@ puts "pin buffers of long outputs: $pin_buffers"
 
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 
-# The slew and load repair reads the extracted wires, and setup and hold
-# are repaired on placement estimates. Hold repaired on the extracted wires
-# put in 712 delay cells where the estimates need about 30.
-estimate_parasitics -placement
-
-# Setup is repaired once more where the worst path misses a margin. Only
-# misses were repaired after the balance stage, and with the spare cells in
-# the routed layout read 0.18 ns on the adder stage and a transform path
-# that the earlier estimates had put above 0.4 ns; the repair brought it to
-# 0.48 ns, 0.48 ns at sign-off too.
+# Setup is repaired once more on the extracted wires where the worst path
+# misses a margin. Placement estimates read lane 2's oscillator path 0.35 ns
+# better than extraction (+0.54 against +0.18 ns at sign-off's timing, run
+# r26), so a repair on the estimates saw nothing to do.
 run_hook report
 set setup_slack [worst_slack -max]
 puts [format "setup slack before the repair %.3f ns" $setup_slack]
@@ -170,6 +164,10 @@ run_hook repair
 if {$setup_slack < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
+
+# Hold is repaired on placement estimates. Hold repaired on the extracted
+# wires put in 712 delay cells where the estimates need about 30.
+estimate_parasitics -placement
 
 # A slew repair can speed up a flip-flop whose long scan link had met the
 # hold of a memory input on its own (u_detector.word[14] into a detector
