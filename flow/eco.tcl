@@ -151,6 +151,21 @@ foreach bterm [[block] getBTerms] {
 }
 puts "pin buffers of long outputs: $pin_buffers"
 
+# The late change moves loads of the ionogram stage's registers and cannot
+# split a buffer that feeds both its loads and others, so the repairs leave
+# those registers' output nets alone. A buffer that setup repair put on
+# u_ionogram.old_q[0] stopped the leaky revision's graft.
+set stage_nets {}
+foreach inst [[block] getInsts] {
+    set output [$inst findITerm Q]
+    if {$output ne "NULL" && [regexp $eco_room_registers [string map {\\ ""} [$inst getName]]]} {
+        set net [$output getNet]
+        if {$net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend stage_nets $net
+        }
+    }
+}
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 
 # Setup is repaired once more on the extracted wires where the worst path
@@ -175,6 +190,9 @@ estimate_parasitics -placement
 # repaired again behind it.
 run_hook hold
 repair_timing -hold -hold_margin $hold_margin
+foreach net $stage_nets {
+    $net setDoNotTouch 0
+}
 
 set changed {}
 foreach inst [[block] getInsts] {
