@@ -12,6 +12,7 @@ source flow/common.tcl
 # are repaired with that much and a little more in hand.
 set cap_margin      15
 set setup_margin    0.45
+set extracted_hold_margin 0.03
 set slew_margin     15
 set filler_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -190,6 +191,16 @@ estimate_parasitics -placement
 # repaired again behind it.
 run_hook hold
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold is read once more on the extracted wires and repaired where it misses
+# a small margin: after the setup repair on extracted wires an input port
+# register read 13 ps short at sign-off's fast corner (run r26), where the
+# estimates had it met.
+run_hook extract
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[hook_options extract]
+run_hook hold
+repair_timing -hold -hold_margin $extracted_hold_margin
+
 foreach net $stage_nets {
     $net setDoNotTouch 0
 }

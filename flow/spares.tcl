@@ -474,12 +474,12 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# The grid is centred on the core, with a point for every pitch or part of
-# one, so that its outer points stand at most half a pitch from the edges.
+# The grid is centred on the core, with as many points a line as pitches
+# fit, so that its outer points stand about half a pitch from the edges.
 set pitch [dbu $spare_pitch]
 set core [[block] getCoreArea]
-set columns [expr {([$core dx] + $pitch - 1) / $pitch}]
-set lines [expr {([$core dy] + $pitch - 1) / $pitch}]
+set columns [expr {max(1, round(double([$core dx]) / $pitch))}]
+set lines [expr {max(1, round(double([$core dy]) / $pitch))}]
 set grid_x [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
 set grid_y [expr {[$core yMin] + ([$core dy] - ($lines - 1) * $pitch) / 2}]
 set grid {}

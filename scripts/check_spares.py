@@ -471,8 +471,8 @@ def main():
     core_y = heights[0]
     core_dx = max(r[2] for r in layout["rows"]) - core_x
     core_dy = heights[-1] + (heights[1] - heights[0]) - core_y
-    columns = math.ceil(core_dx / pitch)
-    lines = math.ceil(core_dy / pitch)
+    columns = max(1, round(core_dx / pitch))
+    lines = max(1, round(core_dy / pitch))
     core_x += (core_dx - (columns - 1) * pitch) / 2 - pitch / 2
     core_y += (core_dy - (lines - 1) * pitch) / 2 - pitch / 2
     squares = Counter()

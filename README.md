@@ -71,17 +71,15 @@ Tools needed: the `signoff` sign-off command, the synthesis, layout, simulation 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` (32 minutes on a fresh clone) |
-| `make ci` | sign-off's lock, design, bench, mutant and coverage checks, the flow through detailed routing and the ECO, the early sign-off on the placed DEF, the placement, routing and floorplan checks, equivalence (spares included), scan shift, the four-state check and the spare check, the leaky revision through its ECO with its size and frozen checks, and the metal-only revision through its route with its size check and equivalence, each check with its failing case |
+| `make ci` | sign-off's lock, design, bench, mutant and coverage checks, the 19 bench runs, the flow through detailed routing and the ECO, the early sign-off on the placed DEF, the placement, routing and floorplan checks, equivalence (spares included), scan shift, the four-state check and the spare check, and the leaky revision through its ECO with its size and frozen checks, each check with its failing case |
 | `make flow` | synthesis, floorplan, scan swap, power grid, placement, clock trees, their evening on the first global route with timing repair, routing and the ECO, each stage redone only when its inputs change |
 | `make gds` | the GDS of the routed layout, streamed by KLayout |
-| `make signoff` | the three configurations from a clean checkout, one after the other: the base to GDS and its views, `signoff run signoff/kilmar_css.toml --record` and the base's own checks (`make signoff-base`), then the leaky revision (`make signoff-eco`), then the metal-only revision (`make signoff-eco-metal`); ends with one verdict line a configuration and fails if any part fails |
+| `make signoff` | both configurations from a clean checkout: both layouts with their GDS and views, then side by side `signoff run signoff/kilmar_css.toml --record` with the base's own checks (`make signoff-base`) and the leaky revision's run and checks (`make signoff-eco`); ends with one verdict line a configuration and fails if either part fails |
 | `make views` | the base's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, SDC by mode); `make views-update` refreshes `views/base` |
 | `make signoff-eco` | the leaky revision's half of `make signoff`: patched RTL, its synthesis, the ECO stage on the routed base, GDS, views, one whole `signoff run signoff/kilmar_css_eco.toml --record`, and its own checks |
-| `make signoff-eco-metal` | the metal-only revision's part of `make signoff`: its pieces synthesized onto the spare types, the ECO stage on the routed base, GDS, views, one whole `signoff run signoff/kilmar_css_eco_metal.toml --record`, and its own checks (size, electrical, masks, equivalence, scan shift, four-state) |
-| `make signoff-release` | `signoff run --release` on all three configurations of the build that `make signoff` left, each in its own folder under `build/release` |
+| `make signoff-release` | `signoff run --release` on both configurations of the build that `make signoff` left, each in its own folder under `build/release` |
 | `make check-spares` | the spare cells of the routed base by type and cluster, their ties, open outputs, clocks, chains and reach from every row |
 | `make spare-picture` | the routed base with every spare cell marked |
-| `make check-metal-masks` | every front-end layer of the metal-only revision's GDS against the base's |
 | `make flow-vs-signoff` | the flow's worst slack of every path group, each layout timed as sign-off times it, against the configurations' sign-off runs |
 | `make leaky-picture` | the ECO region with the cells that the ECO added marked |
 | `make check-eco-room` | free sites, clock leaves and scan chains for the late change |
@@ -98,9 +96,12 @@ Tools needed: the `signoff` sign-off command, the synthesis, layout, simulation 
 | `make scan-shift` | shifts a pattern through each of the 32 chains of the routed netlist |
 | `make xcheck` | four-state check that no output of the routed netlist is unknown after reset |
 | `make picture` | the layout picture |
-| `tests/bench/run.sh` | the twelve bench runs in Verilator |
+| `tests/bench/run.sh` | the 19 bench runs in Verilator, the twelve of sign-off and seven more (`-p` binds the probes, `-l` the latency probes) |
+| `make bench` | the 19 bench runs, eight at a time |
 
-Only SIGNOFF PASS from `signoff run signoff/kilmar_css.toml` signs the base off, from `signoff run signoff/kilmar_css_eco.toml` the leaky revision and from `signoff run signoff/kilmar_css_eco_metal.toml` the metal-only revision.
+Only SIGNOFF PASS from `signoff run signoff/kilmar_css.toml` signs the base off, and from `signoff run signoff/kilmar_css_eco.toml` the leaky revision.
+
+The metal-only revision of the leaky change (specification section 14) runs at commit 84226d8, on the base laid there: `flow/eco_metal.tcl`, `mk/eco_metal.mk` (`make eco-metal`, `make signoff-eco-metal`, `make check-metal-*`), `tools/eco_metal.mk`, `tools/synth_spare_piece.tcl`, `tools/hooks_metal.tcl`, the scripts `scripts/eco_metal_*.py`, `scripts/check_masks.py` and `scripts/gds_move_cell.py`, `signoff/kilmar_css_eco_metal.toml` and `views/eco_metal`. The spare-pool generator (`make spare-pools`, `make check-spare-pools`) reads that revision's synthesis and runs there too. They stay in the tree, and neither `make signoff` nor continuous integration runs them on the present layout.
 
 ## Layout of the repository
 
