@@ -229,7 +229,7 @@ set wire_price           0.0005
 # tie fanout of 8); every third cluster, by (i + j) mod 3 == 0, also holds a
 # scan flip-flop with its reset on a high tie, so every cluster is one pitch
 # from a flip-flop. A flip-flop's data input shares a low tie.
-set spare_pitch          163.0
+set spare_pitch          167.0
 set spare_cluster_cells  {
     sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_xnor2_1
     sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_dlygate4sd3_1
