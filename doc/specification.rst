@@ -874,7 +874,7 @@ A cluster without a flip-flop takes 139.7 um2, one with a flip-flop 210.5 um2, 1
 13.2 Grid pitch and flip-flops
 ------------------------------
 
-Two caps set the grid. Utilization at the start of placement must stay below 58% of the free row area of 3,771,029 um2, which is 2,187,197 um2. The cells of the RTL of section 10 take 2,152,022 um2 (57.07%) by the placement report, which leaves 35,175 um2, and the pools of section 13.3 take 5,197 um2 of it. The power at the workload must stay at most 139 mW, and a spare flip-flop costs about 6.5 uW on a free-running leaf. A grid of pitch p over the rows holds about 3,771,029 / p\ :sup:`2` clusters, fewer where memories stand: 262 at 120 um, which at 163.8 um2 a cluster would take 42,900 um2 (58.34% with the pools), 192 at 140 um (31,500 um2, 58.04%) and 139 at 165 um (22,800 um2, 57.81%). A pitch of 165 um and a flip-flop wherever the grid indices give ``(i + j) mod 3 = 0`` meet both caps, and every cluster then lies one pitch from a flip-flop. The grid is centred on the core with a point for every pitch or part of one along each side, so its outer points stand at most half a pitch from the core's edges. Grid points that fall on a memory, its halo, the room square, a pool or a pin band move to the nearest free rows within 60 um or are dropped where other clusters stand within a pitch of their rows. A pin band runs 30 um deep along a memory's pin edge and round its corners, where the memory's interface cells and pin escapes need the rows: a cluster at the north-west corner of row FIFO bank F0 overflowed the last global route by one track.
+Two caps set the grid. Utilization at the start of placement must stay below 58% of the free row area of 3,771,029 um2, which is 2,187,197 um2. The cells of the RTL of section 10 take 2,152,022 um2 (57.07%) by the placement report, which leaves 35,175 um2, and the pools of section 13.3 take 5,197 um2 of it. The power at the workload must stay at most 139 mW, and a spare flip-flop costs about 6.5 uW on a free-running leaf. A grid of pitch p over the rows holds about 3,771,029 / p\ :sup:`2` clusters, fewer where memories stand: 262 at 120 um, which at 163.8 um2 a cluster would take 42,900 um2 (58.34% with the pools), 192 at 140 um (31,500 um2, 58.04%) and 135 at 167 um (22,100 um2, 57.79%). The grid is centred on the rows, which span 1,144.8 by 4,641.8 um, with as many points a line as pitches fit. At 167 um that is 7 by 28 points, whose outer points stand 71 and 66 um from the edges, within half a pitch on both axes as the reach of section 13.5 assumes. A pitch of 167 um and a flip-flop wherever the grid indices give ``(i + j) mod 3 = 0`` meet both caps, and every cluster then lies one pitch from a flip-flop. Grid points that fall on a memory, its halo, the room square, a pool or a pin band move to the nearest free rows within 60 um, or are dropped where another cluster stands within 0.8 of a pitch of those rows. A point of a flip-flop looks for rows as far as a pitch, and is dropped only where another flip-flop stands within a pitch, since only every third point holds one. A pin band runs 30 um deep along a memory's pin edge and round its corners, where the memory's interface cells and pin escapes need the rows: a cluster at the north-west corner of row FIFO bank F0 overflowed the last global route by one track.
 
 13.3 Pools
 ----------

@@ -444,9 +444,10 @@ set host_insts [place_group [pool_names spare_pool_host $host_items] $host_items
 # Clusters stand on a square grid over the rows. A point off the rows (on a
 # memory, its halo, the room square, a pool or a pin band) moves to the
 # nearest free rows within the move limit only where no cluster on the rows
-# stands within a pitch of that place; elsewhere it is dropped, since its
-# rows are in reach already and every cluster costs area under the
-# utilization cap.
+# stands within 0.8 of a pitch of that place; elsewhere it is dropped, since
+# its rows are in reach already and every cluster costs area under the
+# utilization cap. With a whole pitch, rows beside a memory were left 271 um
+# from a logic spare (bound 270).
 
 # A cluster in front of a memory's pin edge takes the sites of its interface
 # cells and the escapes of its pins: at the north-west corner of row FIFO
@@ -550,6 +551,13 @@ foreach pass {on off} {
         }
         lassign [plan_ties $masters] items links
         set fit [fit_cluster $items $x $y [dbu $spare_move_limit]]
+        # Only every third point holds a flip-flop, so a flip-flop's point
+        # without rows in reach looks as far as a pitch before it is dropped:
+        # one on a memory of the east column left the channel rows beside it
+        # 446 um from a flip-flop.
+        if {$fit eq "" && $domain ne ""} {
+            set fit [fit_cluster $items $x $y $pitch]
+        }
         if {$fit eq ""} {
             lappend dropped [format "c%d_%d at %.1f %.1f, no free rows within %.0f um" $i $j \
                 [microns $x] [microns $y] $spare_move_limit]
@@ -558,8 +566,9 @@ foreach pass {on off} {
         lassign $fit rows distance cluster_y cluster_x
         set center_x [expr {$cluster_x + [tcl::mathfunc::max {*}[lmap row $rows {row_width $items $row}]] / 2}]
         set center_y [expr {$cluster_y + [llength $rows] * $spare_row_height / 2}]
-        # A flip-flop's place needs another flip-flop within two pitches,
-        # the lattice's reach at the core's edges, to be dropped.
+        # A flip-flop's place needs another flip-flop within a pitch to be
+        # dropped: with two pitches, the rows of a channel in the east column
+        # were left 446 um from a flip-flop.
         if {!$on_row} {
             set nearest ""
             set nearest_flop ""
@@ -573,9 +582,9 @@ foreach pass {on off} {
                     set nearest_flop [list $way $name]
                 }
             }
-            set covered [expr {$nearest ne "" && [lindex $nearest 0] <= $pitch}]
+            set covered [expr {$nearest ne "" && [lindex $nearest 0] <= 0.8 * $pitch}]
             if {$domain ne ""} {
-                set covered [expr {$covered && $nearest_flop ne "" && [lindex $nearest_flop 0] <= 2 * $pitch}]
+                set covered [expr {$covered && $nearest_flop ne "" && [lindex $nearest_flop 0] <= $pitch}]
             }
             if {$covered} {
                 lappend dropped [format "c%d_%d at %.1f %.1f, its rows %.1f um away lie within %.1f um of %s" \
