@@ -101,18 +101,18 @@ Every output leaves the block through a buffer, and an output whose driver stand
 
 Table 5 gives the windows that the models set at the block's clock pins, at the smallest input slew and a load of 10 fF, and the largest output transition of the slow model at its smallest load. Setup and clock to output are the largest values at the slow corner, hold the largest and clock to output the smallest at the fast corner. A negative setup lets the data arrive after the clock edge at the pin, because the clock trees delay the capturing registers. Every output pin of the models has a ``max_transition`` of 2.507 ns at the slow corner.
 
-.. table:: Table 5. Port windows of the timing models (ns), committed base views
+.. table:: Table 5. Port windows of the timing models (ns), committed base views of run r26
 
    =================================  ===========  ===========  ==========  ============  ============  ==================
    Ports                              Clock        Setup, slow  Hold, fast  Output, slow  Output, fast  Transition, slow
    =================================  ===========  ===========  ==========  ============  ============  ==================
-   ``smp_*``                          clk_sample   -2.29        1.62
-   ``ahb_*`` inputs                   clk_fabric   1.24         1.06
-   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.35          1.82          0.124
-   ``scan_in[30:0]``                  clk_sample   -1.28        1.66
-   ``scan_in[31]``                    clk_fabric   -1.56        0.94
-   ``scan_out[30:0]``                 clk_sample                            7.93          2.22          0.155
-   ``scan_out[31]``                   clk_fabric                            4.49          1.98          0.082
+   ``smp_*``                          clk_sample   -2.35        1.75
+   ``ahb_*`` inputs                   clk_fabric   1.31         0.91
+   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.23          1.71          0.147
+   ``scan_in[30:0]``                  clk_sample   -1.74        1.67
+   ``scan_in[31]``                    clk_fabric   -1.57        0.98
+   ``scan_out[30:0]``                 clk_sample                            8.72          2.37          0.175
+   ``scan_out[31]``                   clk_fabric                            4.22          1.75          0.062
    =================================  ===========  ===========  ==========  ============  ============  ==================
 
 ``python3 scripts/liberty_windows.py views/base`` prints the figures of Table 5 from the committed models, with the pin of the largest transition, and the models' clock tree path ranges. The Liberty range of Table 3 was printed by it on the models of the run r21 layout.

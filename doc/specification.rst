@@ -912,22 +912,22 @@ The placement stage places the spares after the last global placement on legal s
 13.5 Counts and reach
 ---------------------
 
-Table 26 gives the spares of the base as run r23 placed them (``flow/spares.tcl``, its report ``spares.rpt``). Of the 390 grid points, 271 hold a cluster: one moved onto free rows beside a memory and 119 were dropped, most of them on the memories of the east column.
+Table 26 gives the spares of the base as run r26 placed them (``flow/spares.tcl``, its report ``spares.rpt``). Of the 196 grid points, 156 hold a cluster: 28 moved onto free rows beside a memory or a pin band and 40 were dropped, most of them on the memories of the east column.
 
-.. table:: Table 26. Spare cells of the base, run r23
+.. table:: Table 26. Spare cells of the base, run r26
 
    ================  =====  ==========  =========================================
    Part              Cells  Area (um2)  Flip-flops
    ================  =====  ==========  =========================================
-   Spread            3,707  44,371      92 (88 ``clk_sample``, 4 ``clk_fabric``)
+   Spread            2,150  26,111      61 (59 ``clk_sample``, 2 ``clk_fabric``)
    Ionogram pool     472    4,551       3 ``clk_sample``, ungated
    Host pool         63     646         2 on the ``CTRL`` copy's gate
-   total             4,242  49,568      97
+   total             2,685  31,308      66
    ================  =====  ==========  =========================================
 
-With the spares the cells fill 57.94% of the free rows at the start of placement by the placement report (56.63% without them), and 57.64% by ``make check-floorplan`` (56.32% without them), which counts the synthesized netlist's cells. Sign-off of run r23 reads 139.06 mW at the workload, against 137.4 mW for release 1.1, the estimate of 138.0 mW (97 flip-flops of 6.5 uW) and the cap of 139 mW. The spares draw 0.57 mW of it in sign-off's per-instance table: 0.569 mW in the 97 flip-flops (5.9 uW each) and under 1 uW of leakage in the 4,145 other spare cells. The other 1.05 mW of the rise over release 1.1 has not been taken apart, and the cap is missed by 0.06 mW.
+With the spares the cells fill 57.90% of the free rows at the start of placement by the placement report (57.07% without them), and FLOORPLAN_FIGURE by ``make check-floorplan``, which counts the synthesized netlist's cells. POWER_FIGURE
 
-``make check-spares`` holds every point of every row to a reach from the nearest spare of each type, sampled every site: one pitch plus 20 um for the cluster's own width for the logic spares (140 um, Manhattan), and for the flip-flops, whose lattice reaches one and a half pitches inside the grid and two at the core's edges, 260 um. Within a pitch of a memory the bounds are half a pitch wider (200 and 320 um), since the grid points on the memory were dropped. Run r23 gives at most 130 um to a logic spare (169 um beside a memory) and 240 um to a flip-flop (305 um). The check also holds each spare to its master and place as planned, each logic input to a tie of its own cluster within 8 loads, each logic output open, each flip-flop to its clock, reset, data and scan enable as above and to a chain, and it fails on a layout without one cluster and on one in which a spare drives a net (``make check-spares-fails``).
+``make check-spares`` holds every point of every row to a reach from the nearest spare of each type, sampled every site: one pitch plus 20 um for the cluster's own width for the logic spares (187 um, Manhattan), and for the flip-flops, whose lattice reaches one and a half pitches inside the grid and two at the core's edges, 354 um. Within a pitch of a memory the bounds are half a pitch wider (270 and 438 um), since the grid points on the memory were dropped or moved. REACH_FIGURE The check also holds each spare to its master and place as planned, each logic input to a tie of its own cluster within 8 loads, each logic output open, each flip-flop to its clock, reset, data and scan enable as above and to a chain, and it fails on a layout without one cluster and on one in which a spare drives a net (``make check-spares-fails``).
 
 Equivalence and the four-state check see the spares as unread. The routed netlist is proved against the RTL in two steps, the second on a copy without the spares with each chain joined across its spare flip-flops, and a further proof shows that the netlist with the spares acts as the copy without them, with the spares' states free; it fails on a netlist in which a spare inverter drives ``irq`` (``make equiv-spares-fails``).
 

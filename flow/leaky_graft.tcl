@@ -29,7 +29,7 @@ proc graft_tie {value} {
     }
     lassign [expr {$value ? $tie_high : $tie_low}] cell pin
     set inst [odb::dbInst_create [block] [graft_master $cell] "leaky_tie_$value"]
-    set net [odb::dbNet_create [block] "leaky_tie_$value"]
+    set net [odb::dbNet_create [block] "leaky_tie_${value}_net"]
     [$inst findITerm $pin] connect $net
     lappend graft_added $inst
     dict set graft_ties $value $net
@@ -46,7 +46,7 @@ proc graft_inverter {net} {
     set name "leaky_inv_[string map {\\ {} [ _ ] _} [$net getName]]"
     set inst [odb::dbInst_create [block] [graft_master sg13g2_inv_1] $name]
     [$inst findITerm A] connect $net
-    set output [odb::dbNet_create [block] $name]
+    set output [odb::dbNet_create [block] ${name}_y]
     [$inst findITerm Y] connect $output
     lappend graft_added $inst
     return $output
