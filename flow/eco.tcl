@@ -140,7 +140,12 @@ foreach bterm [[block] getBTerms] {
     set stem [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $port_buffer] ${stem}_pin_buffer]
     $buffer setSourceType TIMING
-    set outside [odb::dbNet_create [block] ${stem}_pin]
+    # The port keeps its net's name, which a written netlist gives the port
+    # itself: a net named irq behind the buffer of port irq made the port
+    # two drivers and a loop in sign-off's netlist.
+    set name [$net getName]
+    $net rename ${stem}_drive
+    set outside [odb::dbNet_create [block] $name]
     $bterm disconnect
     $bterm connect $outside
     [$buffer findITerm A] connect $net
