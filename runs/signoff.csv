@@ -2,19 +2,19 @@ name,figure,value
 kilmar_css,bench_sample_rate_msps,32
 kilmar_css,bench_window_end_ns,1.03075e+06
 kilmar_css,bench_window_start_ns,518750
-kilmar_css,cell_area_um2,2.46835e+06
+kilmar_css,cell_area_um2,2.47549e+06
 kilmar_css,core_area_um2,5.31398e+06
 kilmar_css,die_area_um2,5.46437e+06
-kilmar_css,excepted_endpoints,868
+kilmar_css,excepted_endpoints,862
 kilmar_css,exceptions,11
-kilmar_css,hold_slack_ns,0.065486
+kilmar_css,hold_slack_ns,0.081085
 kilmar_css,max_delays_ns,12.6
 kilmar_css,period_ns,7.8125
-kilmar_css,power_mw,139.057
-kilmar_css,setup_slack_ns,0.581651
-kilmar_css,synth_cells,102137
-kilmar_css,timed_endpoints,89220
-kilmar_css,wire_length_um,7.16417e+06
+kilmar_css,power_mw,139.134
+kilmar_css,setup_slack_ns,0.09071
+kilmar_css,synth_cells,103277
+kilmar_css,timed_endpoints,89674
+kilmar_css,wire_length_um,7.3249e+06
 kilmar_css_eco,bench_sample_rate_msps,32
 kilmar_css_eco,bench_window_end_ns,1.03075e+06
 kilmar_css_eco,bench_window_start_ns,518750
