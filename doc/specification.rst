@@ -925,9 +925,9 @@ Table 26 gives the spares of the base as run r26 placed them (``flow/spares.tcl`
    total             2,685  31,308      66
    ================  =====  ==========  =========================================
 
-With the spares the cells fill 57.90% of the free rows at the start of placement by the placement report (57.07% without them), and FLOORPLAN_FIGURE by ``make check-floorplan``, which counts the synthesized netlist's cells. POWER_FIGURE
+With the spares the cells fill 57.90% of the free rows at the start of placement by the placement report (57.07% without them), and 57.56% by ``make check-floorplan`` (56.73% without them), which counts the synthesized netlist's cells. Sign-off of run r26 reads 139.13 mW at the workload, 0.13 mW over the cap of 139 mW, which stands in ``signoff/pending``.
 
-``make check-spares`` holds every point of every row to a reach from the nearest spare of each type, sampled every site: one pitch plus 20 um for the cluster's own width for the logic spares (187 um, Manhattan), and for the flip-flops, whose lattice reaches one and a half pitches inside the grid and two at the core's edges, 354 um. Within a pitch of a memory the bounds are half a pitch wider (270 and 438 um), since the grid points on the memory were dropped or moved. REACH_FIGURE The check also holds each spare to its master and place as planned, each logic input to a tie of its own cluster within 8 loads, each logic output open, each flip-flop to its clock, reset, data and scan enable as above and to a chain, and it fails on a layout without one cluster and on one in which a spare drives a net (``make check-spares-fails``).
+``make check-spares`` holds every point of every row to a reach from the nearest spare of each type, sampled every site: one pitch plus 20 um for the cluster's own width for the logic spares (187 um, Manhattan), and for the flip-flops, whose lattice reaches one and a half pitches inside the grid and two at the core's edges, 354 um. Within a pitch of a memory the bounds are half a pitch wider (270 and 438 um), since the grid points on the memory were dropped or moved. Run r26 gives at most 169 um to a logic spare (211 um beside a memory) and 320 um to a flip-flop (366 um). The check also holds each spare to its master and place as planned, each logic input to a tie of its own cluster within 8 loads, each logic output open, each flip-flop to its clock, reset, data and scan enable as above and to a chain, and it fails on a layout without one cluster and on one in which a spare drives a net (``make check-spares-fails``).
 
 Equivalence and the four-state check see the spares as unread. The routed netlist is proved against the RTL in two steps, the second on a copy without the spares with each chain joined across its spare flip-flops, and a further proof shows that the netlist with the spares acts as the copy without them, with the spares' states free; it fails on a netlist in which a spare inverter drives ``irq`` (``make equiv-spares-fails``).
 
