@@ -354,10 +354,11 @@ ci:
 	$(MAKE) signoff-verdict-fails
 
 # The whole sign-off from a clean checkout: both layouts with their GDS and
-# views are built first, then the two halves run side by side, each the
-# command on its configuration and that configuration's own checks (two
-# sign-off runs fit in the memory, three do not). Each half writes one verdict
-# line; the target prints both and fails if either half failed.
+# views are built first, then the two halves run one after the other, each
+# the command on its configuration and that configuration's own checks. Side
+# by side the two runs ran the machine's 47 GB out of memory at their rule
+# checks (run r26). Each half writes one verdict line; the target prints both
+# and fails if either half failed.
 SIGNOFF_CHECKS := check-route check-floorplan check-floorplan-fails check-clocks check-clocks-fails \
                   check-adder-stage check-adder-stage-fails equiv scan-shift xcheck \
                   check-eco-room check-eco-room-fails hold-cells check-views check-views-fails \
@@ -398,7 +399,8 @@ signoff-verdict-fails:
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds views leaky-gds views-eco || status=1; \
-	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	echo "== sign-off verdicts =="; \
 	cat $(SIGNOFF_VERDICT) 2>/dev/null || { echo "base: no verdict written"; status=1; }; \
 	cat $(LEAKY_VERDICT) 2>/dev/null || { echo "leaky: no verdict written"; status=1; }; \
