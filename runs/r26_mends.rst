@@ -134,6 +134,7 @@ The routed base is ``runs/r26_route.png`` (``make picture``) and its spare cells
 - The global route leaves one track over the adjusted capacity on two gcell edges at macro corners (``signoff/pending``).
 - ``clk_sample`` skew 0.475 ns (center tap) and 0.393 ns in the south tap, power 139.13 mW and the hold delay cells stay over their targets (``signoff/pending``).
 - The reset recovery of 4 registers misses at the placement stage (-0.550 ns with ideal clocks), which ``make check-place`` in continuous integration first flagged; it is met after the trees and listed.
+- Continuous integration on fresh clones: the first run failed ``make check-place`` on that miss, the second (48 minutes, beside the leaky revision's sign-off run) ``make equiv-spares-fails``, whose failing case had left two drivers on ``irq`` once the port's pin buffer was written with ``.X(irq)`` first on its line. After the mend of that case the rest of the sequence was run on the second clone. Every step passed: ``equiv-spares-fails``, ``scan-shift`` and ``scan-shift-fails``, ``xcheck`` and ``xcheck-fails``, ``check-spares`` and ``check-spares-fails``, ``leaky-eco``, ``check-leaky-size`` and ``check-leaky-frozen`` with their failing cases, and ``signoff-verdict-fails``. No whole run of ``.ci/run`` on the final commit was made.
 - The leaky revision has no whole sign-off run on this layout (section 1).
 - The whole sign-off runs of both halves side by side ran the machine out of memory: the kernel ended the leaky revision's run three times, twice beside the base's run and once while it waited for the base's rule checks. The base's run was not touched.
 - Spare-grid trials at 160, 165 and 163 um, the first layout with the output port buffers named after the port, and the first leaky layout with a cell and a net of one name, were not kept; section 3 gives what each changed.
