@@ -34,7 +34,7 @@ It reads setup +0.091 ns and hold +0.081 ns, 139.13 mW at the workload (34.3 mW 
    FAIL lead u_detector.g_pair[1].u_avg_ram.u_macro: 0.031 ns over 139 flops (window 0.30 to 0.80 ns)
    FAIL lead u_ionogram.g_bank[1].u_row_ram.u_macro: 0.206 ns over 109 flops (window 0.30 to 0.80 ns)
 
-The leaky revision's run beside the base's was ended by the kernel's out-of-memory killer (the two runs, their rule-check and routing processes held about 48 GB), as were two starts of ``make signoff-eco`` beside the base's rule checks, one of them paused for them. Its own checks passed 10 of 10 each time. A fourth start of ``make signoff-eco`` (``-j 8``, from 03:35 UTC) had passed 28 groups when this record was written, with mutants and DRC running:
+The leaky revision's run beside the base's was ended by the kernel's out-of-memory killer (the two runs, their rule-check and routing processes held about 48 GB), as were two starts of ``make signoff-eco`` beside the base's rule checks, one of them paused for them. Its own checks passed 10 of 10 each time. A fourth start of ``make signoff-eco`` (``-j 8``, from 03:35 UTC) had passed 29 groups when this record was written, mutants among them, with DRC running:
 
 .. code-block:: text
 
@@ -43,6 +43,7 @@ The leaky revision's run beside the base's was ended by the kernel's out-of-memo
    PASS  lvs          11 of 11 items passed, 2015 s
    PASS  power        4 of 4 items passed, 2724 s
    PASS  ir           2 of 2 items passed, 3173 s
+   PASS  mutants      2 of 2 items passed
 
 So the leaky revision has no whole sign-off run on this layout, and ``make signoff-release`` was not run.
 

@@ -16,7 +16,7 @@ base: SIGNOFF PASS (kilmar_css: 4 n/a, 30 pass); own checks 16 of 17 passed (fai
 leaky: no verdict written
 ```
 
-The base is signed off by the command (SIGNOFF PASS, 30 checks): setup +0.091 ns, hold +0.081 ns, 139.13 mW at the workload, static IR drop 0.40%, no DRC violation, LVS matched. Of its 17 own checks `make check-clocks` fails on the memory clock lead of three memories, so the base's half of `make signoff` fails. The leaky revision's run beside it was ended by the kernel when the machine ran out of memory, and so were two later starts of `make signoff-eco` beside the base's rule checks. A fourth start, `make signoff-eco` on the same build with the base's run ended, had passed 28 of its groups (frozen, slack, electrical, LVS, power and IR drop among them), with its mutant and DRC groups still running, when this was written, so the leaky revision has no whole sign-off run on this layout. Neither configuration has been through `make signoff-release`, and the metal-only revision is not built here.
+The base is signed off by the command (SIGNOFF PASS, 30 checks): setup +0.091 ns, hold +0.081 ns, 139.13 mW at the workload, static IR drop 0.40%, no DRC violation, LVS matched. Of its 17 own checks `make check-clocks` fails on the memory clock lead of three memories, so the base's half of `make signoff` fails. The leaky revision's run beside it was ended by the kernel when the machine ran out of memory, and so were two later starts of `make signoff-eco` beside the base's rule checks. A fourth start, `make signoff-eco` on the same build with the base's run ended, had passed 29 of its groups (frozen, slack, electrical, LVS, power, IR drop and mutants among them), with its DRC group still running, when this was written, so the leaky revision has no whole sign-off run on this layout. Neither configuration has been through `make signoff-release`, and the metal-only revision is not built here.
 
 Release 1.1 is commit 7f1c282 (runs r21 and r22, `runs/r21_release11.rst`, `runs/r22_release11_signoff.rst`), the last release that passed `signoff run --release` on both revisions. Release 1.2 was not released: its metal-only revision was laid on the base of commit 84226d8 (runs r23 to r25, `runs/r23_release12.rst`) and is not laid on the present base.
 
@@ -46,7 +46,7 @@ Release 1.1 is commit 7f1c282 (runs r21 and r22, `runs/r21_release11.rst`, `runs
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 in control | r26 sign-off |
 | Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed), and the spares unread in a third | r26 (`make equiv`) |
 | ECO cells added or moved | at most 400 | 292 added, 0 moved, 0 resized (`make check-leaky-size`) | r26 |
-| ECO sign-off | SIGNOFF PASS | no whole run has ended on this layout: 28 groups passed, mutants and DRC still running, in the fourth start (`runs/r26_mends.rst`) | r26 |
+| ECO sign-off | SIGNOFF PASS | no whole run has ended on this layout: 29 groups passed, DRC still running, in the fourth start (`runs/r26_mends.rst`) | r26 |
 
 What stays open or thin: the memory clock lead of the detector's two memories and ionogram bank I1, which fails `make check-clocks` and, through the delay cells that the detector memories' data inputs then need, leaves the functional setup margin at +0.091 ns against the release-1.1 target of +0.40 ns; the global route's overflow of one track on each of two gcell edges at macro corners; the `clk_sample` skew targets, now missed by the south tap too; the power cap of release 1.2 (139.13 mW for 139 mW) and the hold delay cells; the spare grid, which the RTL changes' area pushed from 120 to 167 um, so a logic spare lies up to 169 um from a row point where run r23 had 130 um; the survivor of the mutant check in the transform's pair-free test, which no run at one ratio reaches (bench notes, Table 7); the integration notes' clock insertion table, still of run r21's views; the metal-only revision, not laid on this base. Each stands in `signoff/pending` or the run record with its figures.
 
