@@ -106,9 +106,13 @@ foreach round {1 2 3} {
     update_routes
 }
 
-rehang [concat [taps_of clk_sample] [taps_of clk_fabric]] \
-    [concat [kept_branches clk_sample macro] [kept_branches clk_fabric macro]] macro $handle
-update_routes
+# A second round measures each memory where the first hung it, on the routes
+# of its new wire, and moves it again where it is still off.
+foreach round {1 2} {
+    rehang [concat [taps_of clk_sample] [taps_of clk_fabric]] \
+        [concat [kept_branches clk_sample macro] [kept_branches clk_fabric macro]] macro $handle
+    update_routes
+}
 
 # ------------------------------------------------------------------------------
 # A leaf for the late change

@@ -211,12 +211,16 @@ set pad_delay            0.08
 set macro_lead           0.5
 set macro_lead_flops     8
 set hang_window          0.08
+# A memory's lead may end up to half this window off macro_lead, since its
+# sign-off window is 0.30 to 0.80 ns and the tap trees' levels near some
+# memories stand further apart than hang_window.
+set macro_hang_window    0.2
 set hang_reach           60.0
-# A memory's clock pin is wired straight to a tree net up to this far: the
-# detector's memories hang straight on the center tap's tree, and after the
-# taps were moved along their lines no net within 60 um came early enough
-# for their lead (0.6 ns late, run r26).
-set hang_macro_reach     200.0
+# A memory's clock pin is wired straight to a tree net up to this far, its
+# wire counted at hang_wire_delay a um. The tap trees' levels stand about
+# 0.13 ns apart, and near the detector's memories and ionogram bank I1 the
+# nets due for the lead lie 190 to 250 um from the clock pins.
+set hang_macro_reach     300.0
 set hang_pads            3
 set hang_wire_delay      0.00016
 set wire_price           0.0005

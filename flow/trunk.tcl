@@ -318,8 +318,11 @@ proc is_branch_net {net} {
 # serve only where none is due in the window, and only if they miss by less
 # than a pad. Candidates beyond the reach are left out where a reach is
 # given, and the pin's own net needs no room.
-proc choose_net {candidates target base slope pin reach pad_limit {own {}}} {
+proc choose_net {candidates target base slope pin reach pad_limit {own {}} {window {}}} {
     global hang_window hang_pad_step tree_fanout wire_price
+    if {$window eq ""} {
+        set window $hang_window
+    }
     lassign $pin x y
     set best {}
     foreach candidate $candidates {
@@ -330,8 +333,8 @@ proc choose_net {candidates target base slope pin reach pad_limit {own {}}} {
         for {set pads 0} {$pads <= $pad_limit} {incr pads} {
             set due [expr {$arrival + $base + $slope * $way + $pads * $hang_pad_step}]
             set miss [expr {abs($target - $due)}]
-            if {$due > $target + $hang_window / 2} break
-            if {$miss <= $hang_window / 2} {
+            if {$due > $target + $window / 2} break
+            if {$miss <= $window / 2} {
                 set cost [expr {$miss + $wire_price * $way + $pads * $hang_pad_step}]
             } elseif {$miss <= $hang_pad_step} {
                 set cost [expr {100 + $miss + $wire_price * $way}]
@@ -663,6 +666,7 @@ proc hung_sinks {tap_net} {
 # stays.
 proc move_hang {point pin candidates target kind} {
     global hang_reach hang_macro_reach hang_wire_delay hang_pad_step hang_pads
+    global hang_window macro_hang_window
     set inner [behind_pads $point]
     set pads 0
     for {set cell $point} {$cell ne $inner} {set cell [behind_pads_once $cell]} {
@@ -671,18 +675,29 @@ proc move_hang {point pin candidates target kind} {
     set base [expr {[pin_arrival $pin] - [net_arrival [$point getNet]] - $pads * $hang_pad_step}]
     set slope 0.0
     set reach {}
+    set window $hang_window
     set pad_limit [expr {$kind eq "line" ? 0 : $hang_pads}]
     if {$kind eq "buffer"} {
         set slope $hang_wire_delay
         set base [expr {$base - $slope * [way_between [sink_point $inner] [sink_point $pin]]}]
+    } elseif {$kind in {pin tree} && [[[$pin getInst] getMaster] isBlock]} {
+        # A memory's clock pin may lie far from the net it hangs on: its
+        # wire counts at the branch's rate per um, beyond the way it has now.
+        set reach $hang_macro_reach
+        set window $macro_hang_window
+        set slope $hang_wire_delay
+        set output [[net_driver [$point getNet]] findITerm X]
+        if {$output ne "NULL"} {
+            set base [expr {$base - $slope * [way_between [sink_point $output] [sink_point $pin]]}]
+        }
     } elseif {$kind in {pin tree}} {
-        set reach [expr {[[[$pin getInst] getMaster] isBlock] ? $hang_macro_reach : $hang_reach}]
+        set reach $hang_reach
     }
     set point [strip_pads $point]
     set current [$point getNet]
     set place [sink_point $pin]
-    set best [choose_net [lsearch -all -inline -not -index 0 $candidates $current] $target $base $slope $place $reach $pad_limit]
-    set stay [choose_net [lsearch -all -inline -index 0 $candidates $current] $target $base $slope $place {} $pad_limit $current]
+    set best [choose_net [lsearch -all -inline -not -index 0 $candidates $current] $target $base $slope $place $reach $pad_limit {} $window]
+    set stay [choose_net [lsearch -all -inline -index 0 $candidates $current] $target $base $slope $place {} $pad_limit $current $window]
     if {[llength $stay] && (![llength $best] || [lindex $stay 0] <= [lindex $best 0] + 1e-3)} {
         set best $stay
     }
@@ -845,7 +860,7 @@ proc trim_lines {taps gates handle} {
 # tap's own, a memory should come the macro lead ahead of its interface
 # flip-flops. Those within half the window stay.
 proc rehang {taps branches kind handle} {
-    global macro_lead macro_lead_flops hang_window
+    global macro_lead macro_lead_flops hang_window macro_hang_window
     puts $handle [format "  %-6s pads of %.3f ns" $kind [measure_pad_step]]
     foreach tap $taps {
         set band [tap_band $tap]
@@ -872,7 +887,7 @@ proc rehang {taps branches kind handle} {
                 if {![llength $sinks]} continue
                 set error [expr {[mean_arrival $sinks] - $mean}]
             }
-            if {abs($error) <= $hang_window / 2} {
+            if {abs($error) <= ($is_macro ? $macro_hang_window : $hang_window) / 2} {
                 puts $handle [format "  %-6s %-52s off %+6.3f ns  stays" $kind $label $error]
                 continue
             }
