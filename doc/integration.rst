@@ -65,20 +65,20 @@ Signals use Metal1 to Metal5, and the abstract closes Metal1 to TopMetal1 over t
 
 The clock trees delay each clock from its port to the registers, and every memory is clocked about 0.5 ns ahead of the flip-flops that its pins join. Table 3 gives the insertion delay of each clock at each corner. The mean is taken over the registers and is the reference of the port budgets. The earliest arrival is at a memory clock pin with the early derate, the latest at a register with the late derate. The Liberty range is the models' clock tree path at the smallest input slew, without derates.
 
-.. table:: Table 3. Clock insertion delay (ns), views of the run r21 layout
+.. table:: Table 3. Clock insertion delay (ns), views of the run r27 layout
 
    ==============  ================  ======  ========  ======  ==============
    Clock           Corner            Mean    Earliest  Latest  Liberty range
    ==============  ================  ======  ========  ======  ==============
-   ``clk_sample``  slow_1p08V_125C   4.215   3.352     4.729   3.53 to 4.58
-   ``clk_sample``  typ_1p20V_25C     2.664   2.124     3.007   2.24 to 2.94
-   ``clk_sample``  fast_1p32V_m40C   1.820   1.438     2.055   1.51 to 1.99
-   ``clk_fabric``  slow_1p08V_125C   3.305   2.597     3.591   2.73 to 3.45
-   ``clk_fabric``  typ_1p20V_25C     2.086   1.636     2.289   1.72 to 2.22
-   ``clk_fabric``  fast_1p32V_m40C   1.413   1.109     1.564   1.17 to 1.51
+   ``clk_sample``  slow_1p08V_125C   4.624   3.625     5.001   3.82 to 4.82
+   ``clk_sample``  typ_1p20V_25C     2.919   2.271     3.168   2.39 to 3.12
+   ``clk_sample``  fast_1p32V_m40C   1.992   1.542     2.177   1.62 to 2.15
+   ``clk_fabric``  slow_1p08V_125C   2.957   2.232     3.115   2.33 to 2.97
+   ``clk_fabric``  typ_1p20V_25C     1.866   1.408     1.966   1.48 to 1.90
+   ``clk_fabric``  fast_1p32V_m40C   1.266   0.961     1.338   1.01 to 1.28
    ==============  ================  ======  ========  ======  ==============
 
-The figures come from the reports of ``make views`` (``arrival_func.rpt`` and ``latency_<corner>.rpt``) on the routed database of run r21 (release 1.1), and the Liberty range from the committed models in ``views/base``. Against the run r15 layout of release 1.0 (slow corner: ``clk_sample`` mean 4.663 ns, earliest 3.775, latest 5.306; ``clk_fabric`` 3.182, 2.348, 3.435) the ``clk_sample`` mean fell by 0.45 ns, since the trees are evened on the first global route and the delay lines trimmed to the latest group (specification section 7.2), and ``clk_fabric`` rose by 0.12 ns. The chip's clock tree must balance the registers that talk to the block against the mean of the same corner.
+The figures come from the reports of ``make views`` (``arrival_func.rpt`` and ``latency_<corner>.rpt``) on the routed database of run r27, and the Liberty range from the committed models in ``views/base``. The chip's clock tree must balance the registers that talk to the block against the mean of the same corner.
 
 5 Port timing
 =============
@@ -101,21 +101,21 @@ Every output leaves the block through a buffer, and an output whose driver stand
 
 Table 5 gives the windows that the models set at the block's clock pins, at the smallest input slew and a load of 10 fF, and the largest output transition of the slow model at its smallest load. Setup and clock to output are the largest values at the slow corner, hold the largest and clock to output the smallest at the fast corner. A negative setup lets the data arrive after the clock edge at the pin, because the clock trees delay the capturing registers. Every output pin of the models has a ``max_transition`` of 2.507 ns at the slow corner.
 
-.. table:: Table 5. Port windows of the timing models (ns), committed base views of run r26
+.. table:: Table 5. Port windows of the timing models (ns), committed base views of run r27
 
    =================================  ===========  ===========  ==========  ============  ============  ==================
    Ports                              Clock        Setup, slow  Hold, fast  Output, slow  Output, fast  Transition, slow
    =================================  ===========  ===========  ==========  ============  ============  ==================
-   ``smp_*``                          clk_sample   -2.35        1.75
-   ``ahb_*`` inputs                   clk_fabric   1.31         0.91
-   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.23          1.71          0.147
-   ``scan_in[30:0]``                  clk_sample   -1.74        1.67
-   ``scan_in[31]``                    clk_fabric   -1.57        0.98
-   ``scan_out[30:0]``                 clk_sample                            8.72          2.37          0.175
-   ``scan_out[31]``                   clk_fabric                            4.22          1.75          0.062
+   ``smp_*``                          clk_sample   -2.22        1.74
+   ``ahb_*`` inputs                   clk_fabric   1.28         0.97
+   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.39          1.69          0.147
+   ``scan_in[30:0]``                  clk_sample   -1.78        1.70
+   ``scan_in[31]``                    clk_fabric   -1.55        0.97
+   ``scan_out[30:0]``                 clk_sample                            8.58          2.37          0.175
+   ``scan_out[31]``                   clk_fabric                            4.16          1.73          0.060
    =================================  ===========  ===========  ==========  ============  ============  ==================
 
-``python3 scripts/liberty_windows.py views/base`` prints the figures of Table 5 from the committed models, with the pin of the largest transition, and the models' clock tree path ranges. The Liberty range of Table 3 was printed by it on the models of the run r21 layout.
+``python3 scripts/liberty_windows.py views/base`` prints the figures of Table 5 from the committed models, with the pin of the largest transition, and the models' clock tree path ranges. The Liberty range of Table 3 was printed by it on the same models.
 
 The resets carry a setup arc only, from the 7.8 ns bound on their spread. ``scan_en`` and ``scan_mode`` carry no arc, because both modes hold them by case analysis, so the chip must change them only while both clocks are stopped. No path from a port crosses to the other clock, so the crossing bounds, which the models leave out, change no arc.
 

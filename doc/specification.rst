@@ -373,7 +373,7 @@ Each macro's west edge lies on a line of the global router's gcell grid, which i
 7.2 Clock trees
 ---------------
 
-Both clocks enter at the south edge. ``clk_sample`` runs up the west column on a trunk of buffers, one every 300 um, with a tap for each band at the mean height of its registers. ``clk_fabric`` runs to the mean place of its registers in the center band. Each tap drives a balanced tree of its band's registers. Each clock gate hangs on its band's tree where its own tree ends with the tap's, and one delay line from the trunk for each band feeds the tap and any gate whose own tree is too deep for that, so that every tree ends at once. Every memory hangs on its band's tree about 0.5 ns ahead of its interface flip-flops (those that its pins join directly, on its own clock; of the band's registers where it has fewer than eight), so that the read data has that much more of the period and the hold time into the memory is met with fewer delay cells. A gate or memory within 60 um of the tree net it hangs on is wired to it straight. A farther one keeps the buffer of its branch, placed beside the net's driver, so that the tree net sees one input pin and the buffer drives the long way. Until run r13 the memories' target was the band's mean; on the first trial of the gcell-aligned layout the center tap's registers spread over 0.84 ns, the detector memories' 139 interface flip-flops lay early in the spread, and their lead fell to 0.07 ns, below the window of 0.30 to 0.80 ns that ``make check-clocks`` holds.
+Both clocks enter at the south edge. ``clk_sample`` runs up the west column on a trunk of buffers, one every 300 um, with a tap for each band at the mean height of its registers. ``clk_fabric`` runs to the mean place of its registers in the center band. Each tap drives a balanced tree of its band's registers. Each clock gate hangs on its band's tree where its own tree ends with the tap's, and one delay line from the trunk for each band feeds the tap and any gate whose own tree is too deep for that, so that every tree ends at once. Every memory hangs on its band's tree about 0.5 ns ahead of its interface flip-flops (those that its pins join directly, on its own clock; of the band's registers where it has fewer than eight), so that the read data has that much more of the period and the hold time into the memory is met with fewer delay cells. A gate within 60 um of the tree net it hangs on is wired to it straight; a farther one keeps the buffer of its branch, placed beside the net's driver, so that the tree net sees one input pin and the buffer drives the long way. A memory is wired straight to a tree net up to 300 um from its clock pin, its wire counted at 0.16 ps a um, since the tap trees' levels stand about 0.13 ns apart and near some memories the net due for the lead lies 190 to 250 um away. A gate is hung where its registers end within 0.04 ns of its tap's, and a memory where its lead comes within 0.1 ns of 0.5 ns. Until run r13 the memories' target was the band's mean; on the first trial of the gcell-aligned layout the center tap's registers spread over 0.84 ns, the detector memories' 139 interface flip-flops lay early in the spread, and their lead fell to 0.07 ns, below the window of 0.30 to 0.80 ns that ``make check-clocks`` holds.
 
 The insertion delay is set by the trunk and the delay lines. The north tap stands about 3,500 um up the trunk, and each tap but the latest gets a delay line of 0.08 ns steps (``sg13g2_buf_2``) that brings its tree to the latest tap's arrival at placement estimates (the center tap's, fed no step, in runs r13 and r15), so every ``clk_sample`` register sees a trunk delay plus a tap tree of 12 to 14 levels. Table 6 gives the arrivals that ``make check-clocks`` measured on the routed layout of run r15, with run r13's for comparison.
 
@@ -398,9 +398,9 @@ The trees are therefore built and hung on placement estimates as before, through
 
 1. each subtree of a tap's own tree whose registers end more than 0.04 ns off the tap's mean, onto another net of the tree tapped within 60 um, with pads where it is early (the tree builder's chains of single small buffers came out up to 0.22 ns slow);
 2. each tap, and each gate still on its branch, along its band's delay line, to end with the latest group fed straight from the trunk, tap or gate (on the gated netlist the detector's gate, whose own tree is about 3 ns deep and which is fed from the trunk, ended 0.82 ns after every tap and stayed there);
-3. each gate, three times, to end with its tap's own registers, and then each memory to lead its interface flip-flops by 0.5 ns.
+3. each gate, three times, to end with its tap's own registers, and then each memory, twice, to lead its interface flip-flops by 0.5 ns; the second round measures each memory on its new wire.
 
-A move goes to a net due within half a window of 0.08 ns of the target, or to an earlier one with up to three ``sg13g2_buf_2`` pads, 0.12 ns each in front of a buffer. Half the window is about the estimates' own error, and the pad step is the coarsest that still reaches a target between two nets. ``clock_balance.rpt`` lists the moves, and ``clock_groups_route.rpt`` the groups' arrivals after them with every gate's offset and every memory's lead. The scan chains then take the trees' order, and setup and hold are repaired (section 7.3).
+A move goes to a net due within half a window of 0.08 ns of the target (0.2 ns for a memory, whose lead may lie anywhere from 0.30 to 0.80 ns), or to an earlier one with up to three ``sg13g2_buf_2`` pads, 0.12 ns each in front of a buffer. Half the window is about the estimates' own error, and the pad step is the coarsest that still reaches a target between two nets. ``clock_balance.rpt`` lists the moves, and ``clock_groups_route.rpt`` the groups' arrivals after them with every gate's offset and every memory's lead. The scan chains then take the trees' order, and setup and hold are repaired (section 7.3).
 
 On the gated netlist of run r21 the stage ends with these arrivals at the slow corner (``make check-clocks``, late arrivals): ``clk_sample`` mean 4.337 ns, 0.622 ns across its registers; by tap north 0.146, center 0.622 and south 0.196 ns; ``clk_fabric`` 0.208 ns; memory leads 0.44 to 0.62 ns. At the fast corner ``clk_sample`` spans 0.297 ns and ``clk_fabric`` 0.150 ns. The skew targets of release 1.1 (0.45 ns across ``clk_sample``, 0.35 ns within a tap) are met by the north and south taps and ``clk_fabric`` but not by the center tap, which stays in the pending list with its best figure (0.441 ns, run r20). Its late end is the lock table and lane 2's control near row FIFO bank F0 (4.70 to 4.71 ns against a tap mean of 4.31 ns): the subtree above them (87 registers, 0.385 ns late on the first estimates) was moved to within 0.03 ns of the tap's mean in the first evening round and not flagged in the second, and 28 of the lock table's gates, which ended up to 0.39 ns early, were then hung within the same part of the tree (below ``clknet_13_7_0``). The region is late on the estimates written after the gates and memories are hung (``clock_groups_route.rpt``), so the hanging is the likely cause; it was not taken apart further. A third evening round after the gates and memories took the late end back to the tap on estimates, but the last global route then overflowed by one track west of bank F0's north-west corner, where the gates' branch nets run north, and a keep-out at that corner moved the overflow 22 um west; neither was kept (run r21). In run r21 ``make check-clocks`` listed 186 of the center tap's registers, which hang behind an evening pad whose net name ends in ``_even_6``, as a tap of their own; the check now counts an evening pad's registers with the tap it hangs on (10,460 registers in the center tap), and no figure changes.
 

@@ -2,53 +2,53 @@
 
 Kilmar-CSS is the chirp sounder scanner of an oblique-sounding network receiver, implemented as one flat block in IHP SG13G2. It takes 16-bit complex baseband samples at 32 MS/s, dechirps them against four hypotheses in each of three lanes, transforms each 256-point frame, averages eight frames of power, reports the four strongest bins of every hypothesis, tracks detections and accumulates ionogram rows that the host reads over AHB-Lite. The specification is `doc/specification.rst`, the ports and registers `doc/interface.rst`.
 
-<img src="runs/r26_route.png" alt="Routed layout, run r26" width="110">
+<img src="runs/r27_route.png" alt="Routed layout, run r27" width="110">
 
-Routed layout of run r26 (signal wires; macros in the east column, lanes north and south of the center band).
+Routed layout of run r27 (signal wires; macros in the east column, lanes north and south of the center band).
 
 ## Status
 
-The main line holds the spare cells of release 1.2 (specification section 13) and the RTL changes since the freeze for seven faults found at the ports (section 10), laid out again in run r26 (`runs/r26_mends.rst`). The outline, pins, macros and power grid are those of release 1.1. One `make signoff` in one work tree with an empty build folder, which then ran both configurations side by side, built both layouts and gave:
+The main line holds the spare cells of release 1.2 (specification section 13) and the RTL changes since the freeze for seven faults found at the ports (section 10), laid out in run r27 (`runs/r27_memory_lead.rst`), which hangs every memory inside its clock lead window. The outline, pins, macros and power grid are those of release 1.1. One `make signoff` in one work tree with an empty build folder built both layouts and gave:
 
 ```
 == sign-off verdicts ==
-base: SIGNOFF PASS (kilmar_css: 4 n/a, 30 pass); own checks 16 of 17 passed (failed: check-clocks)
-leaky: no verdict written
+base: SIGNOFF PASS (kilmar_css: 4 n/a, 30 pass); own checks 17 of 17 passed
+leaky: SIGNOFF PASS (kilmar_css_eco: 3 n/a, 31 pass); own checks 10 of 10 passed
 ```
 
-The base is signed off by the command (SIGNOFF PASS, 30 checks): setup +0.091 ns, hold +0.081 ns, 139.13 mW at the workload, static IR drop 0.40%, no DRC violation, LVS matched. Of its 17 own checks `make check-clocks` fails on the memory clock lead of three memories, so the base's half of `make signoff` fails. The leaky revision's run beside it was ended by the kernel when the machine ran out of memory, and so were two later starts of `make signoff-eco` beside the base's rule checks. A fourth start, `make signoff-eco` on the same build with the base's run ended, had passed 29 of its groups (frozen, slack, electrical, LVS, power, IR drop and mutants among them), with its DRC group still running, when this was written, so the leaky revision has no whole sign-off run on this layout. Neither configuration has been through `make signoff-release`, and the metal-only revision is not built here.
+The base is signed off by the command (SIGNOFF PASS, 30 checks): setup +0.412 ns, hold +0.087 ns, 139.15 mW at the workload, static IR drop 0.40%, no DRC violation, LVS matched, and all 17 of its own checks pass. The leaky revision, laid on it by its ECO script with 312 cells added and none moved, is signed off too (SIGNOFF PASS, 31 checks): setup +0.412 ns, hold +0.057 ns, 139.18 mW at the workload, no DRC violation, LVS matched, and all 10 of its own checks pass. Neither configuration has been through `make signoff-release`, and the metal-only revision is not built here.
 
 Release 1.1 is commit 7f1c282 (runs r21 and r22, `runs/r21_release11.rst`, `runs/r22_release11_signoff.rst`), the last release that passed `signoff run --release` on both revisions. Release 1.2 was not released: its metal-only revision was laid on the base of commit 84226d8 (runs r23 to r25, `runs/r23_release12.rst`) and is not laid on the present base.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained sample rate | at least 32.0 MS/s | 32.0 MS/s, no drops; 32.0 MS/s also with seven lanes (bench run `lanes7_workload`) | r26 (bench `workload`) |
-| Outline | at most 5,465,000 um2 (locked at RTL freeze), 4:1 | 5,464,374 um2 (1,168.8 x 4,675.2 um), fixed since release 1.1 (specification section 7.1) | r26 |
-| Utilization at start of placement | below 58%, spares counted (release 1.2) | 57.56% by `make check-floorplan` (57.90% by the placement report), 56.73% without the spares | r26 |
-| Cells | about 102,000 | 103,277 synthesized (20,606 registers), 141,715 placed | r26 sign-off |
-| Spare cells | grid and pools (release 1.2) | 156 clusters on a 167 um grid and two pools, 2,685 cells (66 flip-flops) in 31,307 um2 (`runs/r26_spares.png`) | r26 |
-| Power (workload, typical) | at most 139 mW (release 1.2) | 139.13 mW, **missed**, in `signoff/pending`; 34.3 mW of it in clocks | r26 sign-off |
-| Setup, slow corner, func | at least +0.40 ns (release 1.1) | +0.091 ns, **missed**, in `signoff/pending` (shift +1.500 ns) | r26 sign-off |
-| Hold, every corner, both modes | at least +0.030 ns (release 1.1) | +0.081 ns (fast corner) | r26 sign-off |
-| `clk_sample` skew across registers, slow | at most 0.45 ns (release 1.1) | 0.475 ns, **missed**, in `signoff/pending` (run r23: 0.483 ns, run r21: 0.622 ns) | r26 |
-| `clk_sample` skew within each tap, slow | at most 0.35 ns (release 1.1) | center 0.475 and south 0.393 ns (**missed**, in `signoff/pending`), north 0.097 ns | r26 |
-| `clk_fabric` skew, slow | at most 0.35 ns (release 1.1) | 0.175 ns | r26 |
-| Hold delay cells | at most 1,604 (release 1.1) | 2,356, **missed**, in `signoff/pending` (run r23: 1,793) | r26 (`make hold-cells`) |
-| Memory clock lead | 0.30 to 0.80 ns | 0.41 to 0.51 ns for ten memories; the detector's two memories 0.022 and 0.031 ns and ionogram bank I1 0.206 ns, **missed**, in `signoff/pending`, so `make check-clocks` fails | r26 (`make check-clocks`) |
-| Global-route overflow | 0 | 1 track on each of two gcell edges at macro corners, **missed**, in `signoff/pending`; both edges have free tracks, and detailed routing ends without a violation | r26 |
-| Static IR drop | at most 3% | 0.40% (4.8 mV) | r26 sign-off |
-| DRC and LVS (kit decks) | clean | 0 DRC violations (extra rules included), LVS matched | r26 sign-off |
-| Ionogram adder-stage reserve | at least 3 ns | 3.694 ns | r26 (`make check-adder-stage`) |
-| Room for the late change | 300 cells, leaves, chains | 4,117 sites for 3,307, a leaf with room for 2 flops at 65.5 um, chains at 640 and 635 | r26 (`make check-eco-room`) |
-| Scan chains | 32, at most 1,000 flops | 32, 634 to 952 flops, none ending on a synchronizer's first stage (20 of them); shift through all 32 | r26 |
-| Output ports | transition at most 0.75 ns (constraints) | 0.175 ns at most in the slow model, each long output net buffered at its pin | r26 |
-| Lines and branches covered | 90% | 98.7% and 98.3% | r26 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 in control | r26 sign-off |
-| Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed), and the spares unread in a third | r26 (`make equiv`) |
-| ECO cells added or moved | at most 400 | 292 added, 0 moved, 0 resized (`make check-leaky-size`) | r26 |
-| ECO sign-off | SIGNOFF PASS | no whole run has ended on this layout: 29 groups passed, DRC still running, in the fourth start (`runs/r26_mends.rst`) | r26 |
+| Sustained sample rate | at least 32.0 MS/s | 32.0 MS/s, no drops; 32.0 MS/s also with seven lanes (bench run `lanes7_workload`) | r27 (bench `workload`) |
+| Outline | at most 5,465,000 um2 (locked at RTL freeze), 4:1 | 5,464,374 um2 (1,168.8 x 4,675.2 um), fixed since release 1.1 (specification section 7.1) | r27 |
+| Utilization at start of placement | below 58%, spares counted (release 1.2) | 57.56% by `make check-floorplan` (57.90% by the placement report), 56.73% without the spares | r27 |
+| Cells | about 102,000 | 103,277 synthesized (20,606 registers), 141,568 placed | r27 sign-off |
+| Spare cells | grid and pools (release 1.2) | 156 clusters on a 167 um grid and two pools, 2,685 cells (66 flip-flops) in 31,307 um2 (`runs/r26_spares.png`, the same placement) | r27 |
+| Power (workload, typical) | at most 139 mW (release 1.2) | 139.15 mW, **missed**, in `signoff/pending`; 34.3 mW of it in clocks | r27 sign-off |
+| Setup, slow corner, func | at least +0.40 ns (release 1.1) | +0.412 ns (shift +1.433 ns) | r27 sign-off |
+| Hold, every corner, both modes | at least +0.030 ns (release 1.1) | +0.087 ns (fast corner) | r27 sign-off |
+| `clk_sample` skew across registers, slow | at most 0.45 ns (release 1.1) | 0.480 ns, **missed**, in `signoff/pending` (run r26: 0.475 ns, run r21: 0.622 ns) | r27 (`make check-clocks`) |
+| `clk_sample` skew within each tap, slow | at most 0.35 ns (release 1.1) | center 0.480 and south 0.409 ns (**missed**, in `signoff/pending`), north 0.112 ns | r27 (`make check-clocks`) |
+| `clk_fabric` skew, slow | at most 0.35 ns (release 1.1) | 0.192 ns | r27 (`make check-clocks`) |
+| Hold delay cells | at most 1,604 (release 1.1) | 2,231, **missed**, in `signoff/pending` (run r26: 2,356) | r27 (`make hold-cells`) |
+| Memory clock lead | 0.30 to 0.80 ns | 0.455 to 0.635 ns for all 13 memories | r27 (`make check-clocks`) |
+| Global-route overflow | 0 | 1 track on one gcell edge at the south-west corner of detector memory `g_pair[1]`, **missed**, in `signoff/pending`; the edge has free tracks, and detailed routing ends without a violation | r27 |
+| Static IR drop | at most 3% | 0.40% (4.8 mV) | r27 sign-off |
+| DRC and LVS (kit decks) | clean | 0 DRC violations (extra rules included), LVS matched | r27 sign-off |
+| Ionogram adder-stage reserve | at least 3 ns | 3.751 ns | r27 (`make check-adder-stage`) |
+| Room for the late change | 300 cells, leaves, chains | 4,105 sites for 3,307, a leaf with room for 2 flops at 65.6 um, chains at 640 and 635 | r27 (`make check-eco-room`) |
+| Scan chains | 32, at most 1,000 flops | 32, 634 to 952 flops, none ending on a synchronizer's first stage (20 of them); shift through all 32 | r27 |
+| Output ports | transition at most 0.75 ns (constraints) | 0.175 ns at most in the slow model, each long output net buffered at its pin | r27 |
+| Lines and branches covered | 90% | 98.7% and 98.3% | r27 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 in control | r27 sign-off |
+| Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed), and the spares unread in a third | r27 (`make equiv`) |
+| ECO cells added or moved | at most 400 | 312 added, 0 moved, 0 resized (`make check-leaky-size`) | r27 |
+| ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, own checks 10 of 10 | r27 |
 
-What stays open or thin: the memory clock lead of the detector's two memories and ionogram bank I1, which fails `make check-clocks` and, through the delay cells that the detector memories' data inputs then need, leaves the functional setup margin at +0.091 ns against the release-1.1 target of +0.40 ns; the global route's overflow of one track on each of two gcell edges at macro corners; the `clk_sample` skew targets, now missed by the south tap too; the power cap of release 1.2 (139.13 mW for 139 mW) and the hold delay cells; the spare grid, which the RTL changes' area pushed from 120 to 167 um, so a logic spare lies up to 169 um from a row point where run r23 had 130 um; the survivor of the mutant check in the transform's pair-free test, which no run at one ratio reaches (bench notes, Table 7); the integration notes' clock insertion table, still of run r21's views; the metal-only revision, not laid on this base. Each stands in `signoff/pending` or the run record with its figures.
+What stays open or thin: the global route's overflow of one track on one gcell edge at a macro corner; the `clk_sample` skew targets, missed by the center and south taps; the power cap of release 1.2 (139.15 mW for 139 mW) and the hold delay cells; the spare grid, which the RTL changes' area pushed from 120 to 167 um, so a logic spare lies up to 169 um from a row point where run r23 had 130 um; the survivor of sign-off's mutant check in the transform's pair-free test, which bench run `ratio_mixed` kills but which is not one of sign-off's twelve runs (bench notes, Table 7); the metal-only revision, not laid on this base. Each stands in `signoff/pending` or the run record with its figures.
 
 The figures come from the commit that adds them. `runs/README.rst` lists every run, and each run's record gives its reports.
 
@@ -58,7 +58,7 @@ Tools needed: the `signoff` sign-off command, the synthesis, layout, simulation 
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (about 50 minutes on a fresh clone beside a sign-off run, `runs/r26_mends.rst`) |
+| `bash .ci/run` | the test command: `make ci` (about 45 minutes on a fresh clone beside a sign-off run, `runs/r27_memory_lead.rst`) |
 | `make ci` | sign-off's lock, design, bench, mutant and coverage checks, the 19 bench runs, the flow through detailed routing and the ECO, the early sign-off on the placed DEF, the placement, routing and floorplan checks, equivalence (spares included), scan shift, the four-state check and the spare check, and the leaky revision through its ECO with its size and frozen checks, each check with its failing case |
 | `make flow` | synthesis, floorplan, scan swap, power grid, placement, clock trees, their evening on the first global route with timing repair, routing and the ECO, each stage redone only when its inputs change |
 | `make gds` | the GDS of the routed layout, streamed by KLayout |
