@@ -7,7 +7,8 @@ BENCH_CHECKS ?= build/bench_checks
 BENCH_JOBS   ?= 12
 RANDOM_SEEDS ?= 7 12345
 
-.PHONY: bench bench-probes bench-probes-fails bench-random-start bench-random-start-fails leaky-bench-fails
+.PHONY: bench bench-probes bench-probes-fails bench-random-start bench-random-start-fails bench-pair-free-fails \
+        leaky-bench-fails
 
 # $(call bad_rtl,FOLDER,FILE,SED): the RTL with one file edited by a sed script
 define bad_rtl
@@ -53,6 +54,17 @@ bench-random-start-fails:
 	    echo "a random start passed FRAMES_DONE without its reset"; exit 1; \
 	else \
 	    grep -m1 "MISMATCH.*0x118" $(BENCH_CHECKS)/random_fails/run.chirp_dwell.log; \
+	fi
+
+# A transform engine that grants a frame only while pair 1 is free must fail
+# ratio_mixed on a dropped frame.
+bench-pair-free-fails:
+	$(call bad_rtl,$(BENCH_CHECKS)/pair_free_bad,css_xform.sv,tests/cases/pair_free_stuck.sed)
+	@if RTL_LIST=$(BENCH_CHECKS)/pair_free_bad/files.f BENCH_OUT=$(BENCH_CHECKS)/pair_free_fails \
+	    tests/bench/run.sh ratio_mixed > $(BENCH_CHECKS)/pair_free_fails.log 2>&1; then \
+	    echo "ratio_mixed passed a transform engine that grants only while pair 1 is free"; exit 1; \
+	else \
+	    grep -m1 "ERROR.*FRAME_DROP_COUNT reads" $(BENCH_CHECKS)/pair_free_fails/run.ratio_mixed.log; \
 	fi
 
 # The bench of the leaky revision must fail on the base RTL, in the read-back

@@ -2487,6 +2487,113 @@ module kilmar_css_tb;
   endtask
 
   // ==========================================================================
+  // Run: search and track at two ratios
+  // ==========================================================================
+
+  // A row shows about 1,012 samples after its frame's end, and 525 more
+  // when the frame computes behind another.
+  localparam int MIXED_RATIO     = 81;
+  localparam int MIXED_ROW_LIMIT = 2000;
+
+  // Sample at which track frame n of context k ends at MIXED_RATIO. The
+  // context takes track mode at the end of its decision frame (frame 9) and
+  // waits there for its stagger slot at the track ratio, so frame 0 is the
+  // first frame after that wait.
+  function automatic longint track_end(input int k, input int n);
+    longint period;
+    longint start;
+    period = longint'(256 * MIXED_RATIO);
+    start  = longint'(MIXED_RATIO * ((256 - stagger_points(k)) % 256));
+    while (start < frame_end(k, 9))
+      start += period;
+    return start + period * (n + 1);
+  endfunction
+
+  // Frames that end by sample last_sample: those of the search contexts at 64,
+  // frames 0 to 9 of the tone context and its track frames after them
+  function automatic int frames_ended(input int tone, input longint last_sample);
+    int count;
+    count = 0;
+    for (int k = 0; k < contexts; k++)
+      for (int i = 0; frame_end(k, i) <= last_sample && (k != tone || i <= 9); i++)
+        count++;
+    for (int n = 0; track_end(tone, n) <= last_sample; n++)
+      count++;
+    return count;
+  endfunction
+
+  // The last context detects the tone at its first hypothesis and tracks it
+  // at MIXED_RATIO while the others search at 64. With 12 contexts its first
+  // track frame ends 315 samples after frame 10 of context 5 and 389 before
+  // that of context 4. The frame of context 4 then ends while the pair that
+  // took the track frame is still busy and the pair of context 5 is free
+  // again, so it must be granted at once, or it is dropped one output
+  // period later. The count is read in the gap after frame 10 of context 0,
+  // when every earlier frame has long been unloaded.
+  task automatic run_ratio_mixed();
+    logic [31:0] header;
+    logic [31:0] frames;
+    logic [31:0] drops;
+    longint      base;
+    longint      first_end;
+    longint      check_at;
+    int          tone;
+    int          peak_bin;
+    int          expected;
+
+    check_at = frame_end(0, 10) + FRAME_SAMPLES / 4;
+    arm_watchdog(real'(SAMPLE_SPACING * (check_at + START_GAP)) * sample_period_ns + 1.0e6);
+    bring_up();
+    tone = contexts - 1;
+    configure_tracking(8);
+    reg_write(REG_RATIO_TRACK, MIXED_RATIO);
+    add_tone(tone);
+    reg_write(REG_CTRL, 32'd1);
+    wait_sample(START_GAP);
+    start_samples(SMP_TONE);
+    base = smp_sent;
+
+    // Row of the first track frame, not before its end at the track slot
+    first_end = track_end(tone, 0);
+    wait_samples_sent(base + first_end);
+    reg_read(REG_ROW_HEADER, header);
+    if (header[31])
+      fail($sformatf("row (%s) shown before the first track frame ends at sample %0d", header_text(header),
+                     first_end));
+    while (!header[31] && smp_sent < base + first_end + MIXED_ROW_LIMIT) begin
+      wait_sample(64);
+      reg_read(REG_ROW_HEADER, header);
+    end
+    $display("ratio_mixed: first track frame of context %0d ends at sample %0d, its row (%s) shown by sample %0d",
+             tone, first_end, header_text(header), smp_sent - base);
+    if (!header[31])
+      fail($sformatf("no row within %0d samples of the first track frame end at sample %0d", MIXED_ROW_LIMIT,
+                     first_end));
+    read_row(header, peak_bin);
+    if (header[31] && (header !== ((32'd1 << 31) | (32'd1 << 8) | (32'(tone) << 3)) || peak_bin != 0))
+      fail($sformatf("first track row has header 0x%08x and peak bin %0d, expected one frame of context %0d on link 0, peak in bin 0",
+                     header, peak_bin, tone));
+
+    // Every frame ended so far transformed, none dropped
+    wait_samples_sent(base + check_at);
+    reg_read(REG_FRAME_DROP_COUNT, drops);
+    read_frames(frames);
+    expected = frames_ended(tone, check_at);
+    $display("ratio_mixed: FRAMES_DONE %0d and FRAME_DROP_COUNT %0d at sample %0d, expected %0d and 0",
+             frames, drops, check_at, expected);
+    if (drops != 0)
+      fail($sformatf("FRAME_DROP_COUNT reads %0d at sample %0d, with search frames at 64 and track frames at %0d",
+                     drops, check_at, MIXED_RATIO));
+    if (int'(frames) != expected)
+      fail($sformatf("FRAMES_DONE reads %0d at sample %0d, expected %0d", frames, check_at, expected));
+    expect_reg(ctx_reg(tone, CTX_STATE), (32'(tone) << 16) | 32'h6, '1, "tone context in track on link 0");
+    expect_reg(REG_ROW_HEADER, 32'd0, '1, "ROW_HEADER after the first track row");
+    expect_reg(REG_IRQ_STATUS, 32'd1 << IRQ_DETECT, 32'h7F, "events of one detection");
+    expect_reg(REG_ROW_SKIP_COUNT, 32'd0, '1, "ROW_SKIP_COUNT with one link");
+    stop_samples();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2516,6 +2623,7 @@ module kilmar_css_tb;
       "reset_kept_rows":    run_reset_kept_rows();
       "reset_fabric_stop":  run_reset_fabric_stop();
       "reset_fabric_drain": run_reset_fabric_drain();
+      "ratio_mixed":        run_ratio_mixed();
       default:              fail($sformatf("unknown run %s", test_name));
     endcase
     wait_fabric(4);
