@@ -112,7 +112,14 @@ With the detector's memories clocked ahead of their word registers, the delay ce
 
 Synthesis, placement and the spare cells give the figures of run r26 (103,277 cells, 57.56% by ``make check-floorplan``, 156 clusters and 2,685 spare cells). The routed base is ``runs/r27_route.png`` (``make picture``, run r27).
 
-``bash .ci/run`` on a fresh clone of the commit with the layout's views ran to its end without a failure in about 44 minutes, beside the base's sign-off run.
+The release runs of ``make signoff-release`` were then made one after the other on the same build, each as ``signoff run ... --release`` into its own folder under ``build/release``, beside continuous integration on a fresh clone:
+
+.. code-block:: text
+
+   SIGNOFF PASS kilmar_css: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS kilmar_css_eco: 32 passed; not applicable: levels, faults
+
+``bash .ci/run`` on a fresh clone of the commit with the layout's views ran to its end without a failure in about 44 minutes, beside the base's sign-off run. A later clone, with bench run ``ratio_mixed`` and its row in the bench notes, stopped in ``make leaky-eco``, because the leaky revision's bench patch took the row above it as context. The patch's hunk was moved to the new row, ``make leaky-gds`` then redid nothing, and a fresh clone of that commit ran ``bash .ci/run`` to its end without a failure in about 45 minutes.
 
 4 Not met or not run
 ====================
@@ -120,5 +127,4 @@ Synthesis, placement and the spare cells give the figures of run r26 (103,277 ce
 - The global route leaves one track over the adjusted capacity on one gcell edge at the south-west corner of the detector's memory ``u_detector.g_pair[1]`` (360 to 367 um, 2,981 to 2,988 um). The router reports free tracks there, and detailed routing ends without a violation (``signoff/pending``).
 - ``clk_sample`` skew 0.480 ns (center tap) and 0.409 ns in the south tap, power 139.15 mW against 139 mW and 2,231 hold delay cells stay over their targets (``signoff/pending``).
 - The reset recovery of 4 registers still misses at the placement stage (-0.550 ns with ideal clocks) and is met after the trees (``signoff/pending``).
-- ``make signoff-release`` was not run.
 - The first start of ``make signoff`` was stopped after its first group, since the committed views were still those of run r26 and its ``rebuilt`` check failed. The views were written again by ``make views-update`` and ``make views-eco-update`` and committed, and the run was started again.

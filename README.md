@@ -16,7 +16,7 @@ base: SIGNOFF PASS (kilmar_css: 4 n/a, 30 pass); own checks 17 of 17 passed
 leaky: SIGNOFF PASS (kilmar_css_eco: 3 n/a, 31 pass); own checks 10 of 10 passed
 ```
 
-The base is signed off by the command (SIGNOFF PASS, 30 checks): setup +0.412 ns, hold +0.087 ns, 139.15 mW at the workload, static IR drop 0.40%, no DRC violation, LVS matched, and all 17 of its own checks pass. The leaky revision, laid on it by its ECO script with 312 cells added and none moved, is signed off too (SIGNOFF PASS, 31 checks): setup +0.412 ns, hold +0.057 ns, 139.18 mW at the workload, no DRC violation, LVS matched, and all 10 of its own checks pass. Neither configuration has been through `make signoff-release`, and the metal-only revision is not built here.
+The base is signed off by the command (SIGNOFF PASS, 30 checks): setup +0.412 ns, hold +0.087 ns, 139.15 mW at the workload, static IR drop 0.40%, no DRC violation, LVS matched, and all 17 of its own checks pass. The leaky revision, laid on it by its ECO script with 312 cells added and none moved, is signed off too (SIGNOFF PASS, 31 checks): setup +0.412 ns, hold +0.057 ns, 139.18 mW at the workload, no DRC violation, LVS matched, and all 10 of its own checks pass. The release runs that `make signoff-release` makes, `signoff run --release` on each configuration, were run one after the other on the same build and both passed (base SIGNOFF PASS, 31 checks; leaky revision SIGNOFF PASS, 32 checks). The metal-only revision is not built here.
 
 Release 1.1 is commit 7f1c282 (runs r21 and r22, `runs/r21_release11.rst`, `runs/r22_release11_signoff.rst`), the last release that passed `signoff run --release` on both revisions. Release 1.2 was not released: its metal-only revision was laid on the base of commit 84226d8 (runs r23 to r25, `runs/r23_release12.rst`) and is not laid on the present base.
 
