@@ -262,7 +262,7 @@ The ionogram keeps eight link rows of 256 bins of 32 bits in two 512 x 64 memori
 
 The read-modify-write path is read data flip-flop, old-value flip-flop, adder, write-data flip-flop, so the adder stage is a bare flip-flop to flip-flop path. In the base revision control bit ``CTRL.LEAKY`` reads 0 and writes to it are ignored. The ECO revision adds the leaky accumulation of section 11 to this path.
 
-When a frame brings a row to ``ROW_FRAMES`` frames or more (1 to 255, also after ``ROW_FRAMES`` was written below the row's count), or when the lock unit closes the row, the row is complete. A complete row is drained when the row FIFO has a free bank: a header word, then the 256 bins in order, each word with a start-of-row bit that is set only on the header. The header holds the link, the context and the number of frames. The row's frame count then returns to 0, and a closed row frees its link. While a complete row waits for a free bank, frames of its link are skipped and counted in ``ROW_SKIP_COUNT`` (the ``ROW_SKIP`` event). When a bank is freed and several complete rows wait, the closed rows drain ahead of the rows of running links, and among each the row of the lowest link drains first. A row closed with no frames frees its link without a drain.
+When a frame brings a row to ``ROW_FRAMES`` frames or more (1 to 255, also after ``ROW_FRAMES`` was written below the row's count), or when the lock unit closes the row, the row is complete. A complete row is drained when the row FIFO has a free bank: a header word, then the 256 bins in order, each word with a start-of-row bit that is set only on the header. The header holds the link, the context and the number of frames. The drain is in flight until the row FIFO reports the row complete, which it does through the credit crossing once the last bin is in its bank. The row's frame count then returns to 0, and a closed row frees its link. While a complete row waits for a free bank, frames of its link are skipped and counted in ``ROW_SKIP_COUNT`` (the ``ROW_SKIP`` event). When a bank is freed and several complete rows wait, the closed rows drain ahead of the rows of running links. Within each group the rows are taken in turn, starting from the link after the last link whose row was taken, so every link's row drains within eight releases. A row closed with no frames frees its link without a drain.
 
 The ionogram knows the free banks from credits. It holds none while the crossing is in reset. When the crossing leaves reset the row FIFO returns one credit for each bank that holds no complete row, so rows kept through a sample reset keep their banks, and after that one credit for each bank that the host releases. Each drain takes one credit, and so does a drain that starts again after a reset of the crossing.
 
@@ -593,6 +593,7 @@ A command to an idle context starts it as a reload at the next sample, with its 
    ``close_valid, close_link``, ``freed_*``             both   row close and link release
    ``xrst``                                             in     the crossing's sample half is in reset: credits to 0, a drain restarts
    ``credit``                                           in     pulse: a row FIFO bank is free (section 3.10)
+   ``stored``                                           in     pulse: the row FIFO holds the drained row complete
    ``wf_valid, wf_data[32:0], wf_ready``                out    row words to the word FIFO, ``wf_data[32]`` is start of row
    ``ev_skip``                                          out    pulse: a frame was skipped
    ===================================================  =====  =============================================================
@@ -602,7 +603,7 @@ The header word holds the link in bits 2:0, the context in bits 7:3 and the fram
 10 RTL freeze
 =============
 
-The RTL was frozen at commit 5428cda (the lock unit's fix of ``CTX_CORR``), with ``LANES = 3``. Any later change to ``rtl/`` must name the report, review finding or failing test that calls for it. The adder-stage reserve of section 8.4 is met by a constraint. The RTL has since changed for seven faults, each named by the bench run that failed on the frozen RTL and passes on the changed one (runs outside sign-off, ``tests/bench/run.sh``):
+The RTL was frozen at commit 5428cda (the lock unit's fix of ``CTX_CORR``), with ``LANES = 3``. Any later change to ``rtl/`` must name the report, review finding or failing test that calls for it. The adder-stage reserve of section 8.4 is met by a constraint. The RTL has since changed for nine faults, each named by the bench run that failed on the frozen RTL and passes on the changed one (runs outside sign-off, ``tests/bench/run.sh``):
 
 - ``css_lane_control`` and ``css_lane``: a context whose ratio changes waits for its stagger slot, timed by one reference for each ratio (section 3.5). Run ``ratio_respace``.
 - ``css_lane_control``: stagger slots for up to seven lanes, ``floor(256 * k / max(C, 24))`` (section 3.5). Run ``lanes7_workload``.
@@ -611,6 +612,8 @@ The RTL was frozen at commit 5428cda (the lock unit's fix of ``CTX_CORR``), with
 - ``css_ionogram`` and ``css_row_fifo``: after a reset of the crossing the credits count only the banks that hold no complete row (section 3.10). Run ``reset_kept_rows``.
 - ``css_sample_regs``: the sample copy of ``RUN`` stays 0 from a reset of the crossing until the reload's ``CTRL`` write (section 2.1). Run ``reset_fabric_stop``.
 - ``css_ionogram``: a drain cut by a reset of the crossing keeps its row and starts again from the header (section 2.1). Run ``reset_fabric_drain``.
+- ``css_ionogram``, ``css_row_fifo`` and ``kilmar_css``: a drain stays in flight until the row FIFO reports the row complete, so a reset of the crossing while the last words cross starts it again (section 3.10). Run ``reset_fabric_row_tail``.
+- ``css_ionogram``: complete rows of running links drain in turn, not lowest link first (section 3.10). Run ``row_drain_turns``.
 
 11 Leaky accumulation (ECO revision)
 ====================================

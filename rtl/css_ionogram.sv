@@ -33,6 +33,7 @@ module css_ionogram #(
   // Row words
   input  logic                xrst,
   input  logic                credit,
+  input  logic                stored,
   output logic                wf_valid,
   output logic [32:0]         wf_data,
   input  logic                wf_ready,
@@ -349,6 +350,7 @@ module css_ionogram #(
 
   logic       pick_any;
   logic [7:0] pick_rows;
+  logic [2:0] last_link_q;
   logic [1:0] credits_q;
   logic [1:0] drain_read_pipe_q;
   logic       drain_restart_q;
@@ -357,18 +359,29 @@ module css_ionogram #(
   logic [2:0] header_link;
   logic       wf_last_q;
   logic       word_taken;
+  logic       drain_sent_q;
 
   // Closed rows drain first, so running links that complete a row at every
   // release cannot keep a closed link busy
   assign pick_rows = (|closing_q) ? closing_q : complete_q;
   assign pick_any  = |pick_rows;
 
+  // Round robin from the link after the last one picked, so a link that
+  // completes a row before every release cannot hold the others back
   always_comb begin
     pick_link = '0;
-    for (int l = 7; l >= 0; l--) begin
-      if (pick_rows[l]) begin
-        pick_link = 3'(l);
+    for (int step = 8; step >= 1; step--) begin
+      if (pick_rows[3'(last_link_q + 3'(step))]) begin
+        pick_link = 3'(last_link_q + 3'(step));
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_link_q <= 3'd7;
+    end else if (drain_begin || release_empty) begin
+      last_link_q <= pick_link;
     end
   end
 
@@ -383,8 +396,10 @@ module css_ionogram #(
   assign header_send  = drain_begin | drain_resume;
   assign header_link  = drain_restart_q ? drain_link_q : pick_link;
 
+  // The drain stays in flight after its last word until the row FIFO
+  // reports the row complete, so a crossing reset in between restarts it
   assign word_taken = wf_valid & wf_ready;
-  assign row_done   = drain_active_q & word_taken & wf_last_q;
+  assign row_done   = drain_active_q & drain_sent_q & stored & ~xrst;
 
   // One read in flight at a time, issued once the previous word is taken
   assign drain_want = drain_active_q & ~drain_restart_q & ~xrst & ~drain_bin_q[8] & ~wf_valid
@@ -412,11 +427,13 @@ module css_ionogram #(
       drain_read_pipe_q <= '0;
       wf_valid          <= 1'b0;
       wf_last_q         <= 1'b0;
+      drain_sent_q      <= 1'b0;
     end else if (xrst) begin
       drain_restart_q   <= drain_active_q;
       drain_read_q      <= 1'b0;
       drain_read_pipe_q <= '0;
       wf_valid          <= 1'b0;
+      drain_sent_q      <= 1'b0;
     end else begin
       drain_read_q      <= |drain_now;
       drain_read_pipe_q <= {drain_read_pipe_q[0], drain_read_q};
@@ -427,6 +444,7 @@ module css_ionogram #(
         drain_bin_q     <= '0;
         wf_valid        <= 1'b1;
         wf_last_q       <= 1'b0;
+        drain_sent_q    <= 1'b0;
       end else if (drain_read_pipe_q[1]) begin
         wf_valid    <= 1'b1;
         wf_last_q   <= (drain_bin_q == 9'd255);
@@ -434,8 +452,12 @@ module css_ionogram #(
       end else if (word_taken) begin
         wf_valid <= 1'b0;
         if (wf_last_q) begin
-          drain_active_q <= 1'b0;
+          drain_sent_q <= 1'b1;
         end
+      end
+      if (row_done) begin
+        drain_active_q <= 1'b0;
+        drain_sent_q   <= 1'b0;
       end
     end
   end

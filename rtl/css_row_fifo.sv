@@ -19,7 +19,8 @@ module css_row_fifo (
   output logic [31:0] data_word,
   input  logic        data_take,
   input  logic        row_pop,
-  output logic        released
+  output logic        released,
+  output logic        stored
 );
 
   // Write side
@@ -101,12 +102,16 @@ module css_row_fifo (
   assign row_header = header[read_bank];
   assign pop_now    = row_pop && row_valid;
 
+  // The ionogram counts its drain as in flight until this report, so a
+  // crossing reset before the row is complete here has the row sent again
+  assign stored = write_now && !crossing_reset && fill_address == 8'd255;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       complete  <= '0;
       read_bank <= 1'b0;
     end else begin
-      if (write_now && !crossing_reset && fill_address == 8'd255) begin
+      if (stored) begin
         complete[write_bank] <= 1'b1;
       end
       if (pop_now) begin

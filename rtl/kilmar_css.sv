@@ -151,6 +151,7 @@ module kilmar_css #(
   logic                  wf_ready;
   logic                  ev_skip;
   logic                  credit;
+  logic                  row_stored;
 
   // Sample copy of the configuration
   logic                  run;
@@ -190,6 +191,7 @@ module kilmar_css #(
   logic                  data_take;
   logic                  row_pop;
   logic                  released;
+  logic                  stored;
 
   assign scan_out = '0;
 
@@ -489,6 +491,7 @@ module kilmar_css #(
     .freed_link  (freed_link),
     .xrst        (sample_crossing_reset),
     .credit      (credit),
+    .stored      (row_stored),
     .wf_valid    (wf_valid),
     .wf_data     (wf_data),
     .wf_ready    (wf_ready),
@@ -597,17 +600,17 @@ module kilmar_css #(
   );
 
   css_cdc_event #(
-    .WIDTH   (1),
+    .WIDTH   (2),
     .SPACING (1)
   ) u_credit_cdc (
     .source_clk        (clk_fabric),
     .source_rst_n      (fabric_rst_n),
     .source_reset      (fabric_crossing_reset),
-    .source_pulse      (released),
+    .source_pulse      ({stored, released}),
     .destination_clk   (clk_sample),
     .destination_rst_n (sample_rst_n),
     .destination_reset (sample_crossing_reset),
-    .destination_pulse (credit)
+    .destination_pulse ({row_stored, credit})
   );
 
   // ===========================================================================
@@ -628,7 +631,8 @@ module kilmar_css #(
     .data_word      (data_word),
     .data_take      (data_take),
     .row_pop        (row_pop),
-    .released       (released)
+    .released       (released),
+    .stored         (stored)
   );
 
   css_host #(

@@ -27,6 +27,8 @@ module tb_ionogram;
   logic [2:0]        freed_link;
   logic              xrst = 1'b0;
   logic              credit = 1'b0;
+  logic              stored = 1'b0;
+  int                stored_delay = 0;
   logic              wf_valid;
   logic [32:0]       wf_data;
   logic              wf_ready;
@@ -55,6 +57,7 @@ module tb_ionogram;
     .freed_link  (freed_link),
     .xrst        (xrst),
     .credit      (credit),
+    .stored      (stored),
     .wf_valid    (wf_valid),
     .wf_data     (wf_data),
     .wf_ready    (wf_ready),
@@ -103,9 +106,15 @@ module tb_ionogram;
         if (current.size() == 257) begin
           rows.push_back(current);
           current = {};
+          stored_delay = 4;
         end
       end
     end
+
+    // The row FIFO reports a complete row a few clocks after its last word
+    stored <= (stored_delay == 1);
+    if (stored_delay != 0) stored_delay <= stored_delay - 1;
+    if (xrst) stored_delay <= 0;
 
     if (ev_skip) skips++;
     if (freed_valid) freed.push_back(freed_link);
