@@ -2146,6 +2146,9 @@ module kilmar_css_tb;
     noise_shift = 4;
   endtask
 
+  // Largest bin of the row that read_row read last
+  logic [31:0] row_peak = '0;
+
   // Reads the oldest row whole and releases it; the header reads 0 with no row
   task automatic read_row(output logic [31:0] header, output int peak_bin);
     logic [31:0] data;
@@ -2162,6 +2165,7 @@ module kilmar_css_tb;
         peak_bin = bin;
       end
     end
+    row_peak = largest;
     expect_reg(REG_ROW_DATA, 32'd0, '1, "ROW_DATA after 256 reads");
     reg_write(REG_ROW_POP, 32'd1);
   endtask
@@ -2594,6 +2598,150 @@ module kilmar_css_tb;
   endtask
 
   // ==========================================================================
+  // Run: row drain cut by a fabric reset
+  // ==========================================================================
+
+  localparam int TAIL_CONTEXT      = 3;
+  localparam int TAIL_OFFSETS [4]  = '{8, 5, 6, 7};
+  localparam int TAIL_WINDOW       = 25000;
+  localparam int TAIL_POLL         = 100;
+
+  real irq_rose_ns = -1.0;
+
+  always @(posedge irq)
+    irq_rose_ns = $realtime;
+
+  // Time of the next rise of irq, or -1 when it stays low for limit cycles.
+  // The rise is dated by its own process, so the wait may look in steps.
+  task automatic wait_irq_rise(input longint limit, output real rose_ns);
+    real    last_ns;
+    longint last_cycle;
+    last_ns    = irq_rose_ns;
+    last_cycle = sample_cycles + limit;
+    while (irq_rose_ns == last_ns && sample_cycles < last_cycle)
+      wait_sample(TAIL_POLL);
+    rose_ns = (irq_rose_ns == last_ns) ? -1.0 : irq_rose_ns;
+  endtask
+
+  // Every context starts on one sample, as after the first RUN
+  task automatic start_row_tail();
+    stop_samples();
+    configure_tracking(8);
+    add_tone(TAIL_CONTEXT);
+    reg_write(REG_IRQ_ENABLE, 32'd1 << IRQ_ROW);
+    reg_write(REG_CTRL, 32'd1);
+  endtask
+
+  // Each trial dates the first two track rows of the tone context by the
+  // rise of irq. The two clocks come back to one phase every frame period,
+  // so the third row's irq is due exactly one period after the second, and
+  // rst_fabric_n falls the trial's offset of clk_sample cycles before it,
+  // while the row is still crossing. The reset stops the scanner, which the
+  // host starts again for the next trial.
+  task automatic run_reset_fabric_row_tail();
+    logic [31:0] header;
+    logic [31:0] expected;
+    logic [31:0] second_peak;
+    real         period_ns;
+    real         first_ns;
+    real         second_ns;
+    real         reset_ns;
+    real         asserted_ns;
+    real         released_ns;
+    longint      window_end;
+    int          offset;
+    int          peak_bin;
+    int          rows;
+    bit          now;
+
+    bring_up();
+    period_ns = real'(FRAME_CYCLES) * sample_period_ns;
+    expected  = (32'd1 << 31) | (32'd1 << 8) | (32'(TAIL_CONTEXT) << 3);
+    start_row_tail();
+    wait_sample(START_GAP);
+    start_samples(SMP_TONE);
+
+    foreach (TAIL_OFFSETS[trial]) begin
+      offset = TAIL_OFFSETS[trial];
+      arm_watchdog(real'(14 * FRAME_CYCLES) * sample_period_ns + 1.0e6);
+
+      // Two rows without reset
+      wait_irq_rise(12 * FRAME_CYCLES, first_ns);
+      if (first_ns < 0.0) begin
+        fail($sformatf("offset %0d: no row within 12 frame periods of RUN", offset));
+        return;
+      end
+      read_row(header, peak_bin);
+      if (header !== expected || peak_bin != 0)
+        fail($sformatf("offset %0d: first row has header 0x%08x and peak bin %0d, expected 0x%08x and bin 0",
+                       offset, header, peak_bin, expected));
+      wait_irq_rise(FRAME_CYCLES + 20000, second_ns);
+      if (second_ns < 0.0) begin
+        fail($sformatf("offset %0d: no second row within a frame period of the first", offset));
+        return;
+      end
+      read_row(header, peak_bin);
+      second_peak = row_peak;
+      if (header !== expected || peak_bin != 0)
+        fail($sformatf("offset %0d: second row has header 0x%08x and peak bin %0d, expected 0x%08x and bin 0",
+                       offset, header, peak_bin, expected));
+      if (second_ns - first_ns < period_ns - 0.5 || second_ns - first_ns > period_ns + 0.5) begin
+        fail($sformatf("offset %0d: irq of two rows %.3f ns apart, expected one frame period of %.3f ns",
+                       offset, second_ns - first_ns, period_ns));
+        return;
+      end
+
+      // Fabric reset in the tail of the third row. The last header read ends
+      // before the reset, and irq is looked at as the reset falls.
+      reset_ns = second_ns + period_ns - real'(offset) * sample_period_ns;
+      #(reset_ns - 30.0 - $realtime);
+      reg_read(REG_ROW_HEADER, header);
+      #(reset_ns - $realtime);
+      if (irq !== 1'b0 || header !== 32'd0) begin
+        fail($sformatf("offset %0d: irq %0b and ROW_HEADER 0x%08x as the reset falls, the row was already complete",
+                       offset, irq, header));
+        return;
+      end
+      rst_fabric_n = 1'b0;
+      asserted_ns  = $realtime;
+      hold_reset(asserted_ns, real'(RESET_LENGTH_NS) - reset_min_ns());
+      rst_fabric_n = 1'b1;
+      released_ns  = $realtime;
+      wait_cycle_after_reset(3, now);
+      wait_sample_ready(released_ns, 1'b1, "fabric reset");
+      start_row_tail();
+
+      // The row again, whole and once
+      window_end = sample_cycles + TAIL_WINDOW;
+      rows       = 0;
+      while (sample_cycles < window_end) begin
+        read_row(header, peak_bin);
+        if (!header[31]) begin
+          wait_sample(TAIL_POLL);
+          continue;
+        end
+        rows++;
+        $display("reset_fabric_row_tail: offset %0d, row %0d after the fabric reset (%s) peaks in bin %0d at 0x%08x, the row before at 0x%08x",
+                 offset, rows, header_text(header), peak_bin, row_peak, second_peak);
+        if (header !== expected || peak_bin != 0 || row_peak < second_peak / 2 || row_peak > second_peak * 2)
+          fail($sformatf("offset %0d: row after the fabric reset has header 0x%08x, peak bin %0d and peak 0x%08x, expected 0x%08x, bin 0 and about 0x%08x",
+                         offset, header, peak_bin, row_peak, expected, second_peak));
+      end
+      $display("reset_fabric_row_tail: offset %0d, reset %.3f ns before the irq due at %.3f ns, %0d rows in %0d clk_sample cycles after RUN",
+               offset, real'(offset) * sample_period_ns, reset_ns + real'(offset) * sample_period_ns, rows,
+               TAIL_WINDOW);
+      if (rows == 0)
+        fail($sformatf("row in flight %0d clk_sample cycles before its irq never reaches ROW_HEADER after the fabric reset",
+                       offset));
+      else if (rows > 1)
+        fail($sformatf("row in flight %0d clk_sample cycles before its irq read %0d times after the fabric reset",
+                       offset, rows));
+      start_samples(SMP_TONE);
+    end
+    stop_samples();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2604,27 +2752,28 @@ module kilmar_css_tb;
     void'($value$plusargs("period_ns=%f", sample_period_ns));
     #1;
     case (test_name)
-      "workload":           run_workload();
+      "workload":              run_workload();
       "detect_track",
       "chirp_dwell",
       "links_loss",
-      "ratio_change":       run_case(test_name);
-      "ratio_clamp":        run_ratio_clamp();
-      "registers":          run_registers();
-      "overrun":            run_overrun();
-      "reset_sample":       run_reset_sample();
-      "reset_fabric":       run_reset_fabric();
-      "reset_both":         run_reset_both();
-      "reset_sweep":        run_reset_sweep();
-      "ratio_respace":      run_ratio_respace();
-      "dwell_lost_frame":   run_dwell_lost_frame();
-      "lanes7_workload":    run_lanes7_workload();
-      "closed_row_drain":   run_closed_row_drain();
-      "reset_kept_rows":    run_reset_kept_rows();
-      "reset_fabric_stop":  run_reset_fabric_stop();
-      "reset_fabric_drain": run_reset_fabric_drain();
-      "ratio_mixed":        run_ratio_mixed();
-      default:              fail($sformatf("unknown run %s", test_name));
+      "ratio_change":          run_case(test_name);
+      "ratio_clamp":           run_ratio_clamp();
+      "registers":             run_registers();
+      "overrun":               run_overrun();
+      "reset_sample":          run_reset_sample();
+      "reset_fabric":          run_reset_fabric();
+      "reset_both":            run_reset_both();
+      "reset_sweep":           run_reset_sweep();
+      "ratio_respace":         run_ratio_respace();
+      "dwell_lost_frame":      run_dwell_lost_frame();
+      "lanes7_workload":       run_lanes7_workload();
+      "closed_row_drain":      run_closed_row_drain();
+      "reset_kept_rows":       run_reset_kept_rows();
+      "reset_fabric_stop":     run_reset_fabric_stop();
+      "reset_fabric_drain":    run_reset_fabric_drain();
+      "ratio_mixed":           run_ratio_mixed();
+      "reset_fabric_row_tail": run_reset_fabric_row_tail();
+      default:                 fail($sformatf("unknown run %s", test_name));
     endcase
     wait_fabric(4);
     finish_run();
