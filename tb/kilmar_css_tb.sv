@@ -2598,13 +2598,18 @@ module kilmar_css_tb;
   endtask
 
   // ==========================================================================
-  // Run: row drain cut by a fabric reset
+  // Runs: row drains after a fabric reset and among waiting links
   // ==========================================================================
 
   localparam int TAIL_CONTEXT      = 3;
   localparam int TAIL_OFFSETS [4]  = '{8, 5, 6, 7};
   localparam int TAIL_WINDOW       = 25000;
   localparam int TAIL_POLL         = 100;
+  localparam int TURN_START        = 14;
+  localparam int TURN_PERIODS      = 16;
+  localparam int TURN_PHASES [2]   = '{3000, 7000};
+  localparam int TURN_LEAST        = 2;
+  localparam int TURN_MOST         = 6;
 
   real irq_rose_ns = -1.0;
 
@@ -2741,6 +2746,94 @@ module kilmar_css_tb;
     stop_samples();
   endtask
 
+  // Contexts 4 to 11 track tones on links 0 to 7, and every link completes a
+  // row each frame period. The host releases two rows a frame period, in
+  // the part of the period after the last row shows and before the next
+  // frame ends, so most links wait with a complete row at every release.
+  task automatic run_row_drain_turns();
+    logic [31:0] state;
+    logic [31:0] header;
+    logic [31:0] skipped_before;
+    logic [31:0] skipped_after;
+    logic [31:0] first_peak;
+    int          link_context [8];
+    int          link_rows [8];
+    longint      base;
+    longint      period_start;
+    int          peak_bin;
+    int          link;
+    int          rows;
+    bit          spread;
+    string       counts;
+
+    arm_watchdog(real'(4 * FRAME_SAMPLES * (TURN_START + TURN_PERIODS + 1)) * sample_period_ns + 1.0e6);
+    bring_up();
+    configure_tracking(8);
+    for (int k = 4; k < 12; k++)
+      add_tone(k);
+    reg_write(REG_CTRL, 32'd1);
+    wait_sample(START_GAP);
+    start_samples(SMP_TONE);
+    base = smp_sent;
+
+    // Eight links tracking
+    wait_samples_sent(base + longint'(TURN_START - 1) * FRAME_SAMPLES + TURN_PHASES[0]);
+    link_context = '{default: -1};
+    for (int k = 0; k < contexts; k++) begin
+      reg_read(ctx_reg(k, CTX_STATE), state);
+      if (state[1:0] == 2'd2 && state[2])
+        link_context[state[5:3]] = k;
+    end
+    foreach (link_context[l])
+      if (link_context[l] < 0) begin
+        fail($sformatf("link %0d has no tracking context %0d frame periods after RUN", l, TURN_START - 1));
+        return;
+      end
+    reg_read(REG_ROW_SKIP_COUNT, skipped_before);
+
+    // Two rows a frame period
+    link_rows  = '{default: 0};
+    rows       = 0;
+    first_peak = '0;
+    for (int period = 0; period < TURN_PERIODS; period++) begin
+      period_start = base + longint'(TURN_START + period) * FRAME_SAMPLES;
+      foreach (TURN_PHASES[turn]) begin
+        wait_samples_sent(period_start + TURN_PHASES[turn]);
+        read_row(header, peak_bin);
+        if (!header[31]) begin
+          fail($sformatf("no row in the row FIFO at read %0d", 2 * period + turn));
+          continue;
+        end
+        link = int'(header[2:0]);
+        rows++;
+        link_rows[link]++;
+        if (rows == 1)
+          first_peak = row_peak;
+        if (header[15:8] != 8'd1 || int'(header[7:3]) != link_context[link] || peak_bin != 0
+            || row_peak < first_peak / 2 || row_peak > first_peak * 2)
+          fail($sformatf("row of %s at read %0d peaks in bin %0d at 0x%08x, expected one frame of context %0d, bin 0 and about 0x%08x",
+                         header_text(header), 2 * period + turn, peak_bin, row_peak, link_context[link], first_peak));
+      end
+    end
+    reg_read(REG_ROW_SKIP_COUNT, skipped_after);
+
+    counts = "";
+    spread = 1'b1;
+    foreach (link_rows[l]) begin
+      counts = {counts, $sformatf(" %0d", link_rows[l])};
+      if (link_rows[l] < TURN_LEAST || link_rows[l] > TURN_MOST)
+        spread = 1'b0;
+    end
+    $display("row_drain_turns: rows of links 0 to 7:%s of %0d read, ROW_SKIP_COUNT %0d before and %0d after",
+             counts, rows, skipped_before, skipped_after);
+    if (!spread)
+      fail($sformatf("rows of links 0 to 7:%s of %0d read, expected %0d to %0d each", counts, rows, TURN_LEAST,
+                     TURN_MOST));
+    if (skipped_after <= skipped_before)
+      fail($sformatf("ROW_SKIP_COUNT stayed at %0d while rows waited for a bank", skipped_after));
+    stop_samples();
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -2773,6 +2866,7 @@ module kilmar_css_tb;
       "reset_fabric_drain":    run_reset_fabric_drain();
       "ratio_mixed":           run_ratio_mixed();
       "reset_fabric_row_tail": run_reset_fabric_row_tail();
+      "row_drain_turns":       run_row_drain_turns();
       default:                 fail($sformatf("unknown run %s", test_name));
     endcase
     wait_fabric(4);

@@ -25,7 +25,7 @@ all_runs="workload detect_track chirp_dwell links_loss ratio_change ratio_clamp
           registers overrun reset_sample reset_fabric reset_both reset_sweep
           ratio_respace dwell_lost_frame lanes7_workload closed_row_drain
           reset_kept_rows reset_fabric_stop reset_fabric_drain ratio_mixed
-          reset_fabric_row_tail"
+          reset_fabric_row_tail row_drain_turns"
 runs=${*:-$all_runs}
 
 out=${BENCH_OUT:-build/bench}
