@@ -59,7 +59,7 @@ Tools needed: the `signoff` sign-off command, the synthesis, layout, simulation 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` (about 45 minutes on a fresh clone beside a sign-off run, `runs/r27_memory_lead.rst`) |
-| `make ci` | sign-off's lock, design, bench, mutant and coverage checks, the 20 bench runs, the flow through detailed routing and the ECO, the early sign-off on the placed DEF, the placement, routing and floorplan checks, equivalence (spares included), scan shift, the four-state check and the spare check, and the leaky revision through its ECO with its size and frozen checks, each check with its failing case |
+| `make ci` | sign-off's lock, design, bench, mutant and coverage checks, the 22 bench runs, the flow through detailed routing and the ECO, the early sign-off on the placed DEF, the placement, routing and floorplan checks, equivalence (spares included), scan shift, the four-state check and the spare check, and the leaky revision through its ECO with its size and frozen checks, each check with its failing case |
 | `make flow` | synthesis, floorplan, scan swap, power grid, placement, clock trees, their evening on the first global route with timing repair, routing and the ECO, each stage redone only when its inputs change |
 | `make gds` | the GDS of the routed layout, streamed by KLayout |
 | `make signoff` | both configurations from a clean checkout: both layouts with their GDS and views, then `signoff run signoff/kilmar_css.toml --record` with the base's own checks (`make signoff-base`), then the leaky revision's run and checks (`make signoff-eco`); ends with one verdict line a configuration and fails if either part fails |
@@ -84,8 +84,8 @@ Tools needed: the `signoff` sign-off command, the synthesis, layout, simulation 
 | `make scan-shift` | shifts a pattern through each of the 32 chains of the routed netlist |
 | `make xcheck` | four-state check that no output of the routed netlist is unknown after reset |
 | `make picture` | the layout picture |
-| `tests/bench/run.sh` | the 20 bench runs in Verilator, the twelve of sign-off and eight more (`-p` binds the probes, `-l` the latency probes) |
-| `make bench` | the 20 bench runs, eight at a time |
+| `tests/bench/run.sh` | the 22 bench runs in Verilator, the twelve of sign-off and ten more (`-p` binds the probes, `-l` the latency probes) |
+| `make bench` | the 22 bench runs, eight at a time |
 
 Only SIGNOFF PASS from `signoff run signoff/kilmar_css.toml` signs the base off, and from `signoff run signoff/kilmar_css_eco.toml` the leaky revision.
 
