@@ -87,3 +87,10 @@ proc options_eco_setup {} {
 proc options_eco_hold {} {
     return [list -skip_cell_moves -hold_missed_only]
 }
+
+# Hold repair of the base keeps nothing in hand at ends that already meet the
+# margin. Without it the repair in the shift mode, which found no end short,
+# padded 956 ends that met it narrowly with 790 cells (run r28).
+proc options_hold {} {
+    return [list -hold_missed_only]
+}
