@@ -114,6 +114,12 @@ foreach round {1 2} {
     update_routes
 }
 
+# A memory's wire slows the net that it hangs on and every gate below, so the
+# gates are measured once more. The ionogram's gates in the south tap ended
+# 0.15 to 0.19 ns late once banks I0 and I1 hung among them (run r28).
+rehang [concat [taps_of clk_sample] [taps_of clk_fabric]] {} gate $handle
+update_routes
+
 # ------------------------------------------------------------------------------
 # A leaf for the late change
 # ------------------------------------------------------------------------------
@@ -188,7 +194,7 @@ estimate_parasitics -global_routing
 run_hook repair
 repair_timing -setup
 run_hook hold
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 run_hook repair
 detailed_placement
 
@@ -200,7 +206,7 @@ global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 run_hook hold
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 run_hook repair
 detailed_placement
 read_sdc $func_sdc

@@ -147,22 +147,34 @@ proc report_routed {stem} {
     close $handle
 }
 
-# Centroid of the ionogram's read-modify-write stage, where the late change goes
+# Centre of the ionogram's read-modify-write stage, where the late change goes.
+# It is the median on each axis, since the first placement can pull a few of
+# the stage's flip-flops far off toward the power stream (16 of 176 stood
+# 600 um north of the stage once), and their mean then fell on a memory.
 proc stage_centroid {} {
     global eco_room_registers
-    set stage_x 0.0
-    set stage_y 0.0
-    set stage_flops 0
+    set xs {}
+    set ys {}
     foreach inst [[block] getInsts] {
         if {[regexp $eco_room_registers [string map {\\ ""} [$inst getName]]]} {
             set box [$inst getBBox]
-            set stage_x [expr {$stage_x + ([$box xMin] + [$box xMax]) / 2.0}]
-            set stage_y [expr {$stage_y + ([$box yMin] + [$box yMax]) / 2.0}]
-            incr stage_flops
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
         }
     }
-    if {$stage_flops == 0} {
+    if {![llength $xs]} {
         error "no flip-flop of the read-modify-write stage matches $eco_room_registers"
     }
-    return [list [expr {round($stage_x / $stage_flops)}] [expr {round($stage_y / $stage_flops)}]]
+    set middle [expr {[llength $xs] / 2}]
+    return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+# Hold repair with the flip-flops' margin, the memories' inputs held to the
+# larger one
+proc repair_hold {} {
+    global hold_margin flop_hold_margin clock_hold_uncertainty
+    set pins [get_pins */A_CLK]
+    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $hold_margin - $flop_hold_margin}] $pins
+    repair_timing -hold -hold_margin $flop_hold_margin {*}[hook_options hold]
+    unset_clock_uncertainty -hold $pins
 }

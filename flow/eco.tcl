@@ -195,7 +195,7 @@ estimate_parasitics -placement
 # memory, 0.26 ns short at the slow corner once buffered), so hold is
 # repaired again behind it.
 run_hook hold
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # Hold is read once more on the extracted wires and repaired where it misses
 # a small margin: after the setup repair on extracted wires an input port
@@ -204,7 +204,7 @@ repair_timing -hold -hold_margin $hold_margin
 run_hook extract
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[hook_options extract]
 run_hook hold
-repair_timing -hold -hold_margin $extracted_hold_margin
+repair_timing -hold -hold_margin $extracted_hold_margin {*}[hook_options hold]
 
 foreach net $stage_nets {
     $net setDoNotTouch 0

@@ -64,7 +64,7 @@ if {$setup_slack < 0} {
     repair_timing -setup
 }
 run_hook hold
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 run_hook repair
 detailed_placement
 global_route -start_incremental

@@ -208,7 +208,7 @@ set cluster_diameter     60.0
 set tree_buffer_distance 150.0
 set tree_max_skew        0.15
 set pad_delay            0.08
-set macro_lead           0.5
+set macro_lead           0.6
 set macro_lead_flops     8
 set hang_window          0.08
 # A memory's lead may end up to half this window off macro_lead, since its
@@ -263,8 +263,14 @@ set spare_flop_power     0.0065
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# Hold into the SRAMs needs a margin at the fast corner.
-set hold_margin         0.1
+# Hold into the SRAMs needs a margin at the fast corner. Flip-flop ends take a
+# smaller one: with the memories' margin at every end, 757 hold cells of run
+# r27 stood on paths that kept it without them once routed. The memories'
+# clock pins get the difference as hold uncertainty for the repair alone, on
+# top of the constraints' own.
+set hold_margin           0.1
+set flop_hold_margin      0.04
+set clock_hold_uncertainty 0.05
 
 # ------------------------------------------------------------------------------
 # Routing
