@@ -87,7 +87,9 @@ global_route -start_incremental
 # on a tap's tree moves to end with the tap's own registers, and each memory
 # to lead its interface flip-flops.
 set handle [open $reports/clock_balance.rpt w]
-foreach round {1 2} {
+# A third round, since the second still found subtrees of the center tap up
+# to 0.32 ns off once the first had moved the large ones (run r28).
+foreach round {1 2 3} {
     foreach tap [concat [taps_of clk_sample] [taps_of clk_fabric]] {
         puts $handle "  [string map {\\ ""} [$tap getName]], round $round: [even_tree $tap $handle] subtrees moved"
     }

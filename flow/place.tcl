@@ -136,11 +136,38 @@ set room [keep_room $room_box $pool_box]
 
 stitch_scan_chains
 
+# The stage's flip-flops stay within eco_stage_reach of the square through
+# the timed placement, in a region that goes once it ends. Left free, the
+# timed placement drew a third of the power register 500 um north toward
+# the detector, and only 2,215 usable sites then lay within 80 um of the
+# stage's centroid (run r28).
+proc keep_stage {box} {
+    global eco_room_registers eco_stage_reach
+    lassign $box x_low y_low x_high y_high
+    set reach [dbu $eco_stage_reach]
+    set core [[block] getCoreArea]
+    set region [odb::dbRegion_create [block] stage_region]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {max([$core xMin], $x_low - $reach)}] \
+        [expr {max([$core yMin], $y_low - $reach)}] [expr {min([$core xMax], $x_high + $reach)}] \
+        [expr {min([$core yMax], $y_high + $reach)}]
+    set group [odb::dbGroup_create $region stage_group]
+    foreach inst [[block] getInsts] {
+        if {[regexp $eco_room_registers [string map {\\ ""} [$inst getName]]]} {
+            $group addInst $inst
+        }
+    }
+    return [list $group $region]
+}
+lassign [keep_stage $room_box] stage_group stage_region
+
 # Reset and scan enable trees are built on the first placement, since the
 # timed placement buffers these nets as they stand.
 build_trees
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 release_interface_flops $interface
+odb::dbGroup_destroy $stage_group
+odb::dbRegion_destroy $stage_region
 
 # The timed placement pushes the stage's flip-flops out of the square, to one
 # side: in run r13 and on the gcell-aligned layout their centroid ended 80 um

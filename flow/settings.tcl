@@ -79,6 +79,9 @@ set eco_cell_area       20.0
 set eco_room_registers  {^u_ionogram\.(old_q|power_q|sum_q)\[\d+\]}
 # The room square moves at most this many rows off a band without rows.
 set eco_room_shift      10
+# The stage's flip-flops stay this close to the square through the timed
+# placement.
+set eco_stage_reach     100.0
 # The late change's synchronizer takes two loads on an ungated clk_sample
 # leaf, whose buffer stands within this reach of the stage.
 set eco_leaf_flops      2
@@ -271,6 +274,7 @@ set spare_flop_power     0.0065
 set hold_margin           0.1
 set flop_hold_margin      0.04
 set clock_hold_uncertainty 0.05
+
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -664,6 +664,12 @@ proc hung_sinks {tap_net} {
 # pin on a delay line to any point of it without pads of its own. The pads
 # in front of the point go first. Returns the arrival due, or {} where it
 # stays.
+# Within a round of gates or memories a net takes one moved pin, since the
+# arrivals are those from before the round: the lock table's small gates all
+# moved onto the one net due for them and ended 0.2 ns late under its new
+# load (run r28).
+set hang_one_a_net 0
+set hang_taken {}
 proc move_hang {point pin candidates target kind} {
     global hang_reach hang_macro_reach hang_wire_delay hang_pad_step hang_pads
     global hang_window macro_hang_window
@@ -696,7 +702,14 @@ proc move_hang {point pin candidates target kind} {
     set point [strip_pads $point]
     set current [$point getNet]
     set place [sink_point $pin]
-    set best [choose_net [lsearch -all -inline -not -index 0 $candidates $current] $target $base $slope $place $reach $pad_limit {} $window]
+    set others [lsearch -all -inline -not -index 0 $candidates $current]
+    if {$::hang_one_a_net} {
+        set others [lmap candidate $others {
+            if {[dict exists $::hang_taken [lindex $candidate 0]]} continue
+            set candidate
+        }]
+    }
+    set best [choose_net $others $target $base $slope $place $reach $pad_limit {} $window]
     set stay [choose_net [lsearch -all -inline -index 0 $candidates $current] $target $base $slope $place {} $pad_limit $current $window]
     if {[llength $stay] && (![llength $best] || [lindex $stay 0] <= [lindex $best 0] + 1e-3)} {
         set best $stay
@@ -706,6 +719,9 @@ proc move_hang {point pin candidates target kind} {
     }
     lassign $best cost net arrival pads x y
     if {$net ne $current || $pads} {
+        if {$::hang_one_a_net} {
+            dict set ::hang_taken $net 1
+        }
         hang_on $point $net $pads [stem_of [[$point getInst] getName]] $x $y \
             [expr {$kind eq "tree" ? "even" : "hang"}]
         if {$kind eq "buffer"} {
@@ -861,6 +877,8 @@ proc trim_lines {taps gates handle} {
 # flip-flops. Those within half the window stay.
 proc rehang {taps branches kind handle} {
     global macro_lead macro_lead_flops hang_window macro_hang_window
+    set ::hang_one_a_net 1
+    set ::hang_taken [dict create]
     puts $handle [format "  %-6s pads of %.3f ns" $kind [measure_pad_step]]
     foreach tap $taps {
         set band [tap_band $tap]
@@ -907,6 +925,7 @@ proc rehang {taps branches kind handle} {
             }
         }
     }
+    set ::hang_one_a_net 0
 }
 
 # Each gate's registers against its tap's own, and each memory's lead over
