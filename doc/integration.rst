@@ -63,7 +63,7 @@ Signals use Metal1 to Metal5, and the abstract closes Metal1 to TopMetal1 over t
 
 ``clk_sample`` (128 MHz) and ``clk_fabric`` (100 MHz) are asynchronous to each other and enter at the south edge. Both run at 25 MHz in scan shift. ``rst_sample_n`` and ``rst_fabric_n`` are asynchronous and active low, and each must be held for at least 32 cycles of the slower running clock (320 ns in functional mode). A reset of one domain alone is allowed at any time, and the specification gives what it does.
 
-The clock trees delay each clock from its port to the registers, and every memory is clocked about 0.5 ns ahead of the flip-flops that its pins join. Table 3 gives the insertion delay of each clock at each corner. The mean is taken over the registers and is the reference of the port budgets. The earliest arrival is at a memory clock pin with the early derate, the latest at a register with the late derate. The Liberty range is the models' clock tree path at the smallest input slew, without derates.
+The clock trees delay each clock from its port to the registers, and every memory is clocked about 0.6 ns ahead of the flip-flops that its pins join. Table 3 gives the insertion delay of each clock at each corner. The mean is taken over the registers and is the reference of the port budgets. The earliest arrival is at a memory clock pin with the early derate, the latest at a register with the late derate. The Liberty range is the models' clock tree path at the smallest input slew, without derates.
 
 .. table:: Table 3. Clock insertion delay (ns), views of the run r27 layout
 

@@ -373,7 +373,7 @@ Each macro's west edge lies on a line of the global router's gcell grid, which i
 7.2 Clock trees
 ---------------
 
-Both clocks enter at the south edge. ``clk_sample`` runs up the west column on a trunk of buffers, one every 300 um, with a tap for each band at the mean height of its registers. ``clk_fabric`` runs to the mean place of its registers in the center band. Each tap drives a balanced tree of its band's registers. Each clock gate hangs on its band's tree where its own tree ends with the tap's, and one delay line from the trunk for each band feeds the tap and any gate whose own tree is too deep for that, so that every tree ends at once. Every memory hangs on its band's tree about 0.5 ns ahead of its interface flip-flops (those that its pins join directly, on its own clock; of the band's registers where it has fewer than eight), so that the read data has that much more of the period and the hold time into the memory is met with fewer delay cells. A gate within 60 um of the tree net it hangs on is wired to it straight; a farther one keeps the buffer of its branch, placed beside the net's driver, so that the tree net sees one input pin and the buffer drives the long way. A memory is wired straight to a tree net up to 300 um from its clock pin, its wire counted at 0.16 ps a um, since the tap trees' levels stand about 0.13 ns apart and near some memories the net due for the lead lies 190 to 250 um away. A gate is hung where its registers end within 0.04 ns of its tap's, and a memory where its lead comes within 0.1 ns of 0.5 ns. Until run r13 the memories' target was the band's mean; on the first trial of the gcell-aligned layout the center tap's registers spread over 0.84 ns, the detector memories' 139 interface flip-flops lay early in the spread, and their lead fell to 0.07 ns, below the window of 0.30 to 0.80 ns that ``make check-clocks`` holds.
+Both clocks enter at the south edge. ``clk_sample`` runs up the west column on a trunk of buffers, one every 300 um, with a tap for each band at the mean height of its registers. ``clk_fabric`` runs to the mean place of its registers in the center band. Each tap drives a balanced tree of its band's registers. Each clock gate hangs on its band's tree where its own tree ends with the tap's, and one delay line from the trunk for each band feeds the tap and any gate whose own tree is too deep for that, so that every tree ends at once. Every memory hangs on its band's tree about 0.6 ns ahead of its interface flip-flops (those that its pins join directly, on its own clock; of the band's registers where it has fewer than eight), so that the read data has that much more of the period and the hold time into the memory is met with fewer delay cells. A gate within 60 um of the tree net it hangs on is wired to it straight; a farther one keeps the buffer of its branch, placed beside the net's driver, so that the tree net sees one input pin and the buffer drives the long way. A memory is wired straight to a tree net up to 300 um from its clock pin, its wire counted at 0.16 ps a um, since the tap trees' levels stand about 0.13 ns apart and near some memories the net due for the lead lies 190 to 250 um away. A gate is hung where its registers end within 0.04 ns of its tap's, and a memory where its lead comes within 0.1 ns of 0.6 ns. Until run r13 the memories' target was the band's mean; on the first trial of the gcell-aligned layout the center tap's registers spread over 0.84 ns, the detector memories' 139 interface flip-flops lay early in the spread, and their lead fell to 0.07 ns, below the window of 0.30 to 0.80 ns that ``make check-clocks`` holds.
 
 The insertion delay is set by the trunk and the delay lines. The north tap stands about 3,500 um up the trunk, and each tap but the latest gets a delay line of 0.08 ns steps (``sg13g2_buf_2``) that brings its tree to the latest tap's arrival at placement estimates (the center tap's, fed no step, in runs r13 and r15), so every ``clk_sample`` register sees a trunk delay plus a tap tree of 12 to 14 levels. Table 6 gives the arrivals that ``make check-clocks`` measured on the routed layout of run r15, with run r13's for comparison.
 
@@ -396,35 +396,37 @@ All figures are in ns. The plan bounds no skew of its own. Skew is paid from set
 
 The trees are therefore built and hung on placement estimates as before, through the branch buffers above, and evened in a stage of their own after the first global route (``flow/balance.tcl``), on estimates that foretell extraction. The stage moves, in this order:
 
-1. each subtree of a tap's own tree whose registers end more than 0.04 ns off the tap's mean, onto another net of the tree tapped within 60 um, with pads where it is early (the tree builder's chains of single small buffers came out up to 0.22 ns slow);
+1. each subtree of a tap's own tree whose registers end more than 0.04 ns off the tap's mean, onto another net of the tree tapped within 60 um, with pads where it is early (the tree builder's chains of single small buffers came out up to 0.22 ns slow), in three rounds, since the second still found subtrees of the center tap up to 0.32 ns off (run r28);
 2. each tap, and each gate still on its branch, along its band's delay line, to end with the latest group fed straight from the trunk, tap or gate (on the gated netlist the detector's gate, whose own tree is about 3 ns deep and which is fed from the trunk, ended 0.82 ns after every tap and stayed there);
-3. each gate, three times, to end with its tap's own registers, and then each memory, twice, to lead its interface flip-flops by 0.5 ns; the second round measures each memory on its new wire.
+3. each gate, three times, to end with its tap's own registers, then each memory, twice, to lead its interface flip-flops by 0.6 ns, and then each gate once more. The second memory round measures each memory on its new wire, and the last gate round measures the gates below the nets that the memories' wires slowed (the ionogram's gates in the south tap ended 0.15 to 0.19 ns late without it, run r28).
 
-A move goes to a net due within half a window of 0.08 ns of the target (0.2 ns for a memory, whose lead may lie anywhere from 0.30 to 0.80 ns), or to an earlier one with up to three ``sg13g2_buf_2`` pads, 0.12 ns each in front of a buffer. Half the window is about the estimates' own error, and the pad step is the coarsest that still reaches a target between two nets. ``clock_balance.rpt`` lists the moves, and ``clock_groups_route.rpt`` the groups' arrivals after them with every gate's offset and every memory's lead. The scan chains then take the trees' order, and setup and hold are repaired (section 7.3).
+Within a round of gates or memories a net takes one moved pin, because the round reads the arrivals from before it, and the lock table's small gates once all moved onto the one net due for them and ended 0.2 ns late under its new load (run r28). A move goes to a net due within half a window of 0.08 ns of the target (0.2 ns for a memory, whose lead may lie anywhere from 0.30 to 0.80 ns), or to an earlier one with up to three ``sg13g2_buf_2`` pads, 0.12 ns each in front of a buffer. Half the window is about the estimates' own error, and the pad step is the coarsest that still reaches a target between two nets. ``clock_balance.rpt`` lists the moves, and ``clock_groups_route.rpt`` the groups' arrivals after them with every gate's offset and every memory's lead. The scan chains then take the trees' order, and setup and hold are repaired (section 7.3).
 
 On the gated netlist of run r21 the stage ends with these arrivals at the slow corner (``make check-clocks``, late arrivals): ``clk_sample`` mean 4.337 ns, 0.622 ns across its registers; by tap north 0.146, center 0.622 and south 0.196 ns; ``clk_fabric`` 0.208 ns; memory leads 0.44 to 0.62 ns. At the fast corner ``clk_sample`` spans 0.297 ns and ``clk_fabric`` 0.150 ns. The skew targets of release 1.1 (0.45 ns across ``clk_sample``, 0.35 ns within a tap) are met by the north and south taps and ``clk_fabric`` but not by the center tap, which stays in the pending list with its best figure (0.441 ns, run r20). Its late end is the lock table and lane 2's control near row FIFO bank F0 (4.70 to 4.71 ns against a tap mean of 4.31 ns): the subtree above them (87 registers, 0.385 ns late on the first estimates) was moved to within 0.03 ns of the tap's mean in the first evening round and not flagged in the second, and 28 of the lock table's gates, which ended up to 0.39 ns early, were then hung within the same part of the tree (below ``clknet_13_7_0``). The region is late on the estimates written after the gates and memories are hung (``clock_groups_route.rpt``), so the hanging is the likely cause; it was not taken apart further. A third evening round after the gates and memories took the late end back to the tap on estimates, but the last global route then overflowed by one track west of bank F0's north-west corner, where the gates' branch nets run north, and a keep-out at that corner moved the overflow 22 um west; neither was kept (run r21). In run r21 ``make check-clocks`` listed 186 of the center tap's registers, which hang behind an evening pad whose net name ends in ``_even_6``, as a tap of their own; the check now counts an evening pad's registers with the tap it hangs on (10,460 registers in the center tap), and no figure changes.
 
 7.3 Hold delay cells
 --------------------
 
-Hold is repaired after the trees are evened on the first global route (section 7.2), at the fast corner with a margin of 0.1 ns, which the memory inputs need (their hold times are 0.29 to 0.41 ns at the fast corner). Three causes filled the layout of run r11 with 5,636 delay cells (``make hold-cells``): the repair read early edges with crosstalk from switching neighbours, which sign-off does not time, so about 2,900 cells padded ends that met hold and the margin without them; scan chains stitched by location joined flip-flops whose clock paths part high in the tap trees, so the 5% derate on the unshared paths set the hold of 1,589 scan links; and memory inputs. The repair now reads early edges as sign-off does, and after the trees each chain takes its flip-flops in the depth-first order of the clock trees, so that neighbours on a chain share their leaf or a near branch. The last slew and load repair on the routed layout (``flow/eco.tcl``) is followed by one more hold repair on the extracted wires, because it can speed up a flip-flop whose slow edge alone met a memory's hold time. ``u_detector.word[14]`` drove a scan link to lane 0 that slowed its output, and once that link was buffered its detector memory input missed hold by 0.26 ns at the slow corner, where the memory's hold time is 0.86 ns. Table 7 gives the counts and the worst hold slack at the fast corner.
+Hold is repaired after the trees are evened on the first global route (section 7.2), at the fast corner, with a margin of 0.1 ns at the memory inputs, which their hold times need (0.29 to 0.41 ns at the fast corner), and of 0.04 ns at every other end. The memories' clock pins take the difference as hold uncertainty while the repair runs, and an end that meets its margin gets no further cell. With 0.1 ns at every end the layout of run r27 held 2,231 delay cells, 757 of them on paths that kept the margin without them once routed. Three causes filled the layout of run r11 with 5,636 delay cells (``make hold-cells``): the repair read early edges with crosstalk from switching neighbours, which sign-off does not time, so about 2,900 cells padded ends that met hold and the margin without them; scan chains stitched by location joined flip-flops whose clock paths part high in the tap trees, so the 5% derate on the unshared paths set the hold of 1,589 scan links; and memory inputs. The repair now reads early edges as sign-off does, and after the trees each chain takes its flip-flops in the depth-first order of the clock trees, so that neighbours on a chain share their leaf or a near branch. The last slew and load repair on the routed layout (``flow/eco.tcl``) is followed by one more hold repair on the extracted wires, because it can speed up a flip-flop whose slow edge alone met a memory's hold time. ``u_detector.word[14]`` drove a scan link to lane 0 that slowed its output, and once that link was buffered its detector memory input missed hold by 0.26 ns at the slow corner, where the memory's hold time is 0.86 ns. Table 7 gives the counts and the worst hold slack at the fast corner.
 
 .. table:: Table 7. Hold delay cells, before and after (fast corner)
 
-   ================================  =====================  =====================  =====================  =====================
-   Group                             Run r11                Run r13                Run r15                Run r21
-   ================================  =====================  =====================  =====================  =====================
-   Functional data pins              2,202                  516                    660                    526
-   Memory inputs                     991                    698                    884                    980
-   Scan links (shift)                2,436                  55                     51                     61
-   Ports                             7                      4                      9                      6
-   ``clk_sample`` / ``clk_fabric``   5,176 / 460            1,160 / 113            1,533 / 71             1,477 / 96
-   Center / south / north band       3,963 / 1,079 / 587    812 / 243 / 214        1,145 / 217 / 233      975 / 389 / 203
-   All                               5,636                  1,273                  1,604                  1,573
-   Worst hold, func / shift          +0.081 / +0.081 ns     +0.027 / +0.027 ns     +0.023 / +0.023 ns     +0.091 / +0.091 ns
-   ================================  =====================  =====================  =====================  =====================
+   ================================  =====================  =====================  =====================  =====================  =====================
+   Group                             Run r11                Run r13                Run r15                Run r21                Run r28
+   ================================  =====================  =====================  =====================  =====================  =====================
+   Functional data pins              2,202                  516                    660                    526                    39
+   Memory inputs                     991                    698                    884                    980                    750
+   Scan links (shift)                2,436                  55                     51                     61                     5
+   Ports                             7                      4                      9                      6                      12
+   ``clk_sample`` / ``clk_fabric``   5,176 / 460            1,160 / 113            1,533 / 71             1,477 / 96             712 / 94
+   Center / south / north band       3,963 / 1,079 / 587    812 / 243 / 214        1,145 / 217 / 233      975 / 389 / 203        641 / 109 / 55
+   All                               5,636                  1,273                  1,604                  1,573                  806
+   Worst hold, func / shift          +0.081 / +0.081 ns     +0.027 / +0.027 ns     +0.023 / +0.023 ns     +0.091 / +0.091 ns     +0.052 / +0.052 ns
+   ================================  =====================  =====================  =====================  =====================  =====================
 
 Run r21 is release 1.1 (gated netlist, trees evened on the first global route, section 7.2). Its hold repairs put in 9 cells at placement, 14, 1,440 and 11 in the balance stage (the 1,440 after the trees and the scan order), 67 at the route stage and 32 in the ECO stage's repair after its slew and load repair: 1,573 in all, the count of ``make hold-cells`` on the final layout. The memory inputs take 96 cells more than in run r15 and the functional data pins 134 fewer.
+
+In run r28, with the margins by end kind, the memory inputs take 750 of the 806 cells, and the worst end at sign-off's fast corner is a register of the sample port (``u_sample_in.port_i_q[9]``, +0.042 ns).
 
 The worst hold path of both modes in run r13 runs from the ``scan_in`` ports, whose minimum input delay is 0, to the first flip-flop of a chain in the south band. Scan-in pins are also timed in the functional mode, since ``scan_en`` holds only the multiplexer's select. In run r15 the memory inputs take 186 cells more than in run r13. The launching registers' clock comes about 0.23 ns after the memory's in both runs, but the derate of the launch clock's own path grew from 0.082 to 0.113 ns on average in the center band, since the tap trees are deeper (section 7.2), and 462 of the center band's 608 memory-input cells are set by the memories' hold time (287 of 440 in run r13). The worst end of ``make hold-cells`` in run r15 is a memory input of ``clk_fabric`` in the center band (+0.023 ns).
 
@@ -438,11 +440,12 @@ Runs r11 to r13 still ended with 1 to 3 tracks over at the west corner of a 256x
 7.5 Room for the late change
 ----------------------------
 
-The leaky accumulation (section 11) adds gates and a synchronizer at the ionogram's read-modify-write stage and one flip-flop beside the control register, with the macros, pins, grid and clock tree frozen. Placement keeps a square of the planned 300 cells of 20 um2 (6,000 um2) free at the stage until the fillers go in. The square is set at the centroid of the stage's flip-flops after the first global placement, and set again at their centroid after the timed placement, which pushes them out of it to one side: in run r13 they ended 80 um east of the first square, which left 3,332 usable sites within 80 um against 3,307 needed, and on the first trial of the gcell-aligned layout only 2,905. ``make check-eco-room`` measures the room on the routed layout (Table 8). The stage's 88 flip-flops lie 134 um from their centroid on average, so sites are counted within 80 um of it.
+The leaky accumulation (section 11) adds gates and a synchronizer at the ionogram's read-modify-write stage and one flip-flop beside the control register, with the macros, pins, grid and clock tree frozen. Placement keeps a square of the planned 300 cells of 20 um2 (6,000 um2) free at the stage until the fillers go in. The square is set at the centre of the stage's flip-flops (the median on each axis) after the first global placement, and set again at their centre after the timed placement, which pushes them out of it to one side: in run r13 they ended 80 um east of the first square, which left 3,332 usable sites within 80 um against 3,307 needed, and on the first trial of the gcell-aligned layout only 2,905. ``make check-eco-room`` measures the room on the routed layout (Table 8). The stage's 88 flip-flops lie 134 um from their centroid on average, so sites are counted within 80 um of it.
 
-Two causes left the room short on the gated netlist of run r20 (3,298 usable sites for 3,307, and no ungated ``clk_sample`` leaf with two spare loads within 80 um), and the flow now meets both:
+Three causes left the room short, two on the gated netlist of run r20 (3,298 usable sites for 3,307, and no ungated ``clk_sample`` leaf with two spare loads within 80 um) and one on the repaired RTL of run r28, and the flow now meets all three:
 
 - The square lay across the halo of ionogram row memory I0, whose band holds no rows, so that three and a half of its 21 rows held no sites. The square now moves row by row, the nearest offset first, until rows cover it whole (at most 10 rows; in run r21 it moved 11.34 um south).
+- On the repaired RTL of run r28 the first placement pulled 16 of the stage's 176 flip-flops about 600 um north toward the detector, and their mean fell on memory I0, where no rows cover a square. The square is now set at the median of the stage's flip-flops on each axis, and the stage's flip-flops stay within 100 um of the square through the timed placement (a placement region that is removed afterwards). Left free, the timed placement drew 19 of them to the band north of lane 2's capture memory, and only 2,215 usable sites lay within 80 um of the stage's centroid.
 - On the gated netlist the registers round the stage sit behind gates, and the nearest ungated ``clk_sample`` leaf with room for the synchronizer's two flip-flops had its buffer 88.1 um from the stage. After the trees are evened (section 7.2), the nearest leaf buffer of a ``clk_sample`` tap tree with two spare loads moves toward the stage until it stands 60 um from the stage's centroid; its own wires grow by that way (run r21: the south tap's leaf that clocks ``u_ionogram.mem_addr_q``, moved from 94.6 um).
 
 .. table:: Table 8. Room for the late change (run r21, run r15 in brackets)
