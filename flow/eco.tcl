@@ -15,9 +15,9 @@ set setup_margin    0.45
 # Power recovery keeps this much setup slack as the repair reads it, which
 # read the layout of run r28 0.23 ns below sign-off's slack.
 set power_setup_margin 0.25
-# Sign-off read four scan links into the lanes' control 30 ps below this
-# stage's extraction (+0.0015 ns for +0.031 ns, run r28).
-set extracted_hold_margin 0.06
+# Sign-off reads the scan-in ports' links into lane 2's control up to 40 ps
+# below this stage's extraction (+0.021 ns for +0.06 ns, run r28).
+set extracted_hold_margin 0.08
 set slew_margin     15
 set filler_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
