@@ -204,6 +204,12 @@ estimate_parasitics -placement
 # hold of a memory input on its own (u_detector.word[14] into a detector
 # memory, 0.26 ns short at the slow corner once buffered), so hold is
 # repaired again behind it.
+# The port buffers keep their size through the hold repairs. The repair on
+# the extracted wires turned the buffers of scan_in[12] and scan_in[18] into
+# delay cells, which then drove 3 mm of scan link at up to 475 fF and
+# 3.1 ns of slew, over the limits that sign-off holds (run r28).
+set port_buffer_cells [get_cells *_port_buffer]
+set_dont_touch $port_buffer_cells
 run_hook hold
 repair_hold
 
@@ -215,6 +221,7 @@ run_hook extract
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[hook_options extract]
 run_hook hold
 repair_timing -hold -hold_margin $extracted_hold_margin {*}[hook_options hold]
+unset_dont_touch $port_buffer_cells
 
 foreach net $stage_nets {
     $net setDoNotTouch 0
