@@ -12,9 +12,6 @@ source flow/common.tcl
 # are repaired with that much and a little more in hand.
 set cap_margin      15
 set setup_margin    0.45
-# Power recovery keeps this much setup slack as the repair reads it, which
-# read the layout of run r28 0.23 ns below sign-off's slack.
-set power_setup_margin 0.25
 # Sign-off reads the scan-in ports' links into lane 2's control up to 40 ps
 # below this stage's extraction (+0.021 ns for +0.06 ns, run r28).
 set extracted_hold_margin 0.08
@@ -190,11 +187,6 @@ run_hook repair
 if {$setup_slack < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
-
-# Setup slack beyond the power margin goes back as smaller cells. The layout
-# of run r28 met setup by 0.61 ns at sign-off, 0.21 ns over its target, and
-# stayed 0.15 mW over the workload power cap.
-repair_timing -recover_power 100 -setup_margin $power_setup_margin
 
 # Hold is repaired on placement estimates. Hold repaired on the extracted
 # wires put in 712 delay cells where the estimates need about 30.
