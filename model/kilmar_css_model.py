@@ -382,6 +382,7 @@ class Scanner:
         self.lane = [LaneContext() for _ in range(self.contexts)]
         self.table = [TableEntry() for _ in range(self.contexts)]
         self.rows = [LinkRow() for _ in range(8)]
+        self.last_link = 7
         self.link_busy = [False] * 8
         self.credits = 2
         self.row_fifo = []
@@ -560,12 +561,13 @@ class Scanner:
 
     def drain(self):
         while self.credits > 0:
-            # Closed rows first, then lowest link first
+            # Closed rows first, then in turn from the link after the last
             waiting = [link for link in range(8) if self.rows[link].closing]
             waiting = waiting or [link for link in range(8) if self.rows[link].complete]
             if not waiting:
                 return
-            link = waiting[0]
+            link = min(waiting, key=lambda candidate: (candidate - self.last_link - 1) % 8)
+            self.last_link = link
             row = self.rows[link]
             header = (1 << 31) | (row.frames << 8) | (row.context << 3) | link
             self.row_fifo.append([header] + [int(v) for v in row.data])

@@ -320,6 +320,23 @@ class Schedule(unittest.TestCase):
         scanner.drain()
         self.assertEqual([row[0] & 7 for row in scanner.row_fifo], [6, 0, 1])
 
+    def test_rows_drain_in_turn(self):
+        # A link whose row completes before every release does not hold back
+        # the link after it
+        scanner = Scanner(Config(ratio_search=64, ratio_track=64))
+        scanner.credits = 0
+        for link in (0, 1):
+            row = scanner.rows[link]
+            row.frames, row.complete, row.context = 1, True, link
+        order = []
+        for _ in range(4):
+            scanner.credits = 1
+            scanner.drain()
+            order.append(scanner.row_fifo.pop(0)[0] & 7)
+            row = scanner.rows[order[-1]]
+            row.frames, row.complete = 1, True
+        self.assertEqual(order, [0, 1, 0, 1])
+
     def test_correction_wraps(self):
         scanner = Scanner(Config(ratio_search=64, ratio_track=64))
         entry = scanner.table[2]
