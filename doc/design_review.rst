@@ -85,7 +85,7 @@ Table 1 gives each finding, its fix and the test or run that covers it. Bench ru
      - SRAM inputs need 0.85 to 0.99 ns of hold at the slow corner
      - serious
      - Macro clock pins about 0.5 ns early, delay cells in the pin channels with room kept
-     - memories hang 0.455 to 0.635 ns ahead of their interface flip-flops at the slow corner (``make check-clocks``, run r27; 0.35 to 0.63 ns in run r15); sign-off hold at the fast corner met (+0.087 ns, run r27); no global-route overflow in the channels, and one track over on one gcell edge at a memory's corner, listed in ``signoff/pending`` (run r27)
+     - memories hang 0.476 to 0.711 ns ahead of their interface flip-flops at the slow corner, led by 0.6 ns since run r28 (``make check-clocks``, run r28; 0.35 to 0.63 ns in run r15); sign-off hold at the fast corner met (+0.049 ns, run r28), with 825 delay cells at the memory inputs; no global-route overflow (run r28)
    * - R14
      - The cell ceiling was above the machine's sign-off capacity, and LANES changed the macro count
      - serious

@@ -65,20 +65,20 @@ Signals use Metal1 to Metal5, and the abstract closes Metal1 to TopMetal1 over t
 
 The clock trees delay each clock from its port to the registers, and every memory is clocked about 0.6 ns ahead of the flip-flops that its pins join. Table 3 gives the insertion delay of each clock at each corner. The mean is taken over the registers and is the reference of the port budgets. The earliest arrival is at a memory clock pin with the early derate, the latest at a register with the late derate. The Liberty range is the models' clock tree path at the smallest input slew, without derates.
 
-.. table:: Table 3. Clock insertion delay (ns), views of the run r27 layout
+.. table:: Table 3. Clock insertion delay (ns), views of the run r28 layout
 
    ==============  ================  ======  ========  ======  ==============
    Clock           Corner            Mean    Earliest  Latest  Liberty range
    ==============  ================  ======  ========  ======  ==============
-   ``clk_sample``  slow_1p08V_125C   4.624   3.625     5.001   3.82 to 4.82
-   ``clk_sample``  typ_1p20V_25C     2.919   2.271     3.168   2.39 to 3.12
-   ``clk_sample``  fast_1p32V_m40C   1.992   1.542     2.177   1.62 to 2.15
-   ``clk_fabric``  slow_1p08V_125C   2.957   2.232     3.115   2.33 to 2.97
-   ``clk_fabric``  typ_1p20V_25C     1.866   1.408     1.966   1.48 to 1.90
-   ``clk_fabric``  fast_1p32V_m40C   1.266   0.961     1.338   1.01 to 1.28
+   ``clk_sample``  slow_1p08V_125C   4.668   3.653     5.113   3.84 to 4.87
+   ``clk_sample``  typ_1p20V_25C     2.944   2.298     3.201   2.42 to 3.08
+   ``clk_sample``  fast_1p32V_m40C   2.007   1.565     2.166   1.65 to 2.10
+   ``clk_fabric``  slow_1p08V_125C   3.987   3.250     4.233   3.42 to 4.20
+   ``clk_fabric``  typ_1p20V_25C     2.532   2.067     2.690   2.18 to 2.72
+   ``clk_fabric``  fast_1p32V_m40C   1.748   1.437     1.868   1.51 to 1.85
    ==============  ================  ======  ========  ======  ==============
 
-The figures come from the reports of ``make views`` (``arrival_func.rpt`` and ``latency_<corner>.rpt``) on the routed database of run r27, and the Liberty range from the committed models in ``views/base``. The chip's clock tree must balance the registers that talk to the block against the mean of the same corner.
+The figures come from the reports of ``make views`` (``arrival_func.rpt`` and ``latency_<corner>.rpt``) on the routed database of run r28, and the Liberty range from the committed models in ``views/base``. The chip's clock tree must balance the registers that talk to the block against the mean of the same corner.
 
 5 Port timing
 =============
@@ -101,18 +101,18 @@ Every output leaves the block through a buffer, and an output whose driver stand
 
 Table 5 gives the windows that the models set at the block's clock pins, at the smallest input slew and a load of 10 fF, and the largest output transition of the slow model at its smallest load. Setup and clock to output are the largest values at the slow corner, hold the largest and clock to output the smallest at the fast corner. A negative setup lets the data arrive after the clock edge at the pin, because the clock trees delay the capturing registers. Every output pin of the models has a ``max_transition`` of 2.507 ns at the slow corner.
 
-.. table:: Table 5. Port windows of the timing models (ns), committed base views of run r27
+.. table:: Table 5. Port windows of the timing models (ns), committed base views of run r28
 
    =================================  ===========  ===========  ==========  ============  ============  ==================
    Ports                              Clock        Setup, slow  Hold, fast  Output, slow  Output, fast  Transition, slow
    =================================  ===========  ===========  ==========  ============  ============  ==================
-   ``smp_*``                          clk_sample   -2.22        1.74
-   ``ahb_*`` inputs                   clk_fabric   1.28         0.97
-   ``ahb_*`` outputs, ``irq``         clk_fabric                            5.39          1.69          0.147
-   ``scan_in[30:0]``                  clk_sample   -1.78        1.70
-   ``scan_in[31]``                    clk_fabric   -1.55        0.97
-   ``scan_out[30:0]``                 clk_sample                            8.58          2.37          0.175
-   ``scan_out[31]``                   clk_fabric                            4.16          1.73          0.060
+   ``smp_*``                          clk_sample   -2.92        1.78
+   ``ahb_*`` inputs                   clk_fabric   0.36         1.45
+   ``ahb_*`` outputs, ``irq``         clk_fabric                            6.64          2.15          0.116
+   ``scan_in[30:0]``                  clk_sample   -1.77        1.85
+   ``scan_in[31]``                    clk_fabric   -2.79        1.45
+   ``scan_out[30:0]``                 clk_sample                            8.42          2.35          0.186
+   ``scan_out[31]``                   clk_fabric                            5.24          2.24          0.061
    =================================  ===========  ===========  ==========  ============  ============  ==================
 
 ``python3 scripts/liberty_windows.py views/base`` prints the figures of Table 5 from the committed models, with the pin of the largest transition, and the models' clock tree path ranges. The Liberty range of Table 3 was printed by it on the same models.

@@ -404,6 +404,8 @@ Within a round of gates or memories a net takes one moved pin, because the round
 
 On the gated netlist of run r21 the stage ends with these arrivals at the slow corner (``make check-clocks``, late arrivals): ``clk_sample`` mean 4.337 ns, 0.622 ns across its registers; by tap north 0.146, center 0.622 and south 0.196 ns; ``clk_fabric`` 0.208 ns; memory leads 0.44 to 0.62 ns. At the fast corner ``clk_sample`` spans 0.297 ns and ``clk_fabric`` 0.150 ns. The skew targets of release 1.1 (0.45 ns across ``clk_sample``, 0.35 ns within a tap) are met by the north and south taps and ``clk_fabric`` but not by the center tap, which stays in the pending list with its best figure (0.441 ns, run r20). Its late end is the lock table and lane 2's control near row FIFO bank F0 (4.70 to 4.71 ns against a tap mean of 4.31 ns): the subtree above them (87 registers, 0.385 ns late on the first estimates) was moved to within 0.03 ns of the tap's mean in the first evening round and not flagged in the second, and 28 of the lock table's gates, which ended up to 0.39 ns early, were then hung within the same part of the tree (below ``clknet_13_7_0``). The region is late on the estimates written after the gates and memories are hung (``clock_groups_route.rpt``), so the hanging is the likely cause; it was not taken apart further. A third evening round after the gates and memories took the late end back to the tap on estimates, but the last global route then overflowed by one track west of bank F0's north-west corner, where the gates' branch nets run north, and a keep-out at that corner moved the overflow 22 um west; neither was kept (run r21). In run r21 ``make check-clocks`` listed 186 of the center tap's registers, which hang behind an evening pad whose net name ends in ``_even_6``, as a tap of their own; the check now counts an evening pad's registers with the tap it hangs on (10,460 registers in the center tap), and no figure changes.
 
+On the layout of run r28 the stage ends with these arrivals at the slow corner (``make check-clocks``): ``clk_sample`` spans 0.519 ns across its registers, by tap north 0.084, center 0.471 and south 0.205 ns; ``clk_fabric`` 0.226 ns; memory leads 0.48 to 0.71 ns. The center tap and the span of ``clk_sample`` miss the targets of release 1.1 and stay in the pending list. The trees came out in one of two depths from one placement to the next, and only the shallower (about 4.2 ns of insertion) met every skew target; its placement left the room for the late change short (section 7.5), and the run record of run r28 gives the trials.
+
 7.3 Hold delay cells
 --------------------
 
@@ -414,19 +416,19 @@ Hold is repaired after the trees are evened on the first global route (section 7
    ================================  =====================  =====================  =====================  =====================  =====================
    Group                             Run r11                Run r13                Run r15                Run r21                Run r28
    ================================  =====================  =====================  =====================  =====================  =====================
-   Functional data pins              2,202                  516                    660                    526                    39
-   Memory inputs                     991                    698                    884                    980                    750
-   Scan links (shift)                2,436                  55                     51                     61                     5
-   Ports                             7                      4                      9                      6                      12
-   ``clk_sample`` / ``clk_fabric``   5,176 / 460            1,160 / 113            1,533 / 71             1,477 / 96             712 / 94
-   Center / south / north band       3,963 / 1,079 / 587    812 / 243 / 214        1,145 / 217 / 233      975 / 389 / 203        641 / 109 / 55
-   All                               5,636                  1,273                  1,604                  1,573                  806
-   Worst hold, func / shift          +0.081 / +0.081 ns     +0.027 / +0.027 ns     +0.023 / +0.023 ns     +0.091 / +0.091 ns     +0.052 / +0.052 ns
+   Functional data pins              2,202                  516                    660                    526                    204
+   Memory inputs                     991                    698                    884                    980                    825
+   Scan links (shift)                2,436                  55                     51                     61                     11
+   Ports                             7                      4                      9                      6                      28
+   ``clk_sample`` / ``clk_fabric``   5,176 / 460            1,160 / 113            1,533 / 71             1,477 / 96             1,005 / 63
+   Center / south / north band       3,963 / 1,079 / 587    812 / 243 / 214        1,145 / 217 / 233      975 / 389 / 203        776 / 191 / 96
+   All                               5,636                  1,273                  1,604                  1,573                  1,068
+   Worst hold, func / shift          +0.081 / +0.081 ns     +0.027 / +0.027 ns     +0.023 / +0.023 ns     +0.091 / +0.091 ns     +0.064 / +0.064 ns
    ================================  =====================  =====================  =====================  =====================  =====================
 
 Run r21 is release 1.1 (gated netlist, trees evened on the first global route, section 7.2). Its hold repairs put in 9 cells at placement, 14, 1,440 and 11 in the balance stage (the 1,440 after the trees and the scan order), 67 at the route stage and 32 in the ECO stage's repair after its slew and load repair: 1,573 in all, the count of ``make hold-cells`` on the final layout. The memory inputs take 96 cells more than in run r15 and the functional data pins 134 fewer.
 
-In run r28, with the margins by end kind, the memory inputs take 750 of the 806 cells, and the worst end at sign-off's fast corner is a register of the sample port (``u_sample_in.port_i_q[9]``, +0.042 ns).
+In run r28, with the margins by end kind, the memory inputs take 825 of the 1,068 cells. The last repair on the extracted wires keeps 0.08 ns, since sign-off read the links from the ``scan_in`` ports into lane 2's control up to 40 ps below that stage's extraction, and the port buffers keep their size through it: the repair had turned two of them into delay cells that drove 3 mm of scan link over the load and slew limits. The worst end at sign-off's fast corner is then a scan link into lane 0's integrator (+0.049 ns).
 
 The worst hold path of both modes in run r13 runs from the ``scan_in`` ports, whose minimum input delay is 0, to the first flip-flop of a chain in the south band. Scan-in pins are also timed in the functional mode, since ``scan_en`` holds only the multiplexer's select. In run r15 the memory inputs take 186 cells more than in run r13. The launching registers' clock comes about 0.23 ns after the memory's in both runs, but the derate of the launch clock's own path grew from 0.082 to 0.113 ns on average in the center band, since the tap trees are deeper (section 7.2), and 462 of the center band's 608 memory-input cells are set by the memories' hold time (287 of 440 in run r13). The worst end of ``make hold-cells`` in run r15 is a memory input of ``clk_fabric`` in the center band (+0.023 ns).
 
