@@ -113,6 +113,7 @@ The routed base is ``runs/r28_route.png`` (``make picture``, run r28). ``bash .c
 
 - ``clk_sample`` skew 0.519 ns across the registers and 0.471 ns in the center tap stay over their targets, and worse across the registers than in run r27 (``signoff/pending``). The trials that met them (r28b, r28c) left the room for the late change short and were not kept.
 - Power 139.68 mW at the workload stays over the cap of 139 mW, and above run r27's 139.15 mW, mostly in the clock trees (``signoff/pending``). Two attempts were aimed at it, not three.
+- The leaky revision misses the setup and hold targets of release 1.1: +0.276 ns at ``u_ionogram.sum_q[27]`` and +0.017 ns on the scan link into ``u_ionogram.old_q[18]`` (``signoff/pending``). Neither was looked into.
 - The release runs of ``make signoff-release`` were not made on this layout.
 - The ionogram's reference model took its rows lowest link first too; it now takes them in turn, and its test ``test_rows_drain_in_turn`` fails on the earlier model. The generated bench cases do not change.
 - The bench run ``reset_fabric_row_tail`` tries each offset at one phase between the two clocks, and ``row_drain_turns`` checks 2 to 6 rows a link, not the exact order (bench notes section 2.5).

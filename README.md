@@ -8,7 +8,7 @@ Routed layout of run r28 (signal wires; macros in the east column, lanes north a
 
 ## Status
 
-**The design is not signed off.** The sign-off command passes both revisions, and every own check of both passes, but `signoff/pending` lists three targets that the layout misses: the `clk_sample` skew across the registers and within the center tap, the workload power of release 1.2, and the flow-to-sign-off timing of the metal-only revision. The design counts as signed off only once that list holds no miss.
+**The design is not signed off.** The sign-off command passes both revisions, and every own check of both passes, but `signoff/pending` lists the targets that the layouts miss: the `clk_sample` skew across the registers and within the center tap, the workload power of release 1.2, the setup and hold targets of release 1.1 in the leaky revision (+0.276 ns and +0.017 ns), and the flow-to-sign-off timing of the metal-only revision. The design counts as signed off only once that list holds no miss.
 
 The main line holds the spare cells of release 1.2 (specification section 13) and the RTL changes since the freeze for nine faults found at the ports (section 10), the last two in the ionogram's row drain, laid out in run r28 (`runs/r28_row_mends.rst`). The outline, pins, macros and power grid are those of release 1.1. One `make signoff` in one work tree built both layouts and gave:
 
@@ -50,6 +50,7 @@ Release 1.1 is commit 7f1c282 (runs r21 and r22, `runs/r21_release11.rst`, `runs
 | Routed netlist equal to the RTL | proof | proved in two steps (RTL to synthesis, synthesis to routed), and the spares unread in a third | r28 (`make equiv`) |
 | ECO cells added or moved | at most 400 | 308 added, 0 moved, 0 resized (`make check-leaky-size`) | r28 |
 | ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, own checks 10 of 10 | r28 |
+| ECO setup and hold | as the base's targets | setup +0.276 ns at `u_ionogram.sum_q[27]`, hold +0.017 ns on the scan link into `u_ionogram.old_q[18]`, both **missed**, in `signoff/pending` | r28 sign-off |
 
 What stays open or thin: the `clk_sample` skew targets, missed across the registers and in the center tap, where the trees of run r28 came out deeper than on the one placement that met them; the power cap of release 1.2 (139.68 mW for 139 mW), higher than in run r27 mostly in the clock trees; the spare grid of 167 um, so a logic spare lies up to 169 um from a row point where run r23 had 130 um; the survivor of sign-off's mutant check in the transform's pair-free test, which bench run `ratio_mixed` kills but which is not one of sign-off's twelve runs (bench notes, Table 7); the metal-only revision, not laid on this base; the release runs of `make signoff-release`, not made on this layout. Each stands in `signoff/pending` or the run record with its figures.
 
