@@ -17,10 +17,16 @@ set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      10
 set eco_max_slew        0.5
-# The routed repair sizes the change's cells until the paths through them
-# keep about the revision's setup slack of release 1.1 (+0.222 ns).
-set routed_setup_margin 0.2
-set routed_rounds       2
+# The routed repair works on the change's cells until the paths through
+# them keep the release 1.1 setup target (+0.40 ns) with a reserve, and
+# until the hold ends of paths through them keep the hold target (+0.030
+# ns) with the reserve that the base's last extracted repair keeps. A
+# margin of 0.2 ns left the adder stage at +0.276 ns at sign-off, and ends
+# were padded only where they missed, which left the scan link from the
+# change's synchronizer into u_ionogram.old_q[18] at +0.017 ns (run r28).
+set routed_setup_margin 0.45
+set routed_hold_margin  0.08
+set routed_rounds       3
 set touch_up_cell       sg13g2_dlygate4sd1_1
 set leaf_limit          $tree_fanout
 set func_sdc            $::env(LEAKY_SDC)
@@ -805,6 +811,38 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# Hold ends of the paths that run through the change or end on it, with
+# less than the margin
+proc change_hold_short {names margin} {
+    set outs {}
+    set ins {}
+    foreach name $names {
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin [get_pins [plain_name $inst]/[[$iterm getMTerm] getName]]
+            if {[$iterm isOutputSignal]} {
+                lappend outs $pin
+            } elseif {[$iterm isInputSignal]} {
+                lappend ins $pin
+            }
+        }
+    }
+    set ends {}
+    foreach group {clk_sample clk_fabric} {
+        foreach path [concat \
+            [find_timing_paths -through $outs -path_group $group -path_delay min \
+                 -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] \
+            [find_timing_paths -to $ins -path_group $group -path_delay min \
+                 -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]] {
+            lappend ends [get_full_name [get_property $path endpoint]]
+        }
+    }
+    return [lsort -unique $ends]
+}
+
 proc hold_misses {} {
     set ends {}
     foreach group {clk_sample clk_fabric} {
@@ -846,9 +884,10 @@ for {set round 1} {1} {incr round} {
     set setup [change_slack [dict keys $free_insts]]
     set slew [change_slew]
     set misses [hold_misses]
-    puts [format "routed repair %d: worst path through the change %.3f ns, worst slew %.3f ns, %d ends miss hold" \
-        $round $setup $slew [llength $misses]]
-    if {($setup >= $routed_setup_margin && $slew <= $eco_max_slew && ![llength $misses]) \
+    set short [change_hold_short [dict keys $free_insts] $routed_hold_margin]
+    puts [format "routed repair %d: worst path through the change %.3f ns, worst slew %.3f ns, %d ends miss hold, %d ends of the change under the hold margin" \
+        $round $setup $slew [llength $misses] [llength $short]]
+    if {($setup >= $routed_setup_margin && $slew <= $eco_max_slew && ![llength $misses] && ![llength $short]) \
         || $round > $routed_rounds} break
 
     set masters [master_names]
@@ -865,17 +904,19 @@ for {set round 1} {1} {incr round} {
     if {$setup < $routed_setup_margin} {
         repair_timing -setup -setup_margin $routed_setup_margin -skip_buffering -skip_last_gasp \
             -skip_gate_cloning {*}[hook_options eco_setup]
-        if {[change_slack [dict keys $free_insts]] < 0} {
-            repair_timing -setup -skip_last_gasp -skip_gate_cloning {*}[hook_options eco_setup]
+        if {[change_slack [dict keys $free_insts]] < $routed_setup_margin} {
+            repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp -skip_gate_cloning \
+                {*}[hook_options eco_setup]
         }
     }
-    if {[llength $misses]} {
+    if {[llength $misses] || [llength $short]} {
         repair_timing -hold -hold_margin $hold_margin -skip_last_gasp {*}[hook_options eco_hold]
     }
     release_all
-    # A miss at a standing cell's pin, which the repair may not touch, gets a
-    # delay cell ahead of the pin.
-    foreach end [hold_misses] {
+    # A miss, or an end of the change under the margin, at a standing cell's
+    # pin, which the repair may not touch, gets a delay cell ahead of the pin.
+    foreach end [lsort -unique [concat [hold_misses] \
+                                     [change_hold_short [dict keys $free_insts] $routed_hold_margin]]] {
         set inst_name [file dirname $end]
         if {[string first / $end] < 0} continue
         if {![dict exists $free_insts [string map {[ \\[ ] \\]} $inst_name]]} {
