@@ -108,11 +108,11 @@ Table 5 gives the windows that the models set at the block's clock pins, at the 
    =================================  ===========  ===========  ==========  ============  ============  ==================
    ``smp_*``                          clk_sample   -2.92        1.78
    ``ahb_*`` inputs                   clk_fabric   0.36         1.45
-   ``ahb_*`` outputs, ``irq``         clk_fabric                            6.64          2.15          0.116
+   ``ahb_*`` outputs, ``irq``         clk_fabric                            6.67          2.15          0.117
    ``scan_in[30:0]``                  clk_sample   -1.77        1.85
-   ``scan_in[31]``                    clk_fabric   -2.79        1.45
-   ``scan_out[30:0]``                 clk_sample                            8.42          2.35          0.186
-   ``scan_out[31]``                   clk_fabric                            5.24          2.24          0.061
+   ``scan_in[31]``                    clk_fabric   -2.79        1.44
+   ``scan_out[30:0]``                 clk_sample                            8.42          2.36          0.192
+   ``scan_out[31]``                   clk_fabric                            5.22          2.22          0.061
    =================================  ===========  ===========  ==========  ============  ============  ==================
 
 ``python3 scripts/liberty_windows.py views/base`` prints the figures of Table 5 from the committed models, with the pin of the largest transition, and the models' clock tree path ranges. The Liberty range of Table 3 was printed by it on the same models.
