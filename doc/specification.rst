@@ -713,7 +713,7 @@ The leak is taken off in the adder stage itself, ``sum_q <= old_q + pi - (LEAKY 
 
 ``flow/leaky.tcl`` lays the all-layer revision on the routed base. Each new cell is placed at the centroid of its own loads, in rounds working back from the registers, and after placement each input of a new cell reads the nearest logically equal copy of its signal through the base's buffers and inverter pairs. In run r21 each cell stood at the centroid of every pin of its nets, so that the read-back cells followed the AHB inputs' buffers at the east edge, up to 690 um from ``u_host.hrdata_q[1]``, with slews up to 1.44 ns. Placed by their loads they stand 16 to 37 um from it.
 
-The routed change is timed as sign-off times it: one mode and corner a session, the kit's via resistance of 20 ohm (the flow's RC settings leave 2 ohm in the database), an extraction engine whose net capacitance lies within 1% of sign-off's, and the capacitance taken 1.12 times at the slow corner and 0.88 times at the fast one, with the constraints read after the parasitics. On run r21's layout this moves the read-back path from the stage's old figure of +0.596 ns to -0.127 ns, where sign-off read -0.110 ns, and memory-input hold at the fast corner to within 10 ps of sign-off, where the old figure was up to 50 ps better. Where a path through the change falls below 0.2 ns, a slew exceeds 0.5 ns or an end misses hold, the stage repairs the new cells alone and routes again, for at most two rounds, and it stops with an error if a miss remains. The hold touch-up list (``eco/hold_touchups.txt``) is empty, since the stage now reads and pads its own hold misses. ``make flow-vs-signoff`` compares the flow's worst slack of every group with sign-off's, for the base and both revisions.
+The routed change is timed as sign-off times it: one mode and corner a session, the kit's via resistance of 20 ohm (the flow's RC settings leave 2 ohm in the database), an extraction engine whose net capacitance lies within 1% of sign-off's, and the capacitance taken 1.12 times at the slow corner and 0.88 times at the fast one, with the constraints read after the parasitics. On run r21's layout this moves the read-back path from the stage's old figure of +0.596 ns to -0.127 ns, where sign-off read -0.110 ns, and memory-input hold at the fast corner to within 10 ps of sign-off, where the old figure was up to 50 ps better. Where a path through the change keeps less than 0.45 ns of setup (the release 1.1 target of +0.40 ns with a reserve), a slew exceeds 0.5 ns, an end misses hold, or an end of a path through the change or into it keeps less than 0.08 ns of hold (the target of +0.030 ns with the reserve of the base's last extracted repair), the stage repairs the new cells alone, sizing first and buffering while the change is still under the margin, pads a standing cell's pin with a delay cell where the end lies there, and routes again, for at most three rounds. It stops with an error if a path through the change misses setup, a slew exceeds its limit or an end misses hold. In run r29 sign-off reads the adder stage's worst path through the change at +0.628 ns and the scan link from the change's synchronizer into ``u_ionogram.old_q[18]`` at +0.139 ns of hold. The hold touch-up list (``eco/hold_touchups.txt``) is empty, since the stage now reads and pads its own hold misses. ``make flow-vs-signoff`` compares the flow's worst slack of every group with sign-off's, for the base and both revisions.
 
 12 Clock power
 ==============
