@@ -20,7 +20,7 @@ Sign-off's slack check alone (``signoff run signoff/kilmar_css_eco.toml --only s
 2 Power
 =======
 
-The base of run r28 draws 139.68 mW at the workload, 34.7 mW of it in the clock trees. The tree builder puts a buffer at least every 151 um (``CTS-0916``: less would only make the tree deep), so the taps' trees stand 17 to 24 levels deep and the ``clk_fabric`` tap's 28, where eight sinks a leaf would need five or six; about 1,070 of the trees' 2,400 inner buffers drive a single load. The third attempt at the cap built the trees with a buffer at most every 300 or 225 um, which halves their depth and takes 1.2 ns off the insertion delay. Table 1 gives the trials, each judged by ``make check-clocks`` on the routed base; power, setup and hold are sign-off's own checks run alone (``signoff run --only power,slack,electrical``) on trials r29a, r29f and r29j.
+The base of run r28 draws 139.68 mW at the workload, 34.7 mW of it in the clock trees. The tree builder puts a buffer at least every 151 um (``CTS-0916``: less would only make the tree deep), so the taps' trees stand 17 to 24 levels deep and the ``clk_fabric`` tap's 28, where eight sinks a leaf would need five or six; about 1,070 of the trees' 2,550 inner buffers drive a single load. The third attempt at the cap built the trees with a buffer at most every 300 or 225 um, which takes them to a half or three quarters of that depth and 1.2 or 1.0 ns off the insertion delay. Table 1 gives the trials, each judged by ``make check-clocks`` on the routed base; power, setup and hold are sign-off's own checks run alone (``signoff run --only power,slack,electrical``) on trials r29a, r29f and r29j.
 
 .. table:: Table 1. Trials of run r29 (routed base, slow corner)
 
@@ -43,12 +43,12 @@ The base of run r28 draws 139.68 mW at the workload, 34.7 mW of it in the clock 
    r29l   r29k, first route of the stage without timing weights      n/r     n/r                      n/r     2          n/r
    =====  =========================================================  ======  =======================  ======  =========  ========
 
-Trials r29b and r29j were measured with the route stage's overflow check waived for the trial alone; r29c, r29d, r29h, r29k and r29l stopped at it. The overflows of r29b to r29d and r29k lay on one gcell edge at the north-west corner of row FIFO bank F0 (x 727 um, y 1519 um), where the bank's pin face, its top edge at y 1521.2 um, cuts the gcell row from 1519.2 to 1526.4 um and the wires that leave the face westward turn round the bank; those of r29h and r29j on edges west of it at the same height (x 662 to 727 um, y 1512 um), in the lock table's and sample registers' logic. On r29j neither rerouting the nets through the edge (three times), nor moving the cells out of a box round it, nor a first route of 100 rounds (the router stopped after 25 with the track over) removed the last track. That the cut gcell row is the cause was not shown: run r28 and trials r29a, r29e, r29f and r29i routed the same corner without overflow.
+Trials r29b and r29j were measured with the route stage's overflow check waived for the trial alone; r29c, r29d, r29h, r29k and r29l stopped at it. The overflows of r29b to r29d and r29k lay on one gcell edge at the north-west corner of row FIFO bank F0 (x 727 um, y 1519 um), where the bank's pin face, its top edge at y 1521.2 um, cuts the gcell row from 1519.2 to 1526.4 um and the wires that leave the face westward turn round the bank; that of r29j, and of r29j's configuration in the attempts below, on edges west of it at the same height (x 662 to 727 um, y 1512 um), in the lock table's and sample registers' logic; the location of r29h's was not read. On r29j's configuration neither rerouting the nets through the edge (three times, up to 588 nets with those of the cells round it), nor moving the cells out of a box round it, nor a first route of 100 rounds (the router stopped after 25 with the track over) removed the last track. That the cut gcell row is the cause was not shown: run r28 and trials r29a, r29e, r29f and r29i routed the same corner without overflow.
 
 What the trials showed:
 
-- Shallower trees save 2.0 to 3.1 mW (trials r29a, r29f) and keep setup and hold: r29a read +0.439 ns and +0.048 ns, r29f +0.507 ns and +0.041 ns, r29j +0.608 ns and +0.062 ns, with 882, 749 and fewer hold delay cells than run r28's 1,068 and the room for the late change kept (5,805 and 5,763 sites for 3,307).
-- The taps are evened by moving them along their delay lines, whose pads stand 0.13 to 0.26 ns apart on shallow trees. A move had to land within half the window (0.04 ns) or one pad of the target, and otherwise did not happen: a gate branch of the center band (``clk_sample_gate_center_111``) stayed 0.50 ns early and the center tap 0.08 ns, while the north tap's move came out 0.12 ns later than its pads foretold. Taking the nearest point of the line when nothing lies within the window (r29e, r29f) evened the taps.
+- Shallower trees save 2.0 to 3.1 mW (trials r29a, r29f) and keep setup and hold: r29a read +0.439 ns and +0.048 ns, r29f +0.507 ns and +0.041 ns, r29j +0.608 ns and +0.062 ns, with 882, 749 and 761 hold delay cells against run r28's 1,068 and the room for the late change kept (5,805, 5,763 and 5,749 usable sites for 3,307).
+- The taps are evened by moving them along their delay lines, whose pads stand 0.10 to 0.26 ns apart on shallow trees. A move had to land within half the window (0.04 ns) of the target or up to one pad step short of it, and otherwise did not happen: a gate branch of the center band (``clk_sample_gate_center_111``) stayed 0.50 ns early and the center tap 0.08 ns, while the north tap's move came out 0.12 ns later than its pads foretold. Taking the nearest point of the line when nothing lies within the window (r29e, r29f) evened the taps.
 - Within a tap, a late subtree can only move onto an earlier net of the tree, and on shallow trees none lay within the 60 um reach: in trial r29f the south tap's ``clknet_6_2_0`` (315 registers, 0.146 ns late) and its own subtrees found no net, and the south tap ended at 0.405 ns. A reach of 120 um with the wire counted evened the center tap (r29i) but not the south's subtree. Building the south and north trees at 150 um as before, and the rest at 225 um, met every skew target (r29j).
 - More evening rounds did not settle: the center tap moved 22 subtrees in each of rounds 4 to 6 (r29h).
 
