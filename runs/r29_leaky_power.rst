@@ -77,7 +77,15 @@ The leaky revision's run (excerpt of its log):
    PASS  drc          3 of 3 items passed, 2767 s
    SIGNOFF PASS kilmar_css_eco: 31 passed; not applicable: levels, faults, record
 
-The base's run gives the figures of run r28 again (setup +0.572 ns, hold +0.049 ns, 139.68 mW). Table 2 gives the leaky revision's figures against run r28. The run rewrote ``runs/signoff.csv`` with the figures of both revisions.
+``make signoff-release`` on the same build then ran ``signoff run --release`` on both configurations (01:07 to 01:47 UTC):
+
+.. code-block:: text
+
+   == release verdicts ==
+   base release: SIGNOFF PASS (kilmar_css: 3 n/a, 31 pass)
+   leaky release: SIGNOFF PASS (kilmar_css_eco: 2 n/a, 32 pass)
+
+The release bars judge sign-off's own checks; the misses of ``signoff/pending`` stand beside them. The base's run gives the figures of run r28 again (setup +0.572 ns, hold +0.049 ns, 139.68 mW). Table 2 gives the leaky revision's figures against run r28. The run rewrote ``runs/signoff.csv`` with the figures of both revisions.
 
 .. table:: Table 2. Figures of the leaky revision, runs r28 and r29
 
@@ -99,5 +107,4 @@ The base's run gives the figures of run r28 again (setup +0.572 ns, hold +0.049 
 
 - The power cap of release 1.2 stays missed at 139.68 mW (``signoff/pending``), with its third attempt above; the best figures, 136.56 and 138.57 mW, came with a skew or an overflow that the kept layout does not have.
 - ``clk_sample`` skew 0.519 ns across the registers and 0.471 ns in the center tap stay over their targets (``signoff/pending``), as in run r28.
-- The release runs of ``make signoff-release`` were not made on this layout.
 - The flow's route stage counts an overflow outside the macro channels against the same limit of zero as one inside them, and the trial that met every other target stopped on such a track.

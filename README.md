@@ -18,7 +18,7 @@ base: SIGNOFF PASS (kilmar_css: 4 n/a, 30 pass); own checks 17 of 17 passed
 leaky: SIGNOFF PASS (kilmar_css_eco: 3 n/a, 31 pass); own checks 10 of 10 passed
 ```
 
-The sign-off command passes the base (SIGNOFF PASS, 30 checks): setup +0.572 ns, hold +0.049 ns, 139.68 mW at the workload, static IR drop 0.41%, no DRC violation, LVS matched, and all 17 of its own checks pass. The leaky revision, laid on it by its ECO script with 310 cells added and none moved, passes too (SIGNOFF PASS, 31 checks): setup +0.544 ns, hold +0.049 ns, 139.71 mW at the workload, no DRC violation, LVS matched, and all 10 of its own checks pass. The release runs of `make signoff-release` were not made on these layouts. The metal-only revision is not built here.
+The sign-off command passes the base (SIGNOFF PASS, 30 checks): setup +0.572 ns, hold +0.049 ns, 139.68 mW at the workload, static IR drop 0.41%, no DRC violation, LVS matched, and all 17 of its own checks pass. The leaky revision, laid on it by its ECO script with 310 cells added and none moved, passes too (SIGNOFF PASS, 31 checks): setup +0.544 ns, hold +0.049 ns, 139.71 mW at the workload, no DRC violation, LVS matched, and all 10 of its own checks pass. `make signoff-release` on the same build passed both revisions too (base 31 checks, leaky revision 32), which does not sign the design off while `signoff/pending` lists a miss. The metal-only revision is not built here.
 
 Release 1.1 is commit 7f1c282 (runs r21 and r22, `runs/r21_release11.rst`, `runs/r22_release11_signoff.rst`), the last release that passed `signoff run --release` on both revisions. Release 1.2 was not released: its metal-only revision was laid on the base of commit 84226d8 (runs r23 to r25, `runs/r23_release12.rst`) and is not laid on the present base.
 
@@ -52,7 +52,7 @@ Release 1.1 is commit 7f1c282 (runs r21 and r22, `runs/r21_release11.rst`, `runs
 | ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, own checks 10 of 10 | r29 |
 | ECO setup and hold | as the base's targets | setup +0.544 ns (`u_host.hrdata_q[1]`; the adder stage through the change +0.628 ns), hold +0.049 ns (the scan link into `u_ionogram.old_q[18]` +0.139 ns) | r29 sign-off |
 
-What stays open or thin: the `clk_sample` skew targets, missed across the registers and in the center tap, where the trees of run r28 came out deeper than on the one placement that met them; the power cap of release 1.2 (139.68 mW for 139 mW), higher than in run r27 mostly in the clock trees, which the shallower trees of run r29 met only with a skew target or a global-route track lost; the spare grid of 167 um, so a logic spare lies up to 169 um from a row point where run r23 had 130 um; the survivor of sign-off's mutant check in the transform's pair-free test, which bench run `ratio_mixed` kills but which is not one of sign-off's twelve runs (bench notes, Table 7); the metal-only revision, not laid on this base; the release runs of `make signoff-release`, not made on this layout. Each stands in `signoff/pending` or the run record with its figures.
+What stays open or thin: the `clk_sample` skew targets, missed across the registers and in the center tap, where the trees of run r28 came out deeper than on the one placement that met them; the power cap of release 1.2 (139.68 mW for 139 mW), higher than in run r27 mostly in the clock trees, which the shallower trees of run r29 met only with a skew target or a global-route track lost; the spare grid of 167 um, so a logic spare lies up to 169 um from a row point where run r23 had 130 um; the survivor of sign-off's mutant check in the transform's pair-free test, which bench run `ratio_mixed` kills but which is not one of sign-off's twelve runs (bench notes, Table 7); the metal-only revision, not laid on this base. Each stands in `signoff/pending` or the run record with its figures.
 
 The figures come from the commit that adds them. `runs/README.rst` lists every run, and each run's record gives its reports.
 
